@@ -45,10 +45,13 @@ first of them carries ``async_reg`` and feeds nothing but the second.
    independent levels     ``lzd_sync``, several bits       each bit is a level or toggle that acts alone, so
                                                            a skew between bits only delays one of them
    dual-clock RAM read    ``read_data`` of ``lzd_dcfifo``  a word is read only after the Gray-coded write
-                                                           pointer shows it written
+                          and the shadow of ``lzd_dict``   pointer shows it written, and a shadow row only
+                                                           while no load is open
    toggle handshake       ``dest_data`` of                 the source register is still while the
                           ``lzd_snapshot``, the SPI        destination copies it
-                          request and answer registers
+                          request and answer registers,
+                          the dictionary request
+                          payloads and the commit CRC
    reset synchronizer     ``lzd_reset_sync``               asserted asynchronously, released through two
                                                            flops of the destination clock
    asynchronous clear     SPI shift register               ``spi_cs_n`` clears it between transfers
@@ -120,81 +123,89 @@ or one for a reset.
 
 .. table:: Clock crossings of hornbeam_top
 
-   ========  ========  =======================================================  =============================================================================================================  ======  =====================  ==========
-   From      To        Instance                                                 Signals                                                                                                        Bits    Method                 Bound (ns)
-   ========  ========  =======================================================  =============================================================================================================  ======  =====================  ==========
-   async     dec_clk   ``core.dec_reset_sync``                                  board_reset_n, core_pll_lock                                                                                   1       reset synchronizer     11.43
-   async     mgmt_clk  ``core.mgmt_reset_sync``                                 board_reset_n, core_pll_lock                                                                                   1       reset synchronizer     20.00
-   async     mgmt_clk  ``core.registers.level_sync``                            core_pll_lock                                                                                                  1       two-flop synchronizer  20.00
-   async     osc_clk   ``core.osc_reset_sync``                                  board_reset_n                                                                                                  1       reset synchronizer     10.00
-   async     osc_clk   ``osc_reset_sync``                                       board_reset_n                                                                                                  1       reset synchronizer     10.00
-   async     osc_clk   ``rx_edge_start.hold_sync``                              board_reset_n                                                                                                  1       reset synchronizer     10.00
-   async     osc_clk   ``tx_edge_start.hold_sync``                              board_reset_n, tx_pll_lock                                                                                     1       reset synchronizer     10.00
-   async     rx_clk    ``core.rx_reset_sync``                                   board_reset_n                                                                                                  1       reset synchronizer     8.00
-   async     spi_sck   ``core.registers.spi``                                   spi_cs_n                                                                                                       1       asynchronous clear     40.00
-   async     tx_clk    ``core.transmitter.credit.line_sync``                    credit                                                                                                         1       two-flop synchronizer  8.00
-   async     tx_clk    ``core.tx_reset_sync``                                   board_reset_n                                                                                                  1       reset synchronizer     8.00
-   dec_clk   mgmt_clk  ``core.registers.engine_snapshot``                       core.registers.engine_snapshot.holding                                                                         536     toggle handshake       11.43
-   dec_clk   mgmt_clk  ``core.registers.engine_snapshot.acknowledge_sync``      core.registers.engine_snapshot.acknowledge                                                                     1       two-flop synchronizer  11.43
-   dec_clk   osc_clk   ``core.flush_cause_sync``                                core.dec_reset_sync.reset                                                                                      1       two-flop synchronizer  10.00
-   dec_clk   osc_clk   ``core.supervisor.input_sync``                           core.abort_ack[0:0], core.abort_ack[1:1], core.abort_ack[2:2], core.abort_ack[3:3], core.dec_reset_sync.reset  5       independent levels     10.00
-   dec_clk   rx_clk    ``core.g_stream[n].stream_fifo.read_pointer_sync``       core.g_stream[n].stream_fifo.read_pointer_gray                                                                 4 x 11  Gray-coded pointer     8.00
-   dec_clk   rx_clk    ``core.g_stream[n].stream_fifo.write_reset_sync``        core.dec_reset_sync.reset                                                                                      4 x 1   reset synchronizer     8.00
-   dec_clk   tx_clk    ``core.g_stream[n].output_fifo``                         core.g_stream[n].output_fifo.memory                                                                            4 x 72  dual-clock RAM read    8.00
-   dec_clk   tx_clk    ``core.g_stream[n].output_fifo.read_reset_sync``         core.dec_reset_sync.reset                                                                                      4 x 1   reset synchronizer     8.00
-   dec_clk   tx_clk    ``core.g_stream[n].output_fifo.write_pointer_sync``      core.g_stream[n].output_fifo.write_pointer_gray                                                                4 x 10  Gray-coded pointer     8.00
-   dec_clk   tx_clk    ``core.transmitter.marker_sync``                         core.g_stream[n].engine.back.retire.marker_count_gray                                                          64      Gray-coded count       8.00
-   dec_clk   tx_clk    ``core.transmitter.read_sync``                           core.g_stream[n].read_total_gray                                                                               64      Gray-coded count       8.00
-   mgmt_clk  dec_clk   ``core.dec_control_sync``                                core.registers.control                                                                                         8       independent levels     11.43
-   mgmt_clk  dec_clk   ``core.dec_reset_sync``                                  core.registers.control                                                                                         1       reset synchronizer     11.43
-   mgmt_clk  dec_clk   ``core.registers.engine_snapshot.request_sync``          core.registers.engine_snapshot.request                                                                         1       two-flop synchronizer  11.43
-   mgmt_clk  osc_clk   ``core.registers.supervisor_snapshot.request_sync``      core.registers.supervisor_snapshot.request                                                                     1       two-flop synchronizer  10.00
-   mgmt_clk  osc_clk   ``core.supervisor.input_sync``                           core.registers.control                                                                                         1       two-flop synchronizer  10.00
-   mgmt_clk  rx_clk    ``core.registers.lane_snapshot.request_sync``            core.registers.lane_snapshot.request                                                                           1       two-flop synchronizer  8.00
-   mgmt_clk  rx_clk    ``core.rx_reset_sync``                                   core.registers.control                                                                                         1       reset synchronizer     8.00
-   mgmt_clk  spi_sck   ``core.registers.spi``                                   core.registers.answer_data                                                                                     32      toggle handshake       20.00
-   mgmt_clk  spi_sck   ``core.registers.spi.flag_stage``                        core.registers.reset_flag                                                                                      1       two-flop synchronizer  20.00
-   mgmt_clk  spi_sck   ``core.registers.spi.sync_stage``                        core.registers.alive, core.registers.level_sync.sync_out, core.registers.request_done                          3       independent levels     20.00
-   mgmt_clk  tx_clk    ``core.registers.egress_snapshot.request_sync``          core.registers.egress_snapshot.request                                                                         1       two-flop synchronizer  8.00
-   mgmt_clk  tx_clk    ``core.tx_reset_sync``                                   core.registers.control                                                                                         1       reset synchronizer     8.00
-   osc_clk   dec_clk   ``core.count_reset_sync``                                core.supervisor.stream_flush                                                                                   1       reset synchronizer     10.00
-   osc_clk   dec_clk   ``core.dec_abort_sync``                                  core.abort_delay                                                                                               1       two-flop synchronizer  10.00
-   osc_clk   dec_clk   ``core.dec_control_sync``                                core.supervisor.ended_epoch                                                                                    8       static by protocol     10.00
-   osc_clk   dec_clk   ``core.g_stream[n].output_fifo.write_reset_sync``        core.output_flush                                                                                              4 x 1   reset synchronizer     10.00
-   osc_clk   dec_clk   ``core.g_stream[n].stream_fifo.read_reset_sync``         core.supervisor.stream_flush                                                                                   4 x 1   reset synchronizer     10.00
-   osc_clk   mgmt_clk  ``core.registers.level_sync``                            core.supervisor.rx_clock_present, tx_edge_start.ready                                                          2       independent levels     10.00
-   osc_clk   mgmt_clk  ``core.registers.supervisor_snapshot``                   core.registers.supervisor_snapshot.holding                                                                     24      toggle handshake       10.00
-   osc_clk   mgmt_clk  ``core.registers.supervisor_snapshot.acknowledge_sync``  core.registers.supervisor_snapshot.acknowledge                                                                 1       two-flop synchronizer  10.00
-   osc_clk   rx_clk    ``core.g_stream[n].stream_fifo.write_reset_sync``        core.supervisor.stream_flush                                                                                   4 x 1   reset synchronizer     8.00
-   osc_clk   rx_clk    ``core.rx_epoch_sync``                                   core.supervisor.epoch                                                                                          8       static by protocol     8.00
-   osc_clk   rx_clk    ``core.rx_flush_sync``                                   core.supervisor.stream_flush                                                                                   1       reset synchronizer     8.00
-   osc_clk   rx_clk    ``rx_activity``                                          rx_edge_start.reset                                                                                            1       stopped-clock release  8.00
-   osc_clk   tx_clk    ``core.g_stream[n].output_fifo.read_reset_sync``         core.output_flush                                                                                              4 x 1   reset synchronizer     8.00
-   osc_clk   tx_clk    ``core.transmitter.abort_sync``                          core.supervisor.abort                                                                                          1       two-flop synchronizer  8.00
-   osc_clk   tx_clk    ``core.transmitter.link_sync``                           core.supervisor.epoch, core.supervisor.link_flush                                                              9       static by protocol     8.00
-   osc_clk   tx_clk    ``core.transmitter.output_flush_sync``                   core.output_flush                                                                                              1       two-flop synchronizer  8.00
-   osc_clk   tx_clk    ``core.tx_reset_sync``                                   tx_edge_start.ready                                                                                            1       reset synchronizer     8.00
-   rx_clk    dec_clk   ``core.g_stream[n].stream_fifo``                         core.g_stream[n].stream_fifo.memory                                                                            4 x 72  dual-clock RAM read    8.00
-   rx_clk    dec_clk   ``core.g_stream[n].stream_fifo.read_reset_sync``         core.rx_flush_sync.reset                                                                                       4 x 1   reset synchronizer     8.00
-   rx_clk    dec_clk   ``core.g_stream[n].stream_fifo.write_pointer_sync``      core.g_stream[n].stream_fifo.write_pointer_gray                                                                4 x 11  Gray-coded pointer     8.00
-   rx_clk    mgmt_clk  ``core.registers.lane_snapshot``                         core.registers.lane_snapshot.holding                                                                           112     toggle handshake       8.00
-   rx_clk    mgmt_clk  ``core.registers.lane_snapshot.acknowledge_sync``        core.registers.lane_snapshot.acknowledge                                                                       1       two-flop synchronizer  8.00
-   rx_clk    mgmt_clk  ``core.registers.level_sync``                            core.receiver.locked                                                                                           1       two-flop synchronizer  8.00
-   rx_clk    mgmt_clk  ``core.registers.toggle_sync``                           core.receiver.deframer.error_toggle, core.receiver.deframer.stale_toggle                                       2       independent levels     8.00
-   rx_clk    osc_clk   ``core.supervisor.input_sync``                           core.receiver.deframer.error_toggle, core.rx_activity_count, core.rx_reset_sync.reset                          3       independent levels     8.00
-   rx_clk    osc_clk   ``rx_activity_sync``                                     rx_activity                                                                                                    1       two-flop synchronizer  8.00
-   rx_clk    tx_clk    ``core.transmitter.link_sync``                           core.receiver.locked                                                                                           1       two-flop synchronizer  8.00
-   spi_sck   mgmt_clk  ``core.registers``                                       core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write          85      toggle handshake       20.00
-   spi_sck   mgmt_clk  ``core.registers.flash``                                 core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write          148     toggle handshake       20.00
-   spi_sck   mgmt_clk  ``core.registers.request_sync``                          core.registers.spi.request_pending_toggle                                                                      1       two-flop synchronizer  20.00
-   spi_sck   mgmt_clk  ``core.registers.reset_clear_sync``                      core.registers.spi.clear_toggle                                                                                1       two-flop synchronizer  20.00
-   tx_clk    dec_clk   ``core.g_stream[n].output_fifo.read_pointer_sync``       core.g_stream[n].output_fifo.read_pointer_gray                                                                 4 x 10  Gray-coded pointer     8.00
-   tx_clk    dec_clk   ``core.g_stream[n].output_fifo.write_reset_sync``        core.tx_reset_sync.reset                                                                                       4 x 1   reset synchronizer     8.00
-   tx_clk    mgmt_clk  ``core.registers.egress_snapshot``                       core.registers.egress_snapshot.holding                                                                         32      toggle handshake       8.00
-   tx_clk    mgmt_clk  ``core.registers.egress_snapshot.acknowledge_sync``      core.registers.egress_snapshot.acknowledge                                                                     1       two-flop synchronizer  8.00
-   tx_clk    osc_clk   ``core.flush_cause_sync``                                core.tx_reset_sync.reset                                                                                       1       two-flop synchronizer  8.00
-   tx_clk    osc_clk   ``core.supervisor.input_sync``                           core.transmitter.flush_seen, core.tx_reset_sync.reset                                                          2       independent levels     8.00
-   ========  ========  =======================================================  =============================================================================================================  ======  =====================  ==========
+   ========  ========  =======================================================  =====================================================================================================  =======  =====================  ==========
+   From      To        Instance                                                 Signals                                                                                                Bits     Method                 Bound (ns)
+   ========  ========  =======================================================  =====================================================================================================  =======  =====================  ==========
+   async     dec_clk   ``core.dec_reset_sync``                                  board_reset_n, core_pll_lock                                                                           1        reset synchronizer     11.43
+   async     mgmt_clk  ``core.mgmt_reset_sync``                                 board_reset_n, core_pll_lock                                                                           1        reset synchronizer     20.00
+   async     mgmt_clk  ``core.registers.level_sync``                            core_pll_lock                                                                                          1        two-flop synchronizer  20.00
+   async     osc_clk   ``core.osc_reset_sync``                                  board_reset_n                                                                                          1        reset synchronizer     10.00
+   async     osc_clk   ``osc_reset_sync``                                       board_reset_n                                                                                          1        reset synchronizer     10.00
+   async     osc_clk   ``rx_edge_start.hold_sync``                              board_reset_n                                                                                          1        reset synchronizer     10.00
+   async     osc_clk   ``tx_edge_start.hold_sync``                              board_reset_n, tx_pll_lock                                                                             1        reset synchronizer     10.00
+   async     rx_clk    ``core.rx_reset_sync``                                   board_reset_n                                                                                          1        reset synchronizer     8.00
+   async     spi_sck   ``core.registers.spi``                                   spi_cs_n                                                                                               1        asynchronous clear     40.00
+   async     tx_clk    ``core.transmitter.credit.line_sync``                    credit                                                                                                 1        two-flop synchronizer  8.00
+   async     tx_clk    ``core.tx_reset_sync``                                   board_reset_n                                                                                          1        reset synchronizer     8.00
+   dec_clk   mgmt_clk  ``core.registers.engine_snapshot``                       core.registers.engine_snapshot.holding                                                                 632      toggle handshake       11.43
+   dec_clk   mgmt_clk  ``core.registers.engine_snapshot.acknowledge_sync``      core.registers.engine_snapshot.acknowledge                                                             1        two-flop synchronizer  11.43
+   dec_clk   mgmt_clk  ``core.registers.g_dict[n].dict``                        core.g_stream[n].engine.dict.commit_crc                                                                4 x 32   toggle handshake       11.43
+   dec_clk   mgmt_clk  ``core.registers.g_dict[n].dict.commit_ack_sync``        core.g_stream[n].engine.dict.commit_served                                                             4 x 1    two-flop synchronizer  11.43
+   dec_clk   mgmt_clk  ``core.registers.g_dict[n].dict.open_ack_sync``          core.g_stream[n].engine.dict.open_served                                                               4 x 1    two-flop synchronizer  11.43
+   dec_clk   osc_clk   ``core.flush_cause_sync``                                core.dec_reset_sync.reset                                                                              1        two-flop synchronizer  10.00
+   dec_clk   osc_clk   ``core.supervisor.input_sync``                           core.dec_reset_sync.reset, core.g_stream[n].abort_ack_registered                                       5        independent levels     10.00
+   dec_clk   rx_clk    ``core.g_stream[n].stream_fifo.read_pointer_sync``       core.g_stream[n].stream_fifo.read_pointer_gray                                                         4 x 11   Gray-coded pointer     8.00
+   dec_clk   rx_clk    ``core.g_stream[n].stream_fifo.write_reset_sync``        core.g_stream[n].engine_reset                                                                          4 x 1    reset synchronizer     8.00
+   dec_clk   tx_clk    ``core.g_stream[n].output_fifo``                         core.g_stream[n].output_fifo.memory                                                                    4 x 72   dual-clock RAM read    8.00
+   dec_clk   tx_clk    ``core.g_stream[n].output_fifo.read_reset_sync``         core.g_stream[n].engine_reset                                                                          4 x 1    reset synchronizer     8.00
+   dec_clk   tx_clk    ``core.g_stream[n].output_fifo.write_pointer_sync``      core.g_stream[n].output_fifo.write_pointer_gray                                                        4 x 10   Gray-coded pointer     8.00
+   dec_clk   tx_clk    ``core.transmitter.marker_sync``                         core.g_stream[n].engine.back.retire.marker_count_gray                                                  64       Gray-coded count       8.00
+   dec_clk   tx_clk    ``core.transmitter.read_sync``                           core.g_stream[n].read_total_gray                                                                       64       Gray-coded count       8.00
+   mgmt_clk  dec_clk   ``core.dec_control_sync``                                core.registers.control                                                                                 8        independent levels     11.43
+   mgmt_clk  dec_clk   ``core.dec_reset_sync``                                  core.registers.control                                                                                 1        reset synchronizer     11.43
+   mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict``                         core.g_stream[n].engine.dict.high_memory, core.g_stream[n].engine.dict.low_memory                      4 x 72   dual-clock RAM read    11.43
+   mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict``                         core.registers.g_dict[n].dict.commit_payload, core.registers.g_dict[n].dict.open_payload               4 x 21   toggle handshake       11.43
+   mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict.commit_sync``             core.registers.g_dict[n].dict.commit_request                                                           4 x 1    two-flop synchronizer  11.43
+   mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict.open_sync``               core.registers.g_dict[n].dict.open_request                                                             4 x 1    two-flop synchronizer  11.43
+   mgmt_clk  dec_clk   ``core.registers.engine_snapshot.request_sync``          core.registers.engine_snapshot.request                                                                 1        two-flop synchronizer  11.43
+   mgmt_clk  osc_clk   ``core.registers.supervisor_snapshot.request_sync``      core.registers.supervisor_snapshot.request                                                             1        two-flop synchronizer  10.00
+   mgmt_clk  osc_clk   ``core.supervisor.input_sync``                           core.registers.control                                                                                 1        two-flop synchronizer  10.00
+   mgmt_clk  rx_clk    ``core.registers.lane_snapshot.request_sync``            core.registers.lane_snapshot.request                                                                   1        two-flop synchronizer  8.00
+   mgmt_clk  rx_clk    ``core.rx_reset_sync``                                   core.registers.control                                                                                 1        reset synchronizer     8.00
+   mgmt_clk  spi_sck   ``core.registers.spi``                                   core.registers.answer_data                                                                             32       toggle handshake       20.00
+   mgmt_clk  spi_sck   ``core.registers.spi.flag_stage``                        core.registers.reset_flag                                                                              1        two-flop synchronizer  20.00
+   mgmt_clk  spi_sck   ``core.registers.spi.sync_stage``                        core.registers.alive, core.registers.level_sync.sync_out, core.registers.request_done                  3        independent levels     20.00
+   mgmt_clk  tx_clk    ``core.registers.egress_snapshot.request_sync``          core.registers.egress_snapshot.request                                                                 1        two-flop synchronizer  8.00
+   mgmt_clk  tx_clk    ``core.tx_reset_sync``                                   core.registers.control                                                                                 1        reset synchronizer     8.00
+   osc_clk   dec_clk   ``core.count_reset_sync``                                core.supervisor.stream_flush                                                                           1        reset synchronizer     10.00
+   osc_clk   dec_clk   ``core.dec_abort_sync``                                  core.abort_delay                                                                                       1        two-flop synchronizer  10.00
+   osc_clk   dec_clk   ``core.dec_control_sync``                                core.supervisor.ended_epoch                                                                            8        static by protocol     10.00
+   osc_clk   dec_clk   ``core.g_stream[n].output_fifo.write_reset_sync``        core.output_flush                                                                                      4 x 1    reset synchronizer     10.00
+   osc_clk   dec_clk   ``core.g_stream[n].stream_fifo.read_reset_sync``         core.supervisor.stream_flush                                                                           4 x 1    reset synchronizer     10.00
+   osc_clk   mgmt_clk  ``core.registers.level_sync``                            core.supervisor.rx_clock_present, tx_edge_start.ready                                                  2        independent levels     10.00
+   osc_clk   mgmt_clk  ``core.registers.supervisor_snapshot``                   core.registers.supervisor_snapshot.holding                                                             24       toggle handshake       10.00
+   osc_clk   mgmt_clk  ``core.registers.supervisor_snapshot.acknowledge_sync``  core.registers.supervisor_snapshot.acknowledge                                                         1        two-flop synchronizer  10.00
+   osc_clk   rx_clk    ``core.g_stream[n].stream_fifo.write_reset_sync``        core.supervisor.stream_flush                                                                           4 x 1    reset synchronizer     8.00
+   osc_clk   rx_clk    ``core.rx_epoch_sync``                                   core.supervisor.epoch                                                                                  8        static by protocol     8.00
+   osc_clk   rx_clk    ``core.rx_flush_sync``                                   core.supervisor.stream_flush                                                                           1        reset synchronizer     8.00
+   osc_clk   rx_clk    ``rx_activity``                                          rx_edge_start.reset                                                                                    1        stopped-clock release  8.00
+   osc_clk   tx_clk    ``core.g_stream[n].output_fifo.read_reset_sync``         core.output_flush                                                                                      4 x 1    reset synchronizer     8.00
+   osc_clk   tx_clk    ``core.transmitter.abort_sync``                          core.supervisor.abort                                                                                  1        two-flop synchronizer  8.00
+   osc_clk   tx_clk    ``core.transmitter.link_sync``                           core.supervisor.epoch, core.supervisor.link_flush                                                      9        static by protocol     8.00
+   osc_clk   tx_clk    ``core.transmitter.output_flush_sync``                   core.output_flush                                                                                      1        two-flop synchronizer  8.00
+   osc_clk   tx_clk    ``core.tx_reset_sync``                                   tx_edge_start.ready                                                                                    1        reset synchronizer     8.00
+   rx_clk    dec_clk   ``core.g_stream[n].stream_fifo``                         core.g_stream[n].stream_fifo.memory                                                                    4 x 72   dual-clock RAM read    8.00
+   rx_clk    dec_clk   ``core.g_stream[n].stream_fifo.read_reset_sync``         core.rx_flush_sync.reset                                                                               4 x 1    reset synchronizer     8.00
+   rx_clk    dec_clk   ``core.g_stream[n].stream_fifo.write_pointer_sync``      core.g_stream[n].stream_fifo.write_pointer_gray                                                        4 x 11   Gray-coded pointer     8.00
+   rx_clk    mgmt_clk  ``core.registers.lane_snapshot``                         core.registers.lane_snapshot.holding                                                                   112      toggle handshake       8.00
+   rx_clk    mgmt_clk  ``core.registers.lane_snapshot.acknowledge_sync``        core.registers.lane_snapshot.acknowledge                                                               1        two-flop synchronizer  8.00
+   rx_clk    mgmt_clk  ``core.registers.level_sync``                            core.receiver.locked                                                                                   1        two-flop synchronizer  8.00
+   rx_clk    mgmt_clk  ``core.registers.toggle_sync``                           core.receiver.deframer.error_toggle, core.receiver.deframer.stale_toggle                               2        independent levels     8.00
+   rx_clk    osc_clk   ``core.supervisor.input_sync``                           core.receiver.deframer.error_toggle, core.rx_activity_count, core.rx_reset_sync.reset                  3        independent levels     8.00
+   rx_clk    osc_clk   ``rx_activity_sync``                                     rx_activity                                                                                            1        two-flop synchronizer  8.00
+   rx_clk    tx_clk    ``core.transmitter.link_sync``                           core.receiver.locked                                                                                   1        two-flop synchronizer  8.00
+   spi_sck   mgmt_clk  ``core.registers``                                       core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  85       toggle handshake       20.00
+   spi_sck   mgmt_clk  ``core.registers.flash``                                 core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  148      toggle handshake       20.00
+   spi_sck   mgmt_clk  ``core.registers.g_dict[n].dict``                        core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  4 x 117  toggle handshake       20.00
+   spi_sck   mgmt_clk  ``core.registers.request_sync``                          core.registers.spi.request_pending_toggle                                                              1        two-flop synchronizer  20.00
+   spi_sck   mgmt_clk  ``core.registers.reset_clear_sync``                      core.registers.spi.clear_toggle                                                                        1        two-flop synchronizer  20.00
+   tx_clk    dec_clk   ``core.g_stream[n].output_fifo.read_pointer_sync``       core.g_stream[n].output_fifo.read_pointer_gray                                                         4 x 10   Gray-coded pointer     8.00
+   tx_clk    dec_clk   ``core.g_stream[n].output_fifo.write_reset_sync``        core.tx_reset_sync.reset                                                                               4 x 1    reset synchronizer     8.00
+   tx_clk    mgmt_clk  ``core.registers.egress_snapshot``                       core.registers.egress_snapshot.holding                                                                 32       toggle handshake       8.00
+   tx_clk    mgmt_clk  ``core.registers.egress_snapshot.acknowledge_sync``      core.registers.egress_snapshot.acknowledge                                                             1        two-flop synchronizer  8.00
+   tx_clk    osc_clk   ``core.flush_cause_sync``                                core.tx_reset_sync.reset                                                                               1        two-flop synchronizer  8.00
+   tx_clk    osc_clk   ``core.supervisor.input_sync``                           core.transmitter.flush_seen, core.tx_reset_sync.reset                                                  2        independent levels     8.00
+   ========  ========  =======================================================  =====================================================================================================  =======  =====================  ==========
 
 .. crossing table end
 
@@ -268,6 +279,31 @@ keep them.
                                        The port assumes that the SPI master leaves at least half
                                        an ``spi_sck`` period (20 ns) between its fall and the
                                        first edge.
+   dictionary shadow into ``dec_clk``  The register port writes the shadow only while a load is
+                                       open and its open has been acknowledged. The engine
+                                       acknowledges an open only when no copy or bypass load
+                                       runs, and it starts none until the commit is served. The
+                                       commit's read-back starts two ``dec_clk`` flops after the
+                                       commit toggle, and the register port raises that toggle
+                                       only with the commit, an SPI write that ends at least
+                                       56 ``spi_sck`` periods (2.2 us) after the last data word.
+                                       No shadow row is therefore read near its write, and the
+                                       shadow has no collision logic.
+   dictionary open and commit into     The register port loads the length or identifier into its
+   ``dec_clk``                         payload register no later than the cycle in which it
+                                       toggles the request, and holds it until the engine
+                                       acknowledges, because every open and commit is refused
+                                       while a request is pending. The engine takes the payload
+                                       only after the toggle has passed two ``dec_clk`` flops.
+   commit CRC into ``mgmt_clk``        The engine writes the CRC one ``dec_clk`` cycle before it
+                                       toggles the commit acknowledge, and changes it only at the
+                                       next commit, which cannot be requested before this
+                                       acknowledge is seen. The register port takes the CRC after
+                                       the acknowledge has passed two ``mgmt_clk`` flops.
+   dictionary handshake resets         Neither side resets the request and acknowledge toggles,
+                                       the payload registers or the CRC. A request that meets a
+                                       reset on either side is therefore served once, and the
+                                       engine serves it only while ``dec_clk`` is out of reset.
    ==================================  ============================================================
 
 What the check leaves out

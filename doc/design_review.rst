@@ -4,10 +4,12 @@ Design review
 The architecture was given, with the requirements, to reviewers who had no
 part in it. They worked concrete cases through it and reported only faults
 that they could show with a failing case. A second review of the plan added
-six cases (R2-1 to R2-6). Each row gives the failing case, its severity, the
-fix or the reason for none, and the test or run that covers it. A test named
-here is in the test plan (``doc/verification.rst``) or the run records in
-``runs/``. A row whose test does not exist yet says so.
+six cases (R2-1 to R2-6), and the review of the second release, given the
+requirements and the plan with its preset dictionary, added five (D1 to D5).
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A test named here is in the test
+plan (``doc/verification.rst``) or the run records in ``runs/``. A row whose
+test does not exist yet says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -56,8 +58,8 @@ here is in the test plan (``doc/verification.rst``) or the run records in
    * - 8
      - In the second release, a 65,536-byte block overwrote the dictionary below the block base.
      - medium
-     - A 4 KB dictionary shadow per engine is copied into the history before a block when the previous block reached past 61,440 bytes.
-     - Second release, not built yet.
+     - A 4 KB dictionary shadow per engine is copied into the history before a dictionary block when the region may have been overwritten. Row D1 gives the rule.
+     - Testbench ``dict_after_long_block``.
    * - 9
      - A 32-byte block takes 6 egress beats, which is only 667 MB/s.
      - low
@@ -103,3 +105,28 @@ here is in the test plan (``doc/verification.rst``) or the run records in
      - high
      - Each frame's last word is held until its frame check has passed, so no block can end on an unchecked frame.
      - Murphi credit model (mutation writes the last word early). Testbench ``clock_stop_before_check``.
+   * - D1
+     - The history flag was cleared by history writes below address 4,096. The last word of a 61,448-byte block without the dictionary, bound for addresses 0 to 7, was still in C1 to C4 when the next header was accepted. That block, a dictionary block, found the flag set and skipped the copy, and its first match at offset ``P + D`` read the previous block's byte instead of dictionary byte 0 and ended CRC. The copy words, being writes below 4,096, cleared the flag themselves, so every dictionary block copied, and four streams of 1 KB dictionary blocks at 2:1 fell to about 440 MB/s.
+     - high
+     - The sequencer clears the flag when it accepts the header of any block declared longer than 61,440 bytes and sets it when it issues the last copy word. Copy and bypass words never clear it.
+     - Testbenches ``dict_after_long_block`` (a 61,448-byte block, then a dictionary block whose first match has offset ``P + D``) and ``rate_dictionary_small`` (small dictionary blocks that must not copy). Murphi copy-pipeline model, mutation of the flag rule.
+   * - D2
+     - The length was given only with the commit, so the shadow was filled from address 0, and its last 8 rows did not hold the dictionary's last 64 bytes when *D* was not a multiple of 8. With *D* = 4,092 and a first match at offset 62, two source bytes came from the previous block through the bypass window.
+     - medium
+     - The load is opened with *D*, the shadow is laid out by history address with the dictionary at ``4096 - D`` to 4,095, and the bypass load reads addresses 4,032 to 4,095.
+     - Testbench ``dict_lengths`` (*D* of 1, 4,092 and 4,096, first matches at every offset from 1 to 63). Murphi copy-pipeline model, mutation of the shadow layout.
+   * - D3
+     - With CONTROL bit 1 holding ``dec_clk`` in reset, an open and a commit were acknowledged by the reset logic and never acted on. The engine kept the old identifier and later copied a shadow that held the new bytes.
+     - medium
+     - A request that arrives during the reset stays unacknowledged and is served after it. Data writes are refused until the open is acknowledged, and DICT_STATUS shows the engine's own valid bit, length and identifier.
+     - Testbench ``dict_decode_reset`` (a load with ``dec_clk`` held in reset, and the reset released in the first cycle after each request).
+   * - D4
+     - The last 63 dictionary bytes reach a block's first matches through the bypass window and the lane registers, which carry no parity, so a corrupt shadow byte ended CRC instead of PARITY.
+     - low
+     - Every shadow byte read for a copy or a bypass load is parity checked. A failure ends the block PARITY before its first token and sets the shadow parity failure bit, and the parity bits are carried into the history.
+     - Testbench ``dict_parity`` (a shadow parity error planted near the dictionary's end).
+   * - D5
+     - A load CRC computed over the bytes in the order they arrived could not see a write that landed on the wrong word.
+     - low
+     - The data port steps from the address that the open sets, its byte count is readable, and at the commit the engine reads the bytes back from the shadow and returns their CRC-32.
+     - Testbench ``dict_load_crc`` (the returned CRC against the reference model's, and a short load whose count and CRC differ).

@@ -112,12 +112,25 @@ registers, not bytes.
    =======  =======  ================================================
    Command  Name     Transfer
    =======  =======  ================================================
-   0x02     write    command, address, 32 data bits in
+   0x02     write    command, address, 32 data bits in, repeated
+                     for a burst
    0x03     read     command, address, 8 turnaround clocks, 32 data
                      bits out
    =======  =======  ================================================
 
 A transfer with any other command is ignored, and ``spi_miso`` stays low.
+
+A write transfer can carry a burst of data words. While ``spi_cs_n`` stays
+low, every further 32 data bits are another write to the same register
+address, and bits after the last complete word are ignored. Each word is
+served like a single write. It takes effect only if READY was high at the
+end of the address phase and again at the word's own last bit, and the
+register file serves it long before the next word ends. A word that is
+dropped ends the burst. Every later word of the transfer is dropped as well,
+so no word lands at the wrong data address, and WRITE_DROPPED reports the
+drop in the next status byte. A burst to
+``DICT_DATA`` loads consecutive dictionary words, so a 4 KB dictionary takes
+8 + 16 + 32 x 1,024 clocks (1.3 ms at 25 MHz).
 
 During the 16 address clocks the device shifts out a status byte followed by
 8 zero bits. The status byte tells you whether the transfer will be served.
@@ -174,7 +187,7 @@ counters and status come from their own domains and may be up to 2 us old.
    Address  Name            Access  Reset       Fields
    =======  ==============  ======  ==========  =============================================
    0x0000   IMAGE_ID        RO      image       image identifier, equal to the USERCODE
-   0x0001   RELEASE         RO      0x00000410  3:0 minor release (0), 7:4 major release (1),
+   0x0001   RELEASE         RO      0x00000420  3:0 minor release (0), 7:4 major release (2),
                                                 15:8 engines (4)
    0x0002   SCRATCH         RW      0x00000000  31:0 free for software
    0x0003   CONTROL         RW      0x00000000  0 hold ``rx_clk`` domain in reset,
@@ -262,6 +275,100 @@ update, repeat the update from the erase of the block that was being written.
 The engine counters are cleared by a reset of the ``dec_clk`` domain, not by
 a reset of ``mgmt_clk``.
 
+.. table:: Dictionary registers, stream *n* at 0x0100 + 8\ *n*
+
+   =======  ==============  ======  ==========  =============================================
+   Offset   Name            Access  Reset       Fields
+   =======  ==============  ======  ==========  =============================================
+   +0       DICT_CONTROL    RW      0x00000000  write: 0 open, 1 commit, 4 parity inject;
+                                                read: 0 load open, 1 open acknowledged,
+                                                2 request pending, 3 refused, 4 parity
+                                                inject
+   +1       DICT_LENGTH     RW      0x00000000  12:0 length *D* for the next open, 1 to 4,096
+   +2       DICT_ID         RW      0x00000000  7:0 identifier for the next commit
+   +3       DICT_DATA       WO      --          31:0 next 4 bytes of the load, lowest address
+                                                in 7:0, reads as 0
+   +4       DICT_COUNT      RO      0           12:0 dictionary bytes written since the open
+   +5       DICT_CRC        RO      0           31:0 CRC-32 returned with the last commit
+                                                acknowledge
+   +6       DICT_STATUS     RO      --          engine's view: 0 valid, 1 shadow parity
+                                                failure, 2 history flag, 15:8 identifier,
+                                                28:16 length *D*
+   =======  ==============  ======  ==========  =============================================
+
+DICT_STATUS is the engine's own view of the dictionary, taken from
+``dec_clk`` like the counters and up to 2 us old. The other dictionary
+registers show the register port's side of a load, and a management reset
+returns them to their reset values. The engine's view has no reset, and
+*hornbeam-lzd specification*, section *Preset dictionary*, gives what each
+reset does to the dictionary.
+
+Writing DICT_CONTROL with bit 0 set opens a load of DICT_LENGTH bytes. The
+open is refused when an open or commit request is still pending, or when
+DICT_LENGTH is 0 or above 4,096. An accepted open sets bit 0, clears bit 1
+and DICT_COUNT, points the data port at the 4-byte word that holds address
+``4096 - D`` and sends the request to the engine. Bit 1 reads 1 once the
+engine has served it, which it does only when no copy or bypass load is
+running. An open while a load is open starts the load again.
+
+A write to DICT_DATA is accepted only while a load is open, its open has
+been acknowledged, no request is pending and DICT_COUNT is below *D*. It
+stores its 4 bytes at the current word and moves to the next word. When *D*
+is not a multiple of 4, the first word carries ``D mod 4`` dictionary bytes
+in its high bytes, and its low bytes lie outside the dictionary. DICT_COUNT
+grows by the dictionary bytes of each accepted word, so it reaches *D* with
+the last of ``ceil(D / 4)`` words.
+
+Writing DICT_CONTROL with bit 1 set commits the load with the identifier in
+DICT_ID. The commit is refused unless a load is open, its open has been
+acknowledged and no request is pending. An accepted commit clears bit 0,
+which ends the load, and sends the request. The engine reads the dictionary
+back from the shadow, which takes up to 5,120 ``dec_clk`` cycles (59 us) for
+4 KB, and DICT_CRC takes the CRC-32 of those bytes when the acknowledge
+arrives. A commit with DICT_COUNT below *D* is accepted, and the CRC then
+covers whatever the unwritten part of the shadow held.
+
+The open and the commit take DICT_LENGTH and DICT_ID when they are
+accepted, so a later write to those two registers does not change a request
+in flight. A write with bits 0 and 1 both set is refused whole, because a
+commit can never follow an open that is not yet acknowledged.
+
+Bit 3 of DICT_CONTROL reads 1 when the last open, commit or data write was
+refused, and the next accepted open or commit clears it. A refused write
+changes nothing else. The register file has taken it, so WRITE_DROPPED
+stays low. Bit 4 keeps the value written. While it is 1, every data write
+stores the parity of its bytes inverted, which plants a shadow parity
+failure for a test.
+
+Loading a dictionary
+--------------------
+
+You load the dictionary of stream *n* through its dictionary registers, with
+*D* the length in bytes and the dictionary's bytes in address order:
+
+1. Stop sending dictionary blocks of the stream, or give the new dictionary
+   an identifier that no queued block carries (see *When requests meet*).
+2. Write DICT_LENGTH with *D*, then DICT_CONTROL with 0x1 to open the load.
+3. Read DICT_CONTROL until bit 1 is 1 and bit 2 is 0. Bit 3 at 1 means that
+   the open was refused. The engine serves the open as soon as no copy or
+   bypass load runs, which is after at most 512 shadow words (5.9 us at one
+   word a cycle), unless the ``dec_clk`` domain is held in reset.
+4. Write the ``ceil(D / 4)`` words of the dictionary to DICT_DATA in one
+   burst. When *D* is not a multiple of 4, the first ``D mod 4`` bytes go
+   into the high bytes of the first word.
+5. Read DICT_COUNT, which must equal *D*, and DICT_CONTROL, whose bit 3 must
+   be 0. The count also catches a word lost in the burst.
+6. Write DICT_ID with the identifier, then DICT_CONTROL with 0x2 to commit.
+7. Read DICT_CONTROL until bit 2 is 0, then compare DICT_CRC with the
+   CRC-32 of your *D* bytes.
+8. Read DICT_STATUS at least 2 us later. It must show valid, no parity
+   failure, your identifier and *D*.
+
+Confirm every transfer with the status byte of the next one, as for any
+register. If a step fails or RESET_SEEN appears, repeat the load from step 2,
+because a management reset ends an open load and leaves the stream with no
+valid dictionary.
+
 When requests meet
 ------------------
 
@@ -314,4 +421,52 @@ When requests meet
    FLASH_ADDRESS or FLASH_PAGE write while busy        ignored
    erase or program against the golden protection      refused before any flash command is sent,
                                                        FLASH_STATUS bit 1 is set
+   dictionary open while a copy or bypass load runs    the engine serves the open once the last shadow
+                                                       word of the block has entered the copy pipeline,
+                                                       after at most 512 shadow words. Until then
+                                                       the request shows as pending and data writes are
+                                                       refused. The block decodes from the history as
+                                                       if no open had come
+   commit against the header of a dictionary block     a header accepted before the engine serves the
+                                                       commit ends HEADER. One accepted after it finds
+                                                       the new dictionary valid and the history flag
+                                                       clear, so it copies and decodes with the new
+                                                       bytes if its identifier matches, and ends HEADER
+                                                       if not
+   DICT_DATA write before the open is acknowledged     refused. Nothing is stored, DICT_COUNT keeps its
+                                                       value, DICT_CONTROL bit 3 is set and
+                                                       WRITE_DROPPED stays low
+   dictionary open or commit while the ``dec_clk``     the request stays pending (DICT_CONTROL bit 2) and
+   domain is held in reset                             is served after the reset ends, the commit's
+                                                       read-back included. Data writes are refused until
+                                                       the open is acknowledged, and DICT_STATUS shows
+                                                       no effect of the request until it is served
+   management reset in the middle of a load            the load ends. DICT_COUNT, DICT_CRC and every bit
+                                                       of DICT_CONTROL but bit 2 read 0, and data writes
+                                                       are refused. Bit 2 shows a request in flight
+                                                       until the engine serves it. The open has been or
+                                                       will be served, so the stream has no valid
+                                                       dictionary until the next commit
+   management reset between a commit and its           the commit is served and the dictionary becomes
+   acknowledge                                         valid. DICT_CRC reads 0 after the reset. It takes
+                                                       the CRC if the acknowledge arrives after the reset
+                                                       has ended and stays 0 if it arrives during the
+                                                       reset, so you then read DICT_STATUS instead
+   ``dec_clk`` reset in the middle of a copy           the open block is lost with the engine and its
+                                                       end-of-epoch record fails it. The dictionary is
+                                                       kept, the history flag is cleared, and the next
+                                                       dictionary block copies again
+   stream soft reset in the middle of a copy           the copy stops and the block ends ABORT. The
+                                                       history flag stays clear, so the next dictionary
+                                                       block copies again
+   reload while dictionary blocks of the old           a block whose header the engine accepted before
+   identifier are queued                               the open reached it ends as its data says (GOOD
+                                                       for a good block), because the engine acknowledges
+                                                       the open only after the block's copy, and the
+                                                       block then decodes from the history. Every later
+                                                       block ends HEADER until the commit is served, and
+                                                       after it too if the identifier changed, so none
+                                                       ends CRC. A reload that keeps the identifier
+                                                       decodes blocks accepted after its commit with the
+                                                       new bytes
    ==================================================  =====================================================

@@ -190,7 +190,7 @@ Decode engine
 ``lzd_engine`` runs on ``dec_clk``. Its reset is the ``dec_clk`` domain
 reset.
 
-.. table:: ``lzd_engine`` ports (all ``dec_clk``)
+.. table:: ``lzd_engine`` ports (``dec_clk`` unless noted)
 
    ============================  ===  ===================================================
    Port                          Dir  Meaning
@@ -210,9 +210,23 @@ reset.
    ``epoch[7:0]``                in   the ended epoch, written in end-of-epoch words
    ``soft_reset``                in   synchronized stream soft reset
    ``parity_inject``             in   write history bytes with inverted parity
+   ``shadow_write_clk``          in   ``mgmt_clk``, the clock of the shadow write port
+   ``shadow_write_enable``       in   ``mgmt_clk``: write one 4-byte shadow word
+   ``shadow_write_word[9:0]``    in   ``mgmt_clk``: word w holds shadow bytes 4w to 4w + 3
+   ``shadow_write_data[35:0]``   in   ``mgmt_clk``: byte j in bits 8j + 7 to 8j, its
+                                      parity in bit 32 + j
+   ``dict_open_toggle``          in   ``mgmt_clk``: open request, with
+                                      ``dict_open_length[12:0]`` (D) stable while pending
+   ``dict_commit_toggle``        in   ``mgmt_clk``: commit request, with
+                                      ``dict_commit_id[7:0]`` stable while pending
+   ``dict_open_ack``             out  toggles when the engine has served the open
+   ``dict_commit_ack``           out  toggles when the engine has served the commit;
+                                      ``dict_commit_crc[31:0]`` is stable before it
    ``status``                    out  ``lzd_pkg::engine_status_t``: block open,
                                       discarding, counts of good and failed blocks,
-                                      last tag and code, bytes written
+                                      last tag and code, bytes written, and the
+                                      dictionary's valid bit, length, identifier,
+                                      shadow parity failure and history flag
    ============================  ===  ===================================================
 
 Inside the engine the parser and sequencer pass the copy unit one
@@ -235,6 +249,9 @@ Inside the engine the parser and sequencer pass the copy unit one
    ``crc[31:0]``       block start only
    ``status[3:0]``     block end only: GOOD, or the error found by the parser
                        or sequencer
+   ``shadow``          the word is a shadow word (``OP_WORD`` only)
+   ``shadow_row``      shadow row to read, 0 to 511
+   ``shadow_check``    lanes of the row that hold dictionary bytes
    ==================  =========================================================
 
 The front end (``lzd_engine_front``: parser, literal aligner, sequencer)
@@ -253,6 +270,76 @@ PARITY, any other status from the front end, LENGTH, CRC, GOOD.
 
 The copy unit adds PARITY, the retire stage adds CRC and LENGTH for a short
 block, and the first error in operation order is the one reported.
+
+Preset dictionary in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every block starts at history address 4,096, with or without a dictionary.
+Block position P is then at address (4,096 + P) modulo 65,536, and a match
+that reaches back past the block's first byte reads the dictionary with no
+special case in the copy unit's address path. The parser accepts header byte
+2 bit 0 (DICT) and refuses a non-zero byte 3 only when DICT is clear. The
+aligner passes header bytes 2 and 3 to the sequencer in bits 47:32 of the
+START entry's literal, so DICT is bit 32 and the identifier is in bits 47:40.
+
+The sequencer checks a DICT header when it accepts it. The block ends HEADER
+when ``lzd_dict`` has no valid dictionary, when the identifier differs from
+the loaded one or when an open or commit request is pending. Otherwise the
+running byte count that the offset check compares against starts at D
+instead of 0, so the offset limit becomes P + D without another adder in the
+token loop.
+
+Before the block's first token the sequencer issues *shadow words*, one a
+cycle, while the token loop holds:
+
+.. table:: Shadow words of a dictionary block
+
+   ==================  =======================================  ========
+   History flag        Rows                                     Words
+   ==================  =======================================  ========
+   clear (copy)        min(floor((4,096 - D) / 8), 504) to 511  8 to 512
+   set (bypass load)   504 to 511                               8
+   ==================  =======================================  ========
+
+A shadow word is an ``OP_WORD`` with eight literals, ``shadow`` set and
+``shadow_check`` marking the lanes at or above address 4,096 - D. The
+history flag says that the history holds the current dictionary.
+
+.. table:: History flag
+
+   ================================================================  =========
+   Event                                                             Flag
+   ================================================================  =========
+   ``dec_clk`` reset, or a commit served (``dict_flag_clear``)        cleared
+   header of any block declared longer than 61,440 bytes             cleared
+   last word of a copy issued, block not longer than 61,440 bytes    set
+   bypass words, or a soft reset or abort that stops a copy          unchanged
+   ================================================================  =========
+
+A DICT block longer than 61,440 bytes takes its copy or bypass decision
+from the flag as it was, and its copy does not set the flag, because the
+block itself overwrites the region. ``shadow_busy`` is high from the copy
+decision until the copy unit has accepted the last shadow word, and
+``lzd_dict`` serves an open only while it is low.
+
+The copy unit reads the shadow row when it accepts a shadow word and takes
+the row into C1 in place of the literal. The word then passes C1 to C4 at
+position 8 x row like any output word, so it loads the bypass window and the
+lane registers, and C5 writes it into the history. It does not move the
+block's position and reserves no queue entry. C5 writes the parity bits as
+read from the shadow, XORed with the inject bit, so a bad dictionary byte
+also fails a later far match. A checked lane with bad parity pulses
+``shadow_parity_error`` to ``lzd_dict`` and marks the block failed in the
+packer, which then writes none of its bytes and ends it PARITY. Otherwise
+the packer ignores shadow words: they make no event, release no queue entry
+and leave the accumulator alone. A copy with a parity failure still runs to
+its end and sets the flag. A later dictionary block then ends PARITY
+whenever its bypass load or one of its matches reads the bad byte, until a
+new commit clears the flag.
+
+A copy costs at most 512 ``dec_clk`` cycles and a bypass load 8. The token
+loop's cycle counts do not change (engine front unit bench, 5.85 bytes a
+cycle on 2:1 data).
 
 Egress
 ------

@@ -5,9 +5,10 @@ Two Murphi models check the protocols of the image that carry state across
 clock domains and resets. ``protocol/credit_epoch.m`` models the ingress
 credits and the link epochs, from the controller through the receiver, one
 stream FIFO and its engine to the egress and back. ``protocol/copy_pipeline.m``
-models the copy pipeline of one engine cycle by cycle, with its history RAM
-and bypass window. Both are checked with rumur, which turns a model into a C
-verifier that searches every reachable state.
+models the copy pipeline of one engine cycle by cycle, with its history RAM,
+bypass window, dictionary shadow and history flag. Both are checked with
+rumur, which turns a model into a C verifier that searches every reachable
+state.
 
 The models are small on purpose. Each runs at the smallest size at which the
 requests they are about can collide, and each finishes in less than five
@@ -39,6 +40,13 @@ the state count and the run time of every run and a summary at the end.
    ``copy_pipeline_short_window``       ``MUTATION=1``                           counterexample
    ``copy_pipeline_early_ram_data``     ``MUTATION=2``                           counterexample
    ``copy_pipeline_lanes_in_c5``        ``MUTATION=3``                           counterexample
+   ``copy_pipeline_dictionary``         ``DICTIONARY=1``                         no error
+   ``copy_pipeline_dict_flag``          ``DICTIONARY=1 MUTATION=4``              counterexample
+   ``copy_pipeline_dict_flag_bytes``    ``DICTIONARY=1 MUTATION=4``, without     counterexample
+                                        the region check
+   ``copy_pipeline_dict_layout``        ``DICTIONARY=1 MUTATION=5``              counterexample
+   ``copy_pipeline_dict_layout_bytes``  ``DICTIONARY=1 MUTATION=5``, without     counterexample
+                                        the region check
    ===================================  =======================================  ==============
 
 The script exits with a non-zero status when a tool is missing, a constant
@@ -201,17 +209,23 @@ Copy pipeline model
 The model runs the stages C0 to C5 of the specification's copy pipeline table
 once per clock. In every cycle the sequencer offers a bubble or a word of up
 to two bytes, with any number of literals followed by any number of match
-bytes, and a legal offset for the match bytes. The history RAM holds the
-block's bytes by position. The RAM takes the read address at the end of C0
-and returns the data in C2, and the read misses the C5 write of the same
+bytes, and a legal offset for the match bytes. The history RAM holds bytes by
+history address, and block position ``P`` is at address ``BASE + P`` modulo
+the history size, as in the image. The RAM takes the read address at the end
+of C0 and returns the data in C2, and the read misses the C5 write of the same
 edge. In C3 the RAM data is rotated, and the bypass window is read for every
-source more than a word before ``P``. The word in C4 is not in the window
-yet. In C4 a source one word or less before ``P`` is taken from the lane
-registers, which hold the last byte assembled in each lane, and a match
-shorter than the word follows the replication rule, with a negative window
-position read from the lane registers. The assembled word is then shifted
-into the window and loaded into the lane registers, and C5 writes it into the
-RAM.
+source more than a word before ``P``. The word in C4 is not in the window yet.
+In C4 a source one word or less before ``P`` is taken from the lane registers,
+which hold the last byte assembled in each lane, and a match shorter than the
+word follows the replication rule, with a negative window position read from
+the lane registers. The assembled word is then shifted into the window and
+loaded into the lane registers, and C5 writes it into the RAM.
+
+The model has two runs. With ``DICTIONARY=0`` it runs the first release's
+two blocks without a dictionary, and its state space is the same as before
+the base moved. With ``DICTIONARY=1`` the second block is a dictionary
+block, and the model adds the dictionary region of the history, the shadow,
+the copy and bypass words and the history flag.
 
 .. table:: Sizes of ``copy_pipeline.m``
 
@@ -226,7 +240,26 @@ RAM.
                                                  copies
    blocks                  2         unbounded   a short first block of up to 2
                                                  bytes, then the long one
+   block base and largest  18 bytes  4,096       one shadow row more than the
+   dictionary (``BASE``)                         bypass load
+   shadow                  9 rows    512 rows
+   bypass load             8 rows    8 rows      the whole window
+   history                 24 bytes  65,536      the base and the threshold
+   long block, above       6 bytes   61,440      the history less the base
+   (``THRESHOLD``)
+   dictionary length       1 to 18   1 to 4,096  every length
+   first block of the      2, 6, 7,  any         short, the threshold, a byte
+   dictionary run          8, 24                 and a word above it, the longest
+   dictionary block        4 bytes   any
+   (``DICT_LIMIT``)
+   reloads                 1         unbounded
    ======================  ========  ==========  =====================================
+
+The block and blocks rows are those of the run without a dictionary. Every
+size of the dictionary run follows from the word, the window and the base.
+The base must exceed the window by at least one row, or a copy would be no
+longer than a bypass load, and the history must exceed the base, or no block
+could be long.
 
 A byte is represented by the position whose value it carries. A literal
 carries its own position, and a match byte must carry the position ``offset``
@@ -247,6 +280,14 @@ in the RAM or the window by the previous block is caught.
                                         block before the read
    the window covers its offsets        every window or lane byte used lies within the
                                         window and was assembled
+   every dictionary byte is right       each match byte of a dictionary block whose source
+                                        lies before the block carries the dictionary byte
+                                        that the format places there, from the RAM, the
+                                        window or the lane registers
+   history flag only over the           while the flag is set, the dictionary region of the
+   dictionary                           history, with the writes of the words in C0 to C5
+                                        applied in order, holds the dictionary as the shadow
+                                        does (``REGION_CHECK=1``)
    ===================================  =====================================================
 
 Offsets are drawn from 1 (replication), 2 (the lane registers alone), 3 (the
@@ -260,20 +301,117 @@ chose every offset at C0 had not finished after 10 million states, and one
 that also drew 5, 14, 17 and 19 passed but took 285 s, too close to the
 limit.
 
+The dictionary run
+~~~~~~~~~~~~~~~~~~
+
+Each start state of the dictionary run fixes the dictionary length ``D``
+and the history flag. With the flag set, the dictionary region holds the
+dictionary as a copy leaves it. With the flag clear, the history holds no
+byte of the run, which is the state after a decode reset. The header of the
+first block has then been accepted. That block is a block without the
+dictionary or a dictionary block, of 2, 6, 7, 8 or 24 bytes, and it carries
+only literals. In any cycle after its last word, the sequencer accepts the
+header of the dictionary block.
+
+A dictionary block's header starts a copy when the flag is clear and a
+bypass load when it is set. The sequencer takes this decision with the flag
+as it was, then clears the flag if the block is longer than the threshold.
+It issues the shadow words one a cycle with no bubble between them, the copy
+from row ``min(floor((18 - D) / 2), 1)`` and the bypass load from row 1,
+both up to row 8. Each shadow word reads its row at accept and carries the
+bytes down the pipeline. It shifts into the window and loads the lane
+registers in C4, and C5 writes it at history address ``2 * row``. It is not
+assembled and does not move ``P``. The flag is set when the last copy word
+is issued, unless the block is longer than the threshold. A reload stands
+for an open and its commit. It is served in any cycle in which no shadow
+word is left to issue, gives the shadow the next dictionary of the same
+length and clears the flag. A block that is past its shadow words keeps the
+dictionary that it was accepted with.
+
+The bytes of the first block are left undefined wherever they land, in the
+RAM, the window or the lane registers. Every check fails on an undefined
+byte as it does on a wrong one, and the first blocks of different lengths
+then differ only in the addresses below the base that they overwrite. The
+first block issues full words back to back, and the dictionary block leaves
+bubbles only before its first word. The shadow words replace the whole
+window and both lane registers before the dictionary block's first word is
+assembled, and a bubble later in the block only makes every source older.
+The run without a dictionary covers bubbles between the words of a block.
+
+The dictionary block draws the first release's edge offsets (1, 2, 3, 15
+and 16) where they are legal, and the deepest legal offset ``P + lits + D``,
+which reaches dictionary byte 0 through the window below 16 and through the
+RAM from 16 on.
+
+Dictionary counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutations put back the faults of review rows D1 and D2. Each is run
+twice, with the region check and without it, so that the byte checks alone
+are seen to catch the fault. The traces below are those of the run recorded
+in ``runs/models.md``.
+
+**History flag cleared by writes below the base (mutation 4, row D1).** The
+flag is cleared when C5 writes a block's byte below the base, and a long
+block's header no longer clears it. The run starts with the flag set over a
+dictionary of 17 bytes, and the first block has 8 bytes and no dictionary.
+Its last word, bound for addresses 0 and 1, enters C0 while the flag is
+still set, which the region check reports. Without the region check, the
+sequencer accepts the dictionary block's header in the next cycle, finds the
+flag set and issues the 8 bypass words, so row 0 is never copied. The flag
+falls only when that last word reaches C5. The dictionary block's first
+word, one match byte at offset 17 (``P + D``), reads address 1 in C0 and
+gets the first block's byte (dictionary byte missing from the history). In
+the image this is a block of 61,448 bytes followed by a dictionary block
+whose first match has offset ``P + D``, which the top-level test
+``dict_after_long_block`` runs. Without the region check the fault shows
+only at ``D`` of 17 and 18,
+where a copy has one row more than a bypass load. A probe restricted to
+``D`` of 1 to 16 passed, because the bypass load then rewrites the whole
+region.
+
+**Shadow filled from address 0 (mutation 5, row D2).** The shadow holds
+dictionary byte ``i`` at address ``i``, and a copy or bypass load takes the
+rows that hold the dictionary's last words and writes the last of them at
+row 8. Without the region check, the run stops at a dictionary of 1 byte
+after a first block of 2 bytes. The copy of 8 words writes dictionary byte 0
+at address 16 instead of 17, and the dictionary block's first match at
+offset 1 takes the lane register of address 17, which holds no dictionary
+byte (source byte never assembled). With the region check, the first block
+is a dictionary block of 6 bytes, and its bypass load over a correct region
+of 15 bytes fails as the first bypass word enters C0. A probe with only
+even lengths passed, and a probe of each odd length alone failed, as a
+``D`` that is not a multiple of 8 does in the image. The top-level test
+``dict_lengths`` runs ``D`` of 1, 8, 4,092 and 4,096 with a first match at
+every offset from 1 to 63.
+
 What ``copy_pipeline.m`` leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Byte parity and the PARITY code.
-* The eight banks and the rotator. The RAM is one array indexed by position,
+* The eight banks and the rotator. The RAM is one array indexed by address,
   and the data arrives in source order in C3.
 * Any stall of the pipeline itself. The back end never stalls inside its
   pipeline, and back-pressure from the output FIFO reaches it only as
   bubbles from the sequencer, which the model has.
-* The block base and the dictionary of the second release.
+* The open and the commit as two requests, the pending state in which a
+  dictionary header ends HEADER, refused data writes, a commit of fewer than
+  ``D`` bytes and a reload that changes ``D``. A reload is one step that
+  changes the dictionary's content.
+* A soft reset, an abort or a decode reset in the middle of a copy. Each
+  stops the copy with the flag clear, and the next dictionary block then
+  copies over a region that the start state with the flag clear already
+  treats as holding no byte of the dictionary.
+* Matches in the first block of the dictionary run, so a long dictionary
+  block is checked for its flag and its region but not for its own reads,
+  and dictionary blocks of more than 4 bytes. RAM reads of a dictionary
+  block's own bytes are covered only by the run without a dictionary.
+* Bubbles inside the first block of the dictionary run and after the first
+  word of the dictionary block.
 * The packer, the CRC and the sequencer's offset and length checks. Every
   offset offered is legal.
 * Offsets between the edges listed above, and history offsets above the
-  smallest.
+  smallest other than the dictionary block's deepest offset.
 
 The window size
 ~~~~~~~~~~~~~~~
@@ -505,6 +643,12 @@ here, and the specification should state it.
    read of the history RAM                   the RAM takes the address at the end of C0 and
                                              misses the C5 write of the same edge
    lane registers                            loaded in C4 as each word is assembled
+   shadow words                              issued one a cycle with no bubble, each read at
+                                             accept and written in C5 at ``8 * row``
+   history flag and words in flight          set when the last copy word is issued, up to five
+                                             cycles before the last copy words are written,
+                                             which is safe because no history read reaches the
+                                             five words in C1 to C5
    ========================================  ==================================================
 
 Mutations
@@ -531,6 +675,14 @@ that has stopped checking anything is caught.
                                  one stage behind                     written                          ``history_back_to_back``
    ``copy_pipeline.m``  3        the lane registers are loaded in C5  source byte never assembled      ``copy_hazards``,
                                                                                                        ``lane_registers_offsets_1_to_8``
+   ``copy_pipeline.m``  4        the flag is cleared by block writes  history flag set over a changed  ``dict_after_long_block``
+                                 below the base, not at a long        region, or without the region
+                                 block's header                       check, dictionary byte missing
+                                                                      from the history
+   ``copy_pipeline.m``  5        the shadow is filled from address 0  history flag set over a changed  ``dict_lengths``
+                                 and its last words are loaded in     region, or without the region
+                                 that order                           check, source byte never
+                                                                      assembled
    ===================  =======  ===================================  ===============================  ===============================
 
 The two credit model mutations are covered by tests that were already in the

@@ -36,9 +36,10 @@ boundary.
    Bytes    Field   Meaning
    =======  ======  ===============================================
    0 to 1   tag     block tag, returned in the trailer
-   2        flags   bit 0: use the stream's dictionary (second release),
+   2        flags   bit 0: use the stream's preset dictionary,
                     bits 7 to 1 must be zero
-   3        --      must be zero
+   3        dict    dictionary identifier when bit 0 of byte 2 is
+                    set, otherwise must be zero
    4 to 7   length  decompressed length in bytes, 1 to 65,536
    8 to 11  crc     CRC-32 of the decompressed bytes
    =======  ======  ===============================================
@@ -78,17 +79,23 @@ one status code.
                    its data at the egress
    2     ABORT     the stream's soft reset was asserted while the block was
                    open
-   3     PARITY    a history byte read for a match failed its parity check
+   3     PARITY    a history byte read for a match, or a dictionary byte
+                   read from the shadow for the block, failed its parity
+                   check
    4     HEADER    the declared length is 0 or above 65,536, a reserved bit
-                   or byte of the header is not zero, or the dictionary
-                   flag is set and no dictionary is loaded
+                   of the header is not zero, byte 3 is not zero without
+                   the dictionary flag, or the dictionary flag is set and
+                   the stream has no valid dictionary, its identifier
+                   differs from byte 3, or an open or commit request is
+                   waiting at the engine
    5     LENGTH    the block ends inside its header or inside a token, the
                    output would exceed the declared length, the last token
                    has a non-zero match nibble, the block ends with fewer
                    output bytes than declared, or a start of block arrives
                    while the block is open
-   6     OFFSET    an offset is zero or larger than the bytes written so far
-                   in the block
+   6     OFFSET    an offset is zero or larger than ``P + D``, where ``P``
+                   is the bytes written so far in the block and ``D`` the
+                   dictionary length (0 without the dictionary flag)
    7     CRC       the CRC-32 of the output differs from the header's
    ====  ========  ==========================================================
 
@@ -98,7 +105,8 @@ stream order is reported, and the checks of one token are made in this order:
 literal-length extension present, literals present, literals within the
 declared length, offset present, offset valid (OFFSET), match-length extension
 present, match within the declared length. A PARITY error is reported against
-the token whose copy read the byte. CRC is checked only when no other error
+the token whose copy read the byte, and a parity failure of the dictionary
+ahead of the block's first token. CRC is checked only when no other error
 occurred.
 
 After an error the engine writes no further data for the block, reads and
@@ -415,16 +423,21 @@ positions ``P`` to ``P + c - 1`` of the block.
    =====  ==================================================================
    C0     accept the word from the sequencer, compute ``P`` and the source
           position ``P + lits - offset`` of its first match byte, issue the
-          history read when the offset is 64 or more
-   C1     RAM address registered
+          history read when the offset is 64 or more. A shadow word issues
+          the read of its shadow row instead
+   C1     RAM address registered. A shadow word takes its row from the
+          shadow and checks the parity of its dictionary bytes
    C2     RAM data out, parity check
    C3     RAM data rotated into source order
    C4     assemble the word: literals, then match bytes from the rotated RAM
           data (offset 64 or more), from the 64-byte bypass window read in C3
           (offset 9 to 63), or from the last byte assembled in each lane
           (offset 1 to 8, replicated within the word), then shift the word
-          into the bypass window and load the lane registers
-   C5     write the word into the history (port A), feed the packer
+          into the bypass window and load the lane registers. A shadow word
+          is shifted in and loaded as it came from the shadow
+   C5     write the word into the history (port A), feed the packer. A
+          shadow word is written with the parity bits read from the shadow
+          and does not reach the packer
    =====  ==================================================================
 
 The bypass window is read in C3 for sources 9 to 63 bytes back. The word
@@ -469,6 +482,193 @@ the last data word.
 Each output FIFO holds 512 words (4 KB), two PDPW16KD written at
 ``dec_clk`` and read at ``tx_clk``.
 
+Preset dictionary
+-----------------
+
+Each stream can hold a preset dictionary of 1 to 4,096 bytes, which you load
+over the register port (*hornbeam-lzd interface*, section *Loading a
+dictionary*). A block with bit 0 of header byte 2 set is decoded as if the
+dictionary's bytes had been written just before its first byte. Its CRC-32
+and its trailer length cover the block's own output only.
+
+Each engine keeps its stream's dictionary in a shadow of 4 KB with byte
+parity. The shadow is two PDPW16KD of 512 by 36 bits, written 4 bytes at a
+time from ``mgmt_clk`` and read 72 bits wide at ``dec_clk``. Row *r* holds
+history addresses ``8r`` to ``8r + 7``, with byte *j* in bits ``8j+7:8j`` and
+its even parity bit in bit ``64 + j``.
+
+History layout
+~~~~~~~~~~~~~~
+
+Every block starts at history address 4,096, whether or not it uses the
+dictionary, and block position ``P`` is at history address
+``(4096 + P) mod 65536``. A dictionary of *D* bytes is placed right-aligned
+at shadow and history addresses ``4096 - D`` to 4,095. The base is a multiple
+of 8, so the lane of a byte is still ``P mod 8``, and a match that reaches
+back past the block's first byte reads the dictionary through the copy
+unit's usual address path. In a dictionary block the sequencer's count of
+bytes written starts at *D*, so an offset is valid up to ``P + D``.
+
+A block declared longer than 61,440 bytes writes its positions from 61,440
+on into addresses 0 to 4,095, over the dictionary. Inside that block the
+overwritten bytes are already out of reach. The dictionary byte at address
+*a* is overwritten at position ``a + 61440``, and reading it from there would
+take an offset of 65,536, one more than the largest. The region is lost for
+the blocks that follow, though, and the history flag records that.
+
+History flag
+~~~~~~~~~~~~
+
+The sequencer of each engine keeps a flag that says that the history holds
+the current dictionary.
+
+.. table:: History flag
+
+   ==================================================  ==========
+   Event                                               Flag
+   ==================================================  ==========
+   header of any block declared longer than 61,440     cleared
+   bytes accepted
+   commit served by the engine                         cleared
+   ``dec_clk`` reset                                   cleared
+   last copy word issued                               set
+   copy or bypass word written into the history        unchanged
+   copy stopped by a soft reset or a link drop         unchanged
+   ==================================================  ==========
+
+Only a block declared longer than 61,440 bytes can write below address 4,096,
+because the length check ends every shorter block first. The flag is cleared
+when such a header is accepted, not when the history is written there. The
+last word of a 61,448-byte block is still in C1 to C4 when the next header is
+accepted, and the copy words are themselves writes below 4,096. A dictionary
+block declared longer than 61,440 bytes takes its copy decision from the flag
+as it was before its own header, and its copy leaves the flag clear.
+
+Copy and bypass load
+~~~~~~~~~~~~~~~~~~~~
+
+When the sequencer accepts the header of a dictionary block that passes its
+checks, it issues shadow words, one a cycle, ahead of the block's first
+token. With the flag clear it copies the whole dictionary into the history.
+With the flag set it issues only the last 8 rows, which load the bypass
+window and the lane registers.
+
+.. table:: Shadow words of a dictionary block
+
+   ===========  ===========  ==========================================  ===================
+   History      Operation    Shadow rows                                 Words
+   flag
+   ===========  ===========  ==========================================  ===================
+   clear        copy         ``min(floor((4096 - D) / 8), 504)`` to 511  ``ceil(D / 8)``,
+                                                                         at least 8
+   set          bypass load  504 to 511                                  8
+   ===========  ===========  ==========================================  ===================
+
+A shadow word enters the copy pipeline at C0 as an 8-byte literal word at
+history address ``8r`` and passes C1 to C5 as the copy pipeline table
+describes. It does not count toward ``P`` or move the block position, and it
+gives the packer, the CRC, the output FIFO and the retire queue nothing.
+Because rows 504 to 511 are always the last shadow words, the bypass window
+and the lane registers hold history addresses 4,032 to 4,095 when the block's
+first token reaches them. A first match with an offset of 1 to 63 therefore
+takes dictionary bytes and never bytes of the previous block.
+
+A soft reset or a link drop stops a copy. The block ends ABORT or LINK as
+usual, and the flag stays clear, so the next dictionary block copies again.
+
+Shadow parity
+~~~~~~~~~~~~~
+
+Every shadow byte at address ``4096 - D`` or above is parity checked when it
+is read, whether for a copy, a bypass load or the read-back of a commit. A
+failure in a copy or a bypass load ends the block PARITY before its first
+token, so no byte of the block reaches the output. Any failure sets the
+engine's shadow parity failure bit, which stays set until the engine serves
+the next open. The bytes below ``4096 - D`` in the first row of a copy are
+not checked, because no offset reaches them.
+
+The parity bits are written into the history as read from the shadow, so a
+later history read checks the dictionary bytes again. The parity inject bit
+of CONTROL inverts them there as it does for every history write.
+
+Loading
+~~~~~~~
+
+The engine holds its own view of the dictionary (valid, length *D*,
+identifier and the parity failure bit) in registers that have no reset, so
+only a new configuration clears it, and then to no valid dictionary. It
+serves two requests from the register port, which cross to ``dec_clk`` by
+toggle handshakes (*hornbeam-lzd clock crossings*).
+
+An open is served only when no copy or bypass load is running. It makes the
+dictionary invalid, clears the parity failure bit and takes the new *D*.
+A commit makes the engine read the dictionary back from the shadow, compute
+its CRC-32 in address order and check its parity. It then makes the
+dictionary valid with the new identifier, clears the history flag and
+returns the CRC with its acknowledge. While either request waits, every
+dictionary header ends HEADER and no copy starts. The register port writes
+the shadow only while a load is open, and the engine never reads it for a
+copy then.
+
+A request is served only while ``dec_clk`` is out of reset. One that arrives
+during the reset waits and is served after it, and a read-back that the
+reset interrupts starts again.
+
+Dictionary across resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Dictionary after a reset of one domain
+
+   =================  ==============================================================
+   Reset alone        Dictionary
+   =================  ==============================================================
+   management         kept, unless a load was open. The open was then served, and
+                      with no commit to follow the stream has no valid dictionary
+   ``dec_clk``        shadow, valid bit, length and identifier kept. The history
+                      flag is cleared, so the next dictionary block copies. A
+                      waiting request is served after the reset
+   ``rx_clk``         kept. Open blocks end LINK as for any drop
+   ``tx_clk``         kept. The drop runs as usual
+   stream soft reset  kept. A copy in progress stops, the open block ends ABORT and
+                      the history flag is not set
+   board              every domain at once, so kept unless a load was open
+   =================  ==============================================================
+
+Copy cost
+~~~~~~~~~
+
+Every dictionary block costs 8 ``dec_clk`` cycles for its bypass load or up
+to 512 for a copy. A copy runs only after a block declared longer than
+61,440 bytes, a ``dec_clk`` reset or a commit. Resets and commits are rare,
+so in traffic the engine pays at most one 512-cycle copy per long block,
+which is at least 61,441 bytes of output. The table sets these cycles
+against the decode cycles of the output, at the engine's measured 5.9 bytes
+a cycle with one stream loaded and at its 2:1 floor of 24/7 (3.43) bytes a
+cycle.
+
+.. table:: Cost of shadow words
+
+   ==============================  ==========  ===============  =====  ===========
+   Case                            Rate        Decode cycles    Added  Cost
+                                   (bytes a
+                                   cycle)
+   ==============================  ==========  ===============  =====  ===========
+   copy after a 65,536-byte block  5.9         11,108           512    4.6 percent
+   copy after a 65,536-byte block  3.43        19,115           512    2.7 percent
+   copy after a 61,441-byte block  5.9         10,414           512    4.9 percent
+   copy after a 61,441-byte block  3.43        17,920           512    2.9 percent
+   bypass load, 1,024-byte block   3.43        299              8      2.7 percent
+   bypass load, 96-byte block      3.43        28               8      29 percent
+   ==============================  ==========  ===============  =====  ===========
+
+With a copy after every shortest long block, the engine floor on 2:1 data
+falls to 61,441 bytes in 18,432 cycles, which is 3.33 bytes a cycle. A
+96-byte dictionary block takes at most 36 cycles, which is 2.67 bytes a
+cycle. Both stay above the 2.14 bytes a cycle of the aggregate target, and
+the second also above the 2.22 that each engine must deliver to keep up with
+the egress on 96-byte blocks (776.9 MB/s over four engines). The 750 MB/s on
+2:1 data therefore holds for dictionary blocks.
+
 Egress link
 -----------
 
@@ -484,9 +684,20 @@ centre-aligned to the data using the egress PLL's 90-degree output.
    Code    Name   Beat
    ======  =====  ===========================================
    0x3     T      idle; the data lanes alternate 0xD and 0x4
-   0x5     H      header of a unit
-   0xA     P      payload of a unit
+   0xC     H      header of a unit
+   0xF     P      payload of a unit
    ======  =====  ===========================================
+
+Every egress frame-lane code holds its value over bit times 0 and 1 and
+over bit times 2 and 3, and the controller must decode it from bits 1 and 3
+only. The frame lane is an emulated LVDS25E output that reaches the pins
+later than the data lanes, and holding each bit for two bit times keeps
+bits 1 and 3 clear of its transitions (``doc/timing_budgets.rst``). The
+value 0x0 is not a code. The ODDRX2F cells hold every egress lane low while
+the egress is in reset, and the controller must not take such beats for
+units. A serializer with reversed bit order swaps T and H and
+leaves P unchanged, and its idle beats then show 0xB and 0x2 on the data
+lanes at one bit phase.
 
 Everything on the egress is sent as a *unit*: one header beat followed by
 its payload beats. A unit ends at the next H or T beat.
@@ -672,6 +883,46 @@ the ingress sets the rate (about 955 MB/s), and the floor is the required
 other match, because the copy unit replicates them within the word, so the
 floor holds for them as well.
 
+Incompressible data
+~~~~~~~~~~~~~~~~~~~
+
+On incompressible data the image must keep up with the ingress, so its
+output rate is the ingress payload rate less the block overhead. A
+65,536-byte incompressible block is 65,806 bytes on the link (a 12-byte
+header, the token byte, 257 extension bytes and the literals). The
+controller sends it as 257 frames of 256 bytes and one of 14 bytes. A frame
+takes two header beats, a beat for every 4 payload bytes or part of them
+and a check beat, so the block takes 17,226 beats of 8 ns (137.81 us) and
+its output leaves at 475.56 MB/s. The streams share the link, so this
+holds for any number of streams loaded. An engine needs only 1.36 bytes a
+``dec_clk`` cycle for its quarter of it with four streams loaded, and 5.43
+with one.
+
+``rate_incompressible`` sends 32 such blocks, which take 4,409.86 us on the
+link, and measures from the moment they are queued to the last trailer. Its
+floor allows for what the testbench adds to that time:
+
+.. table:: Allowances of the incompressible floor
+
+   ==================================  ================================================  =========
+   Allowance                           Derivation                                        Time (us)
+   ==================================  ================================================  =========
+   Forwarded clock of the testbench    up to 150 ppm offset and 50 ppm wander, slow      0.88
+   First frame                         waits at most two beats (a training marker)       0.02
+   Egress tail                         each stream may hold 63 words for a 64-word unit  2.28
+                                       plus its last 2, so 4 times 69 beats with
+                                       headers and trailers, 284 with credit units
+   Last frame through the engine       receiver, stream FIFO, engine and output FIFO,    1.00
+                                       assumed
+   ==================================  ================================================  =========
+
+The floor is therefore 2,097,152 bytes in 4,414.03 us, 475.1 MB/s. A run
+that keeps up also never leaves the controller short of credit, because a
+stream's 1,024 credits are far more than its share of the link (about 15
+words a microsecond) fills during a credit unit's round trip. The test
+therefore also fails when the controller, as it chooses its next frame,
+comes to a stream that has a frame ready and too few credits for it.
+
 Stream FIFO depth
 ~~~~~~~~~~~~~~~~~
 
@@ -687,7 +938,8 @@ from ``model/rates.py``, a fluid model that ignores frame and credit
 granularity. The stream FIFOs therefore hold 1,024
 words, and the image uses 154 block RAMs in the first release (16 for the
 stream FIFOs, 128 for the histories, 8 for the output FIFOs and 2 for the
-register port).
+register port). The dictionary shadows of the second release add 8, for
+162 of the device's 208 (78 percent).
 
 The 802 MB/s is a steady-state figure, taken from the end of each stream's
 second block to the end of its last. A run that starts with empty FIFOs is
@@ -701,11 +953,12 @@ Floorplan
 ---------
 
 The device has four rows of 52 block RAMs, at rows 22, 46, 70 and 82 of
-the placement grid. An engine takes 38 of them (32 history, 4 stream FIFO,
-2 output FIFO), so the image fills 154 of 208 sites, and every row could hold
-one engine's RAMs. The plan put engine *n* in the horizontal band around
-row *n*, with its stream FIFO at the left end of the band and its output FIFO
-at the right end. The flow leaves placement to nextpnr's static placer. Two
+the placement grid. An engine takes 40 of them (32 history, 4 stream FIFO,
+2 output FIFO, 2 dictionary shadow), so with the register port's 2 the
+image fills 162 of 208 sites, and every row could hold one engine's RAMs.
+The plan put engine *n* in the horizontal band around row *n*, with its
+stream FIFO at the left end of the band and its output FIFO at the right
+end. The flow leaves placement to nextpnr's static placer. Two
 constraints were tried and both made timing worse (``runs/pnr.md``): each
 engine's cells in a band around its row (``flow/floorplan.py``), and only
 each engine's block RAMs in one row with the logic free
@@ -713,7 +966,8 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-release placement (run 7, seed 1) is:
+placement of the first release (run 7, seed 1), which has no dictionary
+shadows, is:
 
 .. table:: Block RAM placement per engine, run 7, seed 1
 

@@ -173,26 +173,77 @@ side of that edge.
    Controller setup (or hold)                      0.32      assumed   HSIO technical note, GDDRX2_RX.ECLK.Centered,
                                                                        standing in for the controller
    Margin, data lanes                              0.17      derived   1.000 - 0.16 - 0.10 - 0.10 - 0.10 - 0.05 - 0.32
-   tx_frame LVDS25E output, later than LVDS        0.81      assumed   Trellis speed 8, PIO LVCMOS25 PADDO to PAD 1.766
-                                                                       as a stand-in for LVDS25E, which the database does
-                                                                       not list, less LVDS 0.959
-   Margin, frame lane, late side                   -0.64     derived   0.17 - 0.81
    ==============================================  ========  ========  ==================================================
 
 The data lanes keep 0.17 ns each side, most of which rests on assumed clock
-network figures. The frame lane does not close. Its codes 0x5 and 0xA
-change every bit time, so it needs the same eye as a data lane. Its emulated LVDS25E driver
-is two LVCMOS25 outputs, and if its delay is close to that of LVCMOS25 the
-frame bits reach the pins about 0.8 ns after the data bits, which is 0.4 of
-a bit time. A controller that samples every egress lane at one fixed phase
-of ``tx_clk_out`` would then sample the frame lane near its transitions.
-The pin plan is frozen, so the fix has to be a per-lane deskew in the
-controller's receiver (as the ingress receiver of this image does), or an
-output delay on the true LVDS lanes and the clock to match the frame lane,
-which has not been tried. A board measurement of the frame lane against
-``tx_clk_out`` must settle the figure. The CLKOS_FPHASE steps of 0.25 ns
-(``doc/clocking.rst``) can correct a measured offset of all lanes, but not
-the offset of one lane against the others.
+network figures. The CLKOS_FPHASE steps of 0.25 ns (``doc/clocking.rst``)
+can correct a measured offset of all lanes, but not the offset of one lane
+against the others.
+
+Frame lane
+~~~~~~~~~~
+
+``tx_frame`` is the 18th output pair of the right side, so it leaves through
+an emulated LVDS25E driver on a C/D pair, which is two LVCMOS25 outputs. Its
+ODDRX2F runs on the bank 2 ``tx_eclk`` buffer together with 8 data lanes
+(routed, run 7, seed 1), so its output buffer is the only part of its path
+that differs from a data lane. If that buffer is about as slow as LVCMOS25,
+the frame bits reach the pins about 0.8 ns after the data bits. The
+frame-lane codes therefore hold their value over bit times 0 and 1 and over
+bit times 2 and 3, and the controller decodes them from bits 1 and 3, which
+it samples on the falling edges of ``tx_clk_out``. Each bit pair of a code
+lasts two bit times, and its sample sits 3.000 ns after the pair opens and
+1.000 ns before it closes. A late frame lane moves the pair later against
+the sample, so it costs margin on the opening side and adds it on the
+closing side.
+
+.. table:: Egress frame lane, two-bit eye
+
+   ==============================================  ========  ========  ==================================================
+   Figure                                          Value     Kind      Source
+   ==============================================  ========  ========  ==================================================
+   Bit pair, bit times 0 and 1 or 2 and 3          4.000     derived   2 x 2.000
+   Sample after the pair opens                     3.000     derived   2.000 + 1.000, the middle of bit time 1 or 3
+   Sample before the pair closes                   1.000     derived   4.000 - 3.000
+   Losses each side, as for a data lane            0.83      derived   0.16 + 0.10 + 0.10 + 0.10 + 0.00 + 0.05 + 0.32
+                                                                       from the table above. The bank 2 to bank 3 term
+                                                                       is kept although ``tx_frame`` and ``tx_clk_out``
+                                                                       share bank 2.
+   tx_frame LVDS25E output, later than LVDS        0.81      assumed   Trellis speed 8, PIO LVCMOS25 PADDO to PAD 1.766
+                                                                       as a stand-in for LVDS25E, which the database does
+                                                                       not list, less LVDS 0.959
+   Margin, opening side                            1.36      derived   3.000 - 0.81 - 0.83
+   Margin, closing side                            0.98      derived   1.000 + 0.81 - 0.83
+   ==============================================  ========  ========  ==================================================
+
+The frame lane closes on the same assumed figures as the data lanes, with
+0.98 ns on its worse side. In release 1.0 every bit of a code could change,
+the frame lane needed the eye of a data lane, and the same figures left it
+0.64 ns short (0.17 - 0.81).
+
+Both margins rest on the assumed LVDS25E delay. Setting each margin line to
+zero gives the range of frame-lane delay that closes. ``tx_frame`` may reach
+the controller's pins from 0.17 ns before to 2.17 ns after the data lanes
+(0.83 - 1.000 and 3.000 - 0.83). A board measurement of ``tx_frame``
+against the data lanes at the controller must show its offset inside that
+range, and the margin is the distance to the nearer end. The early limit is
+the tight one, although an emulated driver is not expected to be faster
+than a true LVDS driver. A frame lane more than 0.17 ns early would let bit
+2 of a code reach the sample of bit 1.
+
+The controller must not use bits 0 and 2 of the frame lane, because they
+are sampled close to the lane's transitions. The top-level tests
+``frame_lane_late_four_streams``, ``frame_lane_late_short_frames`` and
+``frame_lane_late_credit_stall`` read the frame lane as a lane up to one bit
+time late gives it. Bits 0 and 2 are random, bits 1 and 3 are each their
+own bit or the bit before it, and every unit must still arrive and check.
+The three tests fail from the first units after reset (first error at
+5.8 us simulated, seed 1) with the codes of release 1.0, and also with H
+and P set to 0x9 and 0xA, which read right on bits 1 and 3 but change
+inside a bit pair. In the second case bits 1 and 3 come from a neighbouring
+bit of a different value. Every test that reads the lane without the delay,
+such as ``four_streams``, reports each beat whose code changes inside a bit
+pair.
 
 Credit line
 -----------
@@ -376,14 +427,18 @@ folder of run 7, seed 1 (commit dccbaff). The script reads ``pnr.log`` and
 ``report.json`` of the seed, loads ``routed.json`` into nextpnr-ecp5 to
 read the routed delays of the boundary nets, and prints one table. It fails
 on a missing or unrouted seed, on a falling ``spi_sck`` path that does not
-end at ``spi_miso``, on a ``spi_sck`` that does not enter a DCCA, and on a
-DDR cell that is not at its own pin. To refresh the figures for another
-seed, run it on that seed's folder, for example::
+end at ``spi_miso``, on a ``spi_sck`` that does not enter a DCCA, on a
+DDR cell that is not at its own pin, on an egress lane without an I/O
+standard, and on a ``tx_frame`` DDR cell that is not on ``tx_eclk``. To
+refresh the figures for another seed, run it on that seed's folder, for
+example::
 
     python3 flow/io_timing.py build/pnr/seed1
 
 Loading the routed design takes about one and a half minutes. These lines
-of the run 7, seed 1 output are the ones that the budgets use:
+of the run 7, seed 1 output are the ones that the budgets use. The two
+``tx_frame`` lines come from the second release's script, run again on the
+same seed folder, and every other line is unchanged by it:
 
 .. code-block:: text
 
@@ -400,6 +455,8 @@ of the run 7, seed 1 output are the ones that the budgets use:
    credit route, corner spread (ns)                          0.14  routed.json
    ingress lanes with the DDR cell at the pin              9 of 9  routed.json
    egress lanes with the DDR cell at the pin             18 of 18  routed.json
+   tx_frame / tx_data output standard              LVDS25E / LVDS  routed.json
+   tx_frame / tx_clk_out edge clock bank                    2 / 2  routed.json, its edge clock shared by 8 data lanes
    tx_eclk to bank 2 edge clock, pips                 4 (0.20 ns)  routed.json, nextpnr pip model
    tx_eclk to bank 3 edge clock, pips                 4 (0.20 ns)  routed.json, nextpnr pip model
    tx_eclk90 to bank 2 edge clock, pips               2 (0.10 ns)  routed.json, nextpnr pip model
@@ -417,7 +474,7 @@ simultaneous switching noise in banks 2, 3 and 7, the real channel of the
 board, and the controller's own transmitter and receiver, for which the
 ECP5 figures stand in. The global clock insertion of ``spi_sck``, the
 USRMCLK path and the LVDS25E output delay are allowances or stand-ins, and
-the frame lane's negative margin rests on the last of them. Metastability
+the frame lane's margins rest on the last of them. Metastability
 of the credit and reset synchronizers is not budgeted here, and the flash
 timing covers only this design's access through USRMCLK, not the device's
 own configuration read at power-up.

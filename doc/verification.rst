@@ -393,6 +393,73 @@ reset test checks.
                                  the next short block GOOD
    ============================  ========================================================  ===============
 
+.. table:: Short set, preset dictionary
+
+   ===========================  =======================================================  ================
+   Test                         Checks                                                   Covers
+   ===========================  =======================================================  ================
+   ``dict_basic``               a 4 KB dictionary on every stream, each loaded while     preset
+                                the previous stream decodes, RELEASE 0x00000420, every   dictionary
+                                block as its vector says, DICT_STATUS at the end
+   ``dict_lengths``             *D* of 1, 8, 4,092 and 4,096 on streams 0 to 3, and a    review row D2
+                                first match at every offset from 1 to 63 for each
+   ``dict_after_long_block``    a block of 61,448 bytes clears the history flag and the  review row D1
+                                next dictionary block copies, alone and back to back.
+                                One of 61,440 bytes keeps it, so the next block only
+                                loads the bypass
+   ``dict_header_errors``       no valid dictionary, a wrong identifier and byte 3       HEADER
+                                without the flag end HEADER with no shadow read
+   ``dict_reload_in_flight``    a reload while blocks of the old dictionary decode.      reload
+                                Each old block ends GOOD or HEADER and at least one of
+                                each is seen, then the new blocks end GOOD
+   ``dict_decode_reset``        an open during a decode reset stays pending, and a       review row D3,
+                                commit and data writes are refused until it is served.   first cycle
+                                The reset released in the first and second
+                                ``mgmt_clk`` cycle after an open and after a commit.
+                                A decode reset after 64 words of a copy, then a whole
+                                copy again
+   ``dict_mgmt_reset``          a management reset alone in mid-load leaves no valid     management
+                                dictionary, so dictionary blocks end HEADER. A core      reset, first
+                                PLL unlock keeps a committed one. A read in the first    cycle
+                                ``mgmt_clk`` cycle after each reset
+   ``dict_soft_reset``          a stream soft reset during a copy ends the block ABORT,  stream soft
+                                keeps the dictionary, and the retried block copies       reset
+                                again
+   ``dict_parity``              one word written with parity inject near the end,        review row D4
+                                every tail block ends PARITY by the copy and by the
+                                bypass load, and DICT_STATUS bit 1 until the next open
+   ``dict_load_crc``            refused opens and commit, the commit CRC against the     review row D5
+                                testbench's CRC-32, a word past *D* refused, and a
+                                short load whose count and CRC match the testbench's
+                                image of the shadow
+   ===========================  =======================================================  ================
+
+.. table:: Rate set, preset dictionary
+
+   ===========================  =======================================================  ================
+   Test                         Checks                                                   Covers
+   ===========================  =======================================================  ================
+   ``rate_dictionary``          four streams of dictionary blocks of 1 KB to 64 KB at    750 MB/s with
+                                2:1 with 4 KB dictionaries, at least 750 MB/s            dictionaries
+   ``rate_dictionary_copy``     every dictionary block follows a block longer than       750 MB/s with
+                                61,440 bytes and copies, at least 750 MB/s               copies
+   ``rate_dictionary_small``    96-byte dictionary blocks, each after the first only     review row D1
+                                loads the bypass, at least 750 MB/s
+   ===========================  =======================================================  ================
+
+The dictionaries of a rate test are loaded before its first frame, which
+starts the timed window.
+
+Each dictionary test counts the shadow words that the copy unit takes
+(``shadow_probe`` in ``sim/tb/tb_probes.svh``). A copy is one run of
+``512 - min(floor((4096 - D) / 8), 504)`` words and a bypass load a run of 8.
+The tests without a reset predict every run from the history flag rules of
+the specification and fail on any difference (``dict_reload_in_flight``
+those of the new dictionary's blocks). The reset tests expect a copy
+cut short, a whole copy, then bypass loads only, and ``dict_parity`` does
+not count runs. A 4 KB load takes 1.3 ms of simulated time, so each test
+loads only the dictionaries that it needs.
+
 .. table:: Long and rate sets
 
    =======================  =========================================================  ==================

@@ -113,8 +113,9 @@ MULTI_BIT = [
 
 # Registers that sample another domain without a synchronizer, because a
 # handshake keeps their source still while they load: module, register
-# pattern, source names ({instance} is the register's own instance and
-# {parent} the one above it), method and reason.
+# pattern, source patterns ({instance} is the register's own instance,
+# {parent} the one above it, {grandparent} the one above that and {index}
+# the last generate index in the instance path), method and reason.
 STABLE = [
     ("lzd_dcfifo", r"memory_data", ("{instance}.memory",), "dual-clock RAM read",
      "a word is read only after the Gray-coded write pointer, two flops and "
@@ -137,6 +138,28 @@ STABLE = [
     ("lzd_regs_spi", r"shift_out", ("{parent}.answer_data",), "toggle handshake",
      "answer_data is written with the answer toggle and is loaded into the "
      "shift register after the toggle has passed two spi_sck flops"),
+    ("lzd_regs_dict", r".*",
+     ("{grandparent}.spi.request_write", "{grandparent}.spi.request_address",
+      "{grandparent}.spi.request_data"),
+     "toggle handshake",
+     "the dictionary registers take a request only with the register file's "
+     "write strobe, two mgmt_clk flops after the toggle"),
+    ("lzd_regs_dict", r"crc", (r"(.+\.)?g_stream\[{index}\]\.engine\.dict\.commit_crc",),
+     "toggle handshake",
+     "the engine writes commit_crc a cycle before it toggles the commit "
+     "acknowledge, and the register takes it two mgmt_clk flops after the "
+     "toggle"),
+    ("lzd_dict", r"low_data|high_data", ("{instance}.low_memory", "{instance}.high_memory"),
+     "dual-clock RAM read",
+     "the engine reads the shadow only while no load is open, after the open "
+     "was refused data writes until its acknowledge, and a commit follows "
+     "the last data write"),
+    ("lzd_dict", r"length|identifier",
+     (r"(.+\.)?registers\.g_dict\[{index}\]\.dict\.(open|commit)_payload",),
+     "toggle handshake",
+     "the payload is written with its request toggle and held until the "
+     "acknowledge, and the engine loads it after the toggle has passed two "
+     "dec_clk flops"),
 ]
 
 # asynchronous clears from another domain that need no reset synchronizer
@@ -642,12 +665,17 @@ class Checker:
         netlist = self.netlist
         instance, _, register = name.rpartition(".")
         parent = instance.rpartition(".")[0]
+        grandparent = parent.rpartition(".")[0]
+        indices = re.findall(r"\[(\d+)\]", instance)
+        places = {"instance": re.escape(instance), "parent": re.escape(parent),
+                  "grandparent": re.escape(grandparent), "index": indices[-1] if indices else "none"}
         for stable_module, pattern, allowed, method, reason in STABLE:
             if module != stable_module or not re.fullmatch(pattern, register):
                 continue
-            allowed_names = {template.format(instance=instance, parent=parent).lstrip(".")
-                             for template in allowed}
-            if all(base_name(netlist.label(source)) in allowed_names for source in sources):
+            allowed_patterns = [template.format(**places).lstrip(".") for template in allowed]
+            if all(any(re.fullmatch(allowed_pattern, base_name(netlist.label(source)))
+                       for allowed_pattern in allowed_patterns)
+                   for source in sources):
                 return method, reason
         return None
 

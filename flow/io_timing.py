@@ -77,6 +77,9 @@ def dump_boundary(ctx, path):
                 ports[str(port_name)] = port.net.name
                 net_names.add(port.net.name)
         cells[name] = {"type": str(cell.type), "bel": str(cell.bel) if cell.bel else None, "ports": ports}
+        for key, value in cell.attrs:
+            if str(key) == "IO_TYPE":
+                cells[name]["io_type"] = str(value)
     nets = {}
     for name in sorted(net_names):
         nets[name] = describe_net(ctx, ctx.nets[name])
@@ -230,6 +233,29 @@ def collect(report, boundary):
         add(f"{label} lanes with the DDR cell at the pin", f"{placed} of {len(ports)}", "routed.json")
         if placed != len(ports):
             raise Unreadable(f"{len(ports) - placed} {label} lanes have no DDR cell at their pin")
+
+    # find the frame lane's standard and edge clock
+    standards = {}
+    for port in EGRESS_PORTS:
+        standard = boundary["cells"][f"{port}$tr_io"].get("io_type")
+        if standard is None:
+            raise Unreadable(f"{port} has no I/O standard in the routed design")
+        standards[port] = standard
+    data_standards = sorted({standards[port] for port in EGRESS_PORTS if port.startswith("tx_data")})
+    add("tx_frame / tx_data output standard", f"{standards['tx_frame']} / {', '.join(data_standards)}",
+        "routed.json")
+    edge = {}
+    for port in EGRESS_PORTS:
+        net = boundary["cells"][f"{port}$tr_io$IOL"]["ports"].get("ECLK")
+        match = re.fullmatch(r"(tx_eclk90|tx_eclk)\$eclk(\d+)_\d", net or "")
+        if match is None:
+            raise Unreadable(f"{port} DDR cell is not on a tx_eclk or tx_eclk90 edge clock ({net})")
+        edge[port] = (match.group(1), match.group(2))
+    if edge["tx_frame"][0] != "tx_eclk":
+        raise Unreadable(f"tx_frame DDR cell runs on {edge['tx_frame'][0]}, not on tx_eclk")
+    sharing = sum(edge[port] == edge["tx_frame"] for port in EGRESS_PORTS if port.startswith("tx_data"))
+    add("tx_frame / tx_clk_out edge clock bank", f"{edge['tx_frame'][1]} / {edge['tx_clk_out'][1]}",
+        f"routed.json, its edge clock shared by {sharing} data lanes")
 
     # count the edge clock pips, in nextpnr's own pip delays
     rx_clock = [user for user in boundary["nets"][net_of(boundary, "rx_clk_in$tr_io", "O")]["users"]

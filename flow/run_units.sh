@@ -22,6 +22,7 @@ run ingress sh sim/unit/ingress/run.sh verilator
 run supervisor sh sim/unit/supervisor/run.sh verilator
 run egress sh sim/unit/egress/run.sh
 run regs sh sim/unit/regs/run.sh
+run dict sh sim/unit/dict/run.sh
 wait
 
 # collect the results

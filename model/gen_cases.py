@@ -14,9 +14,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from lzdmodel import (MAX_BLOCK, Status, TokenWriter, compress, crc32, decode_block,  # noqa: E402
                       expand_tokens, find_sequences, make_block, pack_header, scan_tokens)
-from lzdmodel import HEADER_BYTES  # noqa: E402
+from lzdmodel import HEADER_BYTES, MAX_OFFSET, Dictionary, length_code  # noqa: E402
 from lzdmodel import synth  # noqa: E402
-from lzdmodel.vectors import GENERATED_LINE, format_case  # noqa: E402
+from lzdmodel.dictionary import LONG_BLOCK  # noqa: E402
+from lzdmodel.vectors import (GENERATED_LINE, NO_DICTIONARY, format_case,  # noqa: E402
+                              format_dictionary, read_vectors)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -398,6 +400,291 @@ def build_copy_hazards():
     return cases
 
 
+# preset dictionary
+
+def make_dictionary(name, identifier, length, seed):
+    """Random-looking bytes with repeats, so that matches into them are found."""
+    return Dictionary(synth.copy_model(length, 0.5, seed), identifier, name)
+
+
+class DictionaryWriter:
+    """Tokens of a dictionary block that keep count of P, so offsets stay legal."""
+
+    def __init__(self, rng, dictionary):
+        self.rng = rng
+        self.dictionary = dictionary
+        self.writer = TokenWriter()
+        self.written = 0
+        self.marks = []
+
+    def limit(self, literal_count=0):
+        """Largest offset after literal_count more literals, P + D."""
+        return min(self.written + literal_count + self.dictionary.length, MAX_OFFSET)
+
+    def token(self, literal_count, offset, length, *, mark=False):
+        if not 1 <= offset <= self.limit(literal_count):
+            raise SystemExit(f"gen_cases: offset {offset} past P + D = "
+                             f"{self.limit(literal_count)}")
+        if mark:
+            # keep where the offset field lies, to break it later
+            extension = length_code(literal_count)[1]
+            self.marks.append(len(self.writer.data) + 1 + len(extension) + literal_count)
+        self.writer.token(self.rng.randbytes(literal_count), offset, length)
+        self.written += literal_count + length
+
+    def from_dictionary(self, literal_count, source, length, **options):
+        """A match whose source starts at dictionary byte source."""
+        offset = self.written + literal_count + self.dictionary.length - source
+        self.token(literal_count, offset, length, **options)
+
+    def straddle(self, literal_count, before, length):
+        """A match that starts the given number of bytes before the dictionary's end
+        and runs on into the block."""
+        self.from_dictionary(literal_count, self.dictionary.length - before, length)
+
+    def filler(self):
+        """A short token inside the block, or into the dictionary when the block is empty."""
+        literal_count = self.rng.randint(0, 6)
+        offset = self.rng.randint(1, min(self.limit(literal_count), 4096))
+        self.token(literal_count, offset, self.rng.randint(4, 24))
+
+    def tokens(self):
+        return self.writer.getvalue() + TokenWriter().last(
+            self.rng.randbytes(self.rng.randint(0, 8))).getvalue()
+
+
+def dictionary_case(name, tokens, dictionary, status=Status.GOOD):
+    return name, make_block(tokens, dictionary=dictionary), status, dictionary
+
+
+def encoded_rest(dictionary, opening, size, seed, literal_probability=0.45):
+    """Hand-built opening tokens, then encoded data up to size output bytes."""
+    head = expand_tokens(opening, dictionary)
+    history = dictionary.data + head
+    data = synth.copy_model(size - len(head), literal_probability, seed, prefix=history)
+    writer = TokenWriter().raw(opening)
+    anchor = 0
+    for start, end, offset, length in find_sequences(data, dictionary=history):
+        writer.token(data[start:end], offset, length)
+        anchor = end + length
+    return writer.last(data[anchor:]).getvalue()
+
+
+def dictionary_reads(tokens, dictionary):
+    """(source start, source end) in dictionary bytes of every match that reads it."""
+    reads = []
+    written = 0
+    for token in tokens:
+        written += token.literals
+        if token.offset > written:
+            start = dictionary.length - (token.offset - written)
+            reads.append((start, min(dictionary.length, start + token.match_length)))
+        written += token.match_length
+    return reads
+
+
+def check_dictionary_file(items, parts=8):
+    """Parts of each dictionary that its GOOD cases read, by dictionary name."""
+    read = {}
+    for item in items:
+        if isinstance(item, Dictionary) or item[2] is not Status.GOOD:
+            continue
+        dictionary = item[3]
+        for start, end in dictionary_reads(scan_tokens(item[1], dictionary), dictionary):
+            size = dictionary.length // parts
+            read.setdefault(dictionary.name, set()).update(
+                range(start // size, (end - 1) // size + 1))
+    return read
+
+
+def build_dict_basic():
+    items = []
+    for stream in range(4):
+        rng = random.Random(1400 + stream)
+        dictionary = make_dictionary(f"basic_s{stream}", 0x10 + stream, 4096, 1410 + stream)
+        items.append(dictionary)
+
+        # encode data that copies from the dictionary
+        size = 3072 + 1024 * stream
+        _, block, _ = synth.compressible(size, 2.0, 1420 + stream, dictionary=dictionary)
+        items.append((f"s{stream}_0", block, Status.GOOD, dictionary))
+
+        # read every 512-byte part of the dictionary
+        writer = DictionaryWriter(rng, dictionary)
+        for part in range(8):
+            for _ in range(6):
+                source = 512 * part + rng.randint(0, 480)
+                writer.from_dictionary(rng.randint(0, 3), source, rng.randint(8, 32))
+                writer.filler()
+        items.append(dictionary_case(f"s{stream}_1", writer.tokens(), dictionary))
+
+        # straddle the dictionary end, and read byte 0 at offset P + D
+        writer = DictionaryWriter(rng, dictionary)
+        writer.from_dictionary(0, 0, 16)
+        for index in range(60):
+            before = rng.randint(1, 64)
+            writer.straddle(rng.randint(0, 4), before, before + rng.randint(1, 24))
+            writer.filler()
+            if index % 15 == 14:
+                writer.from_dictionary(rng.randint(0, 2), 0, rng.randint(4, 12))
+        items.append(dictionary_case(f"s{stream}_2", writer.tokens(), dictionary))
+
+        # mix every kind of offset
+        writer = DictionaryWriter(rng, dictionary)
+        while writer.written < 7000 + 256 * stream:
+            kind = rng.randrange(5)
+            literal_count = rng.randint(0, 6)
+            length = rng.randint(4, 28)
+            if kind == 0:
+                writer.from_dictionary(literal_count, rng.randrange(4096 - length), length)
+            elif kind == 1:
+                writer.straddle(literal_count, rng.randint(1, length - 1), length)
+            elif kind == 2 and writer.written > 64:
+                writer.token(literal_count, rng.randint(1, 63), length)
+            elif kind == 3 and writer.written > 64:
+                writer.token(literal_count, rng.randint(64, writer.written), length)
+            else:
+                writer.token(literal_count, writer.limit(literal_count), length)
+        items.append(dictionary_case(f"s{stream}_3", writer.tokens(), dictionary))
+
+        # break one offset to P + D + 1, all else as in a good block
+        writer = DictionaryWriter(rng, dictionary)
+        while writer.written < 1024 + 512 * stream:
+            writer.filler()
+        writer.from_dictionary(rng.randint(0, 5), 0, 8, mark=True)
+        for _ in range(12):
+            writer.filler()
+        good_block = make_block(writer.tokens(), dictionary=dictionary)
+        broken = bytearray(good_block)
+        field = HEADER_BYTES + writer.marks[0]
+        offset = int.from_bytes(broken[field:field + 2], "little") + 1
+        broken[field:field + 2] = offset.to_bytes(2, "little")
+        items.append((f"s{stream}_4", bytes(broken), Status.OFFSET, dictionary))
+
+    # every 512-byte part of every dictionary is read
+    for name, parts in check_dictionary_file(items).items():
+        if parts != set(range(8)):
+            raise SystemExit(f"gen_cases: {name}: parts {sorted(set(range(8)) - parts)} unread")
+    return items
+
+
+def build_dict_lengths():
+    items = []
+    for number, length in enumerate((1, 8, 4092, 4096), start=1):
+        rng = random.Random(1500 + length)
+        dictionary = make_dictionary(f"len_{length}", number, length, 1510 + number)
+        items.append(dictionary)
+        for offset in range(1, 64):
+            # reach the dictionary tail at offset k, after k - D literals if D < k
+            writer = DictionaryWriter(rng, dictionary)
+            literal_count = max(0, offset - length)
+            writer.token(literal_count, offset, 4 + (7 * offset) % 29)
+            for _ in range(rng.randint(2, 5)):
+                writer.filler()
+            tokens = writer.tokens()
+            if len(expand_tokens(tokens, dictionary)) >= 200:
+                raise SystemExit(f"gen_cases: d{length}_o{offset} is not a short block")
+            items.append(dictionary_case(f"d{length}_o{offset}", tokens, dictionary))
+    return items
+
+
+def after_long_block(name, dictionary, seed):
+    """First token with no literals and offset D = P + D, then more tokens."""
+    rng = random.Random(seed)
+    writer = DictionaryWriter(rng, dictionary)
+    writer.token(0, dictionary.length, 40)
+    for _ in range(40):
+        writer.filler()
+    writer.from_dictionary(1, 0, 8)
+    return dictionary_case(name, writer.tokens(), dictionary)
+
+
+def build_dict_after_long_block():
+    dictionary = make_dictionary("long_dict", 0x21, 4096, 1601)
+    items = [dictionary]
+    for size, seed in ((61448, 1610), (LONG_BLOCK, 1620)):
+        data = synth.copy_model(size, 0.5, seed)
+        items.append((f"long_{size}", compress(data), Status.GOOD))
+        items.append(after_long_block(f"after_{size}", dictionary, seed + 1))
+    return items
+
+
+def build_dict_header_errors():
+    rng = random.Random(1700)
+    dictionary = make_dictionary("hdr_dict", 0x31, 256, 1701)
+    writer = DictionaryWriter(rng, dictionary)
+    writer.from_dictionary(0, 100, 24)
+    for _ in range(12):
+        writer.filler()
+    tokens = writer.tokens()
+    output = expand_tokens(tokens, dictionary)
+    plain = TokenWriter().token(rng.randbytes(20), 7, 30).last(rng.randbytes(5)).getvalue()
+    plain_output = expand_tokens(plain)
+
+    header = pack_header(0, len(output), crc32(output), 0x01, 0x31)
+    wrong = pack_header(0, len(output), crc32(output), 0x01, 0x32)
+    byte3 = pack_header(0, len(plain_output), crc32(plain_output), 0x00, 0x31)
+    return [
+        dictionary,
+        ("no_dict", header + tokens, Status.HEADER, NO_DICTIONARY),
+        ("wrong_id", wrong + tokens, Status.HEADER, dictionary),
+        ("byte3_no_flag", byte3 + plain, Status.HEADER, dictionary),
+        ("good", header + tokens, Status.GOOD, dictionary),
+    ]
+
+
+def opening_from_dictionary(rng, dictionary, *, tail=None):
+    """First token of a block that reads the dictionary."""
+    writer = DictionaryWriter(rng, dictionary)
+    if tail is not None:
+        writer.from_dictionary(tail, dictionary.length - 16, 16)
+    else:
+        length = rng.randint(8, 40)
+        source = rng.randrange(max(1, dictionary.length - length))
+        writer.from_dictionary(rng.randint(0, 8), source, length)
+    return writer.writer.getvalue()
+
+
+def build_dict_reload():
+    items = []
+    for label, identifier, count in (("a", 0x41, 8), ("b", 0x42, 4)):
+        rng = random.Random(1800 + identifier)
+        dictionary = make_dictionary(f"reload_{label}", identifier, 2048, 1810 + identifier)
+        items.append(dictionary)
+        for index in range(count):
+            opening_tokens = opening_from_dictionary(rng, dictionary)
+            tokens = encoded_rest(dictionary, opening_tokens, rng.randint(2048, 4096),
+                                  rng.randrange(1 << 30))
+            items.append(dictionary_case(f"{label}_{index}", tokens, dictionary))
+    return items
+
+
+def build_dict_resets():
+    rng = random.Random(1900)
+    reset = make_dictionary("reset_dict", 0x51, 4096, 1901)
+    short = make_dictionary("short_dict", 0x52, 100, 1902)
+    items = [reset, short]
+    for index in range(12):
+        opening_tokens = opening_from_dictionary(rng, reset)
+        tokens = encoded_rest(reset, opening_tokens, rng.randint(4096, 16384),
+                              rng.randrange(1 << 30))
+        items.append(dictionary_case(f"r_{index}", tokens, reset))
+    for index in range(4):
+        opening_tokens = opening_from_dictionary(rng, short)
+        tokens = encoded_rest(short, opening_tokens, rng.randint(1024, 4096),
+                              rng.randrange(1 << 30))
+        items.append(dictionary_case(f"s_{index}", tokens, short))
+    for index in range(4):
+        data = synth.copy_model(rng.randint(1024, 4096), 0.45, rng.randrange(1 << 30))
+        items.append((f"plain_{index}", compress(data), Status.GOOD))
+    for index, literal_count in enumerate((0, 3, 8, 13)):
+        opening_tokens = opening_from_dictionary(rng, reset, tail=literal_count)
+        tokens = encoded_rest(reset, opening_tokens, rng.randint(1024, 4096),
+                              rng.randrange(1 << 30))
+        items.append(dictionary_case(f"tail_{index}", tokens, reset))
+    return items
+
+
 FILES = [
     ("sizes.vec", build_sizes),
     ("basic.vec", build_basic),
@@ -411,6 +698,12 @@ FILES = [
     ("malformed.vec", build_malformed),
     ("precedence.vec", build_precedence),
     ("copy_hazards.vec", build_copy_hazards),
+    ("dict_basic.vec", build_dict_basic),
+    ("dict_lengths.vec", build_dict_lengths),
+    ("dict_after_long_block.vec", build_dict_after_long_block),
+    ("dict_header_errors.vec", build_dict_header_errors),
+    ("dict_reload.vec", build_dict_reload),
+    ("dict_resets.vec", build_dict_resets),
 ]
 
 
@@ -422,11 +715,11 @@ def with_tag(block, tag):
     return struct.pack("<H", tag) + block[2:]
 
 
-def summary_row(file_name, name, block):
-    result = decode_block(block)
+def summary_row(file_name, name, block, dictionary=None):
+    result = decode_block(block, dictionary)
     if result.status is not Status.GOOD:
         return f"{file_name},{name},{result.status.name},{result.declared},{len(block)},,,"
-    tokens = scan_tokens(block)
+    tokens = scan_tokens(block, dictionary)
     ratio = result.declared / len(block)
     per_token = sum(token.input_bytes for token in tokens) / len(tokens)
     largest = max(token.offset for token in tokens)
@@ -438,22 +731,38 @@ def write_cases(folder, *, verbose=True):
     folder.mkdir(parents=True, exist_ok=True)
     summary = [GENERATED_LINE,
                "file,case,status,declared,compressed,ratio,tokens,input_per_token,max_offset"]
+    known = {}
     for number, (file_name, builder) in enumerate(FILES, start=1):
         started = time.monotonic()
         text = [GENERATED_LINE + "\n"]
         names = set()
-        for index, (name, block, status) in enumerate(builder()):
+        index = 0
+        for item in builder():
+            # write a dictionary record
+            if isinstance(item, Dictionary):
+                text.append(format_dictionary(item))
+                continue
+
+            name, block, status = item[:3]
+            dictionary = item[3] if len(item) > 3 else None
             if name in names:
                 raise SystemExit(f"gen_cases: duplicate case {name} in {file_name}")
             names.add(name)
             block = with_tag(block, number << 10 | index)
-            found = decode_block(block)
+            index += 1
+            used = dictionary if isinstance(dictionary, Dictionary) else None
+            found = decode_block(block, used)
             if found.status != status:
                 raise SystemExit(f"gen_cases: {file_name} {name}: model gives "
                                  f"{found.status.name} ({found.reason}), case wants "
                                  f"{Status(status).name}")
-            text.append(format_case(name, block))
-            summary.append(summary_row(file_name, name, block))
+            text.append(format_case(name, block, used,
+                                    dictionary_line=None if used else dictionary))
+            summary.append(summary_row(file_name, name, block, used))
+
+        # read the file back strictly, which also keeps dictionary names unique
+        dictionaries, _ = read_vectors("".join(text), known)
+        known.update((dictionary.name, dictionary) for dictionary in dictionaries)
         (folder / file_name).write_text("".join(text))
         if verbose:
             print(f"gen_cases: wrote {file_name}, cases: {len(names)}, "
@@ -548,6 +857,67 @@ def write_rate(folder, blocks):
               f"{time.monotonic() - started:.1f} s)")
 
 
+def rate_dictionary_block(kind, index, dictionary, rng, seed):
+    """One block of a dictionary rate kind, with the dictionary it uses or None."""
+    if kind == "rate_dictionary_small":
+        # try seeds until 96 bytes compress 2.0 to 2.13:1, as the plain small blocks do
+        while True:
+            seed += 1
+            data = synth.copy_model(96, 0.4, seed, prefix=dictionary.data)
+            block = compress(data, dictionary=dictionary)
+            if 45 <= len(block) <= 48:
+                return block, dictionary, seed
+    if kind == "rate_dictionary_copy" and index // 4 % 2 == 0:
+        size = rng.randint(LONG_BLOCK + 1, MAX_BLOCK)
+        _, block, _ = synth.compressible(size, 2.0, seed)
+        return block, None, seed
+    size = rng.randint(1024, MAX_BLOCK)
+    _, block, _ = synth.compressible(size, 2.0, seed, dictionary=dictionary)
+    return block, dictionary, seed
+
+
+def write_rate_dictionary(folder, blocks, small_blocks):
+    """Dictionary rate kinds, block i on stream i mod 4 with that stream's dictionary."""
+    folder.mkdir(parents=True, exist_ok=True)
+    kinds = [("rate_dictionary", "rdict", 0x60, blocks),
+             ("rate_dictionary_copy", "rcopy", 0x70, blocks),
+             ("rate_dictionary_small", "rsmall", 0x80, small_blocks)]
+    for number, (kind, prefix, identifier, count) in enumerate(kinds, start=1):
+        started = time.monotonic()
+        rng = random.Random(20000 + number)
+        dictionaries = [make_dictionary(f"{prefix}_s{stream}", identifier + stream, 4096,
+                                        20000 + 100 * number + stream) for stream in range(4)]
+        path = folder / f"{kind}.vec"
+        compressed = 0
+        decompressed = 0
+        reaching = 0
+        seed = 100000 * number
+        with path.open("w") as handle:
+            handle.write(GENERATED_LINE + "\n")
+            for dictionary in dictionaries:
+                handle.write(format_dictionary(dictionary))
+            for index in range(count):
+                seed += 1
+                block, used, seed = rate_dictionary_block(kind, index, dictionaries[index % 4],
+                                                          rng, seed)
+                block = with_tag(block, index)
+                declared = decode_block(block, used).declared
+                if 2 * len(block) > declared:
+                    raise SystemExit(f"gen_cases: {kind} block {index} is not 2:1")
+                if used is not None and dictionary_reads(scan_tokens(block, used), used):
+                    reaching += 1
+                compressed += len(block)
+                decompressed += declared
+                handle.write(format_case(str(index), block, used))
+        dictionary_blocks = count // 2 if kind == "rate_dictionary_copy" else count
+        if reaching < dictionary_blocks:
+            raise SystemExit(f"gen_cases: {kind}: {dictionary_blocks - reaching} dictionary "
+                             "blocks do not read their dictionary")
+        print(f"gen_cases: wrote {path} ({count} blocks, {decompressed} bytes, "
+              f"ratio {decompressed / compressed:.3f}, {time.monotonic() - started:.1f} s)",
+              flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the hornbeam-lzd test vectors.")
     parser.add_argument("--check", action="store_true",
@@ -558,10 +928,13 @@ def main():
                         help="write full-length rate vectors into OUTDIR instead")
     parser.add_argument("--blocks", type=int, default=32,
                         help="65,536-byte blocks per rate file")
+    parser.add_argument("--small-blocks", type=int, default=2000,
+                        help="96-byte dictionary blocks in rate_dictionary_small.vec")
     args = parser.parse_args()
 
     if args.rate:
         write_rate(args.rate, args.blocks)
+        write_rate_dictionary(args.rate, args.blocks, args.small_blocks)
         return 0
 
     if not args.check:

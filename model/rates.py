@@ -8,8 +8,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import random  # noqa: E402
+
 from lzdmodel import HEADER_BYTES, MAX_BLOCK, length_code, scan_tokens  # noqa: E402
 from lzdmodel import synth  # noqa: E402
+from lzdmodel.dictionary import (BYPASS_ROWS, DICTIONARY_MAX, clears_history_flag,  # noqa: E402
+                                 shadow_words)
 
 DEC_MHZ = 87.5
 LINK_MHZ = 125.0
@@ -240,11 +244,160 @@ def _share(totals, limits, amount):
         open_streams = next_open
 
 
+# preset dictionary
+
+def dictionary_blocks(kind, count, seed=1):
+    """(output bytes, shadow cycles) of each block of one stream of a dictionary rate kind.
+
+    The blocks are exactly 2:1, with sizes drawn from the ranges of the
+    rate vectors. A copy runs for the first dictionary block after the
+    commit and for every one behind a block longer than 61,440 bytes.
+    """
+    rng = random.Random(seed)
+    blocks = []
+    history_flag = False
+    for index in range(count):
+        if kind == "rate_dictionary_small":
+            size, dictionary = 96, True
+        elif kind == "rate_dictionary_copy" and index % 2 == 0:
+            size, dictionary = rng.randint(61441, MAX_BLOCK), False
+        else:
+            size, dictionary = rng.randint(1024, MAX_BLOCK), True
+        cycles = 0
+        if dictionary:
+            cycles = shadow_words(DICTIONARY_MAX, history_flag)
+            history_flag = True
+        if clears_history_flag(size):
+            history_flag = False
+        blocks.append((size, cycles))
+    return blocks
+
+
+def dictionary_case(kind, count, engine_rate, *, shadow=True, step_us=0.02):
+    """Four streams in phase, each sending count blocks of a dictionary rate kind.
+
+    The fluid model of fifo_case: the ingress payload and the egress are
+    shared equally by the streams that can use them, the stream FIFOs
+    hold 1,024 words, and an engine spends its shadow cycles before a
+    block's first token and then decodes at engine_rate bytes a cycle as
+    far as its input allows. Returns the aggregate output rate in MB/s
+    from time zero to the last block, the rate from the moment every
+    stream has delivered its first block, and the engine cycles a stream
+    spent on shadow words.
+    """
+    blocks = dictionary_blocks(kind, count)
+    if not shadow:
+        blocks = [(size, 0) for size, _ in blocks]
+    sizes = [size for size, _ in blocks]
+    ingress_rate = ingress_payload_mbps()
+    egress_rate = egress_mbps(96 if kind == "rate_dictionary_small" else MAX_BLOCK)
+    capacity = 1024 * WORD_BYTES
+    cycles_per_step = DEC_MHZ * step_us
+    total_in = sum(size / 2 for size in sizes)
+    total_out = sum(sizes)
+
+    sent = [0.0] * ENGINES
+    consumed = [0.0] * ENGINES
+    produced = [0.0] * ENGINES
+    delivered = [0.0] * ENGINES
+    index = [0] * ENGINES
+    within = [0.0] * ENGINES
+    waiting = [float(blocks[0][1])] * ENGINES
+    time_us = 0.0
+    first_done = None
+
+    while min(delivered) < total_out - 1e-6:
+        # share the ingress
+        room = [min(capacity - (sent[s] - consumed[s]), total_in - sent[s])
+                for s in range(ENGINES)]
+        _share(sent, room, ingress_rate * step_us)
+
+        # run the engines, shadow words first
+        for s in range(ENGINES):
+            budget = cycles_per_step
+            while budget > 1e-9 and index[s] < count:
+                if waiting[s] > 0:
+                    spent = min(budget, waiting[s])
+                    waiting[s] -= spent
+                    budget -= spent
+                    continue
+                size = sizes[index[s]]
+                space = OUTPUT_FIFO_BYTES - (produced[s] - delivered[s])
+                available = 2 * (sent[s] - consumed[s])
+                take = max(0.0, min(budget * engine_rate, size - within[s], space, available))
+                if take <= 1e-9:
+                    break
+                within[s] += take
+                produced[s] += take
+                consumed[s] += take / 2
+                budget -= take / engine_rate
+                if within[s] >= size - 1e-9:
+                    index[s] += 1
+                    within[s] = 0.0
+                    if index[s] < count:
+                        waiting[s] = float(blocks[index[s]][1])
+
+        # share the egress
+        backlog = [produced[s] - delivered[s] for s in range(ENGINES)]
+        _share(delivered, backlog, egress_rate * step_us)
+        time_us += step_us
+        if first_done is None and min(delivered) >= sizes[0] - 1e-6:
+            first_done = (time_us, sum(delivered))
+
+    steady = (ENGINES * total_out - first_done[1]) / (time_us - first_done[0])
+    return ENGINES * total_out / time_us, steady, sum(cycles for _, cycles in blocks)
+
+
+def dictionary_rows(row, count, small_count):
+    """Rate of the three dictionary kinds with and without their shadow cycles."""
+    floor = 1 / (1 / 6 + 1 / 8)
+    for kind, blocks, step in (("rate_dictionary", count, 0.02),
+                               ("rate_dictionary_copy", count, 0.02),
+                               ("rate_dictionary_small", small_count, 0.005)):
+        for rate_name, engine_rate in (("2:1 floor", floor), ("5.9 B/cycle", 5.9)):
+            with_copy, steady, cycles = dictionary_case(kind, blocks, engine_rate,
+                                                        step_us=step)
+            without, steady_without, _ = dictionary_case(kind, blocks, engine_rate,
+                                                         shadow=False, step_us=step)
+            sizes = [size for size, _ in dictionary_blocks(kind, blocks)]
+            decode = sum(sizes) / engine_rate
+            row(f"{kind}, engine at {rate_name}", "750 MB/s", f"{with_copy:.1f} MB/s",
+                f"{without:.1f} without shadow words; after the first block {steady:.1f} and "
+                f"{steady_without:.1f}; {cycles} shadow cycles a stream, "
+                f"{100 * cycles / decode:.2f} % of its {decode:.0f} decode cycles")
+
+
+def shadow_rows(row):
+    """Shadow-word cost against the decode cycles of one block."""
+    floor = 1 / (1 / 6 + 1 / 8)
+    copy = shadow_words(DICTIONARY_MAX, False)
+    for size in (MAX_BLOCK, 61441):
+        for rate in (5.9, floor):
+            decode = size / rate
+            row(f"Copy after a {size:,}-byte block at {rate:.2f} B/cycle", "",
+                f"{100 * copy / decode:.1f} %", f"{copy} cycles against {decode:.0f}")
+    for size in (1024, 96):
+        decode = size / floor
+        row(f"Bypass load, {size:,}-byte block at the 2:1 floor", "",
+            f"{100 * BYPASS_ROWS / decode:.1f} %", f"{BYPASS_ROWS} cycles against {decode:.0f}")
+    rate = 61441 / (61441 / floor + copy)
+    row("Engine floor with a copy after every 61,441-byte block", "", f"{rate:.3f} B/cycle",
+        f"{rate * DEC_MHZ:.0f} MB/s")
+    cycles = math.ceil(96 / floor) + BYPASS_ROWS
+    row("96-byte dictionary block at the 2:1 floor", "", f"{96 / cycles:.3f} B/cycle",
+        f"{cycles} cycles, {4 * 96 / cycles * DEC_MHZ:.0f} MB/s over four engines")
+
+
 # report
 
 def main():
     parser = argparse.ArgumentParser(description="Compute the rate and margin figures.")
-    parser.add_argument("--quick", action="store_true", help="skip the FIFO simulation")
+    parser.add_argument("--quick", action="store_true",
+                        help="skip the FIFO and dictionary simulations")
+    parser.add_argument("--blocks", type=int, default=32,
+                        help="blocks of the dictionary rate kinds, as RATE_BLOCKS")
+    parser.add_argument("--small-blocks", type=int, default=2000,
+                        help="blocks of rate_dictionary_small")
     args = parser.parse_args()
 
     rows = []
@@ -317,6 +470,10 @@ def main():
         _, _, from_start = fifo_case(1024, blocks=2)
         row("FIFO case, 1024 words, 2 blocks a stream", "", f"{from_start:.1f} MB/s",
             "from empty FIFOs, as RATE_BLOCKS=8 runs it")
+
+    shadow_rows(row)
+    if not args.quick:
+        dictionary_rows(row, args.blocks // ENGINES, args.small_blocks // ENGINES)
 
     widths = [max(len(str(entry[column])) for entry in rows + [("Figure", "Specification",
                                                                 "Model", "Note")])

@@ -130,6 +130,11 @@ if [ "$mode" != findings ]; then
   run copy_pipeline_short_window copy_pipeline fail MUTATION=1
   run copy_pipeline_early_ram_data copy_pipeline fail MUTATION=2
   run copy_pipeline_lanes_in_c5 copy_pipeline fail MUTATION=3
+  run copy_pipeline_dictionary copy_pipeline pass DICTIONARY=1
+  run copy_pipeline_dict_flag copy_pipeline fail DICTIONARY=1 MUTATION=4
+  run copy_pipeline_dict_flag_bytes copy_pipeline fail DICTIONARY=1 MUTATION=4 REGION_CHECK=0
+  run copy_pipeline_dict_layout copy_pipeline fail DICTIONARY=1 MUTATION=5
+  run copy_pipeline_dict_layout_bytes copy_pipeline fail DICTIONARY=1 MUTATION=5 REGION_CHECK=0
 fi
 
 # the specification as written, one rule at a time

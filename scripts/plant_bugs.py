@@ -795,8 +795,10 @@ def rtl_files(root, unit):
     base = root / "rtl"
     if unit:
         base = base / unit
+        if base.is_file() and base.suffix == ".sv":
+            return [base]
         if not base.is_dir():
-            raise PlantError(f"no folder {base.relative_to(root)}")
+            raise PlantError(f"no folder or RTL file {base.relative_to(root)}")
     return sorted(path for path in base.rglob("*.sv") if path.is_file())
 
 

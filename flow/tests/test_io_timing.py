@@ -69,6 +69,11 @@ def boundary():
         x = 0 if port in INGRESS else 126
         cells[f"{port}$tr_io"] = {"type": "TRELLIS_IO", "bel": f"X{x}/Y{10 + index}/PIOA", "ports": {}}
         cells[f"{port}$tr_io$IOL"] = {"type": "IOLOGIC", "bel": f"X{x}/Y{10 + index}/IOLOGICA", "ports": {}}
+        if port in EGRESS:
+            lane = EGRESS.index(port)
+            cells[f"{port}$tr_io"]["io_type"] = "LVDS25E" if port == "tx_frame" else "LVDS"
+            clock = "tx_eclk90$eclk2_1" if port == "tx_clk_out" else f"tx_eclk$eclk{2 if lane < 8 or lane == 16 else 3}_0"
+            cells[f"{port}$tr_io$IOL"]["ports"]["ECLK"] = clock
 
     # edge clocks
     pad("rx_clk_in", "O", "X0/Y44/PIOC", [user("rx_eclk_sync", "ECLKSYNCB", "ECLKI", "X0/Y46/ECLKSYNC0_BK7", 250)])
@@ -121,7 +126,26 @@ def test_figures_of_a_good_seed(tmp_path):
     assert figure(result.stdout, "ingress lanes with the DDR cell at the pin") == "9 of 9"
     assert figure(result.stdout, "egress lanes with the DDR cell at the pin") == "18 of 18"
     assert figure(result.stdout, "tx_eclk to bank 3 edge clock, pips") == "4 (0.20 ns)"
-    assert "io_timing: 19 figures" in result.stdout
+    assert figure(result.stdout, "tx_frame / tx_data output standard") == "LVDS25E / LVDS"
+    assert figure(result.stdout, "tx_frame / tx_clk_out edge clock bank") == "2 / 2"
+    assert "its edge clock shared by 8 data lanes" in result.stdout
+    assert "io_timing: 21 figures" in result.stdout
+
+
+def test_frame_lane_on_the_clock_edge_clock_fails(tmp_path):
+    data = boundary()
+    data["cells"]["tx_frame$tr_io$IOL"]["ports"]["ECLK"] = "tx_eclk90$eclk2_1"
+    result = run(*write_seed(tmp_path, boundary_data=data))
+    assert result.returncode == 1
+    assert "tx_frame DDR cell runs on tx_eclk90" in result.stdout
+
+
+def test_lane_without_standard_fails(tmp_path):
+    data = boundary()
+    del data["cells"]["tx_frame$tr_io"]["io_type"]
+    result = run(*write_seed(tmp_path, boundary_data=data))
+    assert result.returncode == 1
+    assert "tx_frame has no I/O standard" in result.stdout
 
 
 def test_unrouted_log_fails(tmp_path):

@@ -6,3 +6,4 @@ from .block import (HEADER_BYTES, MAX_BLOCK, MAX_OFFSET, MIN_MATCH, DecodeResult
                     length_code, make_block, pack_header, scan_tokens, unpack_header,
                     write_token)
 from .encoder import compress, encode_tokens, find_sequences
+from .dictionary import Dictionary

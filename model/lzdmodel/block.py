@@ -112,14 +112,18 @@ class TokenWriter:
 
 
 def make_block(tokens, output=None, *, tag=0, length=None, crc=None,
-               flags=0, reserved=0):
+               flags=0, reserved=0, dictionary=None):
     """Put a header in front of a token stream.
 
     Length and CRC are taken from the expected output unless given, and
-    the output is expanded from the tokens when it is not given.
+    the output is expanded from the tokens when it is not given. With a
+    dictionary the header gets the DICT flag and the identifier.
     """
+    if dictionary is not None:
+        flags |= FLAG_DICTIONARY
+        reserved = dictionary.identifier
     if output is None and (length is None or crc is None):
-        output = expand_tokens(tokens)
+        output = expand_tokens(tokens, dictionary)
     if length is None:
         length = len(output)
     if crc is None:
@@ -160,15 +164,22 @@ def _read_extension(data, position, end, value):
             return value, position
 
 
-def _run_tokens(data, position, declared, tokens=None):
+def _run_tokens(data, position, declared, tokens=None, prefix=b""):
     """Decode a token stream up to the end of data.
 
     Returns (status, reason, output). GOOD here means only that the token
     stream itself is sound. The check order inside a token is the one the
-    specification gives.
+    specification gives. Offsets may reach back into prefix, the
+    dictionary, which is not part of the output.
     """
+    base = len(prefix)
+    history = bytearray(prefix)
+    status, reason = _decode_tokens(data, position, declared, tokens, history, base)
+    return status, reason, history[base:]
+
+
+def _decode_tokens(data, position, declared, tokens, history, base):
     end = len(data)
-    output = bytearray()
     while position < end:
         start = position
         token = data[position]
@@ -180,66 +191,67 @@ def _run_tokens(data, position, declared, tokens=None):
         if literal_count == 15:
             step = _read_extension(data, position, end, literal_count)
             if step is None:
-                return Status.LENGTH, "block ends inside a literal-length extension", output
+                return Status.LENGTH, "block ends inside a literal-length extension"
             literal_count, position = step
 
         # copy the literals
         if end - position < literal_count:
-            return Status.LENGTH, "literals run past the block end", output
-        if len(output) + literal_count > declared:
-            return Status.LENGTH, "literals exceed the declared length", output
-        output += data[position:position + literal_count]
+            return Status.LENGTH, "literals run past the block end"
+        if len(history) - base + literal_count > declared:
+            return Status.LENGTH, "literals exceed the declared length"
+        history += data[position:position + literal_count]
         position += literal_count
 
         # stop at the last token
         if position == end:
             if match_nibble != 0:
-                return Status.LENGTH, "last token has a non-zero match nibble", output
+                return Status.LENGTH, "last token has a non-zero match nibble"
             if tokens is not None:
                 tokens.append(Token(literal_count, 0, 0, position - start))
             break
 
-        # read and check the offset
+        # read and check the offset against P + D
         if end - position < 2:
-            return Status.LENGTH, "block ends inside an offset", output
+            return Status.LENGTH, "block ends inside an offset"
         offset = data[position] | data[position + 1] << 8
         position += 2
         if offset == 0:
-            return Status.OFFSET, "offset is zero", output
-        if offset > len(output):
-            return Status.OFFSET, "offset reaches past the written history", output
+            return Status.OFFSET, "offset is zero"
+        if offset > len(history):
+            return Status.OFFSET, "offset reaches past the written history"
 
         # read the match length
         match_length = match_nibble
         if match_nibble == 15:
             step = _read_extension(data, position, end, match_length)
             if step is None:
-                return Status.LENGTH, "block ends inside a match-length extension", output
+                return Status.LENGTH, "block ends inside a match-length extension"
             match_length, position = step
         match_length += MIN_MATCH
-        if len(output) + match_length > declared:
-            return Status.LENGTH, "match exceeds the declared length", output
+        if len(history) - base + match_length > declared:
+            return Status.LENGTH, "match exceeds the declared length"
 
         # copy the match, repeating the last offset bytes on overlap
-        source = len(output) - offset
+        source = len(history) - offset
         if offset >= match_length:
-            output += output[source:source + match_length]
+            history += history[source:source + match_length]
         else:
-            pattern = bytes(output[source:])
+            pattern = bytes(history[source:])
             repeats = match_length // offset + 1
-            output += (pattern * repeats)[:match_length]
+            history += (pattern * repeats)[:match_length]
         if tokens is not None:
             tokens.append(Token(literal_count, offset, match_length, position - start))
 
-    return Status.GOOD, "", output
+    return Status.GOOD, ""
 
 
-def decode_block(block):
+def decode_block(block, dictionary=None):
     """Decode one block as an engine does and return its status and output.
 
     The output holds the bytes written before the first error. A token
     that fails a literal check writes none of its literals, and a token
     that fails a later check writes its literals but not its match.
+    dictionary is the stream's valid dictionary, or None when it has none.
     """
     block = bytes(block)
     header = unpack_header(block)
@@ -251,15 +263,24 @@ def decode_block(block):
     if header.length == 0 or header.length > MAX_BLOCK:
         return DecodeResult(Status.HEADER, b"", header.tag, header.length,
                             "declared length out of range")
-    if header.flags & ~FLAG_DICTIONARY & 0xFF or header.reserved:
+    if header.flags & ~FLAG_DICTIONARY & 0xFF:
         return DecodeResult(Status.HEADER, b"", header.tag, header.length,
                             "reserved header bit set")
+    prefix = b""
     if header.flags & FLAG_DICTIONARY:
+        if dictionary is None:
+            return DecodeResult(Status.HEADER, b"", header.tag, header.length,
+                                "dictionary flag set and no dictionary loaded")
+        if dictionary.identifier != header.reserved:
+            return DecodeResult(Status.HEADER, b"", header.tag, header.length,
+                                "dictionary identifier differs from the loaded one")
+        prefix = dictionary.data
+    elif header.reserved:
         return DecodeResult(Status.HEADER, b"", header.tag, header.length,
-                            "dictionary flag set and no dictionary loaded")
+                            "byte 3 set without the dictionary flag")
 
     # decode the tokens
-    status, reason, output = _run_tokens(block, HEADER_BYTES, header.length)
+    status, reason, output = _run_tokens(block, HEADER_BYTES, header.length, prefix=prefix)
     if status is not Status.GOOD:
         return DecodeResult(status, bytes(output), header.tag, header.length, reason)
     if len(output) < header.length:
@@ -273,19 +294,23 @@ def decode_block(block):
     return DecodeResult(Status.GOOD, bytes(output), header.tag, header.length, "")
 
 
-def expand_tokens(tokens):
+def expand_tokens(tokens, dictionary=None):
     """Return the output of a sound token stream that has no header."""
-    status, reason, output = _run_tokens(bytes(tokens), 0, 1 << 40)
+    prefix = b"" if dictionary is None else dictionary.data
+    status, reason, output = _run_tokens(bytes(tokens), 0, 1 << 40, prefix=prefix)
     if status is not Status.GOOD:
         raise ValueError(f"token stream is malformed: {reason}")
     return bytes(output)
 
 
-def scan_tokens(block):
+def scan_tokens(block, dictionary=None):
     """List the tokens of a block that decodes GOOD."""
     tokens = []
     header = unpack_header(block)
-    status, reason, _ = _run_tokens(bytes(block), HEADER_BYTES, header.length, tokens)
+    prefix = b""
+    if header.flags & FLAG_DICTIONARY and dictionary is not None:
+        prefix = dictionary.data
+    status, reason, _ = _run_tokens(bytes(block), HEADER_BYTES, header.length, tokens, prefix)
     if status is not Status.GOOD:
         raise ValueError(f"block is malformed: {reason}")
     return tokens

@@ -10,9 +10,12 @@ DATA_LANES = 16
 BEAT_BYTES = 8
 MAX_UNIT_BEATS = 64
 
+# Each frame-lane code holds over bit times 0 and 1 and over 2 and 3, and
+# the controller reads bits 1 and 3 only, because the frame lane's emulated
+# driver is later than the data lanes. 0x0, the lane in reset, is no code.
 LANE_T = 0x3
-LANE_H = 0x5
-LANE_P = 0xA
+LANE_H = 0xC
+LANE_P = 0xF
 
 IDLE_NIBBLES = (0xD, 0x4)
 
@@ -110,6 +113,13 @@ def idle_beat(index=0):
     return LANE_T, beat_from_lanes([IDLE_NIBBLES[index % 2]] * DATA_LANES)
 
 
+def taken_code(nibble):
+    """The frame-lane code that the controller reads from bits 1 and 3."""
+    low = nibble >> 1 & 1
+    high = nibble >> 3 & 1
+    return low | low << 1 | high << 2 | high << 3
+
+
 def beat_lanes(beat):
     """Per-lane nibbles of a beat: lane k sends bit 16t + k at bit time t."""
     return [sum((beat >> (16 * t + lane) & 1) << t for t in range(4))
@@ -126,10 +136,11 @@ _PAYLOAD_BEATS = {UnitType.TRAILER: 1, UnitType.CREDIT: 1,
 
 
 def parse_units(beats):
-    """Split (code, beat) pairs into units and check each one's shape."""
+    """Split (frame-lane nibble, beat) pairs into units and check each one's shape."""
     units = []
     current = None
-    for index, (code, beat) in enumerate(beats):
+    for index, (nibble, beat) in enumerate(beats):
+        code = taken_code(nibble)
         if code == LANE_P:
             if current is None:
                 raise UnitError(f"beat {index}: payload outside a unit")

@@ -62,17 +62,21 @@ class _MatchFinder:
         return best_length, best_offset
 
 
-def find_sequences(data, *, chain_limit=48, lazy=True, max_offset=MAX_OFFSET):
+def find_sequences(data, *, chain_limit=48, lazy=True, max_offset=MAX_OFFSET,
+                   dictionary=b""):
     """Parse data into (literal_start, literal_end, offset, match_length) sequences.
 
     The literals after the last sequence belong to the last token.
+    Matches may start in the dictionary bytes, which come just before
+    the data, and run on into the data. Positions are those of data.
     """
-    data = bytes(data)
+    base = len(dictionary)
+    data = bytes(dictionary) + bytes(data)
     finder = _MatchFinder(data, chain_limit, max_offset)
     size = len(data)
     sequences = []
-    anchor = 0
-    position = 0
+    anchor = base
+    position = base
     while position + MIN_MATCH <= size:
         length, offset = finder.longest(position)
         if length < MIN_MATCH:
@@ -87,14 +91,16 @@ def find_sequences(data, *, chain_limit=48, lazy=True, max_offset=MAX_OFFSET):
             position += 1
             length, offset = next_length, next_offset
 
-        sequences.append((anchor, position, offset, length))
+        sequences.append((anchor - base, position - base, offset, length))
         position += length
         anchor = position
     return sequences
 
 
-def encode_tokens(data, **options):
+def encode_tokens(data, dictionary=None, **options):
     data = bytes(data)
+    if dictionary is not None:
+        options["dictionary"] = dictionary.data
     writer = TokenWriter()
     anchor = 0
     for start, end, offset, length in find_sequences(data, **options):
@@ -104,9 +110,10 @@ def encode_tokens(data, **options):
     return writer.getvalue()
 
 
-def compress(data, tag=0, **options):
-    """Encode data (1 to 65,536 bytes) as one block."""
+def compress(data, tag=0, dictionary=None, **options):
+    """Encode data (1 to 65,536 bytes) as one block, a dictionary block if given one."""
     data = bytes(data)
     if not 1 <= len(data) <= MAX_BLOCK:
         raise ValueError("block length must be 1 to 65,536 bytes")
-    return make_block(encode_tokens(data, **options), data, tag=tag)
+    return make_block(encode_tokens(data, dictionary, **options), data, tag=tag,
+                      dictionary=dictionary)

@@ -11,16 +11,18 @@ def incompressible(size, seed):
 
 
 def copy_model(size, literal_probability, seed, *, literal_run=(1, 12),
-               match_run=(4, 28), near_share=0.4):
+               match_run=(4, 28), near_share=0.4, prefix=b""):
     """Random literal runs mixed with copies of earlier bytes.
 
     A larger literal_probability gives less compressible data. Copies
     reach back 1 to 64 bytes with probability near_share and anywhere in
-    the block otherwise.
+    the block otherwise. A prefix, such as a dictionary, counts as
+    earlier bytes but is not returned.
     """
     rng = random.Random(seed)
-    out = bytearray()
-    while len(out) < size:
+    base = len(prefix)
+    out = bytearray(prefix)
+    while len(out) - base < size:
         if not out or rng.random() < literal_probability:
             out += rng.randbytes(rng.randint(*literal_run))
             continue
@@ -30,7 +32,7 @@ def copy_model(size, literal_probability, seed, *, literal_run=(1, 12),
         source = len(out) - offset
         pattern = bytes(out[source:])
         out += (pattern * (length // offset + 1))[:length]
-    return bytes(out[:size])
+    return bytes(out[base:base + size])
 
 
 def ratio(block, size):
@@ -38,16 +40,20 @@ def ratio(block, size):
     return size / len(block)
 
 
-def compressible(size, target, seed, *, tag=0, slack=0.15, literal_probability=None):
+def compressible(size, target, seed, *, tag=0, slack=0.15, literal_probability=None,
+                 dictionary=None):
     """Return (data, block, literal_probability) for data that compresses
     to between target and target + slack.
 
     The literal probability is found by bisection unless given, and a
-    given one is stepped down until the block reaches the target.
+    given one is stepped down until the block reaches the target. With a
+    dictionary the copies also reach into it and the block uses it.
     """
+    prefix = b"" if dictionary is None else dictionary.data
+
     def attempt(probability):
-        data = copy_model(size, probability, seed)
-        block = compress(data, tag)
+        data = copy_model(size, probability, seed, prefix=prefix)
+        block = compress(data, tag, dictionary=dictionary)
         return data, block, ratio(block, size)
 
     if literal_probability is not None:

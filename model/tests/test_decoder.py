@@ -86,11 +86,18 @@ def test_header_length_out_of_range(declared):
 
 
 @pytest.mark.parametrize("flags, reserved", [(0x02, 0), (0x04, 0), (0x80, 0), (0xFE, 0),
-                                             (0, 0x01), (0, 0x80)])
+                                             (0x03, 0x10)])
 def test_header_reserved_bits(flags, reserved):
     result = decode(opening().last(b"").getvalue(), 32, flags=flags, reserved=reserved)
     assert result.status is Status.HEADER
     assert result.reason == "reserved header bit set"
+
+
+@pytest.mark.parametrize("reserved", [0x01, 0x80])
+def test_header_byte3_without_dictionary_flag(reserved):
+    result = decode(opening().last(b"").getvalue(), 32, reserved=reserved)
+    assert result.status is Status.HEADER
+    assert result.reason == "byte 3 set without the dictionary flag"
 
 
 def test_header_dictionary_flag():

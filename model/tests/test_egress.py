@@ -6,13 +6,13 @@ import pytest
 
 from lzdmodel import Status, compress, decode_block
 from lzdmodel import synth
-from lzdmodel.egress import (LANE_H, LANE_P, LANE_T, OutputKind, Unit, UnitError,
+from lzdmodel.egress import (IDLE_NIBBLES, LANE_H, LANE_P, LANE_T, OutputKind, Unit, UnitError,
                              UnitHeader, UnitType, beat_from_lanes, beat_lanes,
                              block_from_units, block_units, credit_beat, data_beats,
                              drop_discard,
                              header_beat, idle_beat, pack_output_word, parse_credit_beat,
                              parse_header_beat, parse_trailer_beat, parse_units,
-                             trailer_beat, unit_beats, unpack_output_word)
+                             taken_code, trailer_beat, unit_beats, unpack_output_word)
 from lzdmodel.crc import crc8
 
 
@@ -123,7 +123,7 @@ def test_unit_shape_errors():
     with pytest.raises(UnitError):
         parse_units([(LANE_H, header_beat(data))] + [(LANE_P, 0)] * 65)
     with pytest.raises(UnitError):
-        parse_units([(0x6, 0)])
+        parse_units([(0x5, 0)])
 
 
 def test_data_beats_padding():
@@ -151,3 +151,81 @@ def test_drop_discards_data_ahead_of_end_of_epoch():
     assert drop_discard([good, data, marker]) == [good, marker]
     assert drop_discard([marker, data, good]) == [marker, data, good]
     assert drop_discard([data, data]) == []
+
+
+def reverse_nibble(nibble):
+    return sum((nibble >> t & 1) << (3 - t) for t in range(4))
+
+
+def test_frame_codes_hold_over_bit_pairs():
+    codes = (LANE_T, LANE_H, LANE_P)
+    assert len(set(codes)) == 3
+    for code in codes:
+        assert code & 1 == code >> 1 & 1 and code >> 2 & 1 == code >> 3 & 1
+        for noise in range(4):
+            assert taken_code(code & 0b1010 | (noise & 1) | (noise >> 1) << 2) == code
+    assert 0x0 not in codes
+
+
+def test_late_frame_lane_parses():
+    # bits 0 and 2 as a late lane gives them: random
+    rng = random.Random(3)
+    units = [Unit(UnitHeader(UnitType.RESYNC, link_up=False)),
+             Unit(UnitHeader(UnitType.CREDIT), (credit_beat([5, 6, 7, 8]),))]
+    units += block_units(2, 4, Status.GOOD, bytes(range(200)) * 5)
+    beats = []
+    for index, unit in enumerate(units):
+        beats += unit_beats(unit) + [idle_beat(index)]
+    late = [(code & 0b1010 | rng.getrandbits(1) | rng.getrandbits(1) << 2, beat)
+            for code, beat in beats]
+    assert parse_units(late) == units
+
+
+def test_release_1_codes_fail_a_late_lane():
+    # each sampled bit is the lane's own bit or the one before it
+    rng = random.Random(4)
+    old = {LANE_T: 0x3, LANE_H: 0x5, LANE_P: 0xA}
+    units = block_units(1, 2, Status.GOOD, bytes(range(256)) * 4)
+    serial = []
+    for code, _ in [beat for unit in units for beat in unit_beats(unit)]:
+        serial += [old[code] >> t & 1 for t in range(4)]
+    wrong = 0
+    for trial in range(20):
+        late = [serial[t] if t == 0 or rng.random() < 0.5 else serial[t - 1]
+                for t in range(len(serial))]
+        codes = [taken_code(sum(late[4 * beat + t] << t for t in range(4)))
+                 for beat in range(len(late) // 4)]
+        wrong += codes != [code for code, _ in
+                           [beat for unit in units for beat in unit_beats(unit)]]
+    assert wrong == 20
+
+
+def test_reversed_bit_order_is_visible():
+    # idle beats at every bit phase and beat offset, each nibble reversed
+    first, second = IDLE_NIBBLES
+    reversed_serial = []
+    for index in range(8):
+        reversed_serial += [reverse_nibble(IDLE_NIBBLES[index % 2]) >> t & 1 for t in range(4)]
+    for phase in range(4):
+        nibbles = [sum(reversed_serial[phase + 4 * beat + t] << t for t in range(4))
+                   for beat in range(7)]
+        for pair in zip(nibbles, nibbles[1:]):
+            assert pair not in ((first, second), (second, first))
+        if phase == 0:
+            assert set(nibbles) == {0xB, 0x2}
+
+    # the frame lane: idle and header swap, and reversed idle beats fail as headers
+    assert taken_code(reverse_nibble(LANE_T)) == LANE_H
+    assert taken_code(reverse_nibble(LANE_H)) == LANE_T
+    assert taken_code(reverse_nibble(LANE_P)) == LANE_P
+    for index in range(2):
+        code, beat = idle_beat(index)
+        reversed_beat = beat_from_lanes([reverse_nibble(nibble) for nibble in beat_lanes(beat)])
+        with pytest.raises(UnitError, match="header"):
+            parse_units([(reverse_nibble(code), reversed_beat)])
+
+
+def test_lane_in_reset_shows_no_code():
+    with pytest.raises(UnitError, match="frame-lane code 0x0"):
+        parse_units([(0x0, 0)])
+

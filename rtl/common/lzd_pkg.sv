@@ -20,6 +20,11 @@ package lzd_pkg;
   localparam logic [3:0] LANE_P = 4'hA;
   localparam logic [3:0] LANE_C = 4'h6;
 
+  // egress frame-lane codes, each bit held for two bit times
+  localparam logic [3:0] EGRESS_LANE_T = 4'h3;
+  localparam logic [3:0] EGRESS_LANE_H = 4'hC;
+  localparam logic [3:0] EGRESS_LANE_P = 4'hF;
+
   // ingress frame
   localparam logic [7:0] FRAME_TYPE_DATA = 8'h01;
 
@@ -65,6 +70,9 @@ package lzd_pkg;
     logic [16:0] length;
     logic [31:0] crc;
     status_t     status;
+    logic        shadow;        // dictionary shadow word, row in shadow_row
+    logic [8:0]  shadow_row;
+    logic [7:0]  shadow_check;  // lanes that hold dictionary bytes
   } copy_op_t;
 
   typedef struct packed {
@@ -75,6 +83,11 @@ package lzd_pkg;
     logic [15:0] last_tag;
     status_t     last_status;
     logic [31:0] bytes_out;
+    logic        dict_valid;
+    logic [12:0] dict_length;
+    logic [7:0]  dict_id;
+    logic        dict_parity_failure;
+    logic        dict_history_flag;
   } engine_status_t;
 
   // CRC-32 (IEEE 802.3, reflected) over the first count bytes of data

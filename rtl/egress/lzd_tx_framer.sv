@@ -55,25 +55,28 @@ module lzd_tx_framer (
   assign header = {header_check, header_fields};
 
   // register the beat
+  // The frame lane leaves through an emulated LVDS25E driver, later than the
+  // data lanes. Every code holds over bit times 0 and 1 and over 2 and 3, so
+  // the controller samples it on bits 1 and 3 only.
   logic idle_second;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       beat        <= IDLE_FIRST;
-      frame       <= lzd_pkg::LANE_T;
+      frame       <= lzd_pkg::EGRESS_LANE_T;
       resync_sent <= 1'b0;
       idle_second <= 1'b1;
     end else begin
       resync_sent <= send_header && (unit_type == lzd_pkg::UNIT_RESYNC);
       if (send_header) begin
         beat  <= header;
-        frame <= lzd_pkg::LANE_H;
+        frame <= lzd_pkg::EGRESS_LANE_H;
       end else if (send_payload) begin
         beat  <= payload;
-        frame <= lzd_pkg::LANE_P;
+        frame <= lzd_pkg::EGRESS_LANE_P;
       end else begin
         beat        <= idle_second ? IDLE_SECOND : IDLE_FIRST;
-        frame       <= lzd_pkg::LANE_T;
+        frame       <= lzd_pkg::EGRESS_LANE_T;
         idle_second <= !idle_second;
       end
     end

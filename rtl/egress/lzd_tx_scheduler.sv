@@ -328,7 +328,6 @@ module lzd_tx_scheduler (
   logic        held_several;
 
   assign grants_held  = grant_count - data_units;
-  assign data_unit_count = data_units;
   assign held_any     = (grants_held != 16'd0);
   assign held_several = (grants_held[15:1] != 15'd0);
 
@@ -341,6 +340,24 @@ module lzd_tx_scheduler (
         2'b01:   have_grant <= held_several;
         default: have_grant <= held_any;
       endcase
+  end
+
+  // count data units for the register port
+  // Count a registered copy of the start, never data_units itself. The
+  // register port's snapshot is far away on the die, and a direct load pulled
+  // the counter and start_data out of the scheduler. The count lags by one
+  // cycle.
+  logic data_started;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      data_started    <= 1'b0;
+      data_unit_count <= '0;
+    end else begin
+      data_started <= start_data;
+      if (data_started)
+        data_unit_count <= data_unit_count + 1'b1;
+    end
   end
 
   // track words and markers per stream

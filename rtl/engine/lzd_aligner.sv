@@ -86,7 +86,7 @@ module lzd_aligner
     entry.status       = held.status;
     if (held.kind == REC_START) begin
       entry.offset       = {span[1], span[0]};
-      entry.literal      = {32'd0, span[11], span[10], span[9], span[8]};
+      entry.literal      = {16'd0, span[3], span[2], span[11], span[10], span[9], span[8]};
       entry.total        = {1'b0, length};
     end else begin
       entry.lits         = held.lits;

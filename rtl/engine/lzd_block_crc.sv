@@ -19,9 +19,7 @@ module lzd_block_crc
   output logic [63:0] result_data,
   output logic [3:0]  result_count,
   output logic        result_first,
-  output logic        result_check_crc,
-  output logic [31:0] result_expected,
-  output logic [31:0] result_state
+  output logic        result_crc_bad
 );
 
   // undo zero bytes that were processed after the block's last byte
@@ -145,13 +143,23 @@ module lzd_block_crc
     end
   end
 
-  assign result_valid     = stage_valid[3];
-  assign result_kind      = stage[3].kind;
-  assign result_data      = stage[3].data;
-  assign result_count     = stage[3].count;
-  assign result_first     = stage[3].first;
-  assign result_check_crc = stage[3].check_crc;
-  assign result_expected  = stage[3].expected;
-  assign result_state     = stage[3].state;
+  // Compare the CRC a stage ahead of the retire queue. The queue is placed
+  // by the output FIFO, which can be far from this unit, so only flops drive
+  // the nets between them.
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      result_valid <= 1'b0;
+    else
+      result_valid <= stage_valid[3];
+  end
+
+  always_ff @(posedge clk) begin
+    result_kind    <= stage[3].kind;
+    result_data    <= stage[3].data;
+    result_count   <= stage[3].count;
+    result_first   <= stage[3].first;
+    result_crc_bad <= stage[3].kind == KIND_TRAILER && stage[3].check_crc
+                      && stage[3].state != ~stage[3].expected;
+  end
 
 endmodule

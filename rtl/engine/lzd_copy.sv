@@ -20,7 +20,13 @@ module lzd_copy
   output logic [3:0]  word_count,
   output logic        word_parity_error,
   output status_t     word_status,
-  output logic        word_length_high
+  output logic        word_length_high,
+  output logic        word_shadow,
+
+  output logic        shadow_read_enable,
+  output logic [8:0]  shadow_read_row,
+  input  logic [71:0] shadow_read_data,
+  output logic        shadow_parity_error
 );
 
   localparam logic [1:0] FROM_LITERAL = 2'd0;
@@ -38,10 +44,11 @@ module lzd_copy
 
   localparam logic [191:0] MODULO = modulo_table();
 
+  localparam logic [15:0] BLOCK_BASE = 16'd4096;
+
   // accept
   logic        block_open;
   logic [15:0] position;
-  logic [12:0] base_row;
   logic [15:0] block_tag;
   logic [16:0] block_length;
   logic [31:0] block_crc;
@@ -55,7 +62,7 @@ module lzd_copy
     accept_match = (op.match_bytes > 4'd8 - accept_lits) ? 4'd8 - accept_lits : op.match_bytes;
     accept_count = accept_lits + accept_match;
     accept_keep  = (op.kind == OP_WORD || op.kind == OP_END) ? block_open : 1'b1;
-    if (!accept_keep || op.kind == OP_START)
+    if (!accept_keep || op.kind == OP_START || op.shadow)
       reserve = 2'd0;
     else if (op.kind == OP_END)
       reserve = 2'd2;
@@ -63,23 +70,22 @@ module lzd_copy
       reserve = 2'd1;
   end
 
-  // The block base stays at row zero in this release. The preset dictionary
-  // of the next release sits below it.
+  // Start every block at history address 4,096, with or without a
+  // dictionary, so that the dictionary below it needs no address case.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       block_open <= 1'b0;
       position   <= '0;
-      base_row   <= '0;
     end else if (accept) begin
       case (op.kind)
         OP_START: begin
           block_open <= 1'b1;
-          position   <= {base_row, 3'b000};
+          position   <= BLOCK_BASE;
         end
         OP_END:
           block_open <= 1'b0;
         OP_WORD:
-          if (block_open)
+          if (block_open && !op.shadow)
             position <= position + 16'(accept_count);
         default: ;
       endcase
@@ -106,6 +112,8 @@ module lzd_copy
   logic [5:0]  c0_offset;
   status_t     c0_status;
   logic        c0_length_high;
+  logic        c0_shadow;
+  logic [7:0]  c0_check;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
@@ -114,11 +122,17 @@ module lzd_copy
       c0_valid <= accept && accept_keep;
   end
 
+  // read a shadow row at accept, its data arrives in C0
+  assign shadow_read_enable = accept && op.shadow;
+  assign shadow_read_row    = op.shadow_row;
+
   always_ff @(posedge clk) begin
     c0_kind        <= op.kind;
     c0_lits        <= accept_lits;
     c0_count       <= accept_count;
-    c0_position    <= position;
+    c0_position    <= op.shadow ? {4'd0, op.shadow_row, 3'b000} : position;
+    c0_shadow      <= op.shadow;
+    c0_check       <= op.shadow_check;
     c0_source      <= position + 16'(accept_lits) - op.offset;
     c0_far         <= op.offset[15:6] != '0 || op.offset == '0;
     c0_offset      <= op.offset[5:0];
@@ -158,6 +172,9 @@ module lzd_copy
   logic [5:0]  c1_offset;
   status_t     c1_status;
   logic        c1_length_high;
+  logic        c1_shadow;
+  logic [7:0]  c1_check;
+  logic [7:0]  c1_parity;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
@@ -170,7 +187,10 @@ module lzd_copy
     c1_kind        <= c0_kind;
     c1_lits        <= c0_lits;
     c1_count       <= c0_count;
-    c1_data        <= c0_data;
+    c1_data        <= c0_shadow ? shadow_read_data[63:0] : c0_data;
+    c1_shadow      <= c0_shadow;
+    c1_check       <= c0_check;
+    c1_parity      <= shadow_read_data[71:64];
     c1_position    <= c0_position;
     c1_source_lane <= c0_source[2:0];
     c1_far         <= c0_far;
@@ -214,6 +234,13 @@ module lzd_copy
     end
   end
 
+  // check the shadow bytes
+  logic [7:0] c1_flip;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : shadow_check
+    assign c1_flip[lane] = c1_shadow && (^{c1_parity[lane], c1_data[8*lane +: 8]});
+  end
+
   // C2
   logic              c2_valid;
   op_kind_t          c2_kind;
@@ -233,6 +260,9 @@ module lzd_copy
   logic              c2_far;
   status_t           c2_status;
   logic              c2_length_high;
+  logic              c2_shadow;
+  logic [7:0]        c2_flip;
+  logic              c2_shadow_error;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
@@ -259,7 +289,12 @@ module lzd_copy
     c2_far         <= c1_far;
     c2_status      <= c1_status;
     c2_length_high <= c1_length_high;
+    c2_shadow      <= c1_shadow;
+    c2_flip        <= c1_flip;
+    c2_shadow_error <= (c1_flip & c1_check) != 8'd0;
   end
+
+  assign shadow_parity_error = c2_valid && c2_shadow_error;
 
   // choose the source of every output lane
   logic [7:0][1:0] c2_from;
@@ -311,6 +346,8 @@ module lzd_copy
   logic              c3_parity_error;
   status_t           c3_status;
   logic              c3_length_high;
+  logic              c3_shadow;
+  logic [7:0]        c3_flip;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
@@ -329,9 +366,11 @@ module lzd_copy
     c3_index        <= c2_index;
     c3_lanes        <= c2_lanes;
     c3_far          <= c2_far;
-    c3_parity_error <= c2_valid && (parity_bad != '0);
+    c3_parity_error <= c2_valid && (parity_bad != '0 || c2_shadow_error);
     c3_status       <= c2_status;
     c3_length_high  <= c2_length_high;
+    c3_shadow       <= c2_shadow;
+    c3_flip         <= c2_flip;
     c3_rotate       <= 8'd1 << c2_offset[2:0];
   end
 
@@ -385,6 +424,8 @@ module lzd_copy
   logic              c4_parity_error;
   status_t           c4_status;
   logic              c4_length_high;
+  logic              c4_shadow;
+  logic [7:0]        c4_flip;
 
   // find the window row each written lane goes to
   logic [7:0][7:0] window_write;
@@ -419,6 +460,8 @@ module lzd_copy
     c4_parity_error <= c3_parity_error;
     c4_status       <= c3_status;
     c4_length_high  <= c3_length_high;
+    c4_shadow       <= c3_shadow;
+    c4_flip         <= c3_flip;
     for (int lane = 0; lane < 8; lane++) begin
       c4_pick_literal[lane] <= (c3_from[lane] == FROM_LITERAL) ? (8'd1 << c3_index[lane]) : 8'd0;
       c4_pick_recent[lane]  <= (c3_from[lane] == FROM_RECENT)  ? (8'd1 << c3_index[lane]) : 8'd0;
@@ -460,6 +503,8 @@ module lzd_copy
   logic        c5_parity_error;
   status_t     c5_status;
   logic        c5_length_high;
+  logic        c5_shadow;
+  logic [7:0]  c5_flip;
   logic        inject;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -484,9 +529,13 @@ module lzd_copy
     c5_parity_error <= c4_parity_error;
     c5_status       <= c4_status;
     c5_length_high  <= c4_length_high;
+    c5_shadow       <= c4_shadow;
+    c5_flip         <= c4_flip;
   end
 
   // write the word into the history
+  // A shadow byte keeps the parity it had in the shadow, so that a bad
+  // dictionary byte is still caught by a later far match.
   logic [7:0]       write_enable;
   logic [7:0]       write_wrapped;
   logic [7:0][12:0] write_row;
@@ -497,7 +546,7 @@ module lzd_copy
   for (genvar lane = 0; lane < 8; lane++) begin : history_write
     assign write_enable[lane] = c5_lanes[lane];
     assign write_row[lane]    = write_wrapped[lane] ? c5_row_next : c5_row;
-    assign write_data[lane]   = {(^c5_data[8*lane +: 8]) ^ inject, c5_data[8*lane +: 8]};
+    assign write_data[lane]   = {(^c5_data[8*lane +: 8]) ^ inject ^ c5_flip[lane], c5_data[8*lane +: 8]};
   end
 
   lzd_history history (
@@ -518,5 +567,6 @@ module lzd_copy
   assign word_parity_error = c5_parity_error;
   assign word_status       = c5_status;
   assign word_length_high  = c5_length_high;
+  assign word_shadow       = c5_shadow;
 
 endmodule

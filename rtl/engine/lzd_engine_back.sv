@@ -24,7 +24,12 @@ module lzd_engine_back
   output logic [31:0] blocks_failed,
   output logic [15:0] last_tag,
   output status_t     last_status,
-  output logic [31:0] bytes_out
+  output logic [31:0] bytes_out,
+
+  output logic        shadow_read_enable,
+  output logic [8:0]  shadow_read_row,
+  input  logic [71:0] shadow_read_data,
+  output logic        shadow_parity_error
 );
 
   localparam int QUEUE_BITS = 5;
@@ -45,24 +50,30 @@ module lzd_engine_back
   logic        word_parity_error;
   status_t     word_status;
   logic        word_length_high;
+  logic        word_shadow;
 
   lzd_copy copy (
-    .clk               (clk),
-    .reset             (reset),
-    .accept            (accept),
-    .op                (op),
-    .epoch             (epoch),
-    .reserve           (reserve),
-    .parity_inject     (parity_inject),
-    .word_valid        (word_valid),
-    .word_kind         (word_kind),
-    .word_data         (word_data),
-    .word_lanes        (word_lanes),
-    .word_start        (word_start),
-    .word_count        (word_count),
-    .word_parity_error (word_parity_error),
-    .word_status       (word_status),
-    .word_length_high  (word_length_high)
+    .clk                 (clk),
+    .reset               (reset),
+    .accept              (accept),
+    .op                  (op),
+    .epoch               (epoch),
+    .reserve             (reserve),
+    .parity_inject       (parity_inject),
+    .word_valid          (word_valid),
+    .word_kind           (word_kind),
+    .word_data           (word_data),
+    .word_lanes          (word_lanes),
+    .word_start          (word_start),
+    .word_count          (word_count),
+    .word_parity_error   (word_parity_error),
+    .word_status         (word_status),
+    .word_length_high    (word_length_high),
+    .word_shadow         (word_shadow),
+    .shadow_read_enable  (shadow_read_enable),
+    .shadow_read_row     (shadow_read_row),
+    .shadow_read_data    (shadow_read_data),
+    .shadow_parity_error (shadow_parity_error)
   );
 
   // packer
@@ -86,6 +97,7 @@ module lzd_engine_back
     .word_parity_error (word_parity_error),
     .word_status       (word_status),
     .word_length_high  (word_length_high),
+    .word_shadow       (word_shadow),
     .release_count     (release_count),
     .event_valid       (event_valid),
     .event_kind        (event_kind),
@@ -102,9 +114,7 @@ module lzd_engine_back
   logic [63:0] result_data;
   logic [3:0]  result_count;
   logic        result_first;
-  logic        result_check_crc;
-  logic [31:0] result_expected;
-  logic [31:0] result_state;
+  logic        result_crc_bad;
 
   lzd_block_crc block_crc (
     .clk              (clk),
@@ -121,9 +131,7 @@ module lzd_engine_back
     .result_data      (result_data),
     .result_count     (result_count),
     .result_first     (result_first),
-    .result_check_crc (result_check_crc),
-    .result_expected  (result_expected),
-    .result_state     (result_state)
+    .result_crc_bad   (result_crc_bad)
   );
 
   // retire
@@ -135,9 +143,7 @@ module lzd_engine_back
     .result_data       (result_data),
     .result_count      (result_count),
     .result_first      (result_first),
-    .result_check_crc  (result_check_crc),
-    .result_expected   (result_expected),
-    .result_state      (result_state),
+    .result_crc_bad    (result_crc_bad),
     .abort             (abort),
     .out_ready         (out_ready),
     .out_write         (out_write),

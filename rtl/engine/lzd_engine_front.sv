@@ -20,7 +20,15 @@ module lzd_engine_front
   input  logic        soft_reset,
 
   output logic        block_open,
-  output logic        discarding
+  output logic        discarding,
+
+  input  logic        dict_valid,
+  input  logic [12:0] dict_length,
+  input  logic [7:0]  dict_id,
+  input  logic        dict_request_pending,
+  input  logic        dict_flag_clear,
+  output logic        shadow_busy,
+  output logic        history_flag
 );
 
   logic             flush;
@@ -59,20 +67,27 @@ module lzd_engine_front
   );
 
   lzd_sequencer sequencer (
-    .clk          (clk),
-    .reset        (reset),
-    .entry_valid  (entry_valid),
-    .entry        (entry),
-    .space        (space),
-    .op_valid     (op_valid),
-    .op           (op),
-    .op_ready     (op_ready),
-    .abort        (abort),
-    .abort_ack    (abort_ack),
-    .soft_reset   (soft_reset),
-    .flush        (flush),
-    .block_open   (block_open),
-    .block_failed (block_failed)
+    .clk                  (clk),
+    .reset                (reset),
+    .entry_valid          (entry_valid),
+    .entry                (entry),
+    .space                (space),
+    .op_valid             (op_valid),
+    .op                   (op),
+    .op_ready             (op_ready),
+    .abort                (abort),
+    .abort_ack            (abort_ack),
+    .soft_reset           (soft_reset),
+    .flush                (flush),
+    .block_open           (block_open),
+    .block_failed         (block_failed),
+    .dict_valid           (dict_valid),
+    .dict_length          (dict_length),
+    .dict_id              (dict_id),
+    .dict_request_pending (dict_request_pending),
+    .dict_flag_clear      (dict_flag_clear),
+    .shadow_busy          (shadow_busy),
+    .history_flag         (history_flag)
   );
 
   assign discarding = parser_discarding || block_failed || flush;

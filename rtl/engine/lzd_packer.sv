@@ -15,6 +15,7 @@ module lzd_packer
   input  logic        word_parity_error,
   input  status_t     word_status,
   input  logic        word_length_high,
+  input  logic        word_shadow,
 
   output logic [1:0]  release_count,
 
@@ -94,7 +95,8 @@ module lzd_packer
     second_present = 1'b0;
     release_count  = 2'd0;
 
-    if (word_valid) begin
+    // A shadow word carries no output and took no queue entry.
+    if (word_valid && !word_shadow) begin
       case (word_kind)
         OP_WORD: begin
           if (!failed_now && row_done) begin
@@ -151,7 +153,7 @@ module lzd_packer
         OP_WORD: begin
           if (failed_now)
             block_failed <= 1'b1;
-          else if (row_done) begin
+          else if (row_done && !word_shadow) begin
             block_first <= 1'b0;
             block_bytes <= block_bytes + 17'd8;
           end
@@ -163,7 +165,7 @@ module lzd_packer
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++)
-      if (word_lanes[lane])
+      if (word_lanes[lane] && !word_shadow)
         accumulator[lane] <= word_data[8*lane +: 8];
   end
 

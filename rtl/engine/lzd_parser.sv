@@ -302,8 +302,8 @@ module lzd_parser
 
       // check a header in the slot
       header_bad[k] <= slot_data[k][23:17] != 7'd0       // reserved flag bits
-                       || slot_data[k][16]               // dictionary flag
-                       || slot_data[k][31:24] != 8'd0    // reserved byte
+                       || (!slot_data[k][16]             // identifier without
+                           && slot_data[k][31:24] != 8'd0)  // the dictionary flag
                        || slot_data[k][63:32] == 32'd0
                        || slot_data[k][63:32] > 32'd65536;
     end

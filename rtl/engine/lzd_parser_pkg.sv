@@ -23,7 +23,7 @@ package lzd_parser_pkg;
   typedef struct packed {
     record_kind_t     kind;
     logic [3:0]       lits;
-    logic [63:0]      literal;   // header CRC in bits 31:0 on a start
+    logic [63:0]      literal;   // on a start, header CRC in 31:0 and bytes 2 and 3 in 47:32
     logic [16:0]      run;
     logic             offset_valid;
     logic [15:0]      offset;    // tag on a start

@@ -13,9 +13,7 @@ module lzd_retire
   input  logic [63:0] result_data,
   input  logic [3:0]  result_count,
   input  logic        result_first,
-  input  logic        result_check_crc,
-  input  logic [31:0] result_expected,
-  input  logic [31:0] result_state,
+  input  logic        result_crc_bad,
 
   input  logic        abort,
 
@@ -38,7 +36,7 @@ module lzd_retire
     logic [63:0] data;
   } entry_t;
 
-  // compare the CRC
+  // mark a CRC mismatch
   entry_t entry;
 
   always_comb begin
@@ -46,7 +44,7 @@ module lzd_retire
     entry.first = result_first;
     entry.kind  = result_kind;
     entry.data  = result_data;
-    if (result_kind == KIND_TRAILER && result_check_crc && result_state != ~result_expected)
+    if (result_crc_bad)
       entry.data[23:16] = 8'(ST_CRC);
   end
 

@@ -23,7 +23,15 @@ module lzd_sequencer
   output logic     flush,
 
   output logic     block_open,
-  output logic     block_failed
+  output logic     block_failed,
+
+  input  logic        dict_valid,
+  input  logic [12:0] dict_length,
+  input  logic [7:0]  dict_id,
+  input  logic        dict_request_pending,
+  input  logic        dict_flag_clear,
+  output logic        shadow_busy,
+  output logic        history_flag
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -140,6 +148,41 @@ module lzd_sequencer
   logic eoe_pending;
   logic soft_seen;
 
+  // check the block's dictionary at its start
+  logic start_dict;
+  logic start_dict_bad;
+  logic start_long;
+
+  assign start_dict     = cur.literal[32];
+  assign start_dict_bad = start_dict
+                          && (!dict_valid || cur.literal[47:40] != dict_id || dict_request_pending);
+  assign start_long     = cur.total > 18'd61440;
+
+  // prepare the first shadow row and the first dictionary byte
+  // These registers lag dict_length by two cycles. The length changes only when
+  // an open is served, which clears dict_valid, so no copy can use a stale
+  // value.
+  logic [11:0] dict_low;
+  logic [8:0]  copy_first_row;
+
+  always_ff @(posedge clk) begin
+    dict_low       <= 12'(13'd4096 - dict_length);
+    copy_first_row <= dict_low[11:3] > 9'd504 ? 9'd504 : dict_low[11:3];
+  end
+
+  // issue shadow words ahead of the first token
+  logic       shadow_active;
+  logic [8:0] shadow_row;
+  logic       shadow_sets_flag;
+  logic       do_shadow;
+  logic       shadow_start;
+  logic [7:0] shadow_check;
+
+  assign do_shadow    = shadow_active && !abort_seen && !soft_seen && take;
+  assign shadow_check = shadow_row > dict_low[11:3] ? 8'hFF
+                      : shadow_row == dict_low[11:3] ? 8'hFF << dict_low[2:0]
+                      : 8'h00;
+
   // decide one action a cycle
   logic    do_link;       // END (LINK) of the open block
   logic    do_link_skip;  // abort with no block open
@@ -160,7 +203,7 @@ module lzd_sequencer
     do_link_skip = abort_seen && end_pending && !open;
     do_eoe       = abort_seen && !end_pending && eoe_pending && take;
     do_abort     = !abort_seen && soft_seen && open && take;
-    normal       = !abort_seen && !soft_seen && !flush && cur_valid && take;
+    normal       = !abort_seen && !soft_seen && !flush && !shadow_active && cur_valid && take;
     do_start     = normal && cur.kind == REC_START;
     do_end       = normal && cur.kind == REC_END;
     do_drop      = normal && cur.kind == REC_WORD && failed;
@@ -191,7 +234,7 @@ module lzd_sequencer
   logic op_fill;
   logic word_checked;
 
-  assign op_load = do_link || do_eoe || do_abort || do_start || do_end || do_more
+  assign op_load = do_link || do_eoe || do_abort || do_start || do_end || do_more || do_shadow
                    || (do_late_fail && cur.lits != 4'd0) || (do_pass && cur.first != 4'd0);
 
   // Load the operation fields on a wider condition that leaves out the
@@ -200,7 +243,7 @@ module lzd_sequencer
   // operation register is free.
   assign word_checked = normal && cur.kind == REC_WORD && !failed && !active && !run_short;
   assign op_fill      = do_link || do_eoe || do_abort || do_start || do_end || do_more
-                        || (word_checked && (cur.lits != 4'd0 || cur.first != 4'd0));
+                        || do_shadow || (word_checked && (cur.lits != 4'd0 || cur.first != 4'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -215,6 +258,10 @@ module lzd_sequencer
       abort_ack   <= 1'b0;
       soft_seen   <= 1'b0;
       flush       <= 1'b0;
+      shadow_active    <= 1'b0;
+      shadow_row       <= '0;
+      shadow_sets_flag <= 1'b0;
+      history_flag     <= 1'b0;
     end else begin
       if (op_load)
         op_valid <= 1'b1;
@@ -227,8 +274,8 @@ module lzd_sequencer
         open <= 1'b0;
 
       if (do_start) begin
-        failed <= cur.status != ST_GOOD;
-        error  <= cur.status;
+        failed <= cur.status != ST_GOOD || start_dict_bad;
+        error  <= cur.status != ST_GOOD ? cur.status : ST_HEADER;
       end else if (do_run_fail || do_late_fail) begin
         failed <= 1'b1;
         error  <= do_late_fail && offset_bad ? ST_OFFSET : ST_LENGTH;
@@ -258,6 +305,24 @@ module lzd_sequencer
       end
       abort_ack <= abort && abort_seen && !end_pending && !eoe_pending && !op_valid;
 
+      // copy the whole dictionary unless the history still holds it
+      if (shadow_start) begin
+        shadow_active    <= 1'b1;
+        shadow_row       <= history_flag ? 9'd504 : copy_first_row;
+        shadow_sets_flag <= !history_flag && !start_long;
+      end else if (abort_seen || soft_seen || (do_shadow && shadow_row == 9'd511)) begin
+        shadow_active    <= 1'b0;
+      end else if (do_shadow) begin
+        shadow_row       <= shadow_row + 9'd1;
+      end
+
+      // Clear the flag at the header of any block long enough to write below
+      // the block base, before it writes anything there.
+      if (dict_flag_clear || (do_start && start_long))
+        history_flag <= 1'b0;
+      else if (do_shadow && shadow_row == 9'd511 && shadow_sets_flag)
+        history_flag <= 1'b1;
+
       // hold a soft reset until the open block has ended
       soft_seen <= soft_reset || (soft_seen && open && !do_abort);
       flush     <= abort || soft_reset || abort_seen || (soft_seen && open && !do_abort);
@@ -266,7 +331,7 @@ module lzd_sequencer
 
   always_ff @(posedge clk) begin
     if (do_start) begin
-      written   <= '0;
+      written   <= start_dict ? {4'd0, dict_length} : '0;
       remaining <= cur.total[16:0];
     end else if (do_more) begin
       written   <= written_match;
@@ -293,7 +358,10 @@ module lzd_sequencer
       op.length  <= cur.total[16:0];
       op.crc     <= cur.literal[31:0];
       op.offset  <= do_more ? last_offset : offset_used;
-      op.lits    <= do_pass || do_late_fail ? cur.lits : 4'd0;
+      op.lits    <= do_shadow ? 4'd8 : do_pass || do_late_fail ? cur.lits : 4'd0;
+      op.shadow       <= do_shadow;
+      op.shadow_row   <= shadow_row;
+      op.shadow_check <= shadow_check;
       op.match_bytes <= do_more ? next_match : do_pass ? cur_lead : 4'd0;
       if (do_start)
         op.kind <= OP_START;
@@ -313,6 +381,9 @@ module lzd_sequencer
         op.status <= ST_GOOD;
     end
   end
+
+  assign shadow_start = do_start && start_dict && !start_dict_bad && cur.status == ST_GOOD;
+  assign shadow_busy  = shadow_active || (op_valid && op.shadow);
 
   assign block_open   = open;
   assign block_failed = open && failed;

@@ -47,6 +47,17 @@ module lzd_regs #(
   input  lzd_pkg::engine_status_t [3:0] engine_status,
   input  logic [3:0][15:0]              words_read,
 
+  output logic [3:0]                    dict_open_toggle,
+  output logic [3:0][12:0]              dict_open_length,
+  output logic [3:0]                    dict_commit_toggle,
+  output logic [3:0][7:0]               dict_commit_id,
+  input  logic [3:0]                    dict_open_ack,
+  input  logic [3:0]                    dict_commit_ack,
+  input  logic [3:0][31:0]              dict_commit_crc,
+  output logic [3:0]                    shadow_write_enable,
+  output logic [3:0][9:0]               shadow_write_word,
+  output logic [3:0][35:0]              shadow_write_data,
+
   input  logic                          tx_clk,
   input  logic                          tx_reset,
   input  logic [15:0]                   grant_count,
@@ -60,7 +71,7 @@ module lzd_regs #(
   input  logic                          flash_miso
 );
 
-  localparam logic [31:0] RELEASE = 32'h0000_0410;
+  localparam logic [31:0] RELEASE = 32'h0000_0420;
 
   localparam logic [15:0] ADDRESS_IMAGE_ID      = 16'h0000;
   localparam logic [15:0] ADDRESS_RELEASE       = 16'h0001;
@@ -73,6 +84,7 @@ module lzd_regs #(
   localparam logic [15:0] ADDRESS_LED           = 16'h0008;
   localparam logic [15:0] ADDRESS_LANE_FIRST    = 16'h0010;
   localparam logic [15:0] ADDRESS_STREAM_FIRST  = 16'h0020;
+  localparam logic [15:0] ADDRESS_DICT_FIRST    = 16'h0100;
 
   // take snapshots from the other domains
   logic [7:0]                    epoch_seen;
@@ -269,6 +281,35 @@ module lzd_regs #(
     .flash_miso(flash_miso)
   );
 
+  // load the dictionaries
+  logic [3:0][31:0] dict_value;
+
+  for (genvar n = 0; n < 4; n++) begin : g_dict
+    lzd_regs_dict dict (
+      .clk(clk), .reset(reset),
+      .write(write),
+      .select(request_address[15:3] == ADDRESS_DICT_FIRST[15:3] + 13'(n)),
+      .offset(request_address[2:0]),
+      .write_data(request_data),
+      .read_value(dict_value[n]),
+      .engine_valid(engines_seen[n].dict_valid),
+      .engine_parity_failure(engines_seen[n].dict_parity_failure),
+      .engine_history_flag(engines_seen[n].dict_history_flag),
+      .engine_id(engines_seen[n].dict_id),
+      .engine_length(engines_seen[n].dict_length),
+      .open_toggle(dict_open_toggle[n]),
+      .open_length(dict_open_length[n]),
+      .commit_toggle(dict_commit_toggle[n]),
+      .commit_id(dict_commit_id[n]),
+      .open_ack(dict_open_ack[n]),
+      .commit_ack(dict_commit_ack[n]),
+      .commit_crc(dict_commit_crc[n]),
+      .shadow_write_enable(shadow_write_enable[n]),
+      .shadow_write_word(shadow_write_word[n]),
+      .shadow_write_data(shadow_write_data[n])
+    );
+  end
+
   // read the registers
   // name the lowest lane that training blames
   logic [3:0] fault_lane;
@@ -316,6 +357,8 @@ module lzd_regs #(
           default: ;
         endcase
       end
+      if (request_address[15:3] == ADDRESS_DICT_FIRST[15:3] + 13'(n))
+        read_value = dict_value[n];
     end
   end
 

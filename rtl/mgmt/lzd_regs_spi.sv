@@ -27,7 +27,6 @@ module lzd_regs_spi (
   localparam int COMMAND_LAST = 7;
   localparam int STATUS_LAST  = 15;
   localparam int ADDRESS_LAST = 23;
-  localparam int WRITE_LAST   = 55;
   localparam int READ_FIRST   = 32;
 
   // These flops survive spi_cs_n, so they carry state from one transfer to
@@ -87,6 +86,9 @@ module lzd_regs_spi (
   logic        status_reset;
   logic        write_allowed;
   logic        read_requested;
+  logic        data_phase;
+  logic [4:0]  data_bit;
+  logic        word_last;
 
   logic [31:0] word_in;
   assign word_in = {shift_in, spi_mosi};
@@ -97,8 +99,10 @@ module lzd_regs_spi (
       shift_in      <= '0;
       command       <= '0;
       address       <= '0;
-      write_allowed <= 1'b0;
-      read_requested   <= 1'b0;
+      write_allowed  <= 1'b0;
+      read_requested <= 1'b0;
+      data_phase     <= 1'b0;
+      data_bit       <= '0;
     end else begin
       shift_in <= word_in[30:0];
       if (!bit_count[6])
@@ -108,18 +112,31 @@ module lzd_regs_spi (
         command <= word_in[7:0];
 
       if (bit_count == 7'(ADDRESS_LAST)) begin
-        address       <= word_in[15:0];
-        write_allowed <= (command == COMMAND_WRITE) && ready;
-        read_requested   <= (command == COMMAND_READ) && status_ready && ready;
+        address        <= word_in[15:0];
+        write_allowed  <= (command == COMMAND_WRITE) && ready;
+        read_requested <= (command == COMMAND_READ) && status_ready && ready;
+        data_phase     <= 1'b1;
       end
+
+      // count data bits modulo a word for burst writes
+      if (data_phase)
+        data_bit <= data_bit + 5'd1;
+
+      // A dropped word ends the burst, so the words that follow it never
+      // land at the wrong data address.
+      if (word_last && command == COMMAND_WRITE && !ready)
+        write_allowed <= 1'b0;
     end
   end
+
+  assign word_last = data_phase && data_bit == 5'd31;
 
   // send requests to the management side
   // The request registers change only here, and only when the previous
   // request was answered, so they are stable while the other side reads them.
-  // The reset flag is cleared only once the master has clocked in a status
-  // byte that showed it, so no reset goes unreported.
+  // Every complete word of a write is one request to the same address. The
+  // reset flag is cleared only once the master has clocked in a status byte
+  // that showed it, so no reset goes unreported.
   always_ff @(posedge spi_sck) begin
     if (bit_count == 7'(STATUS_LAST) && status_reset)
       clear_toggle <= !clear_toggle;
@@ -131,7 +148,7 @@ module lzd_regs_spi (
       request_address        <= word_in[15:0];
     end
 
-    if (bit_count == 7'(WRITE_LAST) && command == COMMAND_WRITE) begin
+    if (word_last && command == COMMAND_WRITE) begin
       if (write_allowed && ready) begin
         request_pending_toggle <= !request_pending_toggle;
         request_write          <= 1'b1;

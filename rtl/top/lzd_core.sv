@@ -254,6 +254,18 @@ module lzd_core #(
     .clk(dec_clk), .async_reset(fifo_flush), .reset(count_reset)
   );
 
+  // dictionary loads from the register port
+  logic [3:0]       dict_open_toggle;
+  logic [3:0][12:0] dict_open_length;
+  logic [3:0]       dict_commit_toggle;
+  logic [3:0][7:0]  dict_commit_id;
+  logic [3:0]       dict_open_ack;
+  logic [3:0]       dict_commit_ack;
+  logic [3:0][31:0] dict_commit_crc;
+  logic [3:0]       shadow_write_enable;
+  logic [3:0][9:0]  shadow_write_word;
+  logic [3:0][35:0] shadow_write_data;
+
   for (genvar stream = 0; stream < 4; stream++) begin : g_stream
     logic        in_valid;
     logic [71:0] in_data;
@@ -264,6 +276,19 @@ module lzd_core #(
     logic        out_full;
     logic        engine_abort_ack;
 
+    // Give each engine its own copy of the decode reset, so that no reset
+    // net runs from one flop to all four engines in a single cycle. The keep
+    // attribute stops Yosys from merging the four copies into one.
+    logic engine_reset;
+
+    (* keep *)
+    always_ff @(posedge dec_clk or posedge dec_reset) begin
+      if (dec_reset)
+        engine_reset <= 1'b1;
+      else
+        engine_reset <= 1'b0;
+    end
+
     lzd_dcfifo #(.WIDTH(72), .ADDR_BITS(10)) stream_fifo (
       .write_clk(rx_clk),
       .write_reset(rx_reset),
@@ -272,7 +297,7 @@ module lzd_core #(
       .full(stream_full[stream]),
       .write_level(),
       .read_clk(dec_clk),
-      .read_reset(dec_reset || fifo_flush),
+      .read_reset(engine_reset || fifo_flush),
       .read(in_read),
       .read_data(in_data),
       .valid(in_valid),
@@ -305,7 +330,7 @@ module lzd_core #(
 
     lzd_engine engine (
       .clk(dec_clk),
-      .reset(dec_reset),
+      .reset(engine_reset),
       .in_valid(in_valid),
       .in_data(in_data),
       .in_read(in_read),
@@ -318,22 +343,37 @@ module lzd_core #(
       .epoch(dec_epoch),
       .soft_reset(dec_soft_reset[stream]),
       .parity_inject(dec_parity_inject[stream]),
+      .shadow_write_clk(mgmt_clk),
+      .shadow_write_enable(shadow_write_enable[stream]),
+      .shadow_write_word(shadow_write_word[stream]),
+      .shadow_write_data(shadow_write_data[stream]),
+      .dict_open_toggle(dict_open_toggle[stream]),
+      .dict_open_length(dict_open_length[stream]),
+      .dict_commit_toggle(dict_commit_toggle[stream]),
+      .dict_commit_id(dict_commit_id[stream]),
+      .dict_open_ack(dict_open_ack[stream]),
+      .dict_commit_ack(dict_commit_ack[stream]),
+      .dict_commit_crc(dict_commit_crc[stream]),
       .status(engine_status[stream])
     );
 
     assign out_ready = !out_full;
 
     // register the acknowledge ahead of its synchronizer
-    always_ff @(posedge dec_clk or posedge dec_reset) begin
-      if (dec_reset)
-        abort_ack[stream] <= 1'b0;
+    logic abort_ack_registered;
+
+    always_ff @(posedge dec_clk or posedge engine_reset) begin
+      if (engine_reset)
+        abort_ack_registered <= 1'b0;
       else
-        abort_ack[stream] <= engine_abort_ack;
+        abort_ack_registered <= engine_abort_ack;
     end
+
+    assign abort_ack[stream] = abort_ack_registered;
 
     lzd_dcfifo #(.WIDTH(72), .ADDR_BITS(9)) output_fifo (
       .write_clk(dec_clk),
-      .write_reset(dec_reset || output_flush),
+      .write_reset(engine_reset || output_flush),
       .write(out_write),
       .write_data(out_write_data),
       .full(out_full),
@@ -410,6 +450,16 @@ module lzd_core #(
     .dec_reset(dec_reset),
     .engine_status(engine_status),
     .words_read(words_read),
+    .dict_open_toggle(dict_open_toggle),
+    .dict_open_length(dict_open_length),
+    .dict_commit_toggle(dict_commit_toggle),
+    .dict_commit_id(dict_commit_id),
+    .dict_open_ack(dict_open_ack),
+    .dict_commit_ack(dict_commit_ack),
+    .dict_commit_crc(dict_commit_crc),
+    .shadow_write_enable(shadow_write_enable),
+    .shadow_write_word(shadow_write_word),
+    .shadow_write_data(shadow_write_data),
     .tx_clk(tx_clk),
     .tx_reset(tx_reset),
     .grant_count(grant_count),

@@ -235,6 +235,19 @@ def test_draw_only_adds_rows(repo):
     assert all(item["file"].startswith("rtl/engine/") for item in rows[:2])
 
 
+def test_draw_from_one_file(repo):
+    script(repo, "draw", "--seed", "3", "--count", "2", "--pool", "rtl", "--unit", "engine/lzd_small.sv")
+    rows = table_rows(repo)
+    assert len(rows) == 2
+    assert all(item["file"] == "rtl/engine/lzd_small.sv" for item in rows)
+
+
+def test_draw_refuses_a_missing_unit(repo):
+    result = script(repo, "draw", "--seed", "3", "--count", "1", "--pool", "rtl", "--unit", "engine/none.sv")
+    assert result.returncode != 0
+    assert "no folder or RTL file" in result.stdout
+
+
 # apply
 
 def test_apply_finds_the_line_after_unrelated_edits(tmp_path, repo):

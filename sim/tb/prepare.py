@@ -12,19 +12,37 @@ sys.path.insert(0, str(ROOT / "model"))
 from lzdmodel import crc8, synth  # noqa: E402
 from lzdmodel.egress import UnitHeader, UnitType, header_beat  # noqa: E402
 from lzdmodel.ingress import Frame, frame_beats  # noqa: E402
-from lzdmodel.vectors import GENERATED_LINE, format_case, parse_vectors  # noqa: E402
+from lzdmodel.vectors import (GENERATED_LINE, VectorError, format_case,  # noqa: E402
+                              format_dictionary, read_vectors)
 
 
 def merge_vectors(sources, target):
-    """Read every vector file strictly and write one file, names prefixed by file."""
+    """Read every vector file strictly and write one file, names prefixed by file.
+
+    Dictionary records keep their names, which must be unique over all
+    files, and go ahead of the cases of their file.
+    """
     lines = [GENERATED_LINE]
     count = 0
+    known = {}
     for source in sources:
-        cases = parse_vectors(source.read_text())
+        try:
+            dictionaries, cases = read_vectors(source.read_text(), known)
+        except VectorError as error:
+            raise SystemExit(f"prepare: {source}: {error}") from error
         if not cases:
             raise SystemExit(f"prepare: {source} holds no case")
+
+        # copy the dictionary records
+        for dictionary in dictionaries:
+            known[dictionary.name] = dictionary
+            lines.append(format_dictionary(dictionary).rstrip("\n"))
+
+        # copy the cases with their dict lines
         for case in cases:
             lines.append(f"case {source.stem}/{case.name}")
+            if case.dictionary_name is not None:
+                lines.append(f"dict {case.dictionary_name}")
             lines.append(f"block {case.tag} {case.status} {case.declared} {len(case.compressed)}")
             for start in range(0, len(case.compressed), 32):
                 lines.append("c " + case.compressed[start:start + 32].hex())
@@ -32,7 +50,7 @@ def merge_vectors(sources, target):
                 lines.append("d " + case.expected[start:start + 32].hex())
             lines.append("end")
             count += 1
-        print(f"prepare: {source.name}: {len(cases)} cases")
+        print(f"prepare: {source.name}: {len(cases)} cases, {len(dictionaries)} dictionaries")
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text("\n".join(lines) + "\n")
     print(f"prepare: wrote {count} cases to {target}")

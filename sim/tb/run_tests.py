@@ -32,6 +32,11 @@ def run_one(name, limit_us, args):
     log = log_dir / f"{name}.log"
     if name == "primitives":
         command = [str(args.build / "obj_primitives" / "tb_primitives")]
+    elif name.startswith("xcheck_engine"):
+        command = ["vvp", "-n", str(args.build / "icarus" / "xcheck_engine.vvp"),
+                   f"+inputs={args.build / 'icarus' / 'xcheck_engine'}"]
+        if name == "xcheck_engine_inject":
+            command.append("+inject_x")
     elif name.startswith("xcheck"):
         command = ["vvp", "-n", str(args.build / "icarus" / "xcheck.vvp"), f"+run_us={limit_us}"]
         if name == "xcheck_inject":

@@ -68,7 +68,25 @@ $(TB_DIR)/icarus/xcheck.vvp: $(TB_DIR)/icarus/hornbeam_top.v sim/tb/tb_xcheck.sv
 	iverilog -g2012 -o $@ -s tb_xcheck -y sim/primitives -Y .sv sim/tb/tb_xcheck.sv \
 	  $(TB_DIR)/icarus/hornbeam_top.v
 
-xcheck: $(TB_DIR)/icarus/xcheck.vvp
+# The engine's own four-state run takes a dictionary block of the vectors,
+# once before any load and once after it.
+ENGINE_RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) rtl/top/hornbeam_top.sv,$(RTL_FILES))
+
+$(TB_DIR)/icarus/lzd_engine.v: $(ENGINE_RTL)
+	@mkdir -p $(TB_DIR)/icarus
+	@echo "tb: elaborating one engine with Yosys for its four-state run"
+	yosys -q -l $(TB_DIR)/icarus/yosys_engine.log -p "read_slang $(ENGINE_RTL) --top lzd_engine; \
+	  proc; techmap t:\$$bwmux; opt_clean; write_verilog -noattr $@"
+
+$(TB_DIR)/icarus/xcheck_engine/settings.hex: sim/tb/xcheck_engine_inputs.py tests/cases/dict_header_errors.vec
+	$(PYTHON) sim/tb/xcheck_engine_inputs.py --vectors tests/cases/dict_header_errors.vec \
+	  --dictionary hdr_dict --case good --out $(TB_DIR)/icarus/xcheck_engine
+
+$(TB_DIR)/icarus/xcheck_engine.vvp: $(TB_DIR)/icarus/lzd_engine.v sim/tb/tb_xcheck_engine.sv \
+    $(TB_DIR)/icarus/xcheck_engine/settings.hex
+	iverilog -g2012 -o $@ -s tb_xcheck_engine sim/tb/tb_xcheck_engine.sv $(TB_DIR)/icarus/lzd_engine.v
+
+xcheck: $(TB_DIR)/icarus/xcheck.vvp $(TB_DIR)/icarus/xcheck_engine.vvp
 
 short: vectors build primitives xcheck
 	$(PYTHON) sim/tb/run_tests.py --build $(TB_DIR) --set short --jobs $(JOBS) --seed $(SEED)

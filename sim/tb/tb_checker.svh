@@ -38,6 +38,7 @@ bit           expected_errors;
 
 // scenario overrides and per-block outcomes
 int           expected_status_of[int];
+int           alternative_status_of[int];
 int           unknown_link_allowed[STREAMS];
 int           unknown_link_seen[STREAMS];
 realtime      trailer_time_of[int];
@@ -185,6 +186,8 @@ function automatic void check_trailer(input int stream, input int tag, input int
   expected_status = source.status;
   if (expected_status_of.exists(block.serial))
     expected_status = expected_status_of[block.serial];
+  if (alternative_status_of.exists(block.serial) && status == alternative_status_of[block.serial])
+    expected_status = status;
   disturbed = block_disturbed(block);
   trailer_time_of[block.serial] = $realtime;
 

@@ -9,6 +9,9 @@ localparam int IDLE_FIRST = 4'hD;
 localparam int IDLE_SECOND = 4'h4;
 localparam int MIRRORED_FIRST = 4'hB;
 localparam int MIRRORED_SECOND = 4'h2;
+localparam logic [3:0] EGRESS_T = 4'h3;
+localparam logic [3:0] EGRESS_H = 4'hC;
+localparam logic [3:0] EGRESS_P = 4'hF;
 
 // receiver state
 bit          egress_trained;
@@ -21,6 +24,9 @@ int          mirror_last[4];
 bit          egress_reversed;
 logic [15:0] lane_bits[4];
 logic [3:0]  frame_bits;
+logic        frame_previous;
+bit          frame_lane_late;
+bit          reversal_expected;
 bit          unit_open;
 logic [63:0] unit_header;
 logic [63:0] unit_payload[$];
@@ -141,7 +147,7 @@ function automatic void close_unit();
 endfunction
 
 function automatic void take_beat(input logic [3:0] code, input logic [63:0] beat);
-  if (code == CODE_P) begin
+  if (code == EGRESS_P) begin
     if (!unit_open)
       report_error("egress payload beat outside a unit");
     else
@@ -150,7 +156,7 @@ function automatic void take_beat(input logic [3:0] code, input logic [63:0] bea
   end
   if (unit_open)
     close_unit();
-  if (code == CODE_H) begin
+  if (code == EGRESS_H) begin
     check_unit_header(beat);
     unit_open = 1;
     unit_header = beat;
@@ -171,9 +177,22 @@ function automatic int common_nibble();
   return nibble;
 endfunction
 
+// frame-lane code from bits 1 and 3, bits 0 and 2 random on a late lane
+function automatic logic [3:0] frame_code(input logic [3:0] bits);
+  logic [3:0] taken;
+  taken = bits;
+  if (frame_lane_late) begin
+    taken[0] = 1'($urandom_range(1));
+    taken[2] = 1'($urandom_range(1));
+  end
+  return {taken[3], taken[3], taken[1], taken[1]};
+endfunction
+
 // sample the lanes on both forwarded-clock edges, align on the idle pattern
 initial begin : egress_receiver
   logic [63:0] beat;
+  logic [3:0]  code;
+  logic        frame_sample;
   bit          idle;
   bit          mirrored;
   int          nibble;
@@ -185,10 +204,19 @@ initial begin : egress_receiver
     for (int index = 0; index < 3; index++)
       lane_bits[index] = lane_bits[index + 1];
     lane_bits[3] = tx_data;
-    frame_bits = {tx_frame, frame_bits[3:1]};
+
+    // A frame lane late by up to a bit time is sampled on its own bit or on
+    // the bit before it, so pick one of the two at random.
+    frame_sample = tx_frame;
+    if (frame_lane_late && $urandom_range(1) == 1)
+      frame_sample = frame_previous;
+    frame_previous = tx_frame;
+    frame_bits = {frame_sample, frame_bits[3:1]};
+
     egress_edges++;
     nibble = common_nibble();
-    idle = frame_bits == CODE_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND);
+    code = frame_code(frame_bits);
+    idle = code == EGRESS_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND);
     mirrored = nibble == MIRRORED_FIRST || nibble == MIRRORED_SECOND;
 
     // Train on eight idle beats that alternate at one bit phase, and report
@@ -203,7 +231,11 @@ initial begin : egress_receiver
       mirror_last[phase] = nibble;
       if (mirror_run[phase] >= 8 && !egress_reversed) begin
         egress_reversed = 1;
-        report_error("egress idle beats arrive with each lane's bit order reversed");
+        if (reversal_expected)
+          $display("[%0t] receiver: egress idle beats arrive with each lane's bit order reversed",
+                   $time);
+        else
+          report_error("egress idle beats arrive with each lane's bit order reversed");
       end
       if (idle_run[phase] >= 8) begin
         egress_trained = 1;
@@ -215,21 +247,28 @@ initial begin : egress_receiver
 
     if (egress_edges % 4 != egress_phase)
       continue;
-    if (frame_bits == CODE_T && !idle && !egress_quiet_ok)
+    if (code == EGRESS_T && !idle && !egress_quiet_ok)
       report_error($sformatf("egress idle beat carries nibble %0d, not 0xD or 0x4 on every lane",
                              nibble));
+
+    // check the two-bit rule on a lane in time
+    if (!frame_lane_late && !egress_quiet_ok &&
+        (frame_bits[0] != frame_bits[1] || frame_bits[2] != frame_bits[3]))
+      report_error($sformatf("egress frame-lane nibble %h changes between bit times 0 and 1 or 2 and 3",
+                             frame_bits));
+
     beat = {lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]};
-    if (frame_bits != CODE_T && frame_bits != CODE_H && frame_bits != CODE_P) begin
+    if (code != EGRESS_T && code != EGRESS_H && code != EGRESS_P) begin
       bad_beats++;
       if (!egress_quiet_ok)
-        report_error($sformatf("egress frame-lane code %h", frame_bits));
+        report_error($sformatf("egress frame-lane code %h", code));
       egress_trained = 0;
       idle_run = '{default: 0};
       mirror_run = '{default: 0};
       unit_open = 0;
       continue;
     end
-    take_beat(frame_bits, beat);
+    take_beat(code, beat);
   end
 end
 

@@ -30,6 +30,13 @@ bit   retry_failed;
 bit   ingress_hold;
 bit   stream_hold[STREAMS];
 
+// credit waits, counted while armed by a test
+// A stream waits when the controller, choosing its next frame, comes to the
+// stream in its round robin with a frame ready and too few credits for it.
+bit   credit_wait_check;
+int   credit_waits[STREAMS];
+int   frames_checked;
+
 // frame payload sizes: 0 means 256 bytes, otherwise the size of every frame
 // but a block's last, or -1 for random multiples of 8
 int   frame_size;
@@ -111,6 +118,32 @@ function automatic int pick_frame_size(input Block block);
   return size;
 endfunction
 
+function automatic void note_credit_wait(input int stream, input int words);
+  if (!credit_wait_check)
+    return;
+  credit_waits[stream]++;
+  if (credit_waits[stream] == 1)
+    report_error($sformatf("ingress: stream %0d waits for credit, %0d words ready, %0d free",
+                           stream, words, free_credits(stream)));
+endfunction
+
+// report the credit waits of a test that armed the check
+function automatic void check_credit_waits();
+  int total;
+  total = 0;
+  for (int stream = 0; stream < STREAMS; stream++) begin
+    total += credit_waits[stream];
+    $display("[%0t] ingress: stream %0d waited for credit at %0d frame choices", $time, stream,
+             credit_waits[stream]);
+  end
+  if (frames_checked == 0)
+    report_error("ingress: the credit wait check saw no frame");
+  else if (total == 0)
+    $display("[%0t] ingress: no credit wait in %0d frames", $time, frames_checked);
+  else
+    report_error($sformatf("ingress: %0d credit waits in %0d frames", total, frames_checked));
+endfunction
+
 // start the next frame: round robin over streams with a block and credits
 function automatic bit start_frame();
   int           stream;
@@ -136,8 +169,10 @@ function automatic bit start_frame();
     if (last)
       size = remaining;
     words = (size + 7) / 8;
-    if (free_credits(stream) < words)
+    if (free_credits(stream) < words) begin
+      note_credit_wait(stream, words);
       continue;
+    end
 
     // charge the frame and note the block as started
     epoch = link_epoch;
@@ -185,6 +220,8 @@ function automatic bit start_frame();
       stop_before_check = 0;
     end
     frames_sent++;
+    if (credit_wait_check)
+      frames_checked++;
     round_robin = stream + 1;
     return 1;
   end

@@ -304,3 +304,47 @@ task automatic show_rate_counters();
     $display("[%0t] counters: fewer than three blocks a stream, no rate after the second block",
              $time);
 endtask
+
+// dictionary shadow words taken by each engine's copy unit
+// A run is the shadow words between two other copy ops, so a copy reads as
+// one run of up to 512 words and a bypass load as a run of 8. A decode reset
+// ends a run.
+int shadow_words[STREAMS];
+int shadow_run[STREAMS];
+bit shadow_running[STREAMS];
+int shadow_runs[STREAMS][$];
+
+function automatic void shadow_run_end(input int stream);
+  if (!shadow_running[stream])
+    return;
+  shadow_running[stream] = 0;
+  shadow_runs[stream].push_back(shadow_run[stream]);
+endfunction
+
+`ifndef NO_INCLUDES
+for (genvar stream = 0; stream < STREAMS; stream++) begin : shadow_probe
+  wire accept = dut.core.g_stream[stream].engine.op_valid && dut.core.g_stream[stream].engine.op_ready;
+  wire shadow = dut.core.g_stream[stream].engine.op.shadow;
+
+  always @(posedge dut.dec_clk) begin
+    if (probe_dec_reset) begin
+      shadow_run_end(stream);
+    end else if (accept && shadow) begin
+      if (!shadow_running[stream])
+        shadow_run[stream] = 0;
+      shadow_running[stream] = 1;
+      shadow_run[stream]++;
+      shadow_words[stream]++;
+    end else if (accept) begin
+      shadow_run_end(stream);
+    end
+  end
+end
+
+// dictionary registers served by the management domain
+wire        probe_register_write = dut.core.registers.write;
+wire [15:0] probe_register_address = dut.core.registers.request_address;
+`else
+wire        probe_register_write = 1'b0;
+wire [15:0] probe_register_address = 16'h0;
+`endif

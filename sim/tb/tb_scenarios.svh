@@ -67,7 +67,7 @@ endtask
 // one block of a few small cases on every stream
 task automatic test_smoke();
   start_link();
-  expect_register(REG_RELEASE, 32'hFFFF, 32'h0410, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF, 32'h0420, "RELEASE");
   check_link_status(0);
   queue_cases("basic/literals_3_", 0, 1);
   queue_cases("basic/match_18", 1, 2);
@@ -87,7 +87,7 @@ task automatic test_register_identity();
   $display("[%0t] registers: IMAGE_ID %h", $time, identity);
   if (identity == 0 || identity == 32'hFFFF_FFFF)
     report_error($sformatf("IMAGE_ID reads %h", identity));
-  expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0410, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0420, "RELEASE");
   expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
   write_register(REG_SCRATCH, 32'hA5C3_0F96);
   expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'hA5C3_0F96, "SCRATCH");
@@ -520,7 +520,7 @@ task automatic first_cycle_spi();
   spi_read(REG_RELEASE, status, data);
   $display("[%0t] scenario: read in the first mgmt_clk cycle after reset, status %h data %h",
            $time, status, data);
-  if (status[7] && data != 32'h0410)
+  if (status[7] && data != 32'h0420)
     report_error($sformatf("first read after reset: READY with data %h", data));
 endtask
 
@@ -784,6 +784,8 @@ endtask
 `include "tb_tests_reset.svh"
 `include "tb_tests_mgmt.svh"
 `include "tb_tests_rate.svh"
+`include "tb_tests_dict.svh"
+`include "tb_tests_frame.svh"
 
 task automatic run_scenario(input string name);
   case (name)
@@ -812,7 +814,11 @@ task automatic run_scenario(input string name);
     "parity_inject": test_parity_inject();
     "rate_2to1": test_rate("rate_2to1/", 1, 750.0);
     "rate_short_tokens": test_rate("rate_short_tokens/", 1, 750.0);
-    "rate_incompressible": test_rate("rate_incompressible/", 1, 0.0);
+    "rate_incompressible": begin
+      credit_wait_check = 1;
+      test_rate("rate_incompressible/", 1, 475.1);
+      check_credit_waits();
+    end
     "rate_fifo_stress": test_rate("rate_fifo_stress/", 1, 750.0);
     "rate_small_blocks": test_rate("rate_small/", 1, 750.0);
     "checker_selftest": test_checker_selftest();
@@ -825,6 +831,8 @@ task automatic run_scenario(input string name);
       if (!found) run_reset_tests(name, found);
       if (!found) run_mgmt_tests(name, found);
       if (!found) run_rate_tests(name, found);
+      if (!found) run_dict_tests(name, found);
+      if (!found) run_frame_tests(name, found);
       if (!found) report_error($sformatf("no test named %s", name));
     end
   endcase

@@ -78,13 +78,13 @@ task automatic sweep_read(input int cycles, input int step, input bit through_pl
     end else if (!next_status[4]) begin
       outcome = "served";
       served++;
-      if (data != 32'h0000_0410)
+      if (data != 32'h0000_0420)
         report_error($sformatf("read sweep offset %0d: RELEASE read as %h with no reset reported",
                                offset, data));
     end else begin
       outcome = "RESET_SEEN next";
       flagged++;
-      if (data != 32'h0000_0410 && data != 32'h0)
+      if (data != 32'h0000_0420 && data != 32'h0)
         report_error($sformatf("read sweep offset %0d: flagged read returned a mix, %h", offset, data));
     end
     $display("[%0t] mgmt_reset_sweep: read, reset at cycle %0d: status %h then %h, data %h, %s",

@@ -1,7 +1,16 @@
 // test vectors and blocks
 
+class Dictionary;
+  string        name;
+  int           identifier;
+  int           length;
+  byte unsigned data[$];
+endclass
+
 class VectorCase;
   string        name;
+  Dictionary    dictionary;
+  bit           dictionary_line;
   int           tag;
   int           status;
   int           declared;
@@ -28,6 +37,7 @@ class Block;
 endclass
 
 VectorCase vectors[$];
+Dictionary dictionaries[string];
 
 function automatic int hex_digit(input byte character);
   if (character >= "0" && character <= "9")
@@ -55,6 +65,32 @@ function automatic bit append_hex(input string text, ref byte unsigned target[$]
   return 1;
 endfunction
 
+// words of a line, separated by single spaces
+function automatic void split_words(input string text, ref string words[$]);
+  int start;
+  words = {};
+  start = 0;
+  for (int index = 0; index <= text.len(); index++)
+    if (index == text.len() || text.getc(index) == " ") begin
+      words.push_back(index > start ? text.substr(start, index - 1) : "");
+      start = index + 1;
+    end
+endfunction
+
+// a decimal number, or -1 for anything else
+function automatic int decimal_value(input string text);
+  int value;
+  if (text.len() == 0 || text.len() > 9)
+    return -1;
+  value = 0;
+  for (int index = 0; index < text.len(); index++) begin
+    if (text.getc(index) < "0" || text.getc(index) > "9")
+      return -1;
+    value = value * 10 + (text.getc(index) - "0");
+  end
+  return value;
+endfunction
+
 // read a vector file in the tests/cases format
 function automatic int load_vectors(input string path);
   int        file;
@@ -63,6 +99,8 @@ function automatic int load_vectors(input string path);
   string     word;
   string     rest;
   VectorCase current;
+  Dictionary pending;
+  string     tokens[$];
   int        fields;
   int        compressed_length;
   int        loaded;
@@ -75,6 +113,7 @@ function automatic int load_vectors(input string path);
   loaded = 0;
   line_number = 0;
   current = null;
+  pending = null;
   while ($fgets(line, file)) begin
     line_number++;
     while (line.len() > 0 && (line.getc(line.len() - 1) == "\n" || line.getc(line.len() - 1) == "\r"))
@@ -92,10 +131,58 @@ function automatic int load_vectors(input string path);
     if (word == "")
       word = line;
 
-    if (word == "case" && current == null) begin
+    // dictionary records ahead of the cases that name them
+    if (word == "dictionary" && current == null && pending == null) begin
+      pending = new;
+      split_words(rest, tokens);
+      if (tokens.size() == 3) begin
+        pending.name = tokens[0];
+        pending.identifier = decimal_value(tokens[1]);
+        pending.length = decimal_value(tokens[2]);
+      end
+      if (tokens.size() != 3 || pending.identifier < 0 || pending.identifier > 255 ||
+          pending.length < 1 || pending.length > 4096) begin
+        $display("ERROR %s:%0d: dictionary line needs a name, an identifier of 0 to 255 and a length of 1 to 4096",
+                 path, line_number);
+        $fclose(file);
+        return -1;
+      end
+      if (dictionaries.exists(pending.name) || pending.name == "none") begin
+        $display("ERROR %s:%0d: dictionary name %s used twice", path, line_number, pending.name);
+        $fclose(file);
+        return -1;
+      end
+    end else if (word == "y" && pending != null) begin
+      if (rest.len() > 64 || !append_hex(rest, pending.data) || pending.data.size() > pending.length) begin
+        $display("ERROR %s:%0d: bad dictionary hex", path, line_number);
+        $fclose(file);
+        return -1;
+      end
+    end else if (line == "end" && pending != null) begin
+      if (pending.data.size() != pending.length) begin
+        $display("ERROR %s:%0d: dictionary %s has %0d bytes, its line says %0d", path, line_number,
+                 pending.name, pending.data.size(), pending.length);
+        $fclose(file);
+        return -1;
+      end
+      dictionaries[pending.name] = pending;
+      pending = null;
+
+    // cases
+    end else if (word == "case" && current == null && pending == null) begin
       current = new;
       current.name = rest;
       current.tag = -1;
+    end else if (word == "dict" && current != null && current.tag < 0 && !current.dictionary_line) begin
+      current.dictionary_line = 1;
+      if (rest != "none" && !dictionaries.exists(rest)) begin
+        $display("ERROR %s:%0d: case %s names dictionary '%s', which no earlier record defines",
+                 path, line_number, current.name, rest);
+        $fclose(file);
+        return -1;
+      end
+      if (rest != "none")
+        current.dictionary = dictionaries[rest];
     end else if (word == "block" && current != null && current.tag < 0) begin
       fields = $sscanf(rest, "%d %d %d %d", current.tag, current.status, current.declared,
                        compressed_length);
@@ -133,8 +220,8 @@ function automatic int load_vectors(input string path);
     end
   end
   $fclose(file);
-  if (current != null) begin
-    $display("ERROR %s: file ends inside a case", path);
+  if (current != null || pending != null) begin
+    $display("ERROR %s: file ends inside a case or a dictionary", path);
     return -1;
   end
   return loaded;
@@ -153,5 +240,11 @@ function automatic VectorCase find_case(input string name);
   foreach (vectors[index])
     if (vectors[index].name == name)
       return vectors[index];
+  return null;
+endfunction
+
+function automatic Dictionary find_dictionary(input string name);
+  if (dictionaries.exists(name))
+    return dictionaries[name];
   return null;
 endfunction

@@ -50,7 +50,8 @@ plant() {
 plant phantom_grant   lzd_tx_credit.sv    '0,/history <= level;/s//history <= 1'"'"'b0;/; 0,/listening     <= 1'"'"'b0;/s//listening     <= 1'"'"'b1;/'
 plant no_filter       lzd_tx_credit.sv    's/assign settled = (level == level_previous);/assign settled = 1'"'"'b1;/'
 plant short_window    lzd_tx_credit.sv    's/IGNORE_CYCLES = 4096/IGNORE_CYCLES = 1024/'
-plant idle_pattern    lzd_tx_framer.sv    's/64'"'"'h0000_0000_FFFF_FFFF/64'"'"'hFFFF_FFFF_0000_0000/'
+plant idle_pattern    lzd_tx_framer.sv    's/IDLE_FIRST = 64'"'"'hFFFF_FFFF_0000_FFFF/IDLE_FIRST = 64'"'"'hFFFF_0000_FFFF_FFFF/'
+plant release1_codes  lzd_tx_framer.sv    's/lzd_pkg::EGRESS_LANE_/lzd_pkg::LANE_/g'
 plant crc_mask        lzd_tx_framer.sv    's/= ^(header_fields \& MASK);/= ^(header_fields[31:0] \& MASK[31:0]);/'
 plant fixed_priority  lzd_tx_scheduler.sv 's/(2'"'"'(n) > current_index)/(2'"'"'(n) > 2'"'"'d3)/'
 plant no_grant        lzd_tx_scheduler.sv 's/head_data\[n\] && have_grant && /head_data[n] \&\& /'
@@ -59,7 +60,7 @@ plant long_unit       lzd_tx_scheduler.sv 's/words_sent != 6'"'"'(UNIT_WORDS - 1
 plant early_start     lzd_tx_scheduler.sv 's/startable\[n\] <= enough || marker_pending;/startable[n] <= 1'"'"'b1;/'
 plant no_first        lzd_tx_scheduler.sv 's/unit_first       <= (pick & head_data & ~head_continues) != 4'"'"'d0;/unit_first <= 1'"'"'b0;/'
 plant overrun         lzd_tx_prefetch.sv  's/assign fifo_read = fifo_valid && (held != 2'"'"'d2) && !reset;/assign fifo_read = fifo_valid \&\& !reset;/'
-plant stale_markers   lzd_tx_scheduler.sv 's/if (reset || markers_ahead\[n\])/if (reset)/'
+plant stale_markers   lzd_tx_scheduler.sv 's/if (reset || marker_rebase || markers_ahead\[n\])/if (reset || marker_rebase)/'
 
 echo "mutants: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -500,17 +500,19 @@ module tb_lzd_tx;
       expect_resync = 1'b1;
       last_credit_cycle = -1;
     end else begin
+      if (frame[0] != frame[1] || frame[2] != frame[3])
+        fail($sformatf("frame lane %h changes inside a bit pair", frame));
       case (frame)
-        4'h3: begin
+        lzd_pkg::EGRESS_LANE_T: begin
           if (beat != IDLE_FIRST && beat != IDLE_SECOND)
             fail($sformatf("idle beat carries %h", beat));
           finish_unit();
         end
-        4'h5: begin
+        lzd_pkg::EGRESS_LANE_H: begin
           finish_unit();
           start_unit(beat);
         end
-        4'hA: begin
+        lzd_pkg::EGRESS_LANE_P: begin
           if (!in_unit)
             fail("payload beat outside a unit");
           else

@@ -13,7 +13,14 @@ module lzd_engine_front (
   output logic               abort_ack,
   input  logic               soft_reset,
   output logic               block_open,
-  output logic               discarding
+  output logic               discarding,
+  input  logic               dict_valid,
+  input  logic [12:0]        dict_length,
+  input  logic [7:0]         dict_id,
+  input  logic               dict_request_pending,
+  input  logic               dict_flag_clear,
+  output logic               shadow_busy,
+  output logic               history_flag
 );
 
   assign in_read    = 1'b0;
@@ -21,6 +28,8 @@ module lzd_engine_front (
   assign op         = '0;
   assign block_open = 1'b0;
   assign discarding = 1'b0;
+  assign shadow_busy  = 1'b0;
+  assign history_flag = 1'b0;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)

@@ -21,8 +21,9 @@ rtl="$source_dir/common/lzd_pkg.sv
 
 echo "run: linting the back end and the engine wrapper"
 verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYMRSVDWORD $rtl --top-module lzd_engine_back
-verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME $rtl \
-  "$root/sim/unit/engine_back/lzd_engine_front_stub.sv" "$source_dir/engine/lzd_engine.sv" \
+verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-SYNCASYNCNET $rtl \
+  "$root/sim/unit/engine_back/lzd_engine_front_stub.sv" "$source_dir/common/lzd_sync.sv" \
+  "$source_dir/engine/lzd_dict.sv" "$source_dir/engine/lzd_engine.sv" \
   --top-module lzd_engine
 
 echo "run: building the testbench"

@@ -11,6 +11,7 @@ seed=${1:-1}
 mkdir -p "$out"
 
 rtl="$source_dir/common/lzd_pkg.sv
+  $source_dir/common/lzd_sync.sv
   $source_dir/engine/lzd_parser_pkg.sv
   $source_dir/engine/lzd_parser.sv
   $source_dir/engine/lzd_aligner.sv
@@ -23,6 +24,7 @@ rtl="$source_dir/common/lzd_pkg.sv
   $source_dir/engine/lzd_block_crc.sv
   $source_dir/engine/lzd_retire.sv
   $source_dir/engine/lzd_engine_back.sv
+  $source_dir/engine/lzd_dict.sv
   $source_dir/engine/lzd_engine.sv"
 
 echo "run_engine: building the testbench"

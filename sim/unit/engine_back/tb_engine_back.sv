@@ -28,6 +28,10 @@ module tb_engine_back;
   logic [15:0]    last_tag;
   status_t        last_status;
   logic [31:0]    bytes_out;
+  logic           shadow_read_enable;
+  logic [8:0]     shadow_read_row;
+  logic [71:0]    shadow_read_data;
+  logic           shadow_parity_error;
 
   lzd_engine_back dut (
     .clk               (clk),
@@ -46,9 +50,24 @@ module tb_engine_back;
     .blocks_good       (blocks_good),
     .blocks_failed     (blocks_failed),
     .last_tag          (last_tag),
-    .last_status       (last_status),
-    .bytes_out         (bytes_out)
+    .last_status         (last_status),
+    .bytes_out           (bytes_out),
+    .shadow_read_enable  (shadow_read_enable),
+    .shadow_read_row     (shadow_read_row),
+    .shadow_read_data    (shadow_read_data),
+    .shadow_parity_error (shadow_parity_error)
   );
+
+  // dictionary shadow, read a cycle after the request
+  logic [71:0] shadow [512];
+  int          shadow_errors_seen = 0;
+
+  always @(posedge clk) begin
+    if (shadow_read_enable)
+      shadow_read_data <= shadow[shadow_read_row];
+    if (shadow_parity_error)
+      shadow_errors_seen++;
+  end
 
   // actions for the driver
   typedef enum int {DO_OP, DO_WAIT, DO_INJECT, DO_ABORT, DO_STALL, DO_DRAIN} action_kind_t;
@@ -68,6 +87,7 @@ module tb_engine_back;
   expect_t expected [$];
 
   int errors = 0;
+  int errors_at_start = 0;
   int passed = 0;
   int failed = 0;
   int gap_percent = 0;
@@ -85,12 +105,13 @@ module tb_engine_back;
   logic [15:0] model_last_tag = '0;
   status_t model_last_status = ST_GOOD;
 
-  // block reference
+  // block reference, with the dictionary below position 0
   byte unsigned history [65536];
+  byte unsigned dictionary [4096];
 
   function automatic void fail(string text);
     errors++;
-    if (errors < 20)
+    if (errors - errors_at_start < 10)
       $display("  error at cycle %0d: %s", cycle, text);
   endfunction
 
@@ -157,9 +178,50 @@ module tb_engine_back;
       o.literal[8*i +: 8] = b;
       history[position + i] = b;
     end
-    for (int m = 0; m < match; m++)
-      history[position + lits + m] = history[(position + lits + m - offset) & 16'hFFFF];
+    for (int m = 0; m < match; m++) begin
+      int source;
+      source = position + lits + m - offset;
+      history[position + lits + m] = source >= 0 ? history[source] : dictionary[4096 + source];
+    end
     push_op(o);
+  endfunction
+
+  // fill the shadow with a dictionary of the given length, good parity on every byte
+  function automatic void load_dictionary(int length);
+    for (int address = 0; address < 4096; address++) begin
+      byte unsigned b;
+      b = 8'($urandom);
+      dictionary[address] = address >= 4096 - length ? b : 8'd0;
+      shadow[address / 8][8*(address % 8) +: 8] = b;
+      shadow[address / 8][64 + address % 8] = ^b;
+    end
+  endfunction
+
+  // flip the stored parity of one shadow byte
+  function automatic void break_shadow_parity(int address);
+    shadow[address / 8][64 + address % 8] = !shadow[address / 8][64 + address % 8];
+  endfunction
+
+  // shadow words for rows first to 511, checking the bytes from the dictionary's first
+  function automatic void shadow_ops(int first_row, int length);
+    copy_op_t o;
+    int       low;
+    low = 4096 - length;
+    for (int row = first_row; row < 512; row++) begin
+      o              = '0;
+      o.kind         = OP_WORD;
+      o.lits         = 4'd8;
+      o.literal      = 64'hDEADBEEF_0BAD_F00D;
+      o.shadow       = 1'b1;
+      o.shadow_row   = 9'(row);
+      for (int lane = 0; lane < 8; lane++)
+        o.shadow_check[lane] = 8 * row + lane >= low;
+      push_op(o);
+    end
+  endfunction
+
+  function automatic int copy_first_row(int length);
+    return (4096 - length) / 8 < 504 ? (4096 - length) / 8 : 504;
   endfunction
 
   // expected output
@@ -203,6 +265,9 @@ module tb_engine_back;
     return ~value;
   endfunction
 
+  // bytes below position 0 that a match may reach
+  int reach_base = 0;
+
   // word styles
   typedef enum int {STYLE_LITERAL, STYLE_SMALL, STYLE_MID, STYLE_FAR, STYLE_MIXED,
                     STYLE_FULL, STYLE_FIXED} style_t;
@@ -242,10 +307,14 @@ module tb_engine_back;
   // operation queue. Matches are repeated in runs with one offset, so copies
   // overlap their own output.
   function automatic void block_words(int length, style_t style, int fixed_offset);
+    block_words_at(0, length, style, fixed_offset);
+  endfunction
+
+  function automatic void block_words_at(int first, int length, style_t style, int fixed_offset);
     int position;
     int run_left;
     int run_offset;
-    position = 0;
+    position = first;
     run_left = 0;
     run_offset = 1;
     while (position < length) begin
@@ -261,7 +330,7 @@ module tb_engine_back;
         word_op(position, 0, match, run_offset);
         position += match;
         run_left -= match;
-      end else if (style == STYLE_LITERAL || position < minimum_reach(style, fixed_offset)
+      end else if (style == STYLE_LITERAL || position + reach_base < minimum_reach(style, fixed_offset)
                    || pick(0, 4) == 0) begin
         lits = (style == STYLE_FULL) ? 8 : pick(1, 8);
         lits = lits < left ? lits : left;
@@ -272,9 +341,9 @@ module tb_engine_back;
         lits = lits < left - 1 ? lits : left - 1;
         match = (style == STYLE_FULL) ? 8 - lits : pick(1, 8 - lits);
         match = match < left - lits ? match : left - lits;
-        run_offset = pick_offset(style, position + lits, fixed_offset);
-        if (run_offset > position + lits)
-          run_offset = position + lits;
+        run_offset = pick_offset(style, position + lits + reach_base, fixed_offset);
+        if (run_offset > position + lits + reach_base)
+          run_offset = position + lits + reach_base;
         word_op(position, lits, match, run_offset);
         position += lits + match;
         if (pick(0, 2) == 0)
@@ -396,6 +465,7 @@ module tb_engine_back;
                      model_last_tag, model_last_status));
     actions.delete();
     expected.delete();
+    errors_at_start = errors;
     if (errors == errors_before) begin
       passed++;
       $display("test %-28s passed", name);
@@ -403,6 +473,18 @@ module tb_engine_back;
       failed++;
       $display("test %-28s FAILED (%0d errors)", name, errors - errors_before);
     end
+  endtask
+
+  // count the shadow parity error pulses since the last check
+  task automatic check_pulses(string name, int count);
+    if (shadow_errors_seen == count) begin
+      passed++;
+      $display("test %-28s passed", name);
+    end else begin
+      failed++;
+      $display("test %-28s FAILED (%0d pulses, expected %0d)", name, shadow_errors_seen, count);
+    end
+    shadow_errors_seen = 0;
   endtask
 
   // wait until everything written has come out
@@ -428,7 +510,9 @@ module tb_engine_back;
     int seed;
     int index;
     int lengths [9];
+    int dictionary_lengths [6];
     lengths = '{1, 7, 8, 9, 15, 16, 17, 100, 1000};
+    dictionary_lengths = '{4092, 4095, 1, 13, 60, 1000};
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -675,6 +759,96 @@ module tb_engine_back;
       good_block(16'h1101, 700, STYLE_MIXED, 0);
     end
     finish_test("invalid offsets", 20000);
+
+    // whole dictionary copied ahead of the block
+    load_dictionary(4096);
+    reach_base = 4096;
+    for (int i = 0; i < 2; i++) begin
+      index = start_op(16'(16'h1300 + i), 17'd3000, 32'd0);
+      shadow_ops(0, 4096);
+      block_words(3000, i == 0 ? STYLE_MIXED : STYLE_FAR, 0);
+      actions[index].op.crc = reference_crc(3000);
+      end_op(ST_GOOD);
+      expect_block_data(3000);
+      expect_trailer(16'(16'h1300 + i), ST_GOOD, 3000);
+    end
+    finish_test("dictionary copy", 100000);
+
+    // Load the bypass window only, then match at every offset under 64 first.
+    // The blocks in between leave their own bytes in the window.
+    for (int offset = 1; offset <= 63; offset++) begin
+      index = start_op(16'(16'h1400 + offset), 17'd200, 32'd0);
+      shadow_ops(504, 4096);
+      word_op(0, 0, 8, offset);
+      block_words_at(8, 200, STYLE_MIXED, 0);
+      actions[index].op.crc = reference_crc(200);
+      end_op(ST_GOOD);
+      expect_block_data(200);
+      expect_trailer(16'(16'h1400 + offset), ST_GOOD, 200);
+    end
+    finish_test("bypass load, offsets 1 to 63", 200000);
+    check_pulses("no parity error on a good shadow", 0);
+
+    // dictionaries that do not fill their first row, with bad parity below them
+    foreach (dictionary_lengths[i]) begin
+      int length;
+      length = dictionary_lengths[i];
+      load_dictionary(length);
+      for (int address = copy_first_row(length) * 8; address < 4096 - length; address++)
+        break_shadow_parity(address);
+        reach_base = length;
+      index = start_op(16'(16'h1500 + i), 17'd600, 32'd0);
+      shadow_ops(copy_first_row(length), length);
+      word_op(0, 0, 8, length);
+      block_words_at(8, 600, STYLE_MIXED, 0);
+      actions[index].op.crc = reference_crc(600);
+      end_op(ST_GOOD);
+      expect_block_data(600);
+      expect_trailer(16'(16'h1500 + i), ST_GOOD, 600);
+      finish_test($sformatf("dictionary of %0d bytes", length), 20000);
+    end
+    check_pulses("no parity error below the dictionary", 0);
+
+    // a bad shadow byte ends the block PARITY before any output
+    load_dictionary(4096);
+    reach_base = 4096;
+    break_shadow_parity(4090);
+    void'(start_op(16'h1600, 17'd300, 32'd0));
+    shadow_ops(0, 4096);
+    block_words(300, STYLE_MIXED, 0);
+    end_op(ST_GOOD);
+    expect_trailer(16'h1600, ST_PARITY, 0);
+    void'(start_op(16'h1601, 17'd300, 32'd0));
+    shadow_ops(504, 4096);
+    block_words(300, STYLE_MIXED, 0);
+    end_op(ST_GOOD);
+    expect_trailer(16'h1601, ST_PARITY, 0);
+    reach_base = 0;
+    good_block(16'h1602, 300, STYLE_MIXED, 0);
+    finish_test("shadow parity", 100000);
+    check_pulses("shadow parity error pulses", 2);
+
+    // an unchecked bad shadow byte keeps its parity in the history
+    load_dictionary(4096);
+    break_shadow_parity(100);
+    void'(start_op(16'h1700, 17'd300, 32'd0));
+    shadow_ops(0, 3000);
+    block_words(200, STYLE_LITERAL, 0);
+    word_op(200, 0, 8, 4196);
+    word_op(208, 8, 0, 0);
+    end_op(ST_GOOD);
+    expect_block_data(200);
+    expect_trailer(16'h1700, ST_PARITY, 200);
+    index = start_op(16'h1701, 17'd216, 32'd0);
+    block_words(200, STYLE_LITERAL, 0);
+    word_op(200, 0, 8, 4195);
+    word_op(208, 8, 0, 0);
+    actions[index].op.crc = reference_crc(216);
+    end_op(ST_GOOD);
+    expect_block_data(216);
+    expect_trailer(16'h1701, ST_GOOD, 216);
+    finish_test("shadow parity in the history", 20000);
+    check_pulses("unchecked shadow bytes", 0);
 
     // full rate: one 8-byte word a cycle
     drain();

@@ -39,19 +39,26 @@ module tb_engine_front;
   always #5 clk = ~clk;
 
   lzd_engine_front dut (
-    .clk        (clk),
-    .reset      (reset),
-    .in_valid   (in_valid),
-    .in_data    (in_data),
-    .in_read    (in_read),
-    .op_valid   (op_valid),
-    .op         (op),
-    .op_ready   (op_ready),
-    .abort      (abort),
-    .abort_ack  (abort_ack),
-    .soft_reset (soft_reset),
-    .block_open (block_open),
-    .discarding (discarding)
+    .clk                  (clk),
+    .reset                (reset),
+    .in_valid             (in_valid),
+    .in_data              (in_data),
+    .in_read              (in_read),
+    .op_valid             (op_valid),
+    .op                   (op),
+    .op_ready             (op_ready),
+    .abort                (abort),
+    .abort_ack            (abort_ack),
+    .soft_reset           (soft_reset),
+    .block_open           (block_open),
+    .discarding           (discarding),
+    .dict_valid           (1'b0),
+    .dict_length          (13'd0),
+    .dict_id              (8'd0),
+    .dict_request_pending (1'b0),
+    .dict_flag_clear      (1'b0),
+    .shadow_busy          (),
+    .history_flag         ()
   );
 
   logic [79:0] stimulus [MAX_ENTRIES];

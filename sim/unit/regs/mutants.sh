@@ -67,6 +67,8 @@ plant write_anyway    lzd_regs_spi.sv 's/      if (write_allowed \&\& ready) beg
 plant no_reset_flag   lzd_regs.sv     's/      reset_flag <= 1'"'"'b1;/      reset_flag <= 1'"'"'b0;/'
 plant clear_unshown   lzd_regs_spi.sv 's/if (bit_count == 7'"'"'(STATUS_LAST) \&\& status_reset)/if (bit_count == 7'"'"'(STATUS_LAST))/'
 plant clear_early     lzd_regs_spi.sv 's/if (bit_count == 7'"'"'(STATUS_LAST) \&\& status_reset)/if (bit_count == 7'"'"'(COMMAND_LAST + 1) \&\& status_reset)/'
+plant burst_one_word  lzd_regs_spi.sv 's/assign word_last = data_phase \&\& data_bit == 5'"'"'d31;/assign word_last = data_phase \&\& data_bit == 5'"'"'d31 \&\& !bit_count[6];/'
+plant burst_no_stop   lzd_regs_spi.sv 's/if (word_last \&\& command == COMMAND_WRITE \&\& !ready)/if (1'"'"'b0)/'
 plant no_retake       lzd_snapshot.sv 's/if (capture || (source_reset_late \&\& recent_capture != 2'"'"'b00))/if (capture)/'
 
 echo "mutants: $caught caught, $missed missed"

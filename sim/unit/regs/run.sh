@@ -10,7 +10,7 @@ mkdir -p "$out"
 
 sources="$root/rtl/common/lzd_pkg.sv $root/rtl/common/lzd_sync.sv
   $root/rtl/common/lzd_snapshot.sv $root/rtl/mgmt/lzd_regs_spi.sv
-  $root/rtl/mgmt/lzd_regs_flash.sv $root/rtl/mgmt/lzd_regs.sv"
+  $root/rtl/mgmt/lzd_regs_flash.sv $root/rtl/mgmt/lzd_regs_dict.sv $root/rtl/mgmt/lzd_regs.sv"
 
 if [ "${LINT:-1}" != 0 ]; then
   echo "regs: linting lzd_regs"

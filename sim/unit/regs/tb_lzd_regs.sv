@@ -61,6 +61,33 @@ module tb_lzd_regs;
   logic [15:0]                   grant_count = '0;
   logic [15:0]                   data_unit_count = '0;
 
+  // dictionary handshakes, acknowledged by a loopback in dec_clk
+  logic [3:0]       dict_open_toggle;
+  logic [3:0][12:0] dict_open_length;
+  logic [3:0]       dict_commit_toggle;
+  logic [3:0][7:0]  dict_commit_id;
+  logic [3:0]       dict_open_ack = '0;
+  logic [3:0]       dict_commit_ack = '0;
+  logic [3:0][31:0] dict_commit_crc;
+  logic [3:0]       shadow_write_enable;
+  logic [3:0][9:0]  shadow_write_word;
+  logic [3:0][35:0] shadow_write_data;
+  logic [31:0]      shadow_words [4][1024];
+
+  always @(posedge dec_clk)
+    if (!dec_reset) begin
+      dict_open_ack   <= dict_open_toggle;
+      dict_commit_ack <= dict_commit_toggle;
+    end
+
+  for (genvar n = 0; n < 4; n++) begin : g_loopback
+    assign dict_commit_crc[n] = 32'hC0C0_0000 + n;
+
+    always @(posedge mgmt_clk)
+      if (shadow_write_enable[n])
+        shadow_words[n][shadow_write_word[n]] <= shadow_write_data[n][31:0];
+  end
+
   // outputs
   logic       control_rx_reset;
   logic       control_dec_reset;
@@ -90,6 +117,12 @@ module tb_lzd_regs;
     .framing_error_toggle(framing_error_toggle), .stale_frame_toggle(stale_frame_toggle),
     .dec_clk(dec_clk), .dec_reset(dec_reset), .engine_status(engine_status),
     .words_read(words_read),
+    .dict_open_toggle(dict_open_toggle), .dict_open_length(dict_open_length),
+    .dict_commit_toggle(dict_commit_toggle), .dict_commit_id(dict_commit_id),
+    .dict_open_ack(dict_open_ack), .dict_commit_ack(dict_commit_ack),
+    .dict_commit_crc(dict_commit_crc),
+    .shadow_write_enable(shadow_write_enable), .shadow_write_word(shadow_write_word),
+    .shadow_write_data(shadow_write_data),
     .tx_clk(tx_clk), .tx_reset(tx_reset), .grant_count(grant_count),
     .data_unit_count(data_unit_count),
     .led(led),
@@ -271,6 +304,56 @@ module tb_lzd_regs;
       fail($sformatf("spi_miso high outside the status byte and read data: %h", captured));
   endtask
 
+  // stop mgmt_clk for 2 us after a given clock edge of a transfer
+  int   sck_edges = 0;
+  int   clock_stop_edge = 0;
+  event clock_stop;
+
+  always @(posedge spi_sck) begin
+    sck_edges++;
+    if (clock_stop_edge != 0 && sck_edges == clock_stop_edge) begin
+      clock_stop_edge = 0;
+      -> clock_stop;
+    end
+  end
+
+  always @(clock_stop) begin
+    #5 mgmt_clock_running = 1'b0;
+    #2000 mgmt_clock_running = 1'b1;
+  end
+
+  // write transfer with several data words
+
+  task automatic spi_burst(input logic [15:0] address, input logic [31:0] words [$]);
+    logic bits [$];
+    logic [15:0] captured;
+    for (int b = 7; b >= 0; b--)
+      bits.push_back(WRITE[b]);
+    for (int b = 15; b >= 0; b--)
+      bits.push_back(address[b]);
+    foreach (words[w])
+      for (int b = 31; b >= 0; b--)
+        bits.push_back(words[w][b]);
+    captured = '0;
+    spi_cs_n = 1'b0;
+    sck_edges = 0;
+    #(SPI_HALF);
+    foreach (bits[c]) begin
+      spi_mosi = bits[c];
+      #(SPI_HALF);
+      if (c >= 8 && c < 24)
+        captured[23 - c] = spi_miso;
+      spi_sck = 1'b1;
+      #(SPI_HALF);
+      spi_sck = 1'b0;
+    end
+    #(SPI_HALF / 2);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_HALF * 2);
+    last_status = captured[15:8];
+  endtask
+
   task automatic random_phase();
     #($urandom_range(0, 399) / 10.0);
   endtask
@@ -368,6 +451,77 @@ module tb_lzd_regs;
     expect_flash(base + size / 2, 8'hFF, what);
     expect_flash(base + size - 1, 8'hFF, what);
     expect_flash(base + size, 8'((base + size) * 7 + 3), what);
+  endtask
+
+  // dictionary registers through the SPI port
+  // The tests run in a process of their own, because Verilator 5.046 splits
+  // a long initial block so that a fork loses its join.
+  event dictionary_start;
+  event dictionary_done;
+
+  initial begin
+    @(dictionary_start);
+    dictionary_tests();
+    -> dictionary_done;
+  end
+
+  task automatic dictionary_tests();
+    begin_test("dictionary registers take burst writes word by word");
+    write_register(16'h0109, 32'd4096);
+    write_register(16'h0108, 32'h1);
+    #400;
+    expect_register(16'h0108, 32'h3, "DICT_CONTROL after the open");
+    begin
+      logic [31:0] words [$];
+      for (int w = 0; w < 8; w++)
+        words.push_back($urandom);
+      random_phase();
+      spi_burst(16'h010B, words);
+      poll_status();
+      expect_status(1'b1, 1'b0, "status after a burst");
+      expect_register(16'h010C, 32'd32, "DICT_COUNT after an 8-word burst");
+      for (int w = 0; w < 8; w++)
+        if (shadow_words[1][w] != words[w])
+          fail($sformatf("burst word %0d stored as %h, sent %h", w, shadow_words[1][w], words[w]));
+
+      // stop mgmt_clk after the third word, so the fourth finds READY low
+      words.delete();
+      for (int w = 0; w < 8; w++)
+        words.push_back($urandom);
+      random_phase();
+      clock_stop_edge = 24 + 3 * 32;
+      spi_burst(16'h010B, words);
+      #2000;
+      poll_status();
+      expect_status(1'b1, 1'b1, "status after a burst with a word dropped");
+      expect_register(16'h010C, 32'd44, "DICT_COUNT after a burst cut at its fourth word");
+      for (int w = 0; w < 3; w++)
+        if (shadow_words[1][8 + w] != words[w])
+          fail($sformatf("burst word %0d stored as %h, sent %h", w, shadow_words[1][8 + w], words[w]));
+    end
+    write_register(16'h010A, 32'h5C);
+    write_register(16'h0108, 32'h2);
+    #400;
+    expect_register(16'h010D, 32'hC0C0_0001, "DICT_CRC after the commit");
+    expect_register(16'h0108, 32'h0, "DICT_CONTROL after the commit");
+    spi_burst(16'h0002, '{32'h1111_1111, 32'h2222_2222, 32'h3333_3333});
+    expect_register(16'h0002, 32'h3333_3333, "SCRATCH after a burst");
+    end_test();
+
+    begin_test("DICT_STATUS shows the engine view of each stream");
+    for (int n = 0; n < 4; n++) begin
+      engine_status[n].dict_valid          = n[0];
+      engine_status[n].dict_parity_failure = n[1];
+      engine_status[n].dict_history_flag   = !n[0];
+      engine_status[n].dict_id             = 8'h30 + 8'(n);
+      engine_status[n].dict_length         = 13'd4096 - 13'(n);
+    end
+    #3000;
+    for (int n = 0; n < 4; n++)
+      expect_register(16'h0106 + 16'(8 * n),
+                      {3'd0, 13'd4096 - 13'(n), 8'h30 + 8'(n), 5'd0, !n[0], n[1], n[0]},
+                      $sformatf("DICT_STATUS of stream %0d", n));
+    end_test();
   endtask
 
   // status poll: a read ended after the status byte
@@ -483,7 +637,7 @@ module tb_lzd_regs;
     expect_register(16'h0000, IMAGE_ID, "IMAGE_ID again");
     if (last_status[4] != 1'b0)
       fail("RESET_SEEN still set after it was reported");
-    expect_register(16'h0001, 32'h0000_0410, "RELEASE");
+    expect_register(16'h0001, 32'h0000_0420, "RELEASE");
     expect_register(16'h0002, 32'h0, "SCRATCH after reset");
     expect_register(16'h0005, 32'h0, "FRAME_ERRORS after reset");
     expect_register(16'h00FF, 32'h0, "unmapped address");
@@ -530,7 +684,7 @@ module tb_lzd_regs;
     expect_register(16'h0002, 32'h1234_5678, "SCRATCH after an aborted write");
     random_phase();
     spi_transfer(READ, 16'h0002, 32'h0, 12);
-    expect_register(16'h0001, 32'h0000_0410, "read after an aborted read");
+    expect_register(16'h0001, 32'h0000_0420, "read after an aborted read");
     end_test();
 
     begin_test("status from every domain");
@@ -706,7 +860,7 @@ module tb_lzd_regs;
     spi_transfer(WRITE, 16'h0002, 32'hBAD0_0003);
     mgmt_clock_running = 1'b1;
     #500;
-    expect_register(16'h0001, 32'h0000_0410, "RELEASE once the clock runs");
+    expect_register(16'h0001, 32'h0000_0420, "RELEASE once the clock runs");
     expect_status(1'b1, 1'b1, "after the clock runs again");
     expect_register(16'h0002, 32'h5EED_0001, "SCRATCH after a write behind an unanswered request");
     write_register(16'h0002, 32'h5EED_0002);
@@ -786,6 +940,9 @@ module tb_lzd_regs;
       if (sweep_counts[i] == 0)
         fail($sformatf("outcome %0d of the sweep was never reached", i));
     end_test();
+
+    -> dictionary_start;
+    @(dictionary_done);
 
     begin_test("image control reads a word");
     fill_flash(32'h0001_2300, 64);

@@ -103,3 +103,130 @@ and the resync window, the epoch wrap, a garbled Gray read count after a
 `dec_clk` reset, parity, the history banks and rotator, offsets between the
 edges of each copy path, and any stall of the copy pipeline other than a
 sequencer bubble. The document on the protocol models gives the reasons.
+
+## Second release: the dictionary in the copy pipeline model
+
+The copy pipeline model now has the dictionary region of the history, the
+shadow, the copy and bypass words and the history flag, in the run
+`copy_pipeline_dictionary` (`DICTIONARY=1`). The run without a dictionary
+keeps the first release's blocks at the new block base. The figures below
+come from one `sh protocol/run_models.sh <folder>`, the call that
+`make model` makes, on the models as they stand after this change. It used
+rumur v2025.02.02-1 with two threads, `gcc -O2 -mcx16` and the limit of
+300 s, on a machine shared with other jobs (load average 7 to 10).
+
+| Run | Expected | Result | States | Rules fired | Time |
+|---|---|---|---|---|---|
+| credit_epoch | no error | no error | 9,165,430 | 39,233,636 | 148.5 s |
+| credit_epoch_two_streams | no error | no error | 14,316,796 | 67,913,713 | 123.1 s |
+| credit_epoch_stale_accepted | counterexample | invariant "outstanding credits within the FIFO" | 483,496 | 1,974,024 | 2.2 s |
+| credit_epoch_last_word_not_held | counterexample | GOOD trailer after lost, stale or corrupt data | 282,908 | 1,115,192 | 1.6 s |
+| credit_epoch_early_flush | counterexample | credit count moved back or past the words sent | 42,535 | 158,232 | 0.2 s |
+| copy_pipeline | no error | no error | 1,663,013 | 18,255,589 | 148.8 s |
+| copy_pipeline_short_window | counterexample | source byte not in the bypass window | 1,549,634 | 16,818,639 | 146.1 s |
+| copy_pipeline_early_ram_data | counterexample | history byte read before it was written | 1,322,692 | 13,914,244 | 124.0 s |
+| copy_pipeline_lanes_in_c5 | counterexample | source byte never assembled | 21,082 | 22,423 | 0.2 s |
+| copy_pipeline_dictionary | no error | no error | 952,276 | 2,341,065 | 47.7 s |
+| copy_pipeline_dict_flag | counterexample | invariant "history flag set only over the dictionary" | 2,774 | 2,930 | 0.1 s |
+| copy_pipeline_dict_flag_bytes | counterexample | dictionary byte missing from the history | 626,076 | 1,163,461 | 15.1 s |
+| copy_pipeline_dict_layout | counterexample | invariant "history flag set only over the dictionary" | 800 | 441 | 0.0 s |
+| copy_pipeline_dict_layout_bytes | counterexample | source byte never assembled | 179,944 | 225,917 | 2.9 s |
+
+```
+== summary
+copy_pipeline ok 148.8 s; 1663013 states, 18255589 rules fired in 149s.
+copy_pipeline_dictionary ok 47.7 s; 952276 states, 2341065 rules fired in 47s.
+copy_pipeline_dict_flag_bytes ok 15.1 s; 626076 states, 1163461 rules fired in 15s.
+all runs as expected
+```
+
+The credit model was not changed here. Its two passing runs explore more
+states than in the first table of this record, which was taken before a
+later change to `credit_epoch.m`.
+
+The run without a dictionary explores exactly the first release's
+1,663,013 states, so moving the base and adding the dictionary constants
+changed nothing there. It is slower per state. It took 149 s in the run
+above and 168 s to 205 s in earlier runs of nearly the same text, against
+123 s for the first release's model run once under the same load. Each word
+now carries its history address and each byte its owner.
+
+`sh protocol/run_models.sh findings <folder>` on the same models also ran
+as expected. The window runs give the first release's figures again: a
+12-byte window passes with 1,301,091 states in 118 s, and an 11-byte window
+fails with a history byte read before it was written (1,237,302 states,
+102 s).
+
+### Counterexamples of the two new mutations
+
+Mutation 4 clears the flag when C5 writes a block's byte below the base,
+and no longer at a long block's header. The run starts with the flag set
+over a 17-byte dictionary, and the first block has 8 bytes. Its last word,
+bound for addresses 0 and 1, enters C0 with the flag still set, and the
+region check fails. Without the region check, the dictionary block's header
+is accepted while that word is in flight. The sequencer issues the bypass
+load of rows 1 to 8, the flag falls when the word reaches C5, and the first
+match, one byte at offset 17, reads the first block's byte from address 1.
+The top-level test `dict_after_long_block` covers this case.
+
+Mutation 5 fills the shadow from address 0. Without the region check, a
+1-byte dictionary is copied to address 16 instead of 17, and the first
+match at offset 1 reads a lane register that holds no dictionary byte. With
+the region check, a bypass load over a correct 15-byte region fails at its
+first word. The top-level test `dict_lengths` covers this case.
+
+### Probes
+
+These runs used changed copies of the model. They are not part of
+`run_models.sh`.
+
+| Probe | Result | States | Time |
+|---|---|---|---|
+| mutation 5, even `D` only | no error | 514,142 | 26 s |
+| mutation 5 without the region check, each odd `D` alone (9 runs) | source byte never assembled in each | 5,889 to 43,481 | under 1 s each |
+| mutation 4 without the region check, `D` of 1 to 16 | no error | 711,078 | 24 s |
+| mutation 4 without the region check, `D` of 17 alone | dictionary byte missing from the history | 103,288 | 3 s |
+| a long dictionary block's copy sets the flag | invariant "history flag set only over the dictionary" | 17,925 | 0 s |
+| the same, without the region check | dictionary byte missing from the history | 988,629 | 34 s |
+| a reload leaves the flag set | invariant "history flag set only over the dictionary" | 368 | 0 s |
+| the same, without the region check | dictionary byte missing from the history | 506,758 | 13 s |
+
+With the code of mutation 5 switched off in a copy of the model, the
+script's run `copy_pipeline_dict_layout` reported "FAIL no counterexample"
+(952,276 states, 49 s), so a mutation that stops working is caught.
+
+The probes of mutation 4 show that, at this size, only a first block whose
+last word writes below the base reaches the byte checks. That is why the
+first block has a class one word above the threshold (8 bytes) as well as
+one byte above it (7 bytes). The 7-byte block touches address 0 alone,
+which only a dictionary of 18 bytes covers.
+
+### Cut-downs on the way
+
+| Version | States | Time | Result |
+|---|---|---|---|
+| dictionary block of 6 bytes, bubbles anywhere, first block's bytes tracked | about 16 million, 2.9 million queued | 300 s | time-out |
+| first block in full words back to back | about 5.7 million | 120 s | stopped |
+| first block's bytes left undefined | about 7.3 million | 200 s | stopped |
+| the same, `D` of 17 only, block of 2, 4 and 6 bytes | 6,529, 179,975, not finished | 1 s, 14 s, over 100 s | |
+| dictionary block with bubbles only before its first word, `D` of 17 only, 4 and 6 bytes | 47,578 and 585,980 | 3 s and 48 s | no error |
+| every `D`, four first-block classes, one reload, 4 and 5 bytes | 762,675 and 2,506,491 | 41 s and 140 s | no error |
+| five first-block classes, 5 bytes | 3,122,521 | 185 s | no error |
+| five first-block classes, 4 bytes (committed) | 952,276 | 43 s | no error |
+
+A dictionary block of 5 bytes would fit the limit, but `make release` runs
+its stages side by side, and a run of 185 s on a loaded machine could then
+reach 300 s. The committed block has 4 bytes, which still gives a window
+read whose two match bytes come from the dictionary and from the block.
+
+### Not checked
+
+The open and the commit as separate requests, the pending state and the
+HEADER checks of a dictionary block, refused data writes, a commit of fewer
+than `D` bytes, a reload that changes `D`, a soft reset, an abort or a
+decode reset in the middle of a copy, shadow parity, matches in the first
+block of the dictionary run, dictionary blocks of more than 4 bytes, and
+bubbles inside the dictionary block after its first word. The document on
+the protocol models gives the reasons. Neither new mutation has been
+planted in the RTL, and the two top-level tests named above are written
+separately and were not run here.

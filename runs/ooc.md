@@ -258,3 +258,134 @@ The flop count grew from 1,015 to 1,210 and TRELLIS_COMB from 2,071 to
 lint and the crossing check pass on the changed tree. The full device was
 not placed and routed again, so the `rx_clk` figure in the device is not
 yet known.
+
+## Engine with the preset dictionary
+
+The engine now holds its dictionary shadow (`lzd_dict`) and the pipeline
+changes for it: the DICT header checks, the history flag and the shadow
+words in the sequencer, the shadow read, parity check and parity carry in
+the copy unit, and the block base at history address 4,096. The token loop
+gains one registered term (`shadow_active` holds it during a copy). The
+offset check gains no logic, because the running byte count starts at D.
+
+The tree was run with `flow/ooc.sh lzd_engine 116 DIR SEED` on seeds 1 to
+4 side by side. Seed 3's static placer had not converged after 8,100
+iterations (the other seeds took 501 to 510) and was stopped.
+
+| Seed | Release 1.0 (MHz) | With the dictionary (MHz) |
+|---|---|---|
+| 1 | 114.61 | 116.73 |
+| 2 | not placed | 117.15 |
+| 3 | 117.16 | not placed |
+| 4 | 117.21 | 117.67 |
+
+| Cells | Release 1.0 | With the dictionary | Of which `lzd_dict` alone |
+|---|---|---|---|
+| LUT4 (synthesis) | 10,017 | 10,377 | 199 |
+| Flops | 5,969 | 6,267 | 184 |
+| CCU2C | 809 | 827 | 11 |
+| DP16KD | 32 | 34 | 2 |
+| TRELLIS_COMB (placed) | 12,939 | 13,355 | |
+
+The pipeline's own share is therefore about 160 LUT4, 114 flops and 7
+CCU2C. The release 1.0 synthesis figures were taken again from commit 83cc3a2,
+whose RTL is that of release 1.0, and match the kept tree of the section
+above exactly. The shadow is inferred
+as two DP16KD, not PDPW16KD.
+
+Every worst path is still in the parser and none passes through the new
+sequencer or copy unit logic. Lower-ranked paths were not listed.
+
+| Seed | Fmax (MHz) | Path | Delay (ns) | Routing (ns) |
+|---|---|---|---|---|
+| 1 | 116.73 | pointer through the held slots into the byte counts (8 levels) | 8.57 | 6.74 |
+| 2 | 117.15 | per-position decode through the one-step pairs into the end flag (8 levels) | 8.54 | 6.70 |
+| 4 | 117.67 | window byte through the per-position decode and its carry chain into the next position (8 levels, 3 carry cells) | 8.50 | 6.16 |
+
+```
+clk-to-q  0.40  0.40 Source front.parser.ptr_TRELLIS_FF_Q_4.Q
+routing   1.78  2.17 Net front.parser.head_slot[0] (87,29) -> (67,41)
+...
+setup     0.00  8.57 Source front.parser.reach_TRELLIS_FF_Q_169.M
+Max frequency for clock 'clk': 116.73 MHz (PASS at 116.00 MHz)   (seed 1)
+```
+
+The engine meets 116 MHz on the three seeds that placed, and seed 1 now
+passes where release 1.0 missed by 1.4 MHz. The parser did not change
+beyond its header check, so the gain is placement spread, not logic. The
+front-end unit bench gives the same cycle counts as before (5.85, 6.17 and
+7.48 bytes a cycle on 2:1, shortest-token and incompressible data). The
+full device was not placed and routed with this tree.
+
+## Egress: the register port's pull on the scheduler
+
+Run 7's seed 3 missed `tx_clk` by 0.37 ns on a path that left the
+scheduler for `start_data` at X94/Y33 and came back (`runs/pnr.md`). The
+routed design shows why that LUT was there. `start_data` drove the clock
+enables of the 16 flops of `data_units`, and `data_units` fed the register
+port's egress snapshot as well as the scheduler's count of grants held. The
+snapshot's holding register runs on `tx_clk` but sits near the register
+port, so the counter moved toward it and took `start_data` along. Every seed
+of run 7 shows the same pull, and only on seed 3 did it reach a critical
+path:
+
+| Seed | `choose_stream` | `start_data` | `data_units` counter | Snapshot holding register (median) |
+|---|---|---|---|---|
+| 1 | X113/Y24 | X80/Y24 | X75 to X81, Y25 to Y26 | X75/Y21 |
+| 2 | X120/Y24 | X94/Y26 | X82 to X85, Y26 to Y27 | X77/Y19 |
+| 3 | X122/Y50 | X94/Y33 | X92 to X94, Y31 to Y33 | X85/Y25 |
+| 4 | X122/Y20 | X91/Y20 | X87 to X90, Y18 | X84/Y18 |
+
+The scheduler now gives the register port a count of its own, which steps
+on a registered copy of `start_data` (`data_started`) and lags the exact
+count by one cycle. `start_data` then reaches only the scheduler's own
+flops and LUTs, and the one net toward the register port starts at a flop
+and has a whole cycle. An out-of-context run cannot show the pull, because
+the count's port has no place there. It shows only that the unit is not
+worse. `flow/ooc.sh lzd_tx 167` gave:
+
+| Scheduler | Seed 1 | Seed 2 | LUT4 | CCU2C | Flops |
+|---|---|---|---|---|---|
+| Commit 83cc3a2 | 173.49 MHz | 167.73 MHz | 1,391 | 161 | 1,486 |
+| Own count for the register port | 173.52 MHz | 171.17 MHz | 1,385 | 169 | 1,503 |
+
+The full device was therefore placed and routed again on seeds 1, 3 and 4
+with `flow/pnr.sh`, from a synthesis of commit 83cc3a2 with only the
+scheduler changed (46,751 LUT4 and 32,657 flops, against 46,626 and 32,640
+in run 7). On seed 3 `start_data` now sits at X122/Y23 in the tile of
+`choose_stream`, and the register port's count sits at X91 to X93 next to
+the holding register, 30 columns from `data_started`. On seed 1 the two
+LUTs are 5 rows apart in one column and on seed 4 3 columns apart, where
+run 7 had them 33 and 31 columns apart. All three seeds meet every clock,
+with no hold violation and every crossing bounded
+(`flow/timing_summary.py`):
+
+| Clock | Target (MHz) | Run 7, seed 1 | Own count, seed 1 | Run 7, seed 3 | Own count, seed 3 | Run 7, seed 4 | Own count, seed 4 |
+|---|---|---|---|---|---|---|---|
+| `dec_clk` | 87.5 | 101.58 | 96.83 | 98.18 | 88.46 | 95.25 | 94.97 |
+| `rx_clk` | 125 | 146.03 | 150.51 | 160.00 | 154.58 | 150.74 | 163.72 |
+| `tx_clk` | 125 | 140.02 | 140.49 | 119.52 | 133.53 | 131.82 | 144.28 |
+| `mgmt_clk` | 50 | 106.64 | 115.09 | 104.43 | 106.87 | 116.89 | 113.21 |
+| `osc_clk` | 100 | 210.57 | 158.38 | 161.86 | 184.37 | 176.77 | 195.47 |
+| `spi_sck` | 25 | 104.28 | 104.67 | 98.72 | 102.12 | 107.53 | 100.10 |
+
+```
+clk-to-q  0.40  0.40 Source core.transmitter.read_sync.sync_out_TRELLIS_FF_Q_17.Q
+setup     0.00  7.49 Source core.transmitter.words_read_TRELLIS_FF_Q_60.DI
+2.19 ns logic, 5.29 ns routing
+```
+
+The worst `tx_clk` path of seeds 3 and 4 is now the Gray-to-binary
+conversion of the words-read counts in `lzd_tx` (7.49 ns on seed 3, above,
+and 6.93 ns on seed 4), not the scheduler. `dec_clk` keeps only 0.12 ns of
+slack on seed 3, on a path from the `dec_clk` reset synchronizer into the parser's
+run counter (11.30 ns, 9.83 ns of it routing) that the change does not
+touch. Seed 2 was not run again.
+
+The egress unit bench passes (14 passed), and so do the top-level tests
+`smoke`, `four_streams`, `register_identity`, `credit_stall`,
+`review6_credit_line`, `egress_reset_midframe`, `resync_grants_in_flight`,
+`reset_egress_pll`, `drop_without_grants`, `engine_reset_marker`,
+`credit_eoe_egress_reset` and `credit_flush_never_good`. No test reads the
+data unit count in `EGRESS_STATUS`. A one-off read at the end of
+`four_streams` found 132 data units sent and 132 received.

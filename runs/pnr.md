@@ -309,3 +309,40 @@ into the parser's literal run counter (9.84 ns); on the other seeds it runs
 from the parser's pointer into a stream FIFO's read queue (seed 2), inside
 the parser (seed 3), and from the aligner into the sequencer's queue
 (seed 4).
+
+## Run 8: first run with the preset dictionary, the committed seed misses dec_clk
+
+Run 8 placed and routed a snapshot of the working tree with the preset
+dictionary in every engine (before the egress scheduler fix and the
+frame-lane change), with `make pnr` on seeds 1 to 4. Synthesis gave
+49,049 LUT4, 4,156 CCU2C, 34,689 flops and 162 DP16KD, against 46,626,
+3,918, 32,640 and 154 in release 1.0.
+
+| Seed | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| 1 | 85.30 MHz, -0.29 ns | 160.67 MHz | 139.16 MHz | 0 violations |
+| 2 | 97.97 MHz, 1.22 ns | 159.80 MHz | 139.86 MHz | 0 violations |
+| 3 | 94.96 MHz, 0.90 ns | 144.22 MHz | 129.45 MHz | 0 violations |
+| 4 | 102.67 MHz, 1.69 ns | 137.40 MHz | 136.39 MHz | 0 violations |
+
+```
+timing: met on seeds 2 3 4 of 1 2 3 4
+timing: FAIL: committed seed 1 does not meet timing
+```
+
+The path that misses on seed 1 runs from the block CRC unit of engine 1
+through the CRC compare (four LUT levels) into the retire queue's
+distributed RAM. The queue was placed at X94/Y31, beside the output FIFO,
+while the CRC unit sat at X9 to X12, Y89 to Y92, so one net of the compare
+took 6.19 ns of routing:
+
+```
+Info:    routing  6.19  10.13 Net core.g_stream[1].engine.back.block_crc.result_check_crc_LUT4_B_D[3] (12,89) -> (97,30)
+Info: 1.48 ns logic, 10.25 ns routing
+```
+
+The retire queue feeds the output FIFO's write port without a register,
+so the placer may pull it to the FIFO, and only flops should drive the
+nets from the CRC unit into it. The CRC unit now compares in a stage of its
+own and hands the retire stage a registered mismatch flag with the
+registered data, so those nets run from flop to LUT RAM.

@@ -128,6 +128,63 @@ The check that the counters' window has closed failed in the first run of
 the new tests, because the test read it in the same 100 ns step in which
 the window closed. The test now waits up to 1 us for it.
 
+## Incompressible floor and credit waits
+
+`rate_incompressible` printed its rate but could not fail on it. It now has
+the floor of 475.1 MB/s that the specification derives in its section on
+incompressible data, from the 17,226 link beats of each 65,806-byte block,
+with allowances for the testbench's clock, the first frame and the egress
+tail. The controller model also counts a credit wait whenever, choosing its
+next frame, it comes to a stream that has a frame ready and fewer free
+credits than the frame's words. The test arms this count, and any wait
+fails it.
+
+The test was built from commit 83cc3a2 with the changed testbench files and
+egress scheduler, and run on the release run's 32-block rate vectors (their
+generator has not changed since) with
+`python3 sim/tb/run_tests.py --build <folder>/tb --set rate --only rate_incompressible --seed 1 --vectors <folder>/tb/rate/rate.vec`.
+It passes, with 1.1 us of the 4,414.0 us that the floor allows to spare:
+
+```
+rate: aggregate 2097152 bytes in 4412.9 us, 475.2 MB/s
+[4519200000] rate: 475.2 MB/s meets the floor of 475.1 MB/s
+[4519200000] ingress: no credit wait in 8256 frames
+PASS rate_incompressible (301 s, 4519 us simulated, 15.0 us/s)
+```
+
+To see both checks fail, a copy of the same tree was built in which every
+engine's back end raises `op_ready` only in one cycle of eight, so an engine
+writes at most one output word every eighth cycle (1 byte a cycle against the
+1.36 that its quarter of the link needs). Half speed was not tried,
+because 4 bytes a cycle would still keep up with four streams. The
+controller first ran short of credit 242 us after the blocks were queued:
+
+```
+ERROR [348510256] ingress: stream 0 waits for credit, 32 words ready, 27 free
+rate: aggregate 2097152 bytes in 6037.3 us, 347.4 MB/s
+ERROR [6143600000] rate: 347.4 MB/s is below the floor of 475.1 MB/s
+ERROR [6143600000] ingress: 721436 credit waits in 8256 frames
+```
+
+| Build | Aggregate | Floor | Credit waits | Result |
+|---|---|---|---|---|
+| Release run, commit dccbaff | 475.2 MB/s | none | not counted | pass |
+| This change | 475.2 MB/s | 475.1 MB/s | 0 | pass |
+| This change, engines at one word in eight cycles | 347.4 MB/s | 475.1 MB/s | 721,436 frame choices | fail |
+
+Seed 2, whose forwarded clock runs 109 ppm fast where seed 1's runs 131 ppm
+slow, gave 475.3 MB/s (4,411.9 us) and no credit wait. No other seed was
+run. The floor leaves 0.03 % of the window on seed 1, and its allowance for
+the last frame's way through the engine (1 us) is assumed.
+
+With four streams loaded this test cannot see an engine that is slower than
+designed but still above 1.36 bytes a cycle. No test loads one stream with
+incompressible blocks, where an engine needs 5.43 bytes a cycle. The
+counters' "ingress idle" figure (1.6 %) counts the cycle of every frame's
+check beat as idle, because the controller's queue is already empty while
+that beat is on the wire. In this test that is 8,256 of the 551,540 cycles,
+and the link carried frame beats in all but 308 of them.
+
 ## Open points
 
 - The first five rate tests print their rates but have no floor, so a
