@@ -201,7 +201,7 @@ release-gate: release-synth
 
 release-xcheck:
 	$(MAKE) --no-print-directory -f sim/tb/tb.mk BUILD=$(BUILD) xcheck
-	$(PYTHON) sim/tb/run_tests.py --build $(BUILD)/tb --set short --only xcheck xcheck_inject --jobs 2 \
+	$(PYTHON) sim/tb/run_tests.py --build $(BUILD)/tb --set short --only xcheck xcheck_inject xcheck_engine xcheck_engine_inject --jobs 2 \
 	  2>&1 | tee $(RELEASE)/xcheck.log
 
 release-model:

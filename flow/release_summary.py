@@ -8,8 +8,8 @@ import sys
 
 COVERAGE_TARGET = 90.0
 RATE_BLOCKS = 32
-GATE_TESTS = ("smoke", "four_streams")
-XCHECK_TESTS = ("xcheck", "xcheck_inject")
+GATE_TESTS = ("smoke", "four_streams", "dict_header_errors")
+XCHECK_TESTS = ("xcheck", "xcheck_inject", "xcheck_engine", "xcheck_engine_inject")
 SYNTH_CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "EHXPLLL")
 
 SEED_START = re.compile(r"^timing: seed (\S+)$")
@@ -169,8 +169,10 @@ def bit(build, usercode):
 def rate(build):
     path = build / "release" / "rate.log"
     lines = read(path)
-    blocks = [re.search(r"gen_cases: wrote \S+ \((\d+) blocks", line) for line in lines]
-    blocks = {int(match.group(1)) for match in blocks if match}
+    # the 96-byte dictionary blocks come in a count of their own
+    blocks = [re.search(r"gen_cases: wrote (\S+) \((\d+) blocks", line) for line in lines]
+    blocks = {int(match.group(2)) for match in blocks
+              if match and not match.group(1).endswith("rate_dictionary_small.vec")}
     if blocks != {RATE_BLOCKS}:
         raise Miss(f"{path}: rate vectors of {sorted(blocks) or 'no'} blocks, expected {RATE_BLOCKS}")
     passed = test_results(lines, (), path)
@@ -205,7 +207,7 @@ def gate(build):
 def xcheck(build):
     path = build / "release" / "xcheck.log"
     test_results(read(path), XCHECK_TESTS, path)
-    return "no unknown output after reset, injected unknown seen"
+    return "no unknown output after reset, image and engine with a dictionary, injected unknowns seen"
 
 
 def model(build):

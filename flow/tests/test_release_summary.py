@@ -53,6 +53,8 @@ GOOD = {
                        "check_flash_image: USERCODE: ok, primary USERCODE 0x4c5a0001\n"
                        "check_flash_image: 9 passed, 0 failed\n",
     "release/rate.log": "gen_cases: wrote r/rate_2to1.vec (32 blocks, ratio 2.055, 8.4 s)\n"
+                        "gen_cases: wrote r/rate_dictionary_small.vec (2000 blocks, 192000 bytes, "
+                        "ratio 2.010, 60.1 s)\n"
                         "PASS rate_2to1 (128 s, 2288 us simulated, 17.9 us/s)\n"
                         "1 passed, 0 failed\n",
     "release/coverage.log": "PASS smoke (8 s, 146 us simulated, 18.5 us/s)\n1 passed, 0 failed\n"
@@ -60,8 +62,10 @@ GOOD = {
                             "coverage: PASS\n",
     "release/gate.log": "PASS smoke (25 s, 146 us simulated, 5.7 us/s)\n"
                         "PASS four_streams (36 s, 214 us simulated, 5.9 us/s)\n"
-                        "2 passed, 0 failed\ngate: PASS\n",
-    "release/xcheck.log": "PASS xcheck (102 s)\nPASS xcheck_inject (58 s)\n2 passed, 0 failed\n",
+                        "PASS dict_header_errors (60 s, 244 us simulated, 4.1 us/s)\n"
+                        "3 passed, 0 failed\ngate: PASS\n",
+    "release/xcheck.log": "PASS xcheck (102 s)\nPASS xcheck_inject (58 s)\nPASS xcheck_engine (3 s)\n"
+                          "PASS xcheck_engine_inject (23 s)\n4 passed, 0 failed\n",
     "release/model.log": "credit_epoch ok 12.0 s; 100 states, 200 rules fired\nall runs as expected\n",
 }
 
@@ -116,6 +120,10 @@ def test_every_part_met(tmp_path):
     ({"release/rate.log": GOOD["release/rate.log"].replace("32 blocks", "8 blocks")},
      (), "rate vectors of [8] blocks, expected 32"),
     ({"release/xcheck.log": "PASS xcheck (102 s)\n1 passed, 0 failed\n"}, (), "no result for xcheck_inject"),
+    ({"release/xcheck.log": GOOD["release/xcheck.log"].replace("PASS xcheck_engine (3 s)\n", "")}, (),
+     "no result for xcheck_engine"),
+    ({"release/rate.log": GOOD["release/rate.log"].replace("(32 blocks", "(8 blocks")}, (),
+     "expected 32"),
     ({"release/model.log": "credit_epoch FAIL time-out after 300 s\n1 run(s) failed\n"}, (), "a model run failed"),
     ({"synth/stat.txt": STAT.replace("LUT4", "LUT")}, (), "no count of LUT4"),
 ])

@@ -46,6 +46,12 @@ function automatic void forget_shadow_runs(input int stream);
 endfunction
 
 task automatic check_shadow_runs(input int stream);
+`ifdef NO_INCLUDES
+  // The netlist keeps no copy-unit operations, so the gate-level run checks
+  // the trailers, the output and the registers, and says that it skips this.
+  $display("[%0t] dict: stream %0d shadow word runs not checked on the netlist", $time, stream);
+  return;
+`endif
   $display("[%0t] dict: stream %0d shadow runs%s, predicted%s", $time, stream,
            runs_text(shadow_runs[stream]), runs_text(shadow_expected[stream]));
   if (shadow_runs[stream] != shadow_expected[stream])
