@@ -288,10 +288,10 @@ need a VCCIO of 2.5 V. The right side has 17 A/B pairs, which carry the 16
 egress data lanes and ``tx_clk_out``. ``tx_frame`` is the 18th output pair,
 so it is an emulated LVDS25E output on a C/D pair, with the complementary
 pin driven inverted and the board's resistor network setting the levels.
-The frame lane codes 0x5 and 0xA change at every bit time, so the frame
-lane needs as wide an eye as a data lane, and the emulated driver is slower
-than the true ones. ``doc/timing_budgets.rst`` gives the margin that follows
-and the assumption behind it.
+The emulated driver is slower than the true ones, so the frame lane codes
+are held over two bit times and the controller takes the second bit of each
+pair, which gives the frame lane a two-bit eye. ``doc/timing_budgets.rst``
+gives the margin that follows and the assumption behind it.
 
 All LVDS inputs (the ingress clock, data and frame lanes, and ``credit``)
 have the 100-ohm differential termination enabled (DIFFRESISTOR=100).

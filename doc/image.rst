@@ -40,7 +40,7 @@ of block RAMs that the design initialises:
    pad, header and commands                        347
    13,294 frames of 142 bytes, CRC and dummy byte  1,927,630
    each initialised block RAM                      2,318
-   image with 154 block RAMs (this design)         2,284,949
+   image with 162 block RAMs (this design)         2,303,493
    image with all 208 block RAMs                   2,410,121
    ==============================================  ==============
 

@@ -277,6 +277,11 @@ the design review document.
                                 or the flash clock from 10 us after PLL lock to      unknown control
                                 80 us, through training and an SPI read (Icarus)     output after reset
    ``xcheck_inject``            an unknown forced onto one DELAYF control is caught  testbench
+   ``xcheck_engine``            one engine: a dictionary block before any load       requirement: no
+                                ends HEADER, the same block after a load ends GOOD   unknown control
+                                with the model's bytes, no unknown control output    output after reset
+                                or output word after reset (Icarus)
+   ``xcheck_engine_inject``     an unknown dictionary byte is caught                 testbench
    ``smoke``                    one block per stream, RELEASE, LINK_STATUS and       basic operation
                                 stream counters over SPI
    ``register_identity``        IMAGE_ID, RELEASE, SCRATCH, LED and the lane         review row 10
@@ -287,6 +292,14 @@ the design review document.
    ``credit_stall``             one egress buffer drained in 2 to 6 us, so the       flow control on both
                                 output backs up into the engines and the ingress     links
                                 credits run out
+   ``frame_lane_late_*``        ``four_streams``, ``short_frames`` and               egress frame lane,
+                                ``credit_stall`` with the egress frame lane read as  two-bit eye
+                                a lane up to one bit late gives it: bits 0 and 2
+                                random, bits 1 and 3 their own bit or the one
+                                before
+   ``frame_lane_reversed``      every egress serializer reversed; the receiver       bit order
+                                reports the reversal from the idle beats and takes
+                                no unit
    ``malformed``                every malformed and precedence case, then a good     requirement:
                                 block on every stream                                malformed blocks
    ``review1_short_frames``     89 blocks, most with a short last frame, credits     review row 1
@@ -495,8 +508,11 @@ The last three tests fail when the aggregate is below the floor in the
 specification's table of rate floors by streams loaded, when the good bytes
 differ from the bytes queued, or when an idle stream carries data. The first
 five check every byte, and all but ``rate_incompressible`` fail below the
-required 750 MB/s. Incompressible data is limited by the ingress payload
-(477 MB/s), the requirements set no rate for it, so that test has no floor.
+required 750 MB/s. Incompressible data is limited by the ingress payload, so
+``rate_incompressible`` fails below the floor that the specification derives
+from its frames (475.1 MB/s), and also whenever the controller model holds a
+ready frame back for want of credits, which only an engine that falls behind
+can cause.
 The stress case reaches 750 MB/s only with 8 blocks a stream, because its
 first block starts from empty FIFOs (see the specification's stream FIFO
 depth section), so a run with fewer blocks fails it.
@@ -541,6 +557,19 @@ rx_clk, tx_clk and oscillator edge. Checking starts 10 us after both PLLs
 lock, when every domain reset has ended. The probes name only cells and
 nets of ``hornbeam_top``, because the net names inside the flattened core
 are not stable.
+
+``sim/tb/tb_xcheck_engine.sv`` does the same for one engine with its
+dictionary, elaborated alone from ``lzd_engine``. It resets the engine with
+its clocks running, sends the ``good`` block of
+``tests/cases/dict_header_errors.vec`` before any load (HEADER), then opens,
+loads and commits ``hdr_dict`` through the engine's handshake ports, checks
+the returned CRC, and sends the block again (GOOD, every output word against
+the model). It checks the engine's control outputs and status in every
+``dec_clk`` cycle from the first cycle after reset, and every word written
+to the output. The registers that hold the engine's own view of the
+dictionary have no reset, so this run shows that their configuration values
+leave no unknown behind. ``sim/tb/xcheck_engine_inputs.py`` writes its
+inputs from the vector file.
 
 Coverage
 --------

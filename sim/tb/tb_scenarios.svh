@@ -787,6 +787,66 @@ endtask
 `include "tb_tests_dict.svh"
 `include "tb_tests_frame.svh"
 
+// run each area's tests in a process of its own
+// Every task is inlined into the process that calls it, so one process for
+// all tests became one C++ function of about 400,000 lines that took eight
+// minutes to compile. One process per area gives functions that compile
+// side by side.
+localparam int AREAS = 8;
+
+string area_test;
+bit    area_go[AREAS];
+bit    area_done[AREAS];
+bit    area_found[AREAS];
+
+initial begin : link_area
+  wait (area_go[0]);
+  run_link_tests(area_test, area_found[0]);
+  area_done[0] = 1;
+end
+
+initial begin : image_area
+  wait (area_go[1]);
+  run_image_tests(area_test, area_found[1]);
+  area_done[1] = 1;
+end
+
+initial begin : protocol_area
+  wait (area_go[2]);
+  run_protocol_tests(area_test, area_found[2]);
+  area_done[2] = 1;
+end
+
+initial begin : reset_area
+  wait (area_go[3]);
+  run_reset_tests(area_test, area_found[3]);
+  area_done[3] = 1;
+end
+
+initial begin : mgmt_area
+  wait (area_go[4]);
+  run_mgmt_tests(area_test, area_found[4]);
+  area_done[4] = 1;
+end
+
+initial begin : rate_area
+  wait (area_go[5]);
+  run_rate_tests(area_test, area_found[5]);
+  area_done[5] = 1;
+end
+
+initial begin : dict_area
+  wait (area_go[6]);
+  run_dict_tests(area_test, area_found[6]);
+  area_done[6] = 1;
+end
+
+initial begin : frame_area
+  wait (area_go[7]);
+  run_frame_tests(area_test, area_found[7]);
+  area_done[7] = 1;
+end
+
 task automatic run_scenario(input string name);
   case (name)
     "smoke": test_smoke();
@@ -825,14 +885,12 @@ task automatic run_scenario(input string name);
     default: begin
       bit found;
       found = 0;
-      run_link_tests(name, found);
-      if (!found) run_image_tests(name, found);
-      if (!found) run_protocol_tests(name, found);
-      if (!found) run_reset_tests(name, found);
-      if (!found) run_mgmt_tests(name, found);
-      if (!found) run_rate_tests(name, found);
-      if (!found) run_dict_tests(name, found);
-      if (!found) run_frame_tests(name, found);
+      area_test = name;
+      for (int area = 0; area < AREAS && !found; area++) begin
+        area_go[area] = 1;
+        wait (area_done[area]);
+        found = area_found[area];
+      end
       if (!found) report_error($sformatf("no test named %s", name));
     end
   endcase
