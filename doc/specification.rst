@@ -966,29 +966,29 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-placement of the first release (run 7, seed 1), which has no dictionary
-shadows, is:
+placement of release 2.0 (seed 1 of its release run) is:
 
-.. table:: Block RAM placement per engine, run 7, seed 1
+.. table:: Block RAM placement per engine, release 2.0, seed 1
 
-   ======  ============  ===============  ===================  ====================  ==================
-   Engine  History rows  History columns  Stream FIFO          Output FIFO           Longest
-                                                                                     history-copy net
-   ======  ============  ===============  ===================  ====================  ==================
-   0       70, 82        X73 to X120      row 46, X15 to X69   row 46, X98 to X100   43 tiles
-   1       70, 82        X4 to X46        rows 22 and 46,      row 46, X64 to X89    34 tiles
-                                          X35 to X49
-   2       22            X31 to X116      row 46, X13 to X40   row 22, X107 to X111  69 tiles
-   3       46, 70        X31 to X120      rows 22 and 46,      row 22, X118 to X120  97 tiles
-                                          X19 to X28
-   ======  ============  ===============  ===================  ====================  ==================
+   ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
+   Engine  History rows  History columns  Stream FIFO          Output FIFO           Dictionary shadow    Longest             Longest
+                                                                                                          history-copy net    shadow-copy net
+   ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
+   0       70, 82        X42 to X89       row 46, X35 to X42   row 46, X105 to X109  row 82, X64 to X71   53 tiles            16 tiles
+   1       22, 46, 70    X4 to X28        row 22, X26 to X35   row 46, X93 to X96    row 46, X44 to X46   40 tiles            21 tiles
+   2       70, 82        X49 to X120      row 46, X49 to X55   row 46, X118 to X120  row 70, X64 to X89   76 tiles            38 tiles
+   3       22            X37 to X120      row 22, X22 to X42   row 22, X107 to X111  row 22, X64 to X89   75 tiles            40 tiles
+   ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
 
-No engine's history spans more than two rows. The worst ``dec_clk`` path of
-each of the four seeds runs inside an engine's front end (parser, aligner or
-sequencer) or from the ``dec_clk`` reset synchronizer into the parser, never
-between a history RAM and the copy unit. nextpnr reports one worst path per
-clock, so a history-to-copy path could still be among the next few.
-``runs/placement-run7-seed1.png`` shows the placement.
+Every shadow sits in a row that also holds its engine's history. Engine 1's
+history spans three rows on this seed, in a narrow band at the left edge
+(X4 to X28), and its longest history-copy net is 40 tiles. The worst
+``dec_clk`` path of each of the four seeds runs inside an engine's front end:
+in the parser (seeds 1, 3 and 4) or from the aligner into the sequencer's
+queue (seed 2), never from a shadow or a history RAM into the copy unit.
+nextpnr reports one worst path per clock, so a shadow-to-copy path could
+still be among the next few. No floorplan change was made for the shadows.
+``runs/placement-release2-seed1.png`` shows the placement.
 
 The stream FIFOs and output FIFOs sit wherever the placer puts them between
 their two domains. Their read sides therefore register the block RAM output

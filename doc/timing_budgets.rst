@@ -160,7 +160,7 @@ side of that edge.
                                                                        1.000 ns, exactly a quarter of 4 ns
    ODDRX2F output uncertainty, each side           0.16      assumed   HSIO technical note, GDDRX2_TX.Aligned at 400 MHz,
                                                                        tDIA = tDIB
-   tx_eclk (bridged) against tx_eclk90 path        0.10      routed    run 7, seed 1: 4 pips (0.20) against 2 pips
+   tx_eclk (bridged) against tx_eclk90 path        0.10      routed    run 9, seed 1: 4 pips (0.20) against 2 pips
                                                                        (0.10). nextpnr gives every such pip 0.05, which
                                                                        is not a characterised figure.
    Bank 2 to bank 3 edge clock skew                0.10      assumed   nextpnr gives both banks the same 4 pips. No
@@ -186,7 +186,7 @@ Frame lane
 ``tx_frame`` is the 18th output pair of the right side, so it leaves through
 an emulated LVDS25E driver on a C/D pair, which is two LVCMOS25 outputs. Its
 ODDRX2F runs on the bank 2 ``tx_eclk`` buffer together with 8 data lanes
-(routed, run 7, seed 1), so its output buffer is the only part of its path
+(routed, run 9, seed 1), so its output buffer is the only part of its path
 that differs from a data lane. If that buffer is about as slow as LVCMOS25,
 the frame bits reach the pins about 0.8 ns after the data bits. The
 frame-lane codes therefore hold their value over bit times 0 and 1 and over
@@ -263,12 +263,12 @@ specification puts transitions at least 4 ``tx_clk`` cycles apart.
    Shortest level on the line                      32.00     derived   4 x 8.00, the specification's spacing
    Level needed for two equal samples              16.00     derived   2 x 8.00
    Sampling window of the first flop               0.23      assumed   Trellis speed 8, SLOGICB, M setup 0, M hold 0.232
-   Route, fast to slow corner spread               0.14      routed    run 7, seed 1: 1.14 slow, 1.00 fast. This bounds
+   Route, fast to slow corner spread               0.13      routed    run 9, seed 1: 1.04 slow, 0.91 fast. This bounds
                                                                        the pulse distortion inside the device.
    LVDS input buffer, rise against fall            0.00      assumed   Trellis speed 8, PIO LVDS, PAD to PADDI 0.437 on
                                                                        both edges
    Controller and board pulse distortion           0.50      assumed   allowance, not in the specification
-   Margin                                          15.13     derived   32.00 - 16.00 - 0.23 - 0.14 - 0.00 - 0.50
+   Margin                                          15.14     derived   32.00 - 16.00 - 0.23 - 0.13 - 0.00 - 0.50
    ==============================================  ========  ========  ==================================================
 
 The filter ignores a glitch shorter than one sample period (8 ns). A glitch
@@ -294,24 +294,24 @@ it is an allowance.
    Figure                                          Value     Kind      Source
    ==============================================  ========  ========  ==================================================
    spi_sck input buffer, LVCMOS33                  0.97      assumed   Trellis speed 8, PIO LVCMOS33, PAD to PADDI 0.970
-   spi_sck pad to the DCCA                         0.25      routed    run 7, seed 1, DCCA at X67/Y0/TDCC1
+   spi_sck pad to the DCCA                         0.25      routed    run 9, seed 1, DCCA at X67/Y0/TDCC1
    Global network, DCCA to the flop                3.00      assumed   allowance. nextpnr gives the global network no
                                                                        delay and Trellis speed 8 lists none.
-   spi_miso flop clock-to-q                        0.40      routed    run 7, seed 1
-   Flop to the spi_miso pad                        1.92      routed    run 7, seed 1
+   spi_miso flop clock-to-q                        0.40      routed    run 9, seed 1
+   Flop to the spi_miso pad                        2.37      routed    run 9, seed 1
    spi_miso output buffer, LVCMOS33                2.19      assumed   Trellis speed 8, PIO LVCMOS33, PADDO to PAD 2.193
-   Clock-to-out at the pins                        8.73      derived   0.97 + 0.25 + 3.00 + 0.40 + 1.92 + 2.19
+   Clock-to-out at the pins                        9.18      derived   0.97 + 0.25 + 3.00 + 0.40 + 2.37 + 2.19
    Board, clock in and data out                    1.00      assumed   allowance, 0.5 each way
    Master setup                                    5.00      assumed   typical of an SPI master, as the controller's
                                                                        figure is not in the specification
    Half period                                     20.00     derived   40 / 2
-   Margin                                          5.27      derived   20.00 - 8.73 - 1.00 - 5.00
+   Margin                                          4.82      derived   20.00 - 9.18 - 1.00 - 5.00
    ==============================================  ========  ========  ==================================================
 
 The master holds ``spi_mosi`` for half a period after the rising edge, and
 the capture flops see the clock no later than the allowance above, so both
 input checks have wide margins. The worst routed path from any pin to a
-flop on the rising edge is a ``spi_mosi`` path (3.22 ns), which bounds every
+flop on the rising edge is a ``spi_mosi`` path (3.28 ns), which bounds every
 other ``spi_mosi`` path and the ``spi_cs_n`` paths from above.
 
 .. table:: SPI input, spi_mosi at the rising edge
@@ -323,19 +323,19 @@ other ``spi_mosi`` path and the ``spi_cs_n`` paths from above.
    Master clock-to-out                             5.00      assumed   typical of an SPI master, as for its setup
    Board skew, clock against data                  0.50      assumed   allowance
    spi_mosi input buffer                           0.97      assumed   Trellis speed 8, PIO LVCMOS33, PAD to PADDI 0.970
-   Worst pin to rising-edge flop, setup in         3.22      routed    run 7, seed 1, from spi_mosi
+   Worst pin to rising-edge flop, setup in         3.28      routed    run 9, seed 1, from spi_mosi
    Clock path credited, global network as zero     1.22      derived   0.97 + 0.25
-   Setup margin                                    11.53     derived   20.00 - 5.00 - 0.50 - 0.97 - 3.22 + 1.22
+   Setup margin                                    11.47     derived   20.00 - 5.00 - 0.50 - 0.97 - 3.28 + 1.22
    Clock path, slowest                             4.22      derived   0.97 + 0.25 + 3.00
    Flop hold at M                                  0.23      assumed   Trellis speed 8, SLOGICB, M hold 0.232
-   Data path, fastest, credited                    2.43      derived   0.92 (Trellis speed 8, PAD to PADDI minimum) +
-                                                                       1.51 (routed, run 7, seed 1, fast corner)
-   Hold margin                                     17.48     derived   20.00 - 0.50 - 4.22 - 0.23 + 2.43
+   Data path, fastest, credited                    2.81      derived   0.92 (Trellis speed 8, PAD to PADDI minimum) +
+                                                                       1.89 (routed, run 9, seed 1, fast corner)
+   Hold margin                                     17.86     derived   20.00 - 0.50 - 4.22 - 0.23 + 2.81
    ==============================================  ========  ========  ==================================================
 
 A master that asserts ``spi_cs_n`` half a period before the first rising
 edge has at least the same setup margin for it, because its paths to the
-rising-edge flops are within the 3.22 ns bound.
+rising-edge flops are within the 3.28 ns bound.
 
 Configuration flash
 -------------------
@@ -363,19 +363,19 @@ their delay is an allowance.
    Figure                                          Value     Kind      Source
    ==============================================  ========  ========  ==================================================
    Clock rise after the MOSI change                40.00     derived   2 x 20.00
-   MOSI path, slow                                 9.87      derived   0.40 clock-to-q + 7.28 route (run 7, seed 1) +
+   MOSI path, slow                                 8.33      derived   0.40 clock-to-q + 5.74 route (run 9, seed 1) +
                                                                        2.19 LVCMOS33 output (Trellis speed 8)
-   Clock path, fast, credited                      7.04      derived   0.40 + 6.64 route to USRMCLK (run 7, seed 1) + 0
+   Clock path, fast, credited                      5.72      derived   0.40 + 5.32 route to USRMCLK (run 9, seed 1) + 0
                                                                        for USRMCLK and the pin
    Board skew                                      0.50      assumed   allowance
    Flash data setup (tDVCH)                        2.00      assumed   typical part, as above
-   Setup margin                                    34.67     derived   40.00 - 9.87 + 7.04 - 0.50 - 2.00
-   Clock path, slow                                10.83     derived   0.40 + 7.43 route (run 7, seed 1) + 3.00 allowance
+   Setup margin                                    34.89     derived   40.00 - 8.33 + 5.72 - 0.50 - 2.00
+   Clock path, slow                                9.42      derived   0.40 + 6.02 route (run 9, seed 1) + 3.00 allowance
                                                                        for USRMCLK and the pin
-   MOSI path, fast, credited                       8.61      derived   0.40 + 6.39 route (run 7, seed 1) + 1.82 LVCMOS33
+   MOSI path, fast, credited                       7.24      derived   0.40 + 5.02 route (run 9, seed 1) + 1.82 LVCMOS33
                                                                        output minimum (Trellis speed 8)
    Flash data hold (tCHDX)                         5.00      assumed   typical part, as above
-   Hold margin                                     32.28     derived   40.00 - 10.83 + 8.61 - 0.50 - 5.00
+   Hold margin                                     32.32     derived   40.00 - 9.42 + 7.24 - 0.50 - 5.00
    ==============================================  ========  ========  ==================================================
 
 .. table:: Flash, flash_miso at the device
@@ -384,13 +384,13 @@ their delay is an allowance.
    Figure                                          Value     Kind      Source
    ==============================================  ========  ========  ==================================================
    Falling clock to the capture edge               40.00     derived   2 x 20.00
-   Clock path, slow                                10.83     derived   as above
+   Clock path, slow                                9.42      derived   as above
    Board, clock out and data back                  1.00      assumed   allowance, 0.5 each way
    Flash clock low to output valid (tCLQV)         7.00      assumed   typical part, as above
    flash_miso input buffer                         0.97      assumed   Trellis speed 8, PIO LVCMOS33, PAD to PADDI 0.970
-   flash_miso route, slow                          6.92      routed    run 7, seed 1
+   flash_miso route, slow                          5.44      routed    run 9, seed 1
    Capture flop setup at M                         0.00      assumed   Trellis speed 8, SLOGICB, M setup 0
-   Margin                                          13.28     derived   40.00 - 10.83 - 1.00 - 7.00 - 0.97 - 6.92 - 0.00
+   Margin                                          16.17     derived   40.00 - 9.42 - 1.00 - 7.00 - 0.97 - 5.44 - 0.00
    ==============================================  ========  ========  ==================================================
 
 The flash changes ``flash_miso`` only after the next falling clock, 40 ns
@@ -423,7 +423,7 @@ Routed figures
 --------------
 
 The routed figures above come from ``flow/io_timing.py``, run on the seed
-folder of run 7, seed 1 (commit dccbaff). The script reads ``pnr.log`` and
+folder of run 9, seed 1 (release 2.0, commit b6e8c2f). The script reads ``pnr.log`` and
 ``report.json`` of the seed, loads ``routed.json`` into nextpnr-ecp5 to
 read the routed delays of the boundary nets, and prints one table. It fails
 on a missing or unrouted seed, on a falling ``spi_sck`` path that does not
@@ -436,27 +436,28 @@ example::
     python3 flow/io_timing.py build/pnr/seed1
 
 Loading the routed design takes about one and a half minutes. These lines
-of the run 7, seed 1 output are the ones that the budgets use. The two
-``tx_frame`` lines come from the second release's script, run again on the
-same seed folder, and every other line is unchanged by it:
+of the run 9, seed 1 output are the ones that the budgets use. Against
+run 7 (release 1.0) the SPI and flash routes changed with the placement,
+and every egress figure stayed the same:
 
 .. code-block:: text
 
-
    spi_miso flop clock-to-q (ns)                             0.40  report.json, negedge spi_sck -> <async>
-   spi_miso flop to pad route (ns)                           1.92  report.json, negedge spi_sck -> <async>
-   worst pad to rising spi_sck flop (ns)                     3.22  report.json, from spi_mosi, bounds spi_mosi
-   spi_mosi pad route, fast corner, shortest (ns)            1.51  routed.json
+   spi_miso flop to pad route (ns)                           2.37  report.json, negedge spi_sck -> <async>
+   worst pad to rising spi_sck flop (ns)                     3.28  report.json, from spi_mosi, bounds spi_mosi
+   spi_mosi pad route, fast corner, shortest (ns)            1.89  routed.json
    spi_sck pad to global buffer route (ns)                   0.25  routed.json, X67/Y0/TDCC1
-   flash clock to USRMCLK route, slow / fast (ns)     7.43 / 6.64  routed.json
-   flash_mosi route, slow / fast (ns)                 7.28 / 6.39  routed.json
-   flash_miso route, slow / fast (ns)                 6.92 / 6.20  routed.json
-   credit route, slow / fast (ns)                     1.14 / 1.00  routed.json
-   credit route, corner spread (ns)                          0.14  routed.json
+   flash clock to USRMCLK route, slow / fast (ns)     6.02 / 5.32  routed.json
+   flash_mosi route, slow / fast (ns)                 5.74 / 5.02  routed.json
+   flash_cs_n route, slow / fast (ns)                 4.64 / 4.07  routed.json
+   flash_miso route, slow / fast (ns)                 5.44 / 4.89  routed.json
+   credit route, slow / fast (ns)                     1.04 / 0.91  routed.json
+   credit route, corner spread (ns)                          0.13  routed.json
    ingress lanes with the DDR cell at the pin              9 of 9  routed.json
    egress lanes with the DDR cell at the pin             18 of 18  routed.json
    tx_frame / tx_data output standard              LVDS25E / LVDS  routed.json
    tx_frame / tx_clk_out edge clock bank                    2 / 2  routed.json, its edge clock shared by 8 data lanes
+   rx_clk_in pad to ECLKSYNCB route (ns)                     0.25  routed.json, X0/Y46/ECLKSYNC0_BK7
    tx_eclk to bank 2 edge clock, pips                 4 (0.20 ns)  routed.json, nextpnr pip model
    tx_eclk to bank 3 edge clock, pips                 4 (0.20 ns)  routed.json, nextpnr pip model
    tx_eclk90 to bank 2 edge clock, pips               2 (0.10 ns)  routed.json, nextpnr pip model

@@ -49,7 +49,7 @@ Runs outside CI:
 | `make ooc` | out-of-context timing of each unit |
 | `make rate` | full-length rate runs in Verilator |
 | `make coverage` | line coverage of the RTL over the short set |
-| `make gate` | `smoke` and `four_streams` on the synthesized netlist; `GATE_FAULT=P005` plants that row of the planted-bug table first, and the run must then fail |
+| `make gate` | `smoke`, `four_streams` and `dict_header_errors` on the synthesized netlist; `GATE_FAULT=P005` plants that row of the planted-bug table first, and the run must then fail |
 | `make release` | every release run above, the rate runs at 32 blocks, coverage, the gate-level and four-state runs, from a clean checkout and side by side, then one summary table in `build/release/summary.txt` that fails on any miss |
 
 Point `build/` at a folder outside the checkout if you want results to
@@ -58,31 +58,36 @@ inputs changes.
 
 ## Status
 
-Release 1.0 is commit dccbaff (tag `v1.0`). The whole function is built at
-full size: four engines, eight ingress lanes, sixteen egress lanes, both
-PLLs, every I/O cell, the register port and image control, on the frozen pin
-plan. Every figure below comes from the release run, `make release` from a
-clean checkout of that commit (`runs/release-1.0.md`), unless its row names
-another run.
+Release 2.0 is commit b6e8c2f (tag `v2.0`). It adds the preset dictionary of
+up to 4 KB per stream to every engine, keeps every behaviour of release 1.0,
+and is closed again on the same pins and clocks. The whole function is built
+at full size: four engines with their dictionary shadows, eight ingress
+lanes, sixteen egress lanes, both PLLs, every I/O cell, the register port
+and image control, on the frozen pin plan. Every figure below comes from the
+release run, `make release` from a clean checkout of that commit
+(`runs/release-2.0.md`), unless its row names another run. Release 1.0 is
+commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
 
 | Item | Result | Run |
 |---|---|---|
-| Size | 46,626 LUT4, 3,918 CCU2C, 285 TRELLIS_DPR16X4, 32,640 flops, 154 of 208 DP16KD, 48 I/O, 2 PLLs; 60,258 of 83,640 TRELLIS_COMB placed | release run |
-| Timing, every clock and hold | met on the committed seed 1 and on seeds 2 and 4; seed 3 misses `tx_clk` by 0.37 ns. `dec_clk` slack 1.58, 0.38, 1.24 and 0.93 ns on seeds 1 to 4; no hold violation on any seed | release run, `runs/pnr.md` (run 7) |
-| Clock crossings | 113 groups, all synchronized or listed; every routed crossing within its bound | release run, `make cdc` |
-| Out-of-context timing | ingress 185 to 188 MHz and egress 174 MHz against 167; one engine 114.6 MHz on seed 1, 117.2 on seeds 3 and 4, against 116 (missed on seed 1) | `runs/ooc.md` |
-| Top-level testbench | 42 passed, 0 failed (short set) | `make tb` in CI, commit dccbaff |
-| Line coverage of the RTL | 95.3 percent over the short set (2,421 of 2,540 lines); image control 95.7 percent | release run |
-| Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token 2:1 mix, 953.8 on matches at offsets 1 to 8, 773.3 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (the ingress limit) | release run, 32 blocks |
+| Size | 48,953 LUT4, 4,161 CCU2C, 285 TRELLIS_DPR16X4, 34,981 flops, 162 of 208 DP16KD, 48 I/O, 2 PLLs; 63,259 of 83,640 TRELLIS_COMB placed. Growth over release 1.0 by unit in `runs/release-2.0.md` | release run |
+| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.99, 1.42, 1.95 and 1.13 ns on seeds 1 to 4, `tx_clk` 0.77, 1.09, 1.13 and 0.45 ns | release run, `runs/pnr.md` (run 9) |
+| Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed | release run, `make cdc` |
+| Out-of-context timing | one engine with its dictionary 116.73 MHz on seed 1, 117.15 on seed 2, 117.67 on seed 4, against 116 (seed 3 did not converge); egress 173.5 MHz; ingress 185 to 188 MHz | `runs/ooc.md` |
+| Top-level testbench | 58 passed, 0 failed (short set, ten dictionary tests among them) | CI, `runs/ci.md` |
+| Line coverage of the RTL | 95.5 percent over the short set (2,635 of 2,758 lines); dictionary RTL `lzd_dict.sv` 97.3 and `lzd_regs_dict.sv` 97.4 percent | release run |
+| Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token mix, 953.8 on offsets 1 to 8, 771.6 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (floor 475.1, no credit wait) | release run, 32 blocks |
+| Rates, preset dictionary | 916.1 MB/s with 4 KB dictionaries on blocks of 1 to 64 KB, 939.2 when every dictionary block copies, 757.0 on 96-byte dictionary blocks (floor 750 each) | release run |
 | Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 953.3 with two (floor 600) | release run |
 | Rate per engine | 2.73 bytes a `dec_clk` cycle on 2:1 data with four streams, where the ingress is the limit (required 2.14); 5.90 with one stream loaded | release run |
-| Gate-level smoke test | `smoke` and `four_streams` pass on the synthesized netlist | release run |
-| Four-state run | no unknown value on any output after reset (Icarus) | release run |
-| Murphi models | both models pass, every mutation gives a counterexample | release run |
-| Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its layout check | release run |
+| Review faults put back | D1 to D5 each fail their covering test on a copy of the RTL with the fault restored | `runs/dictionary_faults.md` |
+| Gate-level smoke test | `smoke`, `four_streams` and `dict_header_errors` pass on the synthesized netlist | release run |
+| Four-state runs | no unknown value on any output after reset (whole image), and none on one engine's control outputs through a dictionary block before and after a load (Icarus) | release run |
+| Murphi models | both models pass, the copy-pipeline model with the dictionary, and every mutation gives a counterexample (two runs repeated alone, see the record) | release run |
+| Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
-| Planted bugs | 8 rows caught, 1 row shown equivalent; rows P006 to P009 committed before their first run | `runs/planted.md` |
-| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 10 min 31 s on 15 cores (42 short-set tests, the planted rows, synthesis and packing side by side) | `runs/ci.md`, commit dccbaff |
+| Planted bugs | 11 rows caught, 1 row shown equivalent; rows P010 to P012 (dictionary RTL and a place-and-route setting) committed before their first run | `runs/planted.md` |
+| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 23 min 12 s on 15 shared cores (58 short-set tests, the planted rows, synthesis and packing side by side), over the 20-minute aim | `runs/ci.md` |
 
 ## Hand-off
 
@@ -90,30 +95,27 @@ another run.
 |---|---|
 | Pin and bank plan | `doc/interface.rst`, section Pins, and `doc/clocking.rst`, section Banks and I/O standards; `constraints/hornbeam.lpf` is generated from them by `scripts/pin_plan.py` |
 | Clock and reset plan | `doc/clocking.rst` (PLLs, edge clocks, bit order, input delay lines), `doc/specification.rst`, sections Clocks and Resets, and `doc/clock_crossings.rst` |
-| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-run7-seed1.png` |
+| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release2-seed1.png` |
 | Interface | `doc/interface.rst`: pins, SPI transfer format, register map, and the outcome wherever requests meet |
 | Timing budgets | `doc/timing_budgets.rst`, every figure marked routed, derived or assumed |
 | Known issues | the list below |
 
-Met: every clock and hold on the committed seed and on two of the other three
-seeds, the 750 MB/s aggregate on every four-stream 2:1 rate test, the rate
-floors with one and two streams, 90 percent line coverage, the gate-level
-smoke test, the four-state run, the Murphi models, the bitstream and flash
-image, and every pin with its I/O standard. Not met: one engine's
-out-of-context target of 116 MHz on seed 1, `tx_clk` on seed 3, and the
-centring margin of the emulated `tx_frame` lane in the timing budget. The
-second release (preset dictionary) is not built.
+Met: every clock and hold on all four seeds, the 750 MB/s aggregate on every
+four-stream 2:1 rate test and on the three dictionary rate tests, the rate
+floors with one and two streams and on incompressible data, 90 percent line
+coverage overall and on the dictionary RTL, the gate-level smoke test with a
+dictionary test, the four-state runs, the Murphi models, the bitstream and
+flash image, every pin with its I/O standard, and one engine's
+out-of-context target of 116 MHz on seeds 1, 2 and 4. Not met or not shown:
+the out-of-context run of seed 3 did not converge, the frame lane's margin
+rests on an assumed LVDS25E delay that a board must confirm, and nothing has
+been run on a board, and CI took 23 minutes against its 20-minute aim.
 
 ## Known issues
 
-- Seed 3 of the release run misses `tx_clk` by 0.37 ns: one LUT of the
-  egress scheduler was placed 25 columns from the rest (`runs/pnr.md`,
-  run 7). The committed seed and seeds 2 and 4 meet every clock.
-- One engine reaches 114.6 MHz out of context on seed 1, short of the
-  116 MHz aimed at for a third of margin, and 117.2 MHz on seeds 3 and 4.
-  On seed 2 the static placer did not converge. Five attempts are recorded
-  in `runs/ooc.md`. In the full device `dec_clk` has 0.38 to 1.58 ns of slack
-  on the four seeds.
+- Out of context one engine with its dictionary reaches 116.73 MHz on seed 1,
+  117.15 on seed 2 and 117.67 on seed 4, against 116 MHz aimed at for a third
+  of margin. On seed 3 the static placer did not converge (`runs/ooc.md`).
 - The order of the IDDRX2F and ODDRX2F data pins (Q0 and D0 earliest) is taken
   from simulation models and nextpnr. No primary document stating it was
   found. If it were reversed, the receiver would not lock and would report
@@ -122,18 +124,44 @@ second release (preset dictionary) is not built.
 - nextpnr does not time the edge clocks into the DDR cells, the skew between
   the bridged egress data clock and its 90-degree clock, or the centring of
   the egress forwarded clock. `doc/timing_budgets.rst` budgets these paths on
-  partly assumed figures and finds the emulated `tx_frame` lane 0.64 ns short
-  of centring margin at the controller, on an LVDS25E output delay that is
-  itself assumed. The egress data lanes keep 0.17 ns.
+  partly assumed figures. The emulated `tx_frame` lane now closes with a
+  two-bit eye (1.36 ns early, 0.98 ns late), but its 0.81 ns lag behind the
+  data lanes rests on an LVCMOS25 figure standing in for LVDS25E, so a board
+  measurement must find the frame lane between 0.17 ns before and 2.17 ns
+  after the data lanes at the controller.
 - The ingress receiver stops watching the deskew marker once the link is up,
   so a lane that slips later shows as frame check errors, which drop the link.
   A lane named in an out-of-range skew fault is chosen by majority.
-- The gate-level smoke test has zero delay and runs only `smoke` and
-  `four_streams`. The rate, decode-reset and drop tests need probes that the
-  netlist does not keep, and report so if run on it. The block RAM model it
-  uses is the project's own, because Yosys ships DP16KD as an empty black box.
-- The four-state run uses the design as Yosys elaborates it, not the RTL,
-  because Icarus 13 does not read every construct of the RTL.
+- The gate-level run has zero delay and runs `smoke`, `four_streams` and
+  `dict_header_errors`. The netlist keeps no copy-unit operations, so on it
+  `dict_header_errors` checks trailers, output and registers but not the
+  shadow-word runs, and says so. The rate, decode-reset and drop tests need
+  probes that the netlist does not keep, and report so if run on it. The
+  block RAM model it uses is the project's own, because Yosys ships DP16KD as
+  an empty black box.
+- The four-state runs use the design as Yosys elaborates it, not the RTL,
+  because Icarus 13 does not read every construct of the RTL. The whole-image
+  run sends no block; the dictionary path is checked by the engine's own
+  four-state run, elaborated from `lzd_engine` alone.
+- Preset dictionary:
+  - The commit reads the dictionary back one byte a cycle, up to 5,120
+    `dec_clk` cycles (59 us) for 4 KB, rather than the 512 cycles that
+    8 bytes a cycle would take. Eight bytes a cycle would cost about 1,050
+    LUT4 an engine against 224. The specification gives the 5,120 bound.
+  - No test reaches the HEADER check of a dictionary block whose header meets
+    a request that the engine has not yet served, because that window is the
+    few synchronizer cycles between a request and its service.
+  - `dict_reload_in_flight` and `dict_soft_reset` need the reload or soft
+    reset to meet blocks or a copy in flight, which depends on the SPI timing
+    of seed 1. `dict_parity` does not tell the commit's parity check from the
+    copy's.
+  - The copy-pipeline model scales the dictionary block to 4 bytes and leaves
+    out the open and commit as separate steps, resets and aborts during a
+    copy, and shadow parity (`doc/protocol_models.rst`). Its largest runs
+    take 120 to 250 s, close to the 300 s limit of a model run: in the
+    release run two mutation runs passed that limit under the load of the
+    other parts and were run again alone (`runs/release-2.0.md`).
+  - Each engine's registered decode reset has no placement constraint.
 - Register port: the device does not repeat a transfer that meets a
   management reset. It reports the reset with RESET_SEEN in the next status
   byte, and software must confirm each transfer with that byte
@@ -141,7 +169,8 @@ second release (preset dictionary) is not built.
   of a transfer through the board reset, but only in every fourth cycle
   through the core PLL. A snapshot capture that meets a source reset is taken
   again at most 23 ns after the acknowledge, against 40 ns before the copy;
-  no timing run checks this margin.
+  no timing run checks this margin. No test reads the data-unit count of
+  EGRESS_STATUS, which now has a counter of its own.
 - Image control: the flash model's timing figures are assumed typical values,
   its busy times are scaled down 1,000 times, and a reset within 5 ns of a
   rising flash clock breaks the flash's chip-select hold time whatever the
@@ -161,8 +190,13 @@ second release (preset dictionary) is not built.
   layout. The golden fallback and the configuration time were not tried on a
   board.
 - Two floorplan constraints (engine bands, block RAMs in rows) made timing
-  worse, so placement is left to nextpnr (`runs/pnr.md`).
-- The rate tests run on seed 1 only, and the five older rate tests check every
-  byte but the incompressible one has no rate floor, because the
-  requirements give none for incompressible data.
-- The second release (preset dictionary) is not built.
+  worse in release 1.0, so placement is left to nextpnr (`runs/pnr.md`).
+- CI took 23 min 12 s on the release commit, over its 20-minute aim. The
+  short-set test `dict_basic` loads four 4 KB dictionaries over the 25 MHz
+  SPI port (5.2 ms simulated) and ran for 947 s beside the other stages
+  (`runs/ci.md`).
+- The rate tests run on seed 1 only. `rate_incompressible` clears its
+  475.1 MB/s floor by about 0.1 MB/s, and the floor holds an assumed 1 us for
+  the last frame's trip through the receiver and engine. With four streams
+  loaded it cannot see an engine that is slower than designed but above
+  1.36 bytes a cycle. `rate_dictionary_small` clears 750 MB/s by about 7 MB/s.

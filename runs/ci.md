@@ -178,3 +178,40 @@ ran before: lint, the unit benches, the 42 short-set tests, synthesis,
 packing and the eight planted rows that are not equivalent. Synthesis and packing remain the
 critical path (631 s of the 631). On four cores the figure would be longer,
 as the earlier runs above show; it was not measured on the release commit.
+
+## Release 2.0
+
+`.ci/run` ran in a fresh clone of commit b6e8c2f (release 2.0) with an empty
+HOME, `env -i PATH="$PATH" HOME= CI=true bash .ci/run`, on the 15-core
+machine. For its first six minutes two place-and-route seeds of the release
+run were still routing, and a 2.5-minute `flow/io_timing.py` run shared the
+machine later.
+
+```
+lint: passed in 24 s
+cdc: passed in 82 s
+unit: passed in 292 s
+flow-test: passed in 292 s
+synth: passed in 941 s
+pack: passed in 28 s
+planted: passed in 1120 s
+run_tests: 58 tests in set short, 15 at a time, seed 1
+58 passed, 0 failed
+tb: passed in 1392 s
+ci: passed in 1392 s
+```
+
+CI passed in 23 min 12 s, over the 20-minute aim. The testbench set the
+time. Its model was built 7 minutes after the start, and `dict_basic` then
+ran for 947 s (5,952 us simulated at 6.3 us/s), because it loads a 4 KB
+dictionary on each of the four streams over the 25 MHz SPI port, which is
+5.2 ms of simulated time whatever the design does. The planted-bug stage
+(1,120 s) came second. Every check was kept: lint, the unit benches, the 58
+short-set tests, synthesis, packing and the eleven planted rows that are not
+equivalent.
+
+An earlier run on commit 2dfadb7 took 22 min 36 s, of which 8 minutes went
+into compiling one 415,000-line C++ function of the testbench class, which
+Verilator had built by inlining every test into one process. Running each
+test area in its own process (b6e8c2f) cut that compile to about 2 minutes
+but left `dict_basic` as the long pole.

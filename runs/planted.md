@@ -87,3 +87,34 @@ plant_bugs: 547 s in all
 P006 and P007 are checked by the behavioural testbench alone, so no lint or
 unit-bench warning stands in for it. P008 is a pin location, and P009 is a
 flow setting other than a pin location.
+
+## Rows P010 to P012
+
+Three rows were drawn on the dictionary RTL and the place-and-route
+settings, one from each file, and committed (2dfadb7) before their first
+run:
+
+    python3 scripts/plant_bugs.py draw --seed 12 --count 1 --pool rtl --unit engine/lzd_dict.sv
+    python3 scripts/plant_bugs.py draw --seed 12 --count 1 --pool rtl --unit mgmt/lzd_regs_dict.sv
+    python3 scripts/plant_bugs.py draw --seed 12 --classes flow
+
+`--unit` now also takes a single RTL file. The first run was the CI run of
+a fresh clone of that commit (`.ci/run`, `runs/ci.md`).
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| P010 | `rtl/engine/lzd_dict.sv` | reset value (read-back state returns to idle before the acknowledge) | lint, unit, tb | caught by the engine bench (`unit:engine`) |
+| P011 | `rtl/mgmt/lzd_regs_dict.sv` | reset value (data address back to 0 on every write) | lint, unit, tb | caught by the register bench (`unit:regs`) |
+| P012 | `flow/pnr.sh` | drop the `--seed` option | pins | caught by the flow-settings check |
+
+```
+CAUGHT P010 rtl/engine/lzd_dict.sv reset-value by unit:engine
+CAUGHT P011 rtl/mgmt/lzd_regs_dict.sv reset-value by unit:regs
+CAUGHT P012 flow/pnr.sh drop-pnr-option by pins
+11 passed, 0 failed
+planted: passed in 685 s
+```
+
+P012 is a flow setting other than a pin location. P010 passed the
+back-end bench (`unit:engine_back`, which drives the shadow port itself)
+and was caught by the whole-engine bench, whose commit never completes.

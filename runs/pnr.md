@@ -346,3 +346,44 @@ so the placer may pull it to the FIFO, and only flops should drive the
 nets from the CRC unit into it. The CRC unit now compares in a stage of its
 own and hands the retire stage a registered mismatch flag with the
 registered data, so those nets run from flop to LUT RAM.
+
+## Run 9: release 2.0, every clock met on all four seeds
+
+Run 9 is the place and route of the release 2.0 run (commit b6e8c2f,
+`runs/release-2.0.md`), with the CRC compare registered ahead of the retire
+queue (run 8's cause), the egress scheduler's own data-unit counter and a
+registered decode reset per engine. Synthesis gave 48,953 LUT4, 4,161 CCU2C,
+34,981 flops and 162 DP16KD.
+
+| Seed | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| 1 | 105.94 MHz, 1.99 ns | 151.49 MHz, 1.40 ns | 138.26 MHz, 0.77 ns | 0 violations |
+| 2 | 99.89 MHz, 1.42 ns | 166.11 MHz, 1.98 ns | 144.63 MHz, 1.09 ns | 0 violations |
+| 3 | 105.51 MHz, 1.95 ns | 179.66 MHz, 2.43 ns | 145.58 MHz, 1.13 ns | 0 violations |
+| 4 | 97.07 MHz, 1.13 ns | 160.13 MHz, 1.76 ns | 132.45 MHz, 0.45 ns | 0 violations |
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+```
+
+Against run 7 (release 1.0) the committed seed's `dec_clk` slack grew from
+1.58 to 1.99 ns, and seed 3, which missed `tx_clk` by 0.37 ns in run 7,
+now meets it with 1.13 ns. The worst `dec_clk` paths of the four seeds run
+inside the parser (seeds 1, 3 and 4) or from the aligner into the
+sequencer's queue (seed 2):
+
+```
+seed 1: core.g_stream[2].engine.front.parser.state -> parser.run (CE), 1.84 ns logic, 7.60 ns routing
+seed 2: core.g_stream[0].engine.front.aligner.held -> sequencer.queue (LUT RAM), 1.84 ns logic, 8.18 ns routing
+seed 3: core.g_stream[3].engine.front.parser.slot_data -> parser.position_slow, 2.41 ns logic, 7.06 ns routing
+seed 4: core.g_stream[3].engine.front.parser.ptr -> parser.slot_held, 2.02 ns logic, 8.29 ns routing
+```
+
+No path from a dictionary shadow or from the CRC unit is among them. The
+block RAM placement of seed 1 is in the specification's floorplan section:
+every shadow is in a row that holds its engine's history, and engine 1's
+history spans three rows at the left edge of the device.
+`runs/placement-release2-seed1.png` shows the placement. Routing took
+longer than in run 7 (up to about 2,000 s of routing on seeds 3 and 4,
+with the machine shared by the rest of the release run).
