@@ -87,7 +87,7 @@ commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
 | Planted bugs | 11 rows caught, 1 row shown equivalent; rows P010 to P012 (dictionary RTL and a place-and-route setting) committed before their first run | `runs/planted.md` |
-| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 23 min 12 s on 15 shared cores (58 short-set tests, the planted rows, synthesis and packing side by side), over the 20-minute aim | `runs/ci.md` |
+| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 23 min 3 s on 15 otherwise idle cores (58 short-set tests, the planted rows, synthesis and packing side by side), over the 20-minute aim | `runs/ci.md` |
 
 ## Hand-off
 
@@ -191,10 +191,11 @@ been run on a board, and CI took 23 minutes against its 20-minute aim.
   board.
 - Two floorplan constraints (engine bands, block RAMs in rows) made timing
   worse in release 1.0, so placement is left to nextpnr (`runs/pnr.md`).
-- CI took 23 min 12 s on the release commit, over its 20-minute aim. The
-  short-set test `dict_basic` loads four 4 KB dictionaries over the 25 MHz
-  SPI port (5.2 ms simulated) and ran for 947 s beside the other stages
-  (`runs/ci.md`).
+- CI takes 23 minutes (23 min 3 s on an otherwise idle machine), over its
+  20-minute aim. The stages need 246 minutes of CPU time, and three long
+  poles end late: `dict_basic`, which loads four 4 KB dictionaries over the
+  25 MHz SPI port (5.2 ms simulated, 940 s), the planted-bug stage
+  (1,174 s) and synthesis (947 s) (`runs/ci.md`).
 - The rate tests run on seed 1 only. `rate_incompressible` clears its
   475.1 MB/s floor by about 0.1 MB/s, and the floor holds an assumed 1 us for
   the last frame's trip through the receiver and engine. With four streams

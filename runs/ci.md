@@ -215,3 +215,28 @@ into compiling one 415,000-line C++ function of the testbench class, which
 Verilator had built by inlining every test into one process. Running each
 test area in its own process (b6e8c2f) cut that compile to about 2 minutes
 but left `dict_basic` as the long pole.
+
+The record commit c8afc6c, which changes no RTL or test, was then measured
+the same way with nothing else running on the machine:
+
+```
+unit: passed in 275 s
+synth: passed in 947 s
+planted: passed in 1174 s
+58 passed, 0 failed
+tb: passed in 1380 s
+ci: passed in 1380 s
+real    23m3.465s
+user    245m57.407s
+```
+
+CI took 23 min 3 s, so the earlier run's neighbours cost it only about
+9 s. The stages used 246 minutes of CPU time, so 15 cores need at least
+16.4 minutes even if the work were spread perfectly. The long poles are
+`dict_basic` (940 s after a 7-minute model build), the planted-bug stage
+(1,174 s, which builds two testbench models for its testbench rows) and
+synthesis (947 s on one core). A split of `dict_basic` into two tests of two
+streams each was tried in the working tree. It would shorten the testbench
+stage, but the planted-bug stage alone ends after about 20 minutes, so it
+would not bring CI within the aim, and it was not committed. CI is listed
+as over its aim in the known issues.
