@@ -411,9 +411,12 @@ reset test checks.
    ===========================  =======================================================  ================
    Test                         Checks                                                   Covers
    ===========================  =======================================================  ================
-   ``dict_basic``               a 4 KB dictionary on every stream, each loaded while     preset
-                                the previous stream decodes, RELEASE 0x00000420, every   dictionary
-                                block as its vector says, DICT_STATUS at the end
+   ``dict_basic``,              a 4 KB dictionary on streams 0 and 1, and on streams 2   preset
+   ``dict_basic_upper``         and 3, each loaded while the previous stream decodes,    dictionary
+                                RELEASE 0x00000420, every block as its vector says,
+                                DICT_STATUS at the end. The two tests together cover
+                                every stream and run side by side, because four
+                                loads take 5.2 ms of SPI time
    ``dict_lengths``             *D* of 1, 8, 4,092 and 4,096 on streams 0 to 3, and a    review row D2
                                 first match at every offset from 1 to 63 for each
    ``dict_after_long_block``    a block of 61,448 bytes clears the history flag and the  review row D1

@@ -967,7 +967,10 @@ class Runner:
         self.build = args.build
         self.tree = args.tree
         self.jobs = max(1, args.jobs)
-        self.per_row = min(2, self.jobs)
+        # Build a mutant's testbench on five cores. On two, Verilator groups
+        # the testbench classes with others and the group misses the -O0
+        # rule of tb.mk, which made each build take about 18 minutes in CI.
+        self.per_row = min(5, self.jobs)
         self.test_timeout = args.test_timeout
         self.lock = threading.Lock()
         self.processes = set()

@@ -43,13 +43,13 @@ task automatic check_frame_errors(input int expected, input int stale);
 endtask
 
 // stream counters over SPI against the checker's own counts
-task automatic check_stream_status();
+task automatic check_stream_status(input int first_stream = 0, input int last_stream = STREAMS - 1);
   logic [31:0] status;
   logic [31:0] good;
   logic [31:0] failed;
   logic [31:0] words;
   #3_000_000;
-  for (int stream = 0; stream < STREAMS; stream++) begin
+  for (int stream = first_stream; stream <= last_stream; stream++) begin
     read_register(REG_STREAM_0 + 8 * stream, status);
     read_register(REG_STREAM_0 + 8 * stream + 1, good);
     read_register(REG_STREAM_0 + 8 * stream + 2, failed);

@@ -227,19 +227,19 @@ endtask
 `endif
 
 // a 4 KB dictionary on every stream, loaded while the previous stream decodes
-task automatic test_dict_basic();
+task automatic test_dict_basic(input int first_stream, input int last_stream);
   Dictionary dictionary;
   int        count;
   start_link();
   expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0420, "RELEASE");
-  for (int stream = 0; stream < STREAMS; stream++) begin
+  for (int stream = first_stream; stream <= last_stream; stream++) begin
     install_dictionary(stream, $sformatf("basic_s%0d", stream));
     queue_dict_cases($sformatf("dict_basic/s%0d_", stream), stream, count);
   end
   wait_idle(1500);
 
   // check status and copies
-  for (int stream = 0; stream < STREAMS; stream++) begin
+  for (int stream = first_stream; stream <= last_stream; stream++) begin
     dictionary = find_dictionary($sformatf("basic_s%0d", stream));
     if (dictionary != null)
       check_dict_status(stream, 1, dictionary.identifier, dictionary.length, 1, 0);
@@ -247,7 +247,8 @@ task automatic test_dict_basic();
   end
   $display("[%0t] dict: %0d trailers GOOD, %0d OFFSET", $time, trailers_by_status[ST_GOOD],
            trailers_by_status[ST_OFFSET_ERROR]);
-  check_stream_status();
+  // a stream that never had a block discards up to its first start of block
+  check_stream_status(first_stream, last_stream);
   check_frame_errors(0, 0);
 endtask
 
@@ -778,7 +779,10 @@ endtask
 task automatic run_dict_tests(input string name, output bit found);
   found = 1;
   case (name)
-    "dict_basic": test_dict_basic();
+    // Streams 0 and 1, then 2 and 3, in two tests that run side by side,
+    // because the four 4 KB loads take 5.2 ms of SPI time in one test.
+    "dict_basic": test_dict_basic(0, 1);
+    "dict_basic_upper": test_dict_basic(2, 3);
     "dict_lengths": test_dict_lengths();
     "dict_after_long_block": test_dict_after_long_block();
     "dict_header_errors": test_dict_header_errors();
