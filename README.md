@@ -74,7 +74,7 @@ commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
 | Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.99, 1.42, 1.95 and 1.13 ns on seeds 1 to 4, `tx_clk` 0.77, 1.09, 1.13 and 0.45 ns | release run, `runs/pnr.md` (run 9) |
 | Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed | release run, `make cdc` |
 | Out-of-context timing | one engine with its dictionary 116.73 MHz on seed 1, 117.15 on seed 2, 117.67 on seed 4, against 116 (seed 3 did not converge); egress 173.5 MHz; ingress 185 to 188 MHz | `runs/ooc.md` |
-| Top-level testbench | 58 passed, 0 failed (short set, ten dictionary tests among them) | CI, `runs/ci.md` |
+| Top-level testbench | 59 passed, 0 failed (short set, eleven dictionary tests among them; 58 on the release commit, where `dict_basic` was one test) | CI, `runs/ci.md`, commit fe5d211 |
 | Line coverage of the RTL | 95.5 percent over the short set (2,635 of 2,758 lines); dictionary RTL `lzd_dict.sv` 97.3 and `lzd_regs_dict.sv` 97.4 percent | release run |
 | Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token mix, 953.8 on offsets 1 to 8, 771.6 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (floor 475.1, no credit wait) | release run, 32 blocks |
 | Rates, preset dictionary | 916.1 MB/s with 4 KB dictionaries on blocks of 1 to 64 KB, 939.2 when every dictionary block copies, 757.0 on 96-byte dictionary blocks (floor 750 each) | release run |
@@ -87,7 +87,7 @@ commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
 | Planted bugs | 11 rows caught, 1 row shown equivalent; rows P010 to P012 (dictionary RTL and a place-and-route setting) committed before their first run | `runs/planted.md` |
-| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 23 min 3 s on 15 otherwise idle cores (58 short-set tests, the planted rows, synthesis and packing side by side), over the 20-minute aim | `runs/ci.md` |
+| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 14 min 14 s on 15 otherwise idle cores (59 short-set tests, the planted rows, synthesis and packing side by side); the release commit took 23 min 3 s, before the planted stage's builds were fixed and `dict_basic` was split | `runs/ci.md`, commit fe5d211 |
 
 ## Hand-off
 
@@ -105,11 +105,12 @@ four-stream 2:1 rate test and on the three dictionary rate tests, the rate
 floors with one and two streams and on incompressible data, 90 percent line
 coverage overall and on the dictionary RTL, the gate-level smoke test with a
 dictionary test, the four-state runs, the Murphi models, the bitstream and
-flash image, every pin with its I/O standard, and one engine's
+flash image, every pin with its I/O standard, CI within 20 minutes (after
+the release commit, see the known issues), and one engine's
 out-of-context target of 116 MHz on seeds 1, 2 and 4. Not met or not shown:
 the out-of-context run of seed 3 did not converge, the frame lane's margin
 rests on an assumed LVDS25E delay that a board must confirm, and nothing has
-been run on a board, and CI took 23 minutes against its 20-minute aim.
+been run on a board.
 
 ## Known issues
 
@@ -191,11 +192,12 @@ been run on a board, and CI took 23 minutes against its 20-minute aim.
   board.
 - Two floorplan constraints (engine bands, block RAMs in rows) made timing
   worse in release 1.0, so placement is left to nextpnr (`runs/pnr.md`).
-- CI takes 23 minutes (23 min 3 s on an otherwise idle machine), over its
-  20-minute aim. The stages need 246 minutes of CPU time, and three long
-  poles end late: `dict_basic`, which loads four 4 KB dictionaries over the
-  25 MHz SPI port (5.2 ms simulated, 940 s), the planted-bug stage
-  (1,174 s) and synthesis (947 s) (`runs/ci.md`).
+- CI of the release commit itself took 23 min 3 s. The fix that brings it
+  to 14 min 14 s (the planted stage's testbench builds on five cores, and
+  `dict_basic` in two tests) came after the release commit, and the release
+  run was not repeated for it, because it changes no RTL. The release's
+  coverage figure comes from the short set with `dict_basic` as one test
+  (`runs/ci.md`).
 - The rate tests run on seed 1 only. `rate_incompressible` clears its
   475.1 MB/s floor by about 0.1 MB/s, and the floor holds an assumed 1 us for
   the last frame's trip through the receiver and engine. With four streams

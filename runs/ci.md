@@ -238,5 +238,42 @@ CI took 23 min 3 s, so the earlier run's neighbours cost it only about
 synthesis (947 s on one core). A split of `dict_basic` into two tests of two
 streams each was tried in the working tree. It would shorten the testbench
 stage, but the planted-bug stage alone ends after about 20 minutes, so it
-would not bring CI within the aim, and it was not committed. CI is listed
-as over its aim in the known issues.
+would not bring CI within the aim by itself, and it was not committed
+then.
+
+## Within the aim again
+
+The planted-bug log of that run showed the cause of its length: its three
+testbench models (the unmutated copy and the rows P006 and P007) were each
+built on two cores and took 1,068 to 1,100 s. With two build jobs Verilator
+groups the testbench classes with RTL classes, and the group misses the
+`-O0` rule of `sim/tb/tb.mk`, so the testbench compiled at `-Os`. Commit
+fe5d211 builds each mutant's testbench on five cores and splits
+`dict_basic` into `dict_basic` (streams 0 and 1) and `dict_basic_upper`
+(streams 2 and 3), which run side by side. Measured the same way, with
+nothing else on the machine:
+
+```
+unit: passed in 198 s
+planted: passed in 552 s
+synth: passed in 717 s
+pack: passed in 23 s
+run_tests: 59 tests in set short, 15 at a time, seed 1
+59 passed, 0 failed
+tb: passed in 851 s
+ci: passed in 851 s
+real    14m14.070s
+user    183m53.889s
+```
+
+| Stage | c8afc6c | fe5d211 |
+|---|---|---|
+| planted, testbench models | 1,068 to 1,100 s | 181 to 209 s |
+| planted | 1,174 s | 552 s |
+| `dict_basic` | 940 s | 450 s, `dict_basic_upper` 456 s |
+| tb | 1,380 s | 851 s |
+| `.ci/run` | 23 min 3 s | 14 min 14 s |
+
+CI passes in 14 min 14 s, within the 20-minute aim, with every check kept
+and one more short-set test. The testbench stage is again the longest, set
+by `image_update` (517 s).
