@@ -187,7 +187,7 @@ counters and status come from their own domains and may be up to 2 us old.
    Address  Name            Access  Reset       Fields
    =======  ==============  ======  ==========  =============================================
    0x0000   IMAGE_ID        RO      image       image identifier, equal to the USERCODE
-   0x0001   RELEASE         RO      0x00000420  3:0 minor release (0), 7:4 major release (2),
+   0x0001   RELEASE         RO      0x00000421  3:0 minor release (1), 7:4 major release (2),
                                                 15:8 engines (4)
    0x0002   SCRATCH         RW      0x00000000  31:0 free for software
    0x0003   CONTROL         RW      0x00000000  0 hold ``rx_clk`` domain in reset,
@@ -212,6 +212,9 @@ counters and status come from their own domains and may be up to 2 us old.
                                                 LED 0 shows link up, 1 the forwarded
                                                 clock, 2 and 3 the core and egress PLL
                                                 locks, 7:4 block open on streams 0 to 3
+   0x0009   EGRESS_MODE     RW      0x00000000  0 test mode (the link drops while set),
+                                                1 PRBS-7 when bit 0 is set, else clock
+                                                pattern; read only: 8 pattern on the lanes
    0x0010   LANE_0          RO      --          6:0 DELAYF tap, 9:8 rotation, 11:10 beat
    to                                           delay, 12 lane named by the training fault
    0x0018                                       (lanes 0 to 8 at 0x0010 to 0x0018, lane 8
@@ -258,6 +261,69 @@ rest of the page erased, and an erase runs once its last address bit was
 taken. An erase or program that the flash had already started runs to its
 end, and the next command waits for it. After a reset in the middle of an
 update, repeat the update from the erase of the block that was being written.
+
+.. table:: Eye report registers
+
+   =============  ==============  ======  ==========  =============================================
+   Address        Name            Access  Reset       Fields
+   =============  ==============  ======  ==========  =============================================
+   0x0200         EYE_CONTROL     RW      0x00000000  0 freeze
+   0x0201         EYE_STATUS      RO      0x00000000  0 frozen (freeze set and the copy stopped
+                                                      complete), 1 complete, 2 ``rx_clk`` running
+                                                      (a report word arrived in the last 256
+                                                      ``mgmt_clk`` cycles), 31:16 sweep count of
+                                                      the report
+   0x0210 to      EYE_LANE_0      RO      0x00000000  6:0 first tap of the lane's longest run of
+   0x0218         to EYE_LANE_8                       good taps, 15:8 run length in taps (0 to
+                                                      128, 0 when no tap was good), lane 8 is the
+                                                      frame lane
+   0x0220 to      EYE_MAP         RO      0x00000000  lane *L* taps ``32w`` to ``32w + 31`` at
+   0x0243                                             0x0220 + 4\ *L* + *w*, tap ``32w + b`` in
+                                                      bit *b*, set when the tap was good
+   =============  ==============  ======  ==========  =============================================
+
+The eye report and its copy are described in *hornbeam-lzd specification*,
+section *Eye report*. The map and lane words read 0 and EYE_STATUS bit 1
+reads 0 from a management reset until a sweep that ends after it has been
+copied in full. While bit 1 is 0 after an earlier complete copy, a refresh
+is under way and the words may belong to two sweeps.
+
+Reading the eye report
+----------------------
+
+1. Write EYE_CONTROL with 0x1.
+2. Read EYE_STATUS until bit 0 is 1, and note the sweep count.
+3. Read EYE_LANE_0 to EYE_LANE_8 and the 36 EYE_MAP words.
+4. Read EYE_STATUS again. The sweep count must be the one noted in step 2.
+5. Write EYE_CONTROL with 0x0.
+
+A lane's eye is the run of set bits around the lane's first tap plus half
+of its run length. While the link never locks the receiver sweeps about
+every 100 us, so the report changes often and freeze holds the one copied
+last. Bit 2 of EYE_STATUS at 0 means that no sweep can run, because
+the forwarded clock is stopped or the ingress is held in reset.
+
+Egress test modes
+-----------------
+
+You select a test mode by writing EGRESS_MODE with 0x1 (clock pattern) or
+0x3 (PRBS-7), and you leave it by writing 0x0. The patterns and the switch
+over are described in *hornbeam-lzd specification*, section *Egress test
+patterns*. Bit 8 reads 1 while a pattern is on the lanes. It comes from the
+``tx_clk`` domain like the egress counters.
+
+1. Stop sending blocks and wait until every stream shows no open block.
+2. Write EGRESS_MODE. The link drops, every open block ends LINK, and every
+   stream's end-of-epoch marker is sent before the first pattern beat.
+3. Ignore the frame lane's codes and all units while the mode is selected.
+   Check each lane against the pattern, lane *k* of PRBS-7 at 8\ *k* steps
+   ahead of lane 0.
+4. Write EGRESS_MODE with 0x0. Expect a resync unit, stop toggling the
+   credit line at once, and grant your free buffers again 40 us later, as
+   after any resync. The link trains and comes up in a new epoch.
+
+``doc/timing_budgets.rst`` gives how to measure the frame lane's offset and
+the serializer bit order with these patterns.
 
 .. table:: Stream registers, stream *n* at 0x0020 + 8\ *n*
 
@@ -469,4 +535,30 @@ When requests meet
                                                        ends CRC. A reload that keeps the identifier
                                                        decodes blocks accepted after its commit with the
                                                        new bytes
+   EGRESS_MODE write while blocks are open             the link drops and every open block ends LINK.
+                                                       The pattern starts once every stream's end-of-epoch
+                                                       marker of the drop has been sent
+   EGRESS_MODE change between the two patterns         the new pattern starts at the next beat, with no
+                                                       normal beat between
+   EGRESS_MODE write to 0 while grants are held        the egress sends a resync unit and counts grants
+                                                       from zero, so grants held before the test are not
+                                                       counted again
+   ``tx_clk`` reset during a test mode                 the pattern stops. A resync unit follows the reset,
+                                                       then the end-of-epoch markers, then the pattern
+   ``dec_clk`` or ``rx_clk`` reset during a test mode  the pattern goes on. After a ``dec_clk`` reset the
+                                                       end-of-epoch markers follow the resync unit sent
+                                                       when the test mode ends
+   management reset during a test mode                 EGRESS_MODE reads 0 and the test mode ends as if
+                                                       0 had been written
+   dictionary request during a test mode               served as usual. No dictionary block can arrive,
+                                                       because the ingress is held in reset
+   end of a sweep while the eye report is frozen       the held report in ``rx_clk`` takes the sweep,
+                                                       the copy does not, and EYE_STATUS keeps the old
+                                                       sweep count until freeze is cleared
+   EYE_CONTROL freeze during a refresh                 the refresh finishes and then stops. EYE_STATUS
+                                                       bit 0 rises when the copy is complete
+   eye report read with the forwarded clock stopped    answered at once from the copy, and EYE_STATUS
+                                                       bit 2 reads 0 within 256 ``mgmt_clk`` cycles
+   management reset while the eye report is frozen     freeze clears and the report reads 0 until a later
+                                                       sweep has been copied in full
    ==================================================  =====================================================

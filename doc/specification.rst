@@ -221,6 +221,53 @@ the ``rx_clk`` domain and a link drop clear it. The receiver keeps
 retraining, so a fault that goes away ends in lock without any action from
 you.
 
+Eye report
+~~~~~~~~~~
+
+Step 1 of training judges every tap of every lane, and the receiver keeps
+those judgements as the eye report, so that you can see each lane's eye on a
+board without a logic analyser. Each lane has a working map of 128 bits in
+the ``rx_clk`` domain, and bit *i* is set when tap *i* was good in the sweep.
+At the end of every sweep the receiver copies the nine maps, each lane's
+longest run of good taps (its first tap and its length) and the number of
+completed sweeps into a held report. The held report has no reset, so it
+survives link drops and resets of the ``rx_clk`` domain. The sweep count
+counts every sweep that reached its last tap since the device was
+configured, modulo 65,536.
+
+The report is taken at the end of every sweep, not only when step 2
+follows. A lane with no good tap stops training before step 2, and its
+empty map is the report that bring-up needs most. Such a lane shows a run
+length of 0 and a first tap of 0. When step 2 follows, each lane's chosen
+tap in ``LANE_n`` equals its first tap plus half of its run length less
+one, rounded down.
+
+The register port keeps its own copy of the report in the ``mgmt_clk``
+domain and serves every read from it at once, so a read never waits on
+``rx_clk`` and the port keeps answering with the forwarded clock stopped.
+The copy is refreshed in the background, one 32-bit word per pass of the
+status snapshot, and every word carries the sweep count of the report that
+it belongs to. The copy is *complete* when the last 45 words received (36
+map words and 9 lane words) all carry the same sweep count. A new sweep
+therefore reaches the copy within about 10 us of its end, and a read in that
+time may mix two sweeps. The freeze bit stops the refresh. Set while the
+copy is complete, it stops the copy at once. Set while a refresh is under
+way, it lets the refresh finish and then stops the copy. To read a
+consistent report you set freeze, wait until ``EYE_STATUS`` shows frozen,
+read the words, check that the sweep count in ``EYE_STATUS`` has not
+changed, and clear freeze.
+
+A management reset clears the copy and the freeze bit. The map and lane
+words then read 0 and ``EYE_STATUS`` shows no report until a sweep that
+ends after the reset has been copied in full. Words of the sweep that was
+current at the reset are not taken again. While the ingress is held in
+reset (a link drop, an egress test mode) no sweep runs and the report keeps
+the last one.
+
+The tap step of DELAYF is taken as 25 ps, so the 128 taps span 3.2 ns. This
+figure is assumed, not measured, so read the map in taps and convert it to
+time only with a figure measured on your board.
+
 Frames
 ~~~~~~
 
@@ -772,6 +819,85 @@ toggling at once, waits at least 40 us, and then grants each of its free
 buffers again. Grants that were in flight when the resync was sent arrive
 inside the window and are ignored, so no buffer is granted twice, provided
 that the controller's round trip is below 32.8 us.
+
+Egress test patterns
+~~~~~~~~~~~~~~~~~~~~
+
+``EGRESS_MODE`` selects one of three egress modes: normal, clock pattern
+and PRBS-7. The two test modes carry no traffic. They let the controller
+measure each lane's edges against ``tx_clk_out``, the offset of the frame
+lane from the data lanes, and the data pin order of the serializers.
+``tx_clk_out`` is the same in every mode.
+
+.. table:: Test patterns
+
+   =============  ==========================================================
+   Mode           Every data lane and the frame lane
+   =============  ==========================================================
+   clock pattern  bit times 0, 1, 2 and 3 of every beat carry 0, 1, 0 and 1
+                  (beat 0xFFFF_0000_FFFF_0000, frame nibble 0xA)
+   PRBS-7         lane *k* (0 to 15 the data lanes, 16 the frame lane)
+                  carries ``s[(4m + t + 8k) mod 127]`` at bit time *t* of
+                  the *m*-th beat since PRBS-7 was entered
+   =============  ==========================================================
+
+The sequence ``s`` is PRBS-7 (x^7 + x^6 + 1) with ``s[0]`` to ``s[6]``
+equal to 1 and ``s[n] = s[n - 6] XOR s[n - 7]``. Its period is 127 bits.
+The lanes share one edge clock, so their skew at the controller is a small
+part of a bit time, and the controller must find lane *k* exactly 8\ *k*
+steps ahead of lane 0. A lane at another phase is a swapped lane, and a
+lane whose bits break the recurrence has a reversed bit order or bit
+errors. While a test mode is selected the controller must ignore the frame
+lane's codes and every apparent unit, because the clock pattern reads as a
+unit that never ends and PRBS-7 can read as a header.
+
+A test mode is a link drop cause, held for as long as the mode is selected
+in the same way as the retrain bit. The ingress is therefore held in reset
+and no block can open. The egress goes on sending units until every stream
+has sent its end-of-epoch marker of that drop, and switches to the pattern
+only then, at a unit boundary. It switches once all of these hold:
+
+* the test bit has been seen in ``tx_clk``,
+* ``link_flush`` has been seen asserted for 8 consecutive ``tx_clk``
+  cycles while the test bit was seen,
+* every stream has sent the end-of-epoch marker that the last rise of abort
+  seen by the egress asks for. Abort seen in the first cycle after a
+  ``tx_clk`` reset counts as a rise.
+
+Abort and ``link_flush`` rise in the same ``osc_clk`` cycle and cross into
+``tx_clk`` through synchronizers of equal depth, so after 8 cycles of
+``link_flush`` the egress has seen abort too. Every open block therefore
+ends LINK and every marker reaches the controller before the first pattern
+beat. When the link was already down before the mode was selected, the
+markers of that drop have been sent and the pattern starts within a few
+cycles. When the link has not come up since a reset of the ``osc_clk``
+domain, no block can be open and no marker is owed.
+
+The mode crosses from ``mgmt_clk`` into ``tx_clk`` as two independent level
+bits, test and PRBS, each through two flops. A change from one pattern to
+the other therefore never reads as normal, and it takes effect at the next
+beat. PRBS-7 restarts at *m* = 0 each time it is entered.
+
+While the pattern is sent the scheduler, the credit counter and the framer
+are held in reset. When the test bit falls the egress leaves that reset as
+it leaves a ``tx_clk`` reset: grant count, data-unit count and credit edge
+history as at reset, a resync unit first, and the credit line ignored for
+the resync window. The controller then grants its free buffers once, as
+after any resync. Without this, grants held from before the test would be
+counted a second time. The link then trains and comes up in a new epoch.
+
+A ``tx_clk`` reset during a test mode ends the pattern. The egress then
+sends a resync unit and waits for the markers of the drop, which the reset
+asks for again, before the pattern resumes. A ``dec_clk`` reset during a
+test mode also asks for the markers again. They wait in the output FIFOs
+while the pattern is sent and follow the resync unit when the test mode
+ends. A reset of the ``rx_clk`` domain has no effect on the pattern. A
+management reset selects normal, so the test ends.
+
+The pattern leaves through a register stage ahead of the ODDRX2F inputs.
+The framer's beat passes through the same stage in normal mode, so the
+path from the framer to the pins gains no logic level and the egress
+latency grows by one beat.
 
 Clocks
 ------
