@@ -159,13 +159,16 @@ or one for a reset.
    mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict.open_sync``               core.registers.g_dict[n].dict.open_request                                                             4 x 1    two-flop synchronizer  11.43
    mgmt_clk  dec_clk   ``core.registers.engine_snapshot.request_sync``          core.registers.engine_snapshot.request                                                                 1        two-flop synchronizer  11.43
    mgmt_clk  osc_clk   ``core.registers.supervisor_snapshot.request_sync``      core.registers.supervisor_snapshot.request                                                             1        two-flop synchronizer  10.00
-   mgmt_clk  osc_clk   ``core.supervisor.input_sync``                           core.registers.control                                                                                 1        two-flop synchronizer  10.00
+   mgmt_clk  osc_clk   ``core.supervisor.input_sync``                           core.registers.control, core.registers.egress_mode                                                     2        independent levels     10.00
+   mgmt_clk  rx_clk    ``core.registers.eye.transfer.request_sync``             core.registers.eye.transfer.request                                                                    1        two-flop synchronizer  8.00
    mgmt_clk  rx_clk    ``core.registers.lane_snapshot.request_sync``            core.registers.lane_snapshot.request                                                                   1        two-flop synchronizer  8.00
    mgmt_clk  rx_clk    ``core.rx_reset_sync``                                   core.registers.control                                                                                 1        reset synchronizer     8.00
    mgmt_clk  spi_sck   ``core.registers.spi``                                   core.registers.answer_data                                                                             32       toggle handshake       20.00
    mgmt_clk  spi_sck   ``core.registers.spi.flag_stage``                        core.registers.reset_flag                                                                              1        two-flop synchronizer  20.00
    mgmt_clk  spi_sck   ``core.registers.spi.sync_stage``                        core.registers.alive, core.registers.level_sync.sync_out, core.registers.request_done                  3        independent levels     20.00
    mgmt_clk  tx_clk    ``core.registers.egress_snapshot.request_sync``          core.registers.egress_snapshot.request                                                                 1        two-flop synchronizer  8.00
+   mgmt_clk  tx_clk    ``core.transmitter.prbs_sync``                           core.registers.egress_mode                                                                             1        two-flop synchronizer  8.00
+   mgmt_clk  tx_clk    ``core.transmitter.test_sync``                           core.registers.egress_mode                                                                             1        two-flop synchronizer  8.00
    mgmt_clk  tx_clk    ``core.tx_reset_sync``                                   core.registers.control                                                                                 1        reset synchronizer     8.00
    osc_clk   dec_clk   ``core.count_reset_sync``                                core.supervisor.stream_flush                                                                           1        reset synchronizer     10.00
    osc_clk   dec_clk   ``core.dec_abort_sync``                                  core.abort_delay                                                                                       1        two-flop synchronizer  10.00
@@ -187,6 +190,8 @@ or one for a reset.
    rx_clk    dec_clk   ``core.g_stream[n].stream_fifo``                         core.g_stream[n].stream_fifo.memory                                                                    4 x 72   dual-clock RAM read    8.00
    rx_clk    dec_clk   ``core.g_stream[n].stream_fifo.read_reset_sync``         core.rx_flush_sync.reset                                                                               4 x 1    reset synchronizer     8.00
    rx_clk    dec_clk   ``core.g_stream[n].stream_fifo.write_pointer_sync``      core.g_stream[n].stream_fifo.write_pointer_gray                                                        4 x 11   Gray-coded pointer     8.00
+   rx_clk    mgmt_clk  ``core.registers.eye.transfer``                          core.registers.eye.transfer.holding                                                                    55       toggle handshake       8.00
+   rx_clk    mgmt_clk  ``core.registers.eye.transfer.acknowledge_sync``         core.registers.eye.transfer.acknowledge                                                                1        two-flop synchronizer  8.00
    rx_clk    mgmt_clk  ``core.registers.lane_snapshot``                         core.registers.lane_snapshot.holding                                                                   112      toggle handshake       8.00
    rx_clk    mgmt_clk  ``core.registers.lane_snapshot.acknowledge_sync``        core.registers.lane_snapshot.acknowledge                                                               1        two-flop synchronizer  8.00
    rx_clk    mgmt_clk  ``core.registers.level_sync``                            core.receiver.locked                                                                                   1        two-flop synchronizer  8.00
@@ -194,14 +199,15 @@ or one for a reset.
    rx_clk    osc_clk   ``core.supervisor.input_sync``                           core.receiver.deframer.error_toggle, core.rx_activity_count, core.rx_reset_sync.reset                  3        independent levels     8.00
    rx_clk    osc_clk   ``rx_activity_sync``                                     rx_activity                                                                                            1        two-flop synchronizer  8.00
    rx_clk    tx_clk    ``core.transmitter.link_sync``                           core.receiver.locked                                                                                   1        two-flop synchronizer  8.00
-   spi_sck   mgmt_clk  ``core.registers``                                       core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  85       toggle handshake       20.00
+   spi_sck   mgmt_clk  ``core.registers``                                       core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  87       toggle handshake       20.00
+   spi_sck   mgmt_clk  ``core.registers.eye``                                   core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  1        toggle handshake       20.00
    spi_sck   mgmt_clk  ``core.registers.flash``                                 core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  148      toggle handshake       20.00
    spi_sck   mgmt_clk  ``core.registers.g_dict[n].dict``                        core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  4 x 117  toggle handshake       20.00
    spi_sck   mgmt_clk  ``core.registers.request_sync``                          core.registers.spi.request_pending_toggle                                                              1        two-flop synchronizer  20.00
    spi_sck   mgmt_clk  ``core.registers.reset_clear_sync``                      core.registers.spi.clear_toggle                                                                        1        two-flop synchronizer  20.00
    tx_clk    dec_clk   ``core.g_stream[n].output_fifo.read_pointer_sync``       core.g_stream[n].output_fifo.read_pointer_gray                                                         4 x 10   Gray-coded pointer     8.00
    tx_clk    dec_clk   ``core.g_stream[n].output_fifo.write_reset_sync``        core.tx_reset_sync.reset                                                                               4 x 1    reset synchronizer     8.00
-   tx_clk    mgmt_clk  ``core.registers.egress_snapshot``                       core.registers.egress_snapshot.holding                                                                 32       toggle handshake       8.00
+   tx_clk    mgmt_clk  ``core.registers.egress_snapshot``                       core.registers.egress_snapshot.holding                                                                 33       toggle handshake       8.00
    tx_clk    mgmt_clk  ``core.registers.egress_snapshot.acknowledge_sync``      core.registers.egress_snapshot.acknowledge                                                             1        two-flop synchronizer  8.00
    tx_clk    osc_clk   ``core.flush_cause_sync``                                core.tx_reset_sync.reset                                                                               1        two-flop synchronizer  8.00
    tx_clk    osc_clk   ``core.supervisor.input_sync``                           core.transmitter.flush_seen, core.tx_reset_sync.reset                                                  2        independent levels     8.00
@@ -236,6 +242,20 @@ keep them.
    epoch and ``link_flush`` into       The egress takes the epoch only while it is in reset, sees
    ``tx_clk``                          ``link_flush`` or sees the link down, and only when two
                                        consecutive samples agree.
+   abort and ``link_flush`` into       The supervisor raises abort and ``link_flush`` in the same
+   ``tx_clk`` for a test mode          ``osc_clk`` cycle, and each crosses through two flops. The
+                                       egress starts a pattern only after it has seen
+                                       ``link_flush`` for 8 consecutive cycles together with the
+                                       test bit, so by then it has seen the rise of abort as well
+                                       and owes the end-of-epoch markers that abort asks for.
+   test mode into ``tx_clk`` and       The test and PRBS bits cross one flop pair each. A change
+   ``osc_clk``                         between the two patterns moves only the PRBS bit, so it
+                                       never reads as normal. When both bits change together,
+                                       one may be seen a cycle before the other. On entry this
+                                       has no effect, because the pattern starts at least 8
+                                       cycles after the test bit is seen. On leaving PRBS-7, one
+                                       beat of the clock pattern may go out last. The
+                                       supervisor treats the test bit like the retrain bit.
    read counts into ``tx_clk``         The counts restart only with the stream flush, which the
                                        supervisor raises after the egress has acknowledged
                                        ``link_flush`` in the cycle in which it stops reporting
@@ -258,6 +278,13 @@ keep them.
                                        cycles (23 ns at most), while the destination copies it no
                                        earlier than 40 ns after the toggle. Neither side resets
                                        the handshake or ``holding``.
+   eye report words into               Each word carries its index and sweep count and comes from a
+   ``mgmt_clk``                        register that the ``rx_clk`` side loads every cycle from one
+                                       state of the held report, so no word mixes two sweeps. The
+                                       index steps only on a capture, and the snapshot copies every
+                                       capture once, so 45 consecutive words cover every index. The
+                                       ``rx_clk`` side has no reset and passes no source reset to
+                                       the snapshot, so ``holding`` is loaded only at a capture.
    SPI request into ``mgmt_clk``       The SPI port changes ``request_write``, ``request_address``
                                        and ``request_data`` only when it toggles its request, and
                                        only after the previous request was answered. The register

@@ -39,7 +39,10 @@ reset of the ``tx_clk`` domain carries 0xD. No bit phase or beat offset of
 this pair read with the four bits of each nibble reversed gives the pair
 again, so a controller that aligns on the idle beats can tell a reversed
 serializer bit order from a good link. A reversed serializer shows the pair
-as 0xB and 0x2 at one bit phase.
+as 0xB and 0x2 at one bit phase. The egress edge clocks stop while
+``board_reset_n`` is low or the egress PLL is unlocked, so ``tx_clk_out``
+stops too, and it can restart with one pulse short or missing. Align on the
+idle beats again whenever ``tx_clk_out`` has stopped.
 
 .. table:: Pins
 
@@ -320,7 +323,10 @@ patterns*. Bit 8 reads 1 while a pattern is on the lanes. It comes from the
    ahead of lane 0.
 4. Write EGRESS_MODE with 0x0. Expect a resync unit, stop toggling the
    credit line at once, and grant your free buffers again 40 us later, as
-   after any resync. The link trains and comes up in a new epoch.
+   after any resync. The link trains and comes up in a new epoch. Take units
+   again only from that resync unit on: the two mode bits cross on their
+   own, so a beat of the clock pattern can follow PRBS-7 before it, and its
+   frame code reads as payload.
 
 ``doc/timing_budgets.rst`` gives how to measure the frame lane's offset and
 the serializer bit order with these patterns.

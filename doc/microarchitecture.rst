@@ -89,6 +89,7 @@ a free-running ``rx_clk`` counter) and runs the link-drop sequence.
    ``rx_activity``         in   async: toggles every 8 ``rx_clk`` cycles
    ``framing_error``       in   async toggle from ``lzd_rx``: each change is one error
    ``retrain``             in   async level from the control register
+   ``test_mode``           in   async level from EGRESS_MODE bit 0, held like ``retrain``
    ``rx_in_reset``         in   async level: the ``rx_clk`` domain is in reset
    ``dec_in_reset``        in   async level: the ``dec_clk`` domain is in reset
    ``tx_in_reset``         in   async level: the ``tx_clk`` domain is in reset
@@ -151,6 +152,10 @@ OR ``link_flush``.
    ``lane_delay[8:0][1:0]``           out  chosen beat delay per lane
    ``lane_fault[8:0]``                out  lanes named by the training fault
    ``training_fault[3:0]``            out  last training fault, 0 once locked
+   ``eye_map[8:0][127:0]``            out  held report: bit *i* set when tap *i* was good
+   ``eye_first[8:0][6:0]``            out  held report: first tap of the longest run
+   ``eye_length[8:0][7:0]``           out  held report: length of that run, 0 to 128
+   ``eye_sweeps[15:0]``               out  sweeps completed since configuration
    =================================  ===  ===============================================
 
 Stream and output FIFOs
@@ -364,11 +369,59 @@ static levels.
    ``link_flush``                       in   async level: counts are invalid
    ``epoch[7:0]``                       in   async, static while ``link_flush`` is low
    ``credit_in``                        in   async credit line
+   ``test_mode``, ``test_prbs``         in   async levels from EGRESS_MODE bits 0 and 1
    ``beat[63:0]``                       out  beat to the ODDRX2F cells
    ``frame[3:0]``                       out  frame-lane nibble
    ``grant_count[15:0]``                out  grants received
    ``data_unit_count[15:0]``            out  data units sent since the egress left reset
+   ``pattern_active``                   out  a test pattern is on the lanes
    ===================================  ===  =============================================
+
+Test patterns
+~~~~~~~~~~~~~
+
+``lzd_tx`` ends in an output register that takes either the framer's beat or
+the beat of ``lzd_tx_pattern``. Both inputs of that multiplexer are
+registers, and its select (``pattern_shown``) is ``pattern_active`` one cycle
+late, to line up with the generator's own register. The path from the
+framer to the ODDRX2F cells therefore gains one register and no logic level,
+and every beat leaves one cycle later than in release 2.0.
+
+``test_mode`` and ``test_prbs`` cross through one ``lzd_sync`` each, with no
+reset. The entry logic beside them has three parts:
+
+* ``flush_cycles`` counts the cycles in which both ``test_mode`` and
+  ``link_flush`` are seen, up to 8, and clears when either is low.
+* ``marker_owed[n]`` is set by every rise of the synchronized abort and
+  cleared when the scheduler pops stream *n*'s end-of-epoch word
+  (``marker_sent``). ``abort_before`` is cleared by a ``tx_clk`` reset, so an
+  abort that is high as the reset ends counts as a rise.
+* ``unit_idle`` is a scheduler register that is high in a cycle in which
+  the scheduler hands the framer neither a header nor a payload beat, pops
+  nothing, and has already chosen the resync unit. The last beat of the
+  unit before it is then in the framer's register, and the output register
+  still takes it.
+
+``pattern_active`` and ``unit_reset`` load the same value. It is set when all
+three parts agree while the test bit is seen, and it stays set until the
+test bit falls. ``unit_reset`` is the asynchronous reset of the prefetch,
+the credit counter, the scheduler and the framer, and a ``tx_clk`` reset
+sets it as well. Because it comes from a flop, no combinational OR of two
+resets reaches a reset pin, and the units leave a test mode in the state
+in which they leave a ``tx_clk`` reset. After a ``tx_clk`` reset they come
+out one cycle after the reset ends. The owed flags, the flush counter and the epoch hold stay on the
+``tx_clk`` reset alone. While the prefetch is held, its read strobe is low,
+so words that reach the output FIFOs during a test wait there.
+
+``lzd_tx_pattern`` keeps seven bits of the sequence for each of the 17
+lanes, the bits from the lane's next bit time on. Bits 0 to 3 are the next
+beat, and four steps of the recurrence take one XOR of two register bits
+for each new bit. Each window loads its lane's start, bits 8\ *k* to
+8\ *k* + 6 of the sequence, computed at elaboration, in every cycle in
+which PRBS-7 is not being sent, so every entry starts at *m* = 0. The beat
+register takes the clock pattern whenever ``prbs`` is low, so a change of
+pattern reaches ``beat`` four cycles after ``test_prbs`` changes: two
+synchronizer flops, the generator register and the output register.
 
 Register port
 -------------
@@ -391,6 +444,8 @@ every 16 cycles. The register map is in the interface document.
    ``control_tx_reset``, ``control_retrain``
    ``control_soft_reset[3:0]``,                         out      ``clk``       CONTROL bits 7:4 and 11:8
    ``control_parity_inject[3:0]``
+   ``egress_test``, ``egress_prbs``                     out      ``clk``       EGRESS_MODE bits 0 and 1, each straight
+                                                                               from its register bit
    ``core_pll_lock``, ``tx_pll_lock``, ``link_up``,     in       async         two-flop synchronized
    ``rx_clock_present``
    ``osc_clk``, ``osc_reset``, ``epoch``,               in       ``osc_clk``   snapshot
@@ -398,12 +453,72 @@ every 16 cycles. The register map is in the interface document.
    ``rx_clk``, ``rx_reset``, ``lane_tap``,              in       ``rx_clk``    snapshot
    ``lane_rotation``, ``lane_delay``, ``lane_fault``,
    ``training_fault``
+   ``eye_map``, ``eye_first``, ``eye_length``,          in       ``rx_clk``    held eye report, sent a word at a time
+   ``eye_sweeps``
    ``framing_error_toggle``, ``stale_frame_toggle``     in       async         every change is counted
    ``dec_clk``, ``dec_reset``, ``engine_status``,       in       ``dec_clk``   snapshot
    ``words_read``
    ``tx_clk``, ``tx_reset``, ``grant_count``,           in       ``tx_clk``    snapshot
-   ``data_unit_count``
+   ``data_unit_count``, ``pattern_active``
    ``led[7:0]``                                         out      ``clk``       LEDs
    ``flash_sck``, ``flash_cs_n``, ``flash_mosi``        out      ``clk``       flash, all from flops
    ``flash_miso``                                       in       ``clk``       flash D1
    ===================================================  =======  ============  ==========================================
+
+Eye report
+~~~~~~~~~~
+
+Each ``lzd_rx_lane`` shifts its registered pass flag (``good``) into a
+128-bit working map on the strobe that follows every tap close of a sweep
+(``sweep_move``, or ``choose`` after tap 127), so that tap *i* sits in bit
+*i* once tap 127 has closed. One cycle after ``choose``, when the last
+shift has landed, the lane copies the working map, ``best_start`` and
+``best_length`` into its held report, and ``lzd_rx_train`` increments the
+sweep count on the same edge. Each lane takes that load strobe from
+``choose`` through a flop of its own, marked ``keep`` because synthesis
+would otherwise merge the ten copies into one flop driving all 1,287 clock
+enables. The working map, the held report and the sweep count have no
+reset and power up at 0.
+
+``lzd_regs_eye`` carries the report to ``mgmt_clk`` through its own
+``lzd_snapshot``, one word per pass of the handshake. Each 55-bit word
+holds a 32-bit report word, its index (0 to 35 for the map words, 36 to 44
+for the lane words), the sweep count and ``rx_reset``. On the ``rx_clk``
+side, which has no reset, the word of the current index is selected into a
+register every cycle, and the index steps on every capture
+(``source_capture`` of the snapshot). A word is therefore taken from one
+state of the held report even when a sweep ends between two passes.
+
+On the ``mgmt_clk`` side every new word (``dest_update``) is written into a
+45-word copy in distributed RAM unless one of two rules refuses it. A word
+is refused while the copy is frozen (freeze set and the copy complete). It
+is also refused after a management reset while it carries the sweep count
+of the last word received before the reset and no other count has arrived
+since. That count is kept in a register without reset. A counter of
+consecutive words with the same sweep count makes the copy complete at 45.
+Note that it counts words, not indices, and relies on the snapshot copying
+every capture exactly once, so that 45 consecutive words cover every index.
+A flag set by the first complete copy after a reset lets the map and lane
+words through to the read path, and they read 0 until then. The running bit
+falls 255 ``mgmt_clk`` cycles after the last word that was sent outside
+``rx_reset``. It therefore reads 0 both with ``rx_clk`` stopped and while
+the ingress is held in reset. Every read is answered from the copy and these
+flags, so no read waits on ``rx_clk``.
+
+.. table:: Cost of the eye report (out-of-context synthesis, ``runs/ooc.md``)
+
+   ===============================================  ======  =====  =====  ===============
+   Part                                             LUT4    Flops  CCU2C  TRELLIS_DPR16X4
+   ===============================================  ======  =====  =====  ===============
+   working maps, held reports and sweep count in    -7      2,464  8      0
+   ``lzd_rx`` (growth of the unit)
+   ``lzd_regs_eye`` (word select, handshake, copy,  1,287   227    41     24
+   flags)
+   ===============================================  ======  =====  =====  ===============
+
+Most of the LUT4 of ``lzd_regs_eye`` select the word, a choice among 1,440
+bits that the flow maps without wide multiplexers.
+
+EGRESS_MODE bits 0 and 1 leave ``lzd_regs`` as ``egress_test`` and
+``egress_prbs`` straight from their register bits, and ``pattern_active``
+returns through the egress snapshot, which grows from 32 to 33 bits.

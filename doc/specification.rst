@@ -403,7 +403,16 @@ record that arrives late never fails a block of the next epoch. If a
 ``dec_clk`` or ``tx_clk`` reset starts while a drop is in progress, it flushes
 the output FIFOs and the end-of-epoch markers already written. The supervisor
 then withdraws abort, waits for every acknowledge to fall and asserts abort
-again once the reset is over, so every stream gets its marker.
+again once the reset is over, so every stream gets one fresh marker. For a
+``dec_clk`` reset abort is withdrawn as soon as the supervisor sees the
+reset, while the engines are still held in it: an engine leaves its reset
+with its abort synchronizer cleared, so an abort still high then would read
+as a rise and the engine would write a marker for it and another for the
+repeat. For a ``tx_clk`` reset abort is withdrawn once the reset is over, so
+that the egress finds abort high when it leaves the reset and counts the
+markers as owed (section Egress test patterns). Every source of a domain
+reset holds it for far longer than the 3 ``osc_clk`` cycles that the
+supervisor takes to see it.
 
 Credit words keep flowing while the link is down. They carry link-down, the
 new epoch and zero counts, and the controller ignores their counts. The

@@ -245,6 +245,70 @@ bit of a different value. Every test that reads the lane without the delay,
 such as ``four_streams``, reports each beat whose code changes inside a bit
 pair.
 
+Measuring the egress on a board
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two test modes of ``EGRESS_MODE`` let you check the assumed figures of
+the egress budgets on a board with the image that ships. You select and
+leave a mode as described in *hornbeam-lzd interface*, section *Egress test
+modes*. Measure at the controller's receiver pins with deskewed
+differential probes, triggered on ``tx_clk_out``, and use the mean edge
+position of each lane, because the ODDRX2F uncertainty in the budget
+already covers the jitter about it.
+
+In the clock pattern (``EGRESS_MODE`` 0x1) every data lane and the frame
+lane send 0, 1, 0, 1 in every beat, a 250 MHz square wave at the frequency
+of ``tx_clk_out``. Each lane should rise at the start of bit times 1 and 3,
+halfway between a rising and the next falling edge of ``tx_clk_out``.
+
+1. For each data lane, measure the time from a ``tx_clk_out`` edge to the
+   next edge of the lane. It is 1.000 ns on a perfect board.
+2. The lane passes when that time is within 0.52 ns of 1.000 ns. This is
+   the half bit time less the ODDRX2F uncertainty and the controller's
+   window (1.000 - 0.16 - 0.32). The centring table budgets 0.35 ns of it
+   to static offsets, so a lane beyond 0.35 ns uses up the 0.17 ns margin.
+3. If every lane is off by about the same amount, move the 90-degree
+   clock in CLKOS_FPHASE steps of 0.25 ns (``doc/clocking.rst``). A single
+   lane that is off cannot be corrected in the device.
+4. Measure the frame lane's rising edge against the rising edge of the data
+   lanes in the same bit time. The offset passes when the frame lane is
+   between 0.17 ns before and 2.17 ns after the data lanes, the range
+   derived in *Frame lane* above, and its margin is the distance to the
+   nearer end. Check it against the earliest and the latest data lane.
+
+The clock pattern repeats every two bit times, so an offset near 2 ns can
+be taken for one of the wrong sign. To settle which bit time a frame edge
+belongs to, repeat step 4 in PRBS-7. There the frame lane carries the bit
+that lane 0 carries one bit time later, and no two bit times look alike.
+
+In PRBS-7 (``EGRESS_MODE`` 0x3) you confirm the serializer bit order and
+the lane order. Capture every lane with the controller's receiver, which
+deserializes each lane as in normal operation, and run two checks on each
+lane:
+
+* Bit order. Every bit must equal the XOR of the bits 6 and 7 bit times
+  before it. A lane with a reversed serializer bit order fails this on
+  most bits, and a lane that fails it only now and then has bit errors.
+* Lane order. Find the lane's position in the sequence from any seven
+  consecutive bits, and compare it with lane 0's position at the same bit
+  time. The lanes share one edge clock, so the difference must be exactly
+  the phase in the table below. A lane at another lane's phase is swapped
+  with that lane on the board or in the pin plan.
+
+.. table:: PRBS-7 lane phases
+
+   ===============  ==========================================
+   Lane             Steps ahead of lane 0 (modulo 127)
+   ===============  ==========================================
+   data lane *k*    8\ *k*, so 0, 8, 16 and so on up to 120
+   frame lane       1 (8 x 16 = 128)
+   ===============  ==========================================
+
+Leave the test mode by writing 0x0 to ``EGRESS_MODE``. The egress then
+sends a resync unit, and the link trains again. No board has been measured
+with this procedure yet, so every assumed figure of the egress tables
+above still stands.
+
 Credit line
 -----------
 

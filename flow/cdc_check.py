@@ -123,7 +123,7 @@ STABLE = [
     ("lzd_snapshot", r"dest_data", ("{instance}.holding",), "toggle handshake",
      "holding is loaded before acknowledge toggles and copied only after the "
      "toggle has passed two dest_clk flops"),
-    ("lzd_regs", r"scratch|control|led_register|answer_data",
+    ("lzd_regs", r"scratch|control|led_register|egress_mode|answer_data",
      ("{instance}.spi.request_write", "{instance}.spi.request_address", "{instance}.spi.request_data"),
      "toggle handshake",
      "the SPI port changes a request only after the previous one was "
@@ -135,6 +135,11 @@ STABLE = [
      "image control takes a request only with the register file's write "
      "strobe, two mgmt_clk flops after the toggle, and the register file "
      "reads its answer at the same point"),
+    ("lzd_regs_eye", r"freeze",
+     ("{parent}.spi.request_write", "{parent}.spi.request_address", "{parent}.spi.request_data"),
+     "toggle handshake",
+     "the eye report takes a request only with the register file's write "
+     "strobe, two mgmt_clk flops after the toggle"),
     ("lzd_regs_spi", r"shift_out", ("{parent}.answer_data",), "toggle handshake",
      "answer_data is written with the answer toggle and is loaded into the "
      "shift register after the toggle has passed two spi_sck flops"),

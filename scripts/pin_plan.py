@@ -348,7 +348,10 @@ reset of the ``tx_clk`` domain carries 0xD. No bit phase or beat offset of
 this pair read with the four bits of each nibble reversed gives the pair
 again, so a controller that aligns on the idle beats can tell a reversed
 serializer bit order from a good link. A reversed serializer shows the pair
-as 0xB and 0x2 at one bit phase.
+as 0xB and 0x2 at one bit phase. The egress edge clocks stop while
+``board_reset_n`` is low or the egress PLL is unlocked, so ``tx_clk_out``
+stops too, and it can restart with one pulse short or missing. Align on the
+idle beats again whenever ``tx_clk_out`` has stopped.
 
 .. table:: Pins
 

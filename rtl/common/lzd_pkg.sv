@@ -132,11 +132,13 @@ package lzd_pkg;
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction rather than a chain through the bits
+  // above it, so synthesis builds shallow trees. The chain was the worst
+  // tx_clk path of the full device.
   function automatic logic [15:0] gray_to_binary(input logic [15:0] value);
     logic [15:0] result;
-    result[15] = value[15];
-    for (int i = 14; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i < 16; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 

@@ -9,7 +9,10 @@ module lzd_snapshot #(
 
   input  logic             dest_clk,
   input  logic             dest_reset,
-  output logic [WIDTH-1:0] dest_data
+  output logic [WIDTH-1:0] dest_data,
+
+  output logic             source_capture,
+  output logic             dest_update
 );
 
   // The handshake and the holding register have no reset. A reset on either
@@ -41,7 +44,8 @@ module lzd_snapshot #(
   end
 
   // capture on a new request
-  assign capture = request_seen != acknowledge;
+  assign capture        = request_seen != acknowledge;
+  assign source_capture = capture;
 
   always_ff @(posedge source_clk)
     if (capture)
@@ -65,10 +69,14 @@ module lzd_snapshot #(
       request <= !request;
 
   always_ff @(posedge dest_clk or posedge dest_reset) begin
-    if (dest_reset)
-      dest_data <= '0;
-    else if (acknowledge_seen == request)
-      dest_data <= holding;
+    if (dest_reset) begin
+      dest_data   <= '0;
+      dest_update <= 1'b0;
+    end else begin
+      dest_update <= acknowledge_seen == request;
+      if (acknowledge_seen == request)
+        dest_data <= holding;
+    end
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// egress scheduler, framer and credit line
+// egress scheduler, framer, credit line and test patterns
 
 module lzd_tx (
   input  logic             clk,
@@ -17,13 +17,16 @@ module lzd_tx (
   input  logic             link_abort,
   input  logic             output_flush,
   input  logic             credit_in,
+  input  logic             test_mode,
+  input  logic             test_prbs,
 
   output logic             flush_seen,
 
   output logic [63:0]      beat,
   output logic [3:0]       frame,
   output logic [15:0]      grant_count,
-  output logic [15:0]      data_unit_count
+  output logic [15:0]      data_unit_count,
+  output logic             pattern_active
 );
 
   // synchronize the counts and link state
@@ -61,6 +64,20 @@ module lzd_tx (
     .clk(clk), .reset(1'b0), .async_in(output_flush), .sync_out(output_flush_seen)
   );
 
+  // synchronize the test mode
+  // The two bits cross on their own, so a change between the patterns is
+  // never sampled as normal.
+  logic test_seen;
+  logic prbs_seen;
+
+  lzd_sync test_sync (
+    .clk(clk), .reset(1'b0), .async_in(test_mode), .sync_out(test_seen)
+  );
+
+  lzd_sync prbs_sync (
+    .clk(clk), .reset(1'b0), .async_in(test_prbs), .sync_out(prbs_seen)
+  );
+
   // convert the counts in one stage
   logic [3:0][15:0] markers_written;
   logic [3:0][15:0] words_read;
@@ -94,6 +111,23 @@ module lzd_tx (
       epoch_held <= epoch_seen;
   end
 
+  // hold the units in reset while the pattern is sent
+  // The hold is a flop that a tx_clk reset also sets, so no two resets meet
+  // in logic and the units leave a test mode as they leave a reset. After a
+  // tx_clk reset it releases them one cycle later than the reset itself.
+  logic pattern_next;
+  logic unit_reset;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      pattern_active <= 1'b0;
+      unit_reset     <= 1'b1;
+    end else begin
+      pattern_active <= pattern_next;
+      unit_reset     <= pattern_next;
+    end
+  end
+
   // prefetch from each output FIFO
   logic [3:0]       pop;
   logic [3:0][71:0] head;
@@ -105,7 +139,7 @@ module lzd_tx (
 
   for (genvar n = 0; n < 4; n++) begin : stream
     lzd_tx_prefetch prefetch (
-      .clk(clk), .reset(reset),
+      .clk(clk), .reset(unit_reset),
       .fifo_valid(out_valid[n]), .fifo_data(out_data[n]), .fifo_read(out_read[n]),
       .pop(pop[n]), .head(head[n]), .held(held[n]),
       .head_data(head_data[n]), .head_trailer(head_trailer[n]), .head_eoe(head_eoe[n]),
@@ -118,7 +152,7 @@ module lzd_tx (
   logic resync_sent;
 
   lzd_tx_credit credit (
-    .clk(clk), .reset(reset), .credit_in(credit_in), .window_start(resync_sent),
+    .clk(clk), .reset(unit_reset), .credit_in(credit_in), .window_start(resync_sent),
     .grant(grant), .grant_count(grant_count)
   );
 
@@ -132,9 +166,11 @@ module lzd_tx (
   logic [7:0]  unit_epoch;
   logic [7:0]  unit_ended_epoch;
   logic [63:0] unit_payload;
+  logic [3:0]  marker_sent;
+  logic        unit_idle;
 
   lzd_tx_scheduler scheduler (
-    .clk(clk), .reset(reset),
+    .clk(clk), .reset(unit_reset),
     .head(head), .held(held), .head_data(head_data), .head_trailer(head_trailer),
     .head_eoe(head_eoe), .head_continues(head_continues), .pop(pop),
     .fifo_read(out_read), .fifo_level(out_level), .markers_written(markers_written),
@@ -145,17 +181,90 @@ module lzd_tx (
     .unit_type(unit_type), .unit_stream(unit_stream), .unit_first(unit_first),
     .unit_link_up(unit_link_up), .unit_epoch(unit_epoch),
     .unit_ended_epoch(unit_ended_epoch), .unit_payload(unit_payload),
-    .data_unit_count(data_unit_count)
+    .data_unit_count(data_unit_count), .marker_sent(marker_sent), .unit_idle(unit_idle)
   );
 
   // frame the beats
+  logic [63:0] framer_beat;
+  logic [3:0]  framer_frame;
+
   lzd_tx_framer framer (
-    .clk(clk), .reset(reset),
+    .clk(clk), .reset(unit_reset),
     .send_header(send_header), .send_payload(send_payload),
     .unit_type(unit_type), .stream(unit_stream), .first(unit_first),
     .link_up(unit_link_up), .epoch(unit_epoch), .ended_epoch(unit_ended_epoch),
     .payload(unit_payload), .grant_count(grant_count),
-    .beat(beat), .frame(frame), .resync_sent(resync_sent)
+    .beat(framer_beat), .frame(framer_frame), .resync_sent(resync_sent)
   );
+
+  // track the end-of-epoch markers owed
+  // A tx_clk reset clears the previous abort level, so an abort that is
+  // already high when the reset ends counts as a rise and the markers that
+  // the reset asks for again are waited for.
+  logic       abort_before;
+  logic [3:0] marker_owed;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      abort_before <= 1'b0;
+      marker_owed  <= '0;
+    end else begin
+      abort_before <= abort_seen;
+      for (int n = 0; n < 4; n++) begin
+        if (abort_seen && !abort_before)
+          marker_owed[n] <= 1'b1;
+        else if (marker_sent[n])
+          marker_owed[n] <= 1'b0;
+      end
+    end
+  end
+
+  // count the cycles of link_flush in the test mode
+  // Abort and link_flush rise together in osc_clk and cross through
+  // synchronizers of equal depth, so after eight cycles any abort of the
+  // drop has been seen.
+  logic [3:0] flush_cycles;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      flush_cycles <= '0;
+    else if (!test_seen || !link_flush_seen)
+      flush_cycles <= '0;
+    else if (!flush_cycles[3])
+      flush_cycles <= flush_cycles + 1'b1;
+  end
+
+  // start the pattern at a unit boundary
+  assign pattern_next = test_seen
+                        && (pattern_active
+                            || (flush_cycles[3] && marker_owed == 4'd0 && unit_idle));
+
+  // generate the patterns
+  logic [63:0] pattern_beat;
+  logic [3:0]  pattern_frame;
+
+  lzd_tx_pattern pattern (
+    .clk(clk), .reset(reset), .run(pattern_active), .prbs(prbs_seen),
+    .beat(pattern_beat), .frame(pattern_frame)
+  );
+
+  // register the lanes
+  // The select lags pattern_active by a cycle to match the generator's
+  // register, and both inputs of the multiplexer come from registers.
+  localparam logic [63:0] IDLE_BEAT = 64'hFFFF_FFFF_0000_FFFF;
+
+  logic pattern_shown;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      pattern_shown <= 1'b0;
+      beat          <= IDLE_BEAT;
+      frame         <= lzd_pkg::EGRESS_LANE_T;
+    end else begin
+      pattern_shown <= pattern_active;
+      beat          <= pattern_shown ? pattern_beat : framer_beat;
+      frame         <= pattern_shown ? pattern_frame : framer_frame;
+    end
+  end
 
 endmodule

@@ -32,7 +32,9 @@ module lzd_tx_scheduler (
   output logic [7:0]       unit_epoch,
   output logic [7:0]       unit_ended_epoch,
   output logic [63:0]      unit_payload,
-  output logic [15:0]      data_unit_count
+  output logic [15:0]      data_unit_count,
+  output logic [3:0]       marker_sent,
+  output logic             unit_idle
 );
 
   localparam int UNIT_WORDS = 64;
@@ -159,6 +161,13 @@ module lzd_tx_scheduler (
   assign choose_stream = boundary && stream_ready && pick_valid;
   assign start_data    = choose_stream && pick_data;
 
+  // beats the framer takes next
+  logic header_next;
+  logic payload_next;
+
+  assign header_next  = choose_resync || choose_credit || choose_stream;
+  assign payload_next = mode_trailer || mode_credit || continue_data;
+
   // step the unit state
   logic       resync_next;
   logic       credit_due_next;
@@ -189,6 +198,7 @@ module lzd_tx_scheduler (
       credit_payload <= '0;
       data_units     <= '0;
       popped         <= '0;
+      unit_idle      <= 1'b0;
     end else begin
       settle         <= settle_next;
       resync_pending <= resync_next;
@@ -228,6 +238,10 @@ module lzd_tx_scheduler (
       mode_credit  <= choose_credit;
       mode_single  <= (choose_stream && (pick_trailer || pick_eoe)) || choose_credit;
       mode_marker  <= choose_stream && (pick_trailer || pick_eoe);
+
+      // Flag a cycle that gives the framer no beat and pops no word, once
+      // the resync unit has been chosen. A test pattern may start in it.
+      unit_idle <= !header_next && !payload_next && !resync_pending;
     end
   end
 
@@ -262,8 +276,8 @@ module lzd_tx_scheduler (
       unit_ended_epoch <= '0;
       unit_payload     <= '0;
     end else begin
-      send_header  <= choose_resync || choose_credit || choose_stream;
-      send_payload <= mode_trailer || mode_credit || continue_data;
+      send_header  <= header_next;
+      send_payload <= payload_next;
       unit_link_up <= link_up;
       unit_epoch   <= epoch;
       unit_payload <= mode_credit ? credit_payload : current_word;
@@ -300,6 +314,8 @@ module lzd_tx_scheduler (
 
   always_ff @(posedge clk)
     abort_previous <= drop_abort;
+
+  assign marker_sent = pop_marker & head_eoe;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

@@ -22,7 +22,12 @@ module lzd_rx (
   output logic [8:0][1:0]  lane_rotation,
   output logic [8:0][1:0]  lane_delay,
   output logic [8:0]       lane_fault,
-  output logic [3:0]       training_fault
+  output logic [3:0]       training_fault,
+
+  output logic [8:0][127:0] eye_map,
+  output logic [8:0][6:0]   eye_first,
+  output logic [8:0][7:0]   eye_length,
+  output logic [15:0]       eye_sweeps
 );
 
   // register the gearbox outputs
@@ -45,7 +50,8 @@ module lzd_rx (
     .aligned,
     .locked(trained),
     .lane_tap, .lane_rotation, .lane_delay, .lane_fault,
-    .fault(training_fault)
+    .fault(training_fault),
+    .eye_map, .eye_first, .eye_length, .eye_sweeps
   );
 
   // gather a beat, byte t from bit t of the data lanes

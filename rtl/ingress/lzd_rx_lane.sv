@@ -36,7 +36,11 @@ module lzd_rx_lane (
   output logic       seen,
   output logic       reversed,
   output logic [1:0] arrival,
-  output logic [1:0] delay
+  output logic [1:0] delay,
+
+  output logic [127:0] eye_map,
+  output logic [6:0]   eye_first,
+  output logic [7:0]   eye_length
 );
 
   localparam logic [3:0] MARKER_FIRST = 4'hD;
@@ -160,6 +164,49 @@ module lzd_rx_lane (
       end
     end
   end
+
+  // Shift the judgement into the working map from the registered pass flag
+  // on the strobe that follows every tap close (the move, or choose after
+  // the last tap), so the map loads neither the compare path nor tap_close.
+  // The sweep runs from tap 0 upwards, so tap i ends in bit i.
+  /* verilator lint_off PROCASSINIT */
+  logic [127:0] working_map = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (sweep_move || choose)
+      working_map <= {good, working_map[127:1]};
+
+  // The held report has no reset, so it survives link drops and receiver
+  // resets. It loads a cycle after the choose strobe, when the last shift of
+  // the map has landed, and the controller's sweep count loads on the same
+  // edge. The load strobe flop is kept in every lane, so that synthesis does
+  // not merge the copies into one flop driving all nine reports.
+  logic report;
+
+  (* keep *) always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      report <= 1'b0;
+    else
+      report <= choose;
+  end
+
+  /* verilator lint_off PROCASSINIT */
+  logic [127:0] held_map = '0;
+  logic [6:0]   held_first = '0;
+  logic [7:0]   held_length = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (report) begin
+      held_map    <= working_map;
+      held_first  <= best_start;
+      held_length <= best_length;
+    end
+
+  assign eye_map    = held_map;
+  assign eye_first  = held_first;
+  assign eye_length = held_length;
 
   // pick the centre of the run
   logic [6:0] half_width;

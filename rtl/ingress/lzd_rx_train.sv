@@ -15,7 +15,12 @@ module lzd_rx_train (
   output logic [8:0][1:0] lane_rotation,
   output logic [8:0][1:0] lane_delay,
   output logic [8:0]      lane_fault,
-  output logic [3:0]      fault
+  output logic [3:0]      fault,
+
+  output logic [8:0][127:0] eye_map,
+  output logic [8:0][6:0]   eye_first,
+  output logic [8:0][7:0]   eye_length,
+  output logic [15:0]       eye_sweeps
 );
 
   localparam int LANES = 9;
@@ -146,11 +151,34 @@ module lzd_rx_train (
       .seen(seen[lane]),
       .reversed(reversed[lane]),
       .arrival({arrival_high[lane], arrival_low[lane]}),
-      .delay(lane_delay[lane])
+      .delay(lane_delay[lane]),
+      .eye_map(eye_map[lane]),
+      .eye_first(eye_first[lane]),
+      .eye_length(eye_length[lane])
     );
 
     assign lane_tap[lane] = chosen ? centre[lane] : tap;
   end
+
+  // Count the sweeps on the edge that loads the lanes' held reports. The
+  // count has no reset, so that it runs on from configuration.
+  logic report;
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] sweeps = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      report <= 1'b0;
+    else
+      report <= choose;
+  end
+
+  always_ff @(posedge clk)
+    if (report)
+      sweeps <= sweeps + 1'b1;
+
+  assign eye_sweeps = sweeps;
 
   // Register what the lanes report before the state machine uses it. Every
   // decision on these waits REDUCE_CYCLES, so that a lane flag set by a

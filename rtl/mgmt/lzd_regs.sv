@@ -21,6 +21,8 @@ module lzd_regs #(
   output logic                          control_retrain,
   output logic [3:0]                    control_soft_reset,
   output logic [3:0]                    control_parity_inject,
+  output logic                          egress_test,
+  output logic                          egress_prbs,
 
   input  logic                          core_pll_lock,
   input  logic                          tx_pll_lock,
@@ -39,6 +41,10 @@ module lzd_regs #(
   input  logic [8:0][1:0]               lane_delay,
   input  logic [8:0]                    lane_fault,
   input  logic [3:0]                    training_fault,
+  input  logic [8:0][127:0]             eye_map,
+  input  logic [8:0][6:0]               eye_first,
+  input  logic [8:0][7:0]               eye_length,
+  input  logic [15:0]                   eye_sweeps,
   input  logic                          framing_error_toggle,
   input  logic                          stale_frame_toggle,
 
@@ -62,6 +68,7 @@ module lzd_regs #(
   input  logic                          tx_reset,
   input  logic [15:0]                   grant_count,
   input  logic [15:0]                   data_unit_count,
+  input  logic                          pattern_active,
 
   output logic [7:0]                    led,
 
@@ -71,7 +78,7 @@ module lzd_regs #(
   input  logic                          flash_miso
 );
 
-  localparam logic [31:0] RELEASE = 32'h0000_0420;
+  localparam logic [31:0] RELEASE = 32'h0000_0421;
 
   localparam logic [15:0] ADDRESS_IMAGE_ID      = 16'h0000;
   localparam logic [15:0] ADDRESS_RELEASE       = 16'h0001;
@@ -82,6 +89,7 @@ module lzd_regs #(
   localparam logic [15:0] ADDRESS_STALE_FRAMES  = 16'h0006;
   localparam logic [15:0] ADDRESS_EGRESS_STATUS = 16'h0007;
   localparam logic [15:0] ADDRESS_LED           = 16'h0008;
+  localparam logic [15:0] ADDRESS_EGRESS_MODE   = 16'h0009;
   localparam logic [15:0] ADDRESS_LANE_FIRST    = 16'h0010;
   localparam logic [15:0] ADDRESS_STREAM_FIRST  = 16'h0020;
   localparam logic [15:0] ADDRESS_DICT_FIRST    = 16'h0100;
@@ -101,28 +109,37 @@ module lzd_regs #(
   logic [3:0][15:0]              words_read_seen;
   logic [15:0]                   grants_seen;
   logic [15:0]                   units_seen;
+  logic                          pattern_seen;
 
+  // The word strobes of the status snapshots stay open.
+  /* verilator lint_off PINCONNECTEMPTY */
   lzd_snapshot #(.WIDTH(24)) supervisor_snapshot (
     .source_clk(osc_clk), .source_reset(osc_reset), .source_data({drop_count, epoch}),
-    .dest_clk(clk), .dest_reset(reset), .dest_data({drops_seen, epoch_seen})
+    .dest_clk(clk), .dest_reset(reset), .dest_data({drops_seen, epoch_seen}),
+    .source_capture(), .dest_update()
   );
 
   lzd_snapshot #(.WIDTH(112)) lane_snapshot (
     .source_clk(rx_clk), .source_reset(rx_reset),
     .source_data({training_fault, lane_fault, lane_delay, lane_rotation, lane_tap}),
     .dest_clk(clk), .dest_reset(reset),
-    .dest_data({training_fault_seen, lane_faults_seen, delays_seen, rotations_seen, taps_seen})
+    .dest_data({training_fault_seen, lane_faults_seen, delays_seen, rotations_seen, taps_seen}),
+    .source_capture(), .dest_update()
   );
 
   lzd_snapshot #(.WIDTH($bits(engine_status) + 64)) engine_snapshot (
     .source_clk(dec_clk), .source_reset(dec_reset), .source_data({words_read, engine_status}),
-    .dest_clk(clk), .dest_reset(reset), .dest_data({words_read_seen, engines_seen})
+    .dest_clk(clk), .dest_reset(reset), .dest_data({words_read_seen, engines_seen}),
+    .source_capture(), .dest_update()
   );
 
-  lzd_snapshot #(.WIDTH(32)) egress_snapshot (
-    .source_clk(tx_clk), .source_reset(tx_reset), .source_data({data_unit_count, grant_count}),
-    .dest_clk(clk), .dest_reset(reset), .dest_data({units_seen, grants_seen})
+  lzd_snapshot #(.WIDTH(33)) egress_snapshot (
+    .source_clk(tx_clk), .source_reset(tx_reset),
+    .source_data({pattern_active, data_unit_count, grant_count}),
+    .dest_clk(clk), .dest_reset(reset), .dest_data({pattern_seen, units_seen, grants_seen}),
+    .source_capture(), .dest_update()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // synchronize the status levels
   logic core_lock_seen;
@@ -240,6 +257,7 @@ module lzd_regs #(
   logic [31:0] scratch;
   logic [11:0] control;
   logic [8:0]  led_register;
+  logic [1:0]  egress_mode;
   logic        write;
 
   assign write = serve && request_write;
@@ -249,11 +267,13 @@ module lzd_regs #(
       scratch      <= '0;
       control      <= '0;
       led_register <= '0;
+      egress_mode  <= '0;
     end else if (write) begin
       case (request_address)
-        ADDRESS_SCRATCH: scratch      <= request_data;
-        ADDRESS_CONTROL: control      <= request_data[11:0];
-        ADDRESS_LED:     led_register <= request_data[8:0];
+        ADDRESS_SCRATCH:     scratch      <= request_data;
+        ADDRESS_CONTROL:     control      <= request_data[11:0];
+        ADDRESS_LED:         led_register <= request_data[8:0];
+        ADDRESS_EGRESS_MODE: egress_mode  <= request_data[1:0];
         default: ;
       endcase
     end
@@ -265,6 +285,11 @@ module lzd_regs #(
   assign control_retrain       = control[3];
   assign control_soft_reset    = control[7:4];
   assign control_parity_inject = control[11:8];
+
+  // The egress takes the pattern bit only while the test bit is set, so both
+  // leave as plain register bits for their synchronizers.
+  assign egress_test = egress_mode[0];
+  assign egress_prbs = egress_mode[1];
 
   // run image control
   logic        flash_hit;
@@ -310,6 +335,18 @@ module lzd_regs #(
     );
   end
 
+  // serve the eye report
+  logic        eye_hit;
+  logic [31:0] eye_value;
+
+  lzd_regs_eye eye (
+    .clk(clk), .reset(reset),
+    .write(write), .address(request_address), .write_data(request_data),
+    .hit(eye_hit), .read_value(eye_value),
+    .rx_clk(rx_clk), .rx_reset(rx_reset),
+    .eye_map(eye_map), .eye_first(eye_first), .eye_length(eye_length), .eye_sweeps(eye_sweeps)
+  );
+
   // read the registers
   // name the lowest lane that training blames
   logic [3:0] fault_lane;
@@ -324,7 +361,7 @@ module lzd_regs #(
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = flash_hit ? flash_value : '0;
+    read_value = flash_hit ? flash_value : eye_hit ? eye_value : '0;
     case (request_address)
       ADDRESS_IMAGE_ID:      read_value = IMAGE_ID;
       ADDRESS_RELEASE:       read_value = RELEASE;
@@ -337,6 +374,7 @@ module lzd_regs #(
       ADDRESS_STALE_FRAMES:  read_value = stale_frames;
       ADDRESS_EGRESS_STATUS: read_value = {units_seen, grants_seen};
       ADDRESS_LED:           read_value = {23'd0, led_register};
+      ADDRESS_EGRESS_MODE:   read_value = {23'd0, pattern_seen, 6'd0, egress_mode};
       default: ;
     endcase
 

@@ -7,6 +7,7 @@ module lzd_supervisor (
   input  logic        rx_activity,
   input  logic        framing_error,
   input  logic        retrain,
+  input  logic        test_mode,
   input  logic        rx_in_reset,
   input  logic        dec_in_reset,
   input  logic        tx_in_reset,
@@ -32,6 +33,7 @@ module lzd_supervisor (
   logic       activity_sync;
   logic       error_sync;
   logic       retrain_sync;
+  logic       test_sync;
   logic       rx_reset_sync;
   logic       dec_reset_sync;
   logic       tx_reset_sync;
@@ -39,12 +41,12 @@ module lzd_supervisor (
   logic       egress_sync;
 
   // Domains count as in reset until their level arrives.
-  lzd_sync #(.WIDTH(11), .RESET_VALUE(11'b0_0000_111_000)) input_sync (
+  lzd_sync #(.WIDTH(12), .RESET_VALUE(12'b0_0000_111_0000)) input_sync (
     .clk, .reset,
     .async_in({egress_flushed, abort_ack, tx_in_reset, dec_in_reset, rx_in_reset,
-               retrain, framing_error, rx_activity}),
+               test_mode, retrain, framing_error, rx_activity}),
     .sync_out({egress_sync, ack_sync, tx_reset_sync, dec_reset_sync, rx_reset_sync,
-                retrain_sync, error_sync, activity_sync})
+                test_sync, retrain_sync, error_sync, activity_sync})
   );
 
   // watch the forwarded clock
@@ -79,7 +81,7 @@ module lzd_supervisor (
   logic no_ack;
 
   assign error_event = error_sync != error_seen;
-  assign held_down   = !rx_clock_present || retrain_sync
+  assign held_down   = !rx_clock_present || retrain_sync || test_sync
                        || rx_reset_sync || dec_reset_sync || tx_reset_sync;
   assign all_ack     = &ack_sync;
   assign no_ack      = ~|ack_sync;
@@ -133,9 +135,18 @@ module lzd_supervisor (
 
           // A decode or egress reset that starts during a drop flushes the
           // output FIFOs, and with them any end-of-epoch word already
-          // written, so the engines are asked again once it is over.
-          if (state == FLUSH && output_reset && !output_reset_seen)
+          // written, so the engines are asked again once it is over. For a
+          // decode reset abort is withdrawn as soon as the reset is seen,
+          // so that an engine leaving the reset does not answer the old
+          // abort as well as the new one and send its marker twice. For an
+          // egress reset it stays high until the reset is over, so that the
+          // egress finds it high when it leaves the reset and waits for the
+          // markers before it starts a test pattern.
+          if (state == FLUSH && output_reset && !output_reset_seen) begin
             rearm_due <= 1'b1;
+            if (dec_reset_sync)
+              abort <= 1'b0;
+          end
           if (state == FLUSH && rearm_due && !output_reset) begin
             abort     <= 1'b0;
             rearm_due <= 1'b0;

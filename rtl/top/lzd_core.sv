@@ -43,6 +43,8 @@ module lzd_core #(
   logic       control_retrain;
   logic [3:0] control_soft_reset;
   logic [3:0] control_parity_inject;
+  logic       egress_test;
+  logic       egress_prbs;
 
   // domain resets
   logic board_reset;
@@ -111,6 +113,7 @@ module lzd_core #(
     .rx_activity(rx_activity_count[3]),
     .framing_error(framing_error_toggle),
     .retrain(control_retrain),
+    .test_mode(egress_test),
     .rx_in_reset(rx_domain_reset),
     .dec_in_reset(dec_reset),
     .tx_in_reset(tx_reset),
@@ -182,6 +185,12 @@ module lzd_core #(
     .clk(rx_clk), .reset(1'b0), .async_in(epoch), .sync_out(rx_epoch)
   );
 
+  // eye report of the last sweep, held in rx_clk without reset
+  logic [8:0][127:0] eye_map;
+  logic [8:0][6:0]   eye_first;
+  logic [8:0][7:0]   eye_length;
+  logic [15:0]       eye_sweeps;
+
   lzd_rx receiver (
     .clk(rx_clk),
     .reset(rx_reset),
@@ -200,7 +209,11 @@ module lzd_core #(
     .lane_rotation(lane_rotation),
     .lane_delay(lane_delay),
     .lane_fault(lane_fault),
-    .training_fault(training_fault)
+    .training_fault(training_fault),
+    .eye_map(eye_map),
+    .eye_first(eye_first),
+    .eye_length(eye_length),
+    .eye_sweeps(eye_sweeps)
   );
 
   // Copy the lane results before they go to the register port, so the
@@ -392,6 +405,7 @@ module lzd_core #(
   // egress
   logic [15:0] grant_count;
   logic [15:0] data_units_sent;
+  logic        pattern_active;
 
   lzd_tx transmitter (
     .clk(tx_clk),
@@ -408,11 +422,14 @@ module lzd_core #(
     .link_abort(abort),
     .output_flush(output_flush),
     .credit_in(credit_in),
+    .test_mode(egress_test),
+    .test_prbs(egress_prbs),
     .flush_seen(egress_flushed),
     .beat(tx_beat),
     .frame(tx_frame),
     .grant_count(grant_count),
-    .data_unit_count(data_units_sent)
+    .data_unit_count(data_units_sent),
+    .pattern_active(pattern_active)
   );
 
   // register port
@@ -429,6 +446,8 @@ module lzd_core #(
     .control_retrain(control_retrain),
     .control_soft_reset(control_soft_reset),
     .control_parity_inject(control_parity_inject),
+    .egress_test(egress_test),
+    .egress_prbs(egress_prbs),
     .core_pll_lock(core_pll_lock),
     .tx_pll_lock(tx_pll_lock),
     .link_up(rx_locked),
@@ -444,6 +463,10 @@ module lzd_core #(
     .lane_delay(lane_delay_status),
     .lane_fault(lane_fault_status),
     .training_fault(training_fault_status),
+    .eye_map(eye_map),
+    .eye_first(eye_first),
+    .eye_length(eye_length),
+    .eye_sweeps(eye_sweeps),
     .framing_error_toggle(framing_error_toggle),
     .stale_frame_toggle(stale_frame_toggle),
     .dec_clk(dec_clk),
@@ -464,6 +487,7 @@ module lzd_core #(
     .tx_reset(tx_reset),
     .grant_count(grant_count),
     .data_unit_count(data_units_sent),
+    .pattern_active(pattern_active),
     .led(led),
     .flash_sck(flash_sck),
     .flash_cs_n(flash_cs_n),

@@ -61,6 +61,16 @@ plant early_start     lzd_tx_scheduler.sv 's/startable\[n\] <= enough || marker_
 plant no_first        lzd_tx_scheduler.sv 's/unit_first       <= (pick & head_data & ~head_continues) != 4'"'"'d0;/unit_first <= 1'"'"'b0;/'
 plant overrun         lzd_tx_prefetch.sv  's/assign fifo_read = fifo_valid && (held != 2'"'"'d2) && !reset;/assign fifo_read = fifo_valid \&\& !reset;/'
 plant stale_markers   lzd_tx_scheduler.sv 's/if (reset || marker_rebase || markers_ahead\[n\])/if (reset || marker_rebase)/'
+plant short_flush     lzd_tx.sv           's/(flush_cycles\[3\] \&\& marker_owed/(flush_cycles[1] \&\& marker_owed/'
+plant no_marker_wait  lzd_tx.sv           's/marker_owed == 4'"'"'d0/1'"'"'b1/'
+plant reset_no_rise   lzd_tx.sv           's/abort_before <= 1'"'"'b0;/abort_before <= 1'"'"'b1;/'
+plant mid_unit        lzd_tx.sv           's/ \&\& unit_idle))/))/'
+plant before_resync   lzd_tx_scheduler.sv 's/!payload_next \&\& !resync_pending;/!payload_next;/'
+plant credit_kept     lzd_tx.sv           '/lzd_tx_credit credit (/{n;s/\.reset(unit_reset)/.reset(reset)/}'
+plant early_select    lzd_tx.sv           's/beat          <= pattern_shown ?/beat          <= pattern_active ?/'
+plant lane_phase      lzd_tx_pattern.sv   's/LANE_STEP = 8;/LANE_STEP = 9;/'
+plant frame_phase     lzd_tx_pattern.sv   's/frame <= lane_bits\[16\];/frame <= lane_bits[15];/'
+plant no_restart      lzd_tx_pattern.sv   's/if (run \&\& prbs)/if (run)/'
 
 echo "mutants: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

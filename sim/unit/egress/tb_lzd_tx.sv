@@ -12,6 +12,8 @@ module tb_lzd_tx;
   localparam int UNIT_EOE     = 4;
   localparam int UNIT_RESYNC  = 5;
   localparam int WINDOW_CYCLES = 4096;
+  localparam logic [63:0] CLOCK_BEAT = 64'hFFFF_0000_FFFF_0000;
+  localparam logic [3:0]  CLOCK_FRAME = 4'hA;
 
   // clocks and resets
   logic tx_clk = 1'b0;
@@ -30,6 +32,9 @@ module tb_lzd_tx;
   logic       output_flush = 1'b0;
   logic       credit_in = 1'b0;
   logic       flush_seen;
+  logic       test_mode = 1'b0;
+  logic       test_prbs = 1'b0;
+  logic       pattern_active;
 
   // output FIFOs
   logic [3:0]       fifo_write = '0;
@@ -57,14 +62,17 @@ module tb_lzd_tx;
   logic [63:0]      beat;
   logic [3:0]       frame;
   logic [15:0]      grant_count;
+  logic [15:0]      data_unit_count;
 
   lzd_tx dut (
     .clk(tx_clk), .reset(tx_reset),
     .out_valid(out_valid), .out_data(out_data), .out_read(out_read), .out_level(out_level),
     .marker_count_gray(marker_count_gray), .read_count_gray(read_count_gray),
     .link_up(link_up), .link_flush(link_flush), .epoch(epoch), .link_abort(abort),
-    .output_flush(output_flush), .credit_in(credit_in), .flush_seen(flush_seen),
-    .beat(beat), .frame(frame), .grant_count(grant_count)
+    .output_flush(output_flush), .credit_in(credit_in), .test_mode(test_mode),
+    .test_prbs(test_prbs), .flush_seen(flush_seen),
+    .beat(beat), .frame(frame), .grant_count(grant_count), .data_unit_count(data_unit_count),
+    .pattern_active(pattern_active)
   );
 
   // error accounting
@@ -494,12 +502,103 @@ module tb_lzd_tx;
     endcase
   endtask
 
+  // PRBS-7 written out from its recurrence, s[0] to s[6] set
+  logic prbs_sequence [254];
+
+  function automatic void make_sequence();
+    for (int n = 0; n < 254; n++)
+      prbs_sequence[n] = (n < 7) ? 1'b1 : prbs_sequence[n-6] ^ prbs_sequence[n-7];
+  endfunction
+
+  function automatic logic lane_bit(input int lane, input int m, input int t);
+    return prbs_sequence[(4 * m + t + 8 * lane) % 127];
+  endfunction
+
+  // pattern monitor
+  // A beat is a pattern beat when pattern_active was set three cycles
+  // before the monitor sees it. Clock beats and PRBS-7 beats may follow each
+  // other, and PRBS-7 must start from m = 0 after every clock beat.
+  logic [1:0] active_history = '0;
+  logic       pattern_on = 1'b0;
+  int         pattern_starts = 0;
+  int         pattern_ends = 0;
+  int         clock_beats = 0;
+  int         prbs_beats = 0;
+  int         prbs_starts = 0;
+  int         prbs_index = -1;
+  int         last_kind = -1;
+  longint     kind_change_cycle = 0;
+  longint     pattern_start_cycle = 0;
+  int         resyncs_at_pattern = 0;
+  int         markers_at_pattern = 0;
+  int         outstanding_at_pattern = 0;
+
+  task automatic pattern_beat(input logic [63:0] value, input logic [3:0] lanes);
+    int kind;
+    if (!pattern_on) begin
+      pattern_on = 1'b1;
+      pattern_starts++;
+      pattern_start_cycle = cycle;
+      resyncs_at_pattern = resync_count;
+      markers_at_pattern = unit_counts[UNIT_EOE];
+      outstanding_at_pattern = words_outstanding();
+      if (in_unit)
+        fail($sformatf("pattern started inside a unit of type %0d after %0d payload beats",
+                       unit_type, unit_beats));
+      in_unit = 1'b0;
+      expect_resync = 1'b1;
+      last_credit_cycle = -1;
+    end
+
+    if (value == CLOCK_BEAT && lanes == CLOCK_FRAME) begin
+      kind = 0;
+      clock_beats++;
+      prbs_index = -1;
+    end else begin
+      int m = prbs_index + 1;
+      kind = 1;
+      for (int k = 0; k < 17; k++)
+        for (int t = 0; t < 4; t++) begin
+          logic got = (k < 16) ? value[16*t + k] : lanes[t];
+          if (got != lane_bit(k, m, t)) begin
+            fail($sformatf("PRBS-7 beat %0d: lane %0d bit time %0d is %0d (beat %h, frame %h)",
+                           m, k, t, got, value, lanes));
+            k = 17;
+            break;
+          end
+        end
+      if (m == 0)
+        prbs_starts++;
+      prbs_index = m;
+      prbs_beats++;
+    end
+    if (kind != last_kind)
+      kind_change_cycle = cycle;
+    last_kind = kind;
+  endtask
+
   always @(posedge tx_clk) begin
     if (tx_reset) begin
       in_unit = 1'b0;
       expect_resync = 1'b1;
       last_credit_cycle = -1;
+      if (pattern_on)
+        pattern_ends++;
+      active_history = '0;
+      pattern_on = 1'b0;
+      prbs_index = -1;
+      last_kind = -1;
+    end else if (active_history[1]) begin
+      pattern_beat(beat, frame);
+      active_history = {active_history[0], pattern_active};
     end else begin
+      if (pattern_on) begin
+        pattern_on = 1'b0;
+        pattern_ends++;
+        prbs_index = -1;
+        last_kind = -1;
+      end
+      active_history = {active_history[0], pattern_active};
       if (frame[0] != frame[1] || frame[2] != frame[3])
         fail($sformatf("frame lane %h changes inside a bit pair", frame));
       case (frame)
@@ -529,13 +628,6 @@ module tb_lzd_tx;
     repeat (count) @(posedge tx_clk);
   endtask
 
-  function automatic int words_outstanding();
-    int total = 0;
-    for (int n = 0; n < 4; n++)
-      total += to_write[n].size() + expected[n].size();
-    return total;
-  endfunction
-
   task automatic wait_drained(input int limit_cycles);
     int waited = 0;
     while (words_outstanding() != 0 && waited < limit_cycles) begin
@@ -560,6 +652,13 @@ module tb_lzd_tx;
     tx_reset <= 1'b0;
   endtask
 
+  function automatic int words_outstanding();
+    int total = 0;
+    for (int n = 0; n < 4; n++)
+      total += to_write[n].size() + expected[n].size();
+    return total;
+  endfunction
+
   task automatic wait_resync();
     int waited = 0;
     int count_before = resync_count;
@@ -581,6 +680,22 @@ module tb_lzd_tx;
       to_write[n].push_back(eoe_word(old_epoch));
   endtask
 
+  task automatic select_mode(input logic test, input logic prbs);
+    @(posedge tx_clk);
+    test_mode <= test;
+    test_prbs <= prbs;
+  endtask
+
+  task automatic wait_pattern(input int limit_cycles);
+    int waited = 0;
+    while (!pattern_on && waited < limit_cycles) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!pattern_on)
+      fail($sformatf("no pattern %0d cycles into the test mode", limit_cycles));
+  endtask
+
   task automatic link_restore();
     #1000;
     link_flush = 1'b0;
@@ -591,6 +706,7 @@ module tb_lzd_tx;
   // tests
   initial begin
     int previous;
+    longint drop_cycle;
     logic [15:0] grants_before;
 
     $timeformat(-9, 1, " ns", 12);
@@ -602,6 +718,52 @@ module tb_lzd_tx;
         check_bytes[i] = 8'(8'h31 + i);
       if (crc8_bytes(check_bytes, 9) != 8'hF4 || crc8_bytes(header_bytes, 7) != 8'h8C) begin
         $display("[tx] reference CRC-8 is wrong");
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+    end
+
+    $display("[tx] checking the reference PRBS-7");
+    make_sequence();
+    begin
+      bit           good = 1'b1;
+      int           ones = 0;
+      logic [127:0] states_seen = '0;
+      for (int n = 0; n < 127; n++) begin
+        logic [6:0] state;
+        for (int i = 0; i < 7; i++)
+          state[i] = prbs_sequence[n + i];
+        if (state == 7'd0 || states_seen[state] || prbs_sequence[n + 127] != prbs_sequence[n])
+          good = 1'b0;
+        states_seen[state] = 1'b1;
+        ones += int'(prbs_sequence[n]);
+      end
+      for (int n = 7; n < 13; n++)
+        if (prbs_sequence[n])
+          good = 1'b0;
+      if (ones != 64 || !prbs_sequence[13])
+        good = 1'b0;
+
+      // compare beats 0, 1, 2 and 126 with pattern_beat() of model/lzdmodel/prbs.py
+      for (int i = 0; i < 4; i++) begin
+        int          m;
+        logic [67:0] model_beat;
+        logic [67:0] bench_beat;
+        m = (i == 3) ? 126 : i;
+        model_beat = (i == 0) ? {4'hF, 64'h8DED_6C91_C2F9_5CD1}
+                   : (i == 1) ? {4'h3, 64'h9E28_6081_FD53_3BA5}
+                   : (i == 2) ? {4'h0, 64'hC6F6_B648_E17C_AE68}
+                   :            {4'hA, 64'h3C50_C103_FAA6_774B};
+        for (int t = 0; t < 4; t++) begin
+          for (int k = 0; k < 16; k++)
+            bench_beat[16*t + k] = lane_bit(k, m, t);
+          bench_beat[64 + t] = lane_bit(16, m, t);
+        end
+        if (bench_beat != model_beat)
+          good = 1'b0;
+      end
+      if (!good) begin
+        $display("[tx] reference PRBS-7 is wrong");
         $display("0 passed, 1 failed");
         $finish;
       end
@@ -844,6 +1006,225 @@ module tb_lzd_tx;
       for (int b = 0; b < 25; b++)
         queue_block(n, 1 + $urandom_range(200));
     wait_drained(200000);
+    end_test();
+
+    begin_test("pattern after 8 cycles of link_flush, no marker owed without abort");
+    controller_auto = 1'b0;
+    write_stall_percent = 20;
+    reset_egress(10);
+    wait_resync();
+    wait_cycles(WINDOW_CYCLES + 20);
+    for (int i = 0; i < 3; i++) begin
+      toggle_credit();
+      wait_cycles(10);
+    end
+    queue_block(0, 10);
+    wait_drained(2000);
+    if (grant_count != 16'd3 || data_unit_count != 16'd1)
+      fail($sformatf("%0d grants and %0d data units before the test mode", grant_count,
+                     data_unit_count));
+    select_mode(1'b1, 1'b0);
+    wait_cycles(300);
+    if (pattern_active || pattern_on)
+      fail("pattern with link_flush low");
+    @(posedge tx_clk);
+    link_flush <= 1'b1;
+    wait_cycles(5);
+    link_flush <= 1'b0;
+    wait_cycles(100);
+    if (pattern_active || pattern_on)
+      fail("pattern after 5 cycles of link_flush");
+    @(posedge tx_clk);
+    link_flush <= 1'b1;
+    link_up    <= 1'b0;
+    begin
+      int waited = 0;
+      while (!pattern_active && waited < 200) begin
+        @(posedge tx_clk);
+        waited++;
+      end
+      $display("[tx] pattern_active %0d cycles after link_flush", waited);
+      if (waited < 11)
+        fail($sformatf("pattern_active %0d cycles after link_flush, 11 at the earliest", waited));
+      if (!pattern_active)
+        fail("no pattern 200 cycles after link_flush");
+    end
+    wait_cycles(200);
+    if (clock_beats < 190 || prbs_beats != 0)
+      fail($sformatf("%0d clock beats and %0d PRBS-7 beats in 200 cycles", clock_beats,
+                     prbs_beats));
+    if (grant_count != 16'd0 || data_unit_count != 16'd0)
+      fail($sformatf("%0d grants and %0d data units during the pattern", grant_count,
+                     data_unit_count));
+    end_test();
+
+    begin_test("both patterns on all 17 lanes, switched at the next beat");
+    begin
+      longint written;
+      int     starts_before;
+      int     clock_before;
+      starts_before = prbs_starts;
+      select_mode(1'b1, 1'b1);
+      written = cycle;
+      wait_cycles(400);
+      $display("[tx] PRBS-7 on the lanes %0d cycles after the write", kind_change_cycle - written);
+      if (kind_change_cycle - written > 6)
+        fail($sformatf("PRBS-7 %0d cycles after the write", kind_change_cycle - written));
+      if (prbs_beats < 390)
+        fail($sformatf("only %0d PRBS-7 beats in 400 cycles", prbs_beats));
+      clock_before = clock_beats;
+      select_mode(1'b1, 1'b0);
+      written = cycle;
+      wait_cycles(50);
+      if (kind_change_cycle - written > 6 || clock_beats - clock_before < 40)
+        fail($sformatf("clock pattern %0d cycles after the write, %0d clock beats",
+                       kind_change_cycle - written, clock_beats - clock_before));
+      select_mode(1'b1, 1'b1);
+      wait_cycles(200);
+      if (prbs_starts != starts_before + 2)
+        fail($sformatf("PRBS-7 started %0d times from m = 0, expected 2",
+                       prbs_starts - starts_before));
+    end
+    end_test();
+
+    begin_test("leaving a test mode: resync first, counts from zero, window");
+    select_mode(1'b0, 1'b0);
+    wait_resync();
+    if (pattern_on || pattern_active)
+      fail("pattern after the test mode ended");
+    if (grant_count != 16'd0 || data_unit_count != 16'd0)
+      fail($sformatf("%0d grants and %0d data units after the test mode", grant_count,
+                     data_unit_count));
+    wait_cycles(50);
+    for (int i = 0; i < 3; i++) begin
+      toggle_credit();
+      wait_cycles(10);
+    end
+    wait_cycles(WINDOW_CYCLES - 200);
+    if (grant_count != 16'd0)
+      fail($sformatf("%0d grants counted inside the window after the test mode", grant_count));
+    wait_cycles(300);
+    toggle_credit();
+    wait_cycles(20);
+    if (grant_count != 16'd1)
+      fail($sformatf("grant count %0d after the window", grant_count));
+    link_restore();
+    end_test();
+
+    begin_test("pattern only after every end-of-epoch unit of the drop");
+    reset_egress(10);
+    controller_auto = 1'b1;
+    wait_resync();
+    for (int n = 0; n < 4; n++) begin
+      queue_block(n, 150);
+      queue_block(n, 40);
+    end
+    wait_cycles(40000 / 8 + 300);
+    previous = unit_counts[UNIT_EOE];
+    if (words_outstanding() < 200)
+      fail($sformatf("only %0d words left when the test mode starts", words_outstanding()));
+    @(posedge tx_clk);
+    drop_cycle = cycle;
+    abort = 1'b1;
+    discarding = 4'hF;
+    link_drop();
+    test_mode = 1'b1;
+    test_prbs = 1'b1;
+    wait_pattern(20000);
+    $display("[tx] pattern %0d cycles after the drop", pattern_start_cycle - drop_cycle);
+    if (outstanding_at_pattern != 0)
+      fail($sformatf("pattern started with %0d words not sent", outstanding_at_pattern));
+    if (markers_at_pattern != previous + 4)
+      fail($sformatf("pattern started after %0d end-of-epoch units, expected 4",
+                     markers_at_pattern - previous));
+    wait_cycles(300);
+    test_mode = 1'b0;
+    test_prbs = 1'b0;
+    abort = 1'b0;
+    discarding = 4'h0;
+    wait_resync();
+    link_restore();
+    for (int n = 0; n < 4; n++)
+      queue_block(n, 30);
+    wait_drained(40000 / 8 + 4000);
+    end_test();
+
+    begin_test("egress reset in the pattern: resync, markers again, pattern again");
+    @(posedge tx_clk);
+    abort = 1'b1;
+    link_drop();
+    test_mode = 1'b1;
+    wait_pattern(3000);
+    wait_cycles(100);
+    begin
+      int resyncs_before;
+      int markers_before;
+      int starts_before;
+      resyncs_before = resync_count;
+      markers_before = unit_counts[UNIT_EOE];
+      starts_before = pattern_starts;
+      reset_egress(10);
+      if (pattern_active)
+        fail("pattern_active after the reset");
+      wait_resync();
+      wait_cycles(300);
+      if (pattern_on || pattern_active)
+        fail("pattern before the end-of-epoch units that the reset asks for");
+      for (int n = 0; n < 4; n++)
+        to_write[n].push_back(eoe_word(epoch - 8'd1));
+      wait_pattern(3000);
+      if (pattern_starts != starts_before + 1 || resyncs_at_pattern != resyncs_before + 1)
+        fail($sformatf("%0d pattern starts and %0d resync units before it",
+                       pattern_starts - starts_before, resyncs_at_pattern - resyncs_before));
+      if (markers_at_pattern != markers_before + 4 || outstanding_at_pattern != 0)
+        fail($sformatf("pattern after %0d end-of-epoch units with %0d words not sent",
+                       markers_at_pattern - markers_before, outstanding_at_pattern));
+    end
+    test_mode = 1'b0;
+    abort = 1'b0;
+    wait_resync();
+    link_restore();
+    end_test();
+
+    begin_test("pattern starts at a unit boundary after the resync unit, also after a reset");
+    controller_auto = 1'b0;
+    reset_egress(10);
+    wait_resync();
+    link_flush = 1'b1;
+    link_up = 1'b0;
+    select_mode(1'b1, 1'b0);
+    wait_pattern(200);
+    for (int delay = 0; delay < 90; delay++) begin
+      int resyncs_before;
+      int ends_before;
+      resyncs_before = resync_count;
+      ends_before = pattern_ends;
+      select_mode(1'b0, 1'b0);
+      wait_cycles(delay);
+      select_mode(1'b1, 1'(delay % 2));
+      while (pattern_ends == ends_before)
+        wait_cycles(1);
+      wait_pattern(400);
+      if (resyncs_at_pattern != resyncs_before + 1)
+        fail($sformatf("pattern %0d cycles into the test mode after %0d resync units",
+                       delay, resyncs_at_pattern - resyncs_before));
+      wait_cycles(10);
+    end
+    for (int length = 2; length < 6; length++) begin
+      int resyncs_before;
+      resyncs_before = resync_count;
+      reset_egress(length);
+      wait_pattern(400);
+      if (resyncs_at_pattern != resyncs_before + 1)
+        fail($sformatf("pattern after a reset of %0d cycles and %0d resync units", length + 2,
+                       resyncs_at_pattern - resyncs_before));
+      wait_cycles(10);
+    end
+    $display("[tx] %0d pattern starts, %0d clock and %0d PRBS-7 beats in all", pattern_starts,
+             clock_beats, prbs_beats);
+    select_mode(1'b0, 1'b0);
+    wait_resync();
+    link_restore();
     end_test();
 
     $display("[tx] units seen: %0d data, %0d trailer, %0d credit, %0d end-of-epoch, %0d resync",

@@ -1,11 +1,11 @@
 #!/bin/sh
 # ingress receiver unit testbench
-# usage: sim/unit/ingress/run.sh [verilator|icarus]
+# usage: sim/unit/ingress/run.sh [verilator|icarus [OUTDIR]]
 set -eu
 cd "$(dirname "$0")/../../.."
 
 tool=${1:-verilator}
-out=build/ingress/unit_rx_$tool
+out=${2:-build/ingress/unit_rx_$tool}
 mkdir -p "$out"
 sources="rtl/common/lzd_pkg.sv rtl/ingress/lzd_rx_lane.sv rtl/ingress/lzd_rx_train.sv
   rtl/ingress/lzd_rx_deframer.sv rtl/ingress/lzd_rx_dispatch.sv rtl/ingress/lzd_rx.sv

@@ -49,12 +49,17 @@ module tb_lzd_rx;
   logic [8:0][1:0]  lane_delay;
   logic [8:0]       lane_fault;
   logic [3:0]       training_fault;
+  logic [8:0][127:0] eye_map;
+  logic [8:0][6:0]   eye_first;
+  logic [8:0][7:0]   eye_length;
+  logic [15:0]       eye_sweeps;
 
   lzd_rx dut (
     .clk, .reset, .rx_nibble, .delay_loadn, .delay_move, .delay_dir,
     .epoch, .locked, .framing_error_toggle, .stale_frame_toggle,
     .fifo_write, .fifo_data, .fifo_full, .lane_tap, .lane_rotation,
-    .lane_delay, .lane_fault, .training_fault
+    .lane_delay, .lane_fault, .training_fault,
+    .eye_map, .eye_first, .eye_length, .eye_sweeps
   );
 
   always #4 clk = !clk;
@@ -95,6 +100,7 @@ module tb_lzd_rx;
   int lag [LANES];
   bit reversed [LANES];
   int load_events = 0;
+  int sweeps_ended = 0;
   bit loading = 1'b0;
 
   logic [35:0] beat_now = TRAINING_BEAT;
@@ -168,8 +174,12 @@ module tb_lzd_rx;
     history[0] = beat_now;
 
     // delay cells and their control rules
-    if (!delay_loadn[0] && !loading)
+    // A sweep has ended when the cells load again from the last tap.
+    if (!delay_loadn[0] && !loading) begin
       load_events++;
+      if (tap[0] == 127 && !reset)
+        sweeps_ended++;
+    end
     loading = !delay_loadn[0];
     for (int lane = 0; lane < LANES; lane++) begin
       if (!reset && locked && (delay_move[lane] || !delay_loadn[lane]))
@@ -463,6 +473,73 @@ module tb_lzd_rx;
     return eye_low[lane] + (eye_high[lane] - eye_low[lane]) / 2;
   endfunction
 
+  // taps that the lane model passes: either eye, never a dead lane
+  function automatic logic [127:0] expected_map(input int lane);
+    logic [127:0] map;
+    map = '0;
+    for (int t = 0; t < 128; t++)
+      if (!dead[lane] && ((t >= eye_low[lane] && t <= eye_high[lane])
+                          || (t >= alt_low[lane] && t <= alt_high[lane])))
+        map[t] = 1'b1;
+    return map;
+  endfunction
+
+  // the first of the longest runs of set bits, as {first, length}
+  function automatic logic [14:0] longest_run(input logic [127:0] map);
+    int first;
+    int length;
+    int run;
+    first = 0;
+    length = 0;
+    run = 0;
+    for (int t = 0; t < 128; t++) begin
+      run = map[t] ? run + 1 : 0;
+      if (run > length) begin
+        length = run;
+        first = t - run + 1;
+      end
+    end
+    return {7'(first), 8'(length)};
+  endfunction
+
+  // compare the held report with the lane model
+  task automatic check_eye(input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [127:0] map;
+      logic [14:0]  run;
+      map = expected_map(lane);
+      run = longest_run(map);
+      if (eye_map[lane] !== map)
+        fail($sformatf("%s: lane %0d map %h, expected %h", what, lane, eye_map[lane], map));
+      if ({eye_first[lane], eye_length[lane]} !== run)
+        fail($sformatf("%s: lane %0d run at %0d of %0d taps, expected at %0d of %0d", what, lane,
+                       eye_first[lane], eye_length[lane], run[14:8], run[7:0]));
+    end
+    if (int'(eye_sweeps) != sweeps_ended % 65536)
+      fail($sformatf("%s: sweep count %0d, expected %0d", what, eye_sweeps, sweeps_ended));
+  endtask
+
+  // the chosen tap follows from the reported run
+  task automatic check_eye_centre();
+    for (int lane = 0; lane < LANES; lane++)
+      if (int'(lane_tap[lane]) != int'(eye_first[lane]) + (int'(eye_length[lane]) - 1) / 2)
+        fail($sformatf("lane %0d tap %0d, report gives %0d", lane, lane_tap[lane],
+                       int'(eye_first[lane]) + (int'(eye_length[lane]) - 1) / 2));
+  endtask
+
+  task automatic wait_sweep(input int count);
+    int target;
+    int cycles;
+    target = sweeps_ended + count;
+    cycles = 0;
+    while (sweeps_ended < target && cycles < LOCK_TIMEOUT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (sweeps_ended < target)
+      fail("no sweep ended");
+  endtask
+
   task automatic start_test(input string name);
     test_name = name;
     errors = 0;
@@ -631,9 +708,15 @@ module tb_lzd_rx;
     if (^{locked, fifo_write, delay_loadn, delay_move, delay_dir,
           framing_error_toggle, stale_frame_toggle, lane_tap, lane_rotation} === 1'bx)
       fail("unknown control output after reset");
+    if (^{eye_map, eye_first, eye_length, eye_sweeps} === 1'bx)
+      fail("unknown eye report before the first sweep");
+    if (eye_sweeps != 16'd0 || eye_map != '0)
+      fail("eye report before the first sweep is not empty");
     wait_lock(lock_cycles);
     $display("  locked after %0d cycles", lock_cycles);
     check_training();
+    check_eye("first lock");
+    check_eye_centre();
     if (writes != 0)
       fail("write during training");
     end_test();
@@ -645,8 +728,54 @@ module tb_lzd_rx;
     eye_low[5] = 64;   eye_high[5] = 64;  alt_low[5] = 200; alt_high[5] = 200;
     relock();
     check_training();
+    check_eye("edges and second eyes");
+    check_eye_centre();
     end_test();
     lanes_default();
+
+    start_test("eye_report_survives_reset");
+    begin
+      logic [8:0][127:0] map_before;
+      logic [8:0][6:0]   first_before;
+      logic [8:0][7:0]   length_before;
+      logic [15:0]       sweeps_before;
+      map_before    = eye_map;
+      first_before  = eye_first;
+      length_before = eye_length;
+      sweeps_before = eye_sweeps;
+      eye_low[2] = 20;
+      eye_high[2] = 60;
+      do_reset();
+      wait_cycles(2000);
+      if (eye_map !== map_before || eye_first !== first_before || eye_length !== length_before
+          || eye_sweeps !== sweeps_before)
+        fail("held report changed by a reset and a partial sweep");
+      do_reset();
+      wait_cycles(6000);
+      if (eye_map !== map_before || eye_sweeps !== sweeps_before)
+        fail("held report changed by a reset in the middle of a sweep");
+      do_reset();
+      wait_lock(lock_cycles);
+      check_eye("lock after a reset");
+      if (eye_sweeps != sweeps_before + 16'd1)
+        fail($sformatf("sweep count %0d after one sweep from %0d", eye_sweeps, sweeps_before));
+    end
+    end_test();
+    lanes_default();
+
+    start_test("eye_report_of_lane_without_good_tap");
+    dead[4] = 1'b1;
+    do_reset();
+    wait_sweep(1);
+    check_eye("sweep with a dead lane");
+    if (eye_length[4] != 8'd0 || eye_first[4] != 7'd0 || eye_map[4] != '0)
+      fail("dead lane reports good taps");
+    wait_sweep(1);
+    check_eye("second sweep with a dead lane");
+    dead[4] = 1'b0;
+    wait_lock(lock_cycles);
+    check_eye("lock after the dead lane");
+    end_test();
 
     start_test("train_restart_without_good_tap");
     dead[4] = 1'b1;
@@ -725,6 +854,14 @@ module tb_lzd_rx;
     start_test("train_reversed_lane");
     reversed[6] = 1'b1;
     expect_fault(FAULT_REVERSED, 9'(1 << 6));
+    begin
+      int sweeps_before;
+      sweeps_before = sweeps_ended;
+      wait_sweep(2);
+      check_eye("reversed lane, every sweep reported");
+      if (int'(eye_sweeps) != sweeps_before + 2)
+        fail("sweeps of a link that never locks are not counted");
+    end
     reversed[6] = 1'b0;
     wait_lock(lock_cycles);
     if (training_fault != FAULT_NONE || lane_fault != '0)

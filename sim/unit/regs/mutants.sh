@@ -1,5 +1,5 @@
 #!/bin/sh
-# lzd_regs and lzd_snapshot testbenches against planted faults
+# lzd_regs, lzd_regs_eye and lzd_snapshot testbenches against planted faults
 # Each fault is planted in a copy of the RTL, and the testbench must fail.
 # usage: sim/unit/regs/mutants.sh [OUTDIR [NAME]]
 set -eu
@@ -24,7 +24,7 @@ plant() {
   mkdir -p "$dir/rtl" "$dir/sim/unit/regs"
   cp -r "$root/rtl/common" "$root/rtl/mgmt" "$dir/rtl/"
   cp "$root/sim/unit/regs/tb_lzd_regs.sv" "$root/sim/unit/regs/tb_lzd_snapshot.sv" \
-    "$root/sim/unit/regs/run.sh" "$dir/sim/unit/regs/"
+    "$root/sim/unit/regs/tb_lzd_regs_eye.sv" "$root/sim/unit/regs/run.sh" "$dir/sim/unit/regs/"
   unit=mgmt
   [ -f "$root/rtl/mgmt/$file" ] || unit=common
   sed -i "$expression" "$dir/rtl/$unit/$file"
@@ -70,6 +70,18 @@ plant clear_early     lzd_regs_spi.sv 's/if (bit_count == 7'"'"'(STATUS_LAST) \&
 plant burst_one_word  lzd_regs_spi.sv 's/assign word_last = data_phase \&\& data_bit == 5'"'"'d31;/assign word_last = data_phase \&\& data_bit == 5'"'"'d31 \&\& !bit_count[6];/'
 plant burst_no_stop   lzd_regs_spi.sv 's/if (word_last \&\& command == COMMAND_WRITE \&\& !ready)/if (1'"'"'b0)/'
 plant no_retake       lzd_snapshot.sv 's/if (capture || (source_reset_late \&\& recent_capture != 2'"'"'b00))/if (capture)/'
+plant eye_retake_sweep lzd_regs_eye.sv 's/ \&\& !(ignoring \&\& word_sweep == last_sweep)//'
+plant eye_no_freeze    lzd_regs_eye.sv 's/assign take        = arrived \&\& !frozen \&\&/assign take        = arrived \&\&/'
+plant eye_short_copy   lzd_regs_eye.sv 's/assign complete    = match_count == 6'"'"'(WORDS);/assign complete    = match_count == 6'"'"'(WORDS - 1);/'
+plant eye_reset_runs   lzd_regs_eye.sv 's/else if (arrived \&\& !word_in_reset)/else if (arrived)/'
+plant eye_stale_words  lzd_regs_eye.sv 's/read_value = filled ? copy\[read_index\] : 32'"'"'d0;/read_value = copy[read_index];/'
+plant eye_lane_layout  lzd_regs_eye.sv 's/1'"'"'b0, eye_first\[lane\]}/eye_first[lane], 1'"'"'b0}/'
+plant eye_index_wrap   lzd_regs_eye.sv 's/(send_index == 6'"'"'(WORDS - 1))/(send_index == 6'"'"'(WORDS - 2))/'
+plant eye_lane_range   lzd_regs_eye.sv 's/ADDRESS_LANE_LAST  = 16'"'"'h0218;/ADDRESS_LANE_LAST  = 16'"'"'h0219;/'
+plant eye_freeze_reset lzd_regs_eye.sv 's/      freeze <= 1'"'"'b0;/      freeze <= 1'"'"'b1;/'
+plant eye_running_reset lzd_regs_eye.sv 's/      silence <= '"'"'1;/      silence <= '"'"'0;/'
+plant egress_prbs_bit  lzd_regs.sv     's/assign egress_prbs = egress_mode\[1\];/assign egress_prbs = egress_mode[0];/'
+plant pattern_bit      lzd_regs.sv     's/{23'"'"'d0, pattern_seen, 6'"'"'d0, egress_mode}/{24'"'"'d0, pattern_seen, 5'"'"'d0, egress_mode}/'
 
 echo "mutants: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -1,5 +1,5 @@
 #!/bin/sh
-# lzd_regs and lzd_snapshot unit testbenches
+# lzd_regs, lzd_regs_eye and lzd_snapshot unit testbenches
 # usage: sim/unit/regs/run.sh [OUTDIR]
 # LINT=0 skips the lint step, for planted faults that only lint would flag.
 set -eu
@@ -10,7 +10,8 @@ mkdir -p "$out"
 
 sources="$root/rtl/common/lzd_pkg.sv $root/rtl/common/lzd_sync.sv
   $root/rtl/common/lzd_snapshot.sv $root/rtl/mgmt/lzd_regs_spi.sv
-  $root/rtl/mgmt/lzd_regs_flash.sv $root/rtl/mgmt/lzd_regs_dict.sv $root/rtl/mgmt/lzd_regs.sv"
+  $root/rtl/mgmt/lzd_regs_flash.sv $root/rtl/mgmt/lzd_regs_dict.sv $root/rtl/mgmt/lzd_regs_eye.sv
+  $root/rtl/mgmt/lzd_regs.sv"
 
 if [ "${LINT:-1}" != 0 ]; then
   echo "regs: linting lzd_regs"
@@ -45,3 +46,4 @@ run_bench() {
 
 run_bench tb_lzd_regs
 run_bench tb_lzd_snapshot
+run_bench tb_lzd_regs_eye

@@ -35,7 +35,9 @@ module tb_lzd_regs;
 
   always #10.0 if (mgmt_clock_running) mgmt_clk = !mgmt_clk;
   always #5.0 osc_clk = !osc_clk;
-  always #4.1 rx_clk = !rx_clk;
+  logic rx_clock_running = 1'b1;
+
+  always #4.1 if (rx_clock_running) rx_clk = !rx_clk;
   always #5.714 dec_clk = !dec_clk;
   always #4.0 tx_clk = !tx_clk;
 
@@ -60,6 +62,11 @@ module tb_lzd_regs;
   logic [3:0][15:0]              words_read = '0;
   logic [15:0]                   grant_count = '0;
   logic [15:0]                   data_unit_count = '0;
+  logic                          pattern_active = 1'b0;
+  logic [8:0][127:0]             eye_map = '0;
+  logic [8:0][6:0]               eye_first = '0;
+  logic [8:0][7:0]               eye_length = '0;
+  logic [15:0]                   eye_sweeps = '0;
 
   // dictionary handshakes, acknowledged by a loopback in dec_clk
   logic [3:0]       dict_open_toggle;
@@ -95,6 +102,8 @@ module tb_lzd_regs;
   logic       control_retrain;
   logic [3:0] control_soft_reset;
   logic [3:0] control_parity_inject;
+  logic       egress_test;
+  logic       egress_prbs;
   logic [7:0] led;
   logic       flash_sck;
   logic       flash_cs_n;
@@ -110,10 +119,12 @@ module tb_lzd_regs;
     .control_rx_reset(control_rx_reset), .control_dec_reset(control_dec_reset),
     .control_tx_reset(control_tx_reset), .control_retrain(control_retrain),
     .control_soft_reset(control_soft_reset), .control_parity_inject(control_parity_inject),
+    .egress_test(egress_test), .egress_prbs(egress_prbs),
     .core_pll_lock(core_pll_lock), .tx_pll_lock(tx_pll_lock), .link_up(link_up),
     .rx_clock_present(rx_clock_present),
     .osc_clk(osc_clk), .osc_reset(osc_reset), .epoch(epoch), .drop_count(drop_count),
     .rx_clk(rx_clk), .rx_reset(rx_reset), .lane_tap(lane_tap), .lane_rotation(lane_rotation),
+    .eye_map(eye_map), .eye_first(eye_first), .eye_length(eye_length), .eye_sweeps(eye_sweeps),
     .framing_error_toggle(framing_error_toggle), .stale_frame_toggle(stale_frame_toggle),
     .dec_clk(dec_clk), .dec_reset(dec_reset), .engine_status(engine_status),
     .words_read(words_read),
@@ -124,7 +135,7 @@ module tb_lzd_regs;
     .shadow_write_enable(shadow_write_enable), .shadow_write_word(shadow_write_word),
     .shadow_write_data(shadow_write_data),
     .tx_clk(tx_clk), .tx_reset(tx_reset), .grant_count(grant_count),
-    .data_unit_count(data_unit_count),
+    .data_unit_count(data_unit_count), .pattern_active(pattern_active),
     .led(led),
     .flash_sck(flash_sck), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi),
     .flash_miso(flash_miso)
@@ -637,7 +648,7 @@ module tb_lzd_regs;
     expect_register(16'h0000, IMAGE_ID, "IMAGE_ID again");
     if (last_status[4] != 1'b0)
       fail("RESET_SEEN still set after it was reported");
-    expect_register(16'h0001, 32'h0000_0420, "RELEASE");
+    expect_register(16'h0001, 32'h0000_0421, "RELEASE");
     expect_register(16'h0002, 32'h0, "SCRATCH after reset");
     expect_register(16'h0005, 32'h0, "FRAME_ERRORS after reset");
     expect_register(16'h00FF, 32'h0, "unmapped address");
@@ -684,7 +695,7 @@ module tb_lzd_regs;
     expect_register(16'h0002, 32'h1234_5678, "SCRATCH after an aborted write");
     random_phase();
     spi_transfer(READ, 16'h0002, 32'h0, 12);
-    expect_register(16'h0001, 32'h0000_0420, "read after an aborted read");
+    expect_register(16'h0001, 32'h0000_0421, "read after an aborted read");
     end_test();
 
     begin_test("status from every domain");
@@ -860,7 +871,7 @@ module tb_lzd_regs;
     spi_transfer(WRITE, 16'h0002, 32'hBAD0_0003);
     mgmt_clock_running = 1'b1;
     #500;
-    expect_register(16'h0001, 32'h0000_0420, "RELEASE once the clock runs");
+    expect_register(16'h0001, 32'h0000_0421, "RELEASE once the clock runs");
     expect_status(1'b1, 1'b1, "after the clock runs again");
     expect_register(16'h0002, 32'h5EED_0001, "SCRATCH after a write behind an unanswered request");
     write_register(16'h0002, 32'h5EED_0002);
@@ -1046,6 +1057,61 @@ module tb_lzd_regs;
     read_register(FLASH_STATUS, value);
     if (value[3] != 1'b0)
       fail("time-out bit still set after a good command");
+    end_test();
+
+    begin_test("EGRESS_MODE drives the test bits and shows the pattern");
+    expect_register(16'h0009, 32'h0, "EGRESS_MODE at reset");
+    if (egress_test || egress_prbs)
+      fail("egress test outputs set at reset");
+    write_register(16'h0009, 32'hFFFF_FFFF);
+    expect_register(16'h0009, 32'h0000_0003, "EGRESS_MODE after writing all ones");
+    if (!egress_test || !egress_prbs)
+      fail("egress test outputs clear with EGRESS_MODE 0x3");
+    write_register(16'h0009, 32'h0000_0001);
+    if (!egress_test || egress_prbs)
+      fail("egress test outputs wrong with EGRESS_MODE 0x1");
+    @(posedge tx_clk);
+    #0.5 pattern_active = 1'b1;
+    #2000;
+    expect_register(16'h0009, 32'h0000_0101, "EGRESS_MODE with the pattern on the lanes");
+    @(posedge tx_clk);
+    #0.5 pattern_active = 1'b0;
+    mgmt_reset = 1'b1;
+    #100;
+    release_mgmt_reset();
+    expect_register(16'h0009, 32'h0, "EGRESS_MODE after a management reset");
+    if (egress_test || egress_prbs)
+      fail("egress test outputs set after a management reset");
+    end_test();
+
+    begin_test("eye report over SPI, then with rx_clk stopped");
+    expect_register(16'h0201, 32'h0000_0004, "EYE_STATUS before any sweep");
+    @(posedge rx_clk);
+    #0.5;
+    for (int lane = 0; lane < 9; lane++) begin
+      eye_map[lane]    = {$urandom, $urandom, $urandom, $urandom};
+      eye_first[lane]  = 7'(lane * 11 + 3);
+      eye_length[lane] = 8'(lane * 5 + 40);
+    end
+    eye_sweeps = 16'h1234;
+    #12000;
+    expect_register(16'h0201, 32'h1234_0006, "EYE_STATUS after a sweep");
+    rx_clock_running = 1'b0;
+    #6000;
+    expect_register(16'h0201, 32'h1234_0002, "EYE_STATUS with rx_clk stopped");
+    for (int lane = 0; lane < 9; lane++) begin
+      for (int w = 0; w < 4; w++)
+        expect_register(16'h0220 + 16'(4 * lane + w), eye_map[lane][32 * w +: 32], "EYE_MAP");
+      expect_register(16'h0210 + 16'(lane), {16'd0, eye_length[lane], 1'b0, eye_first[lane]},
+                      "EYE_LANE");
+    end
+    write_register(16'h0003, 32'h0000_0008);
+    expect_status(1'b1, 1'b0, "CONTROL write after the eye reads");
+    expect_register(16'h0003, 32'h0000_0008, "CONTROL with rx_clk stopped");
+    write_register(16'h0003, 32'h0);
+    rx_clock_running = 1'b1;
+    #2000;
+    expect_register(16'h0201, 32'h1234_0006, "EYE_STATUS with rx_clk back");
     end_test();
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);

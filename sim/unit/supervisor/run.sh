@@ -1,11 +1,11 @@
 #!/bin/sh
 # link supervisor unit testbench
-# usage: sim/unit/supervisor/run.sh [verilator|icarus]
+# usage: sim/unit/supervisor/run.sh [verilator|icarus [OUTDIR]]
 set -eu
 cd "$(dirname "$0")/../../.."
 
 tool=${1:-verilator}
-out=build/ingress/unit_supervisor_$tool
+out=${2:-build/ingress/unit_supervisor_$tool}
 mkdir -p "$out"
 sources="rtl/common/lzd_pkg.sv rtl/common/lzd_sync.sv rtl/mgmt/lzd_supervisor.sv
   sim/unit/supervisor/tb_lzd_supervisor.sv"

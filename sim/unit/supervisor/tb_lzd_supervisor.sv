@@ -14,6 +14,7 @@ module tb_lzd_supervisor;
   logic        rx_activity = 1'b0;
   logic        framing_error = 1'b0;
   logic        retrain = 1'b0;
+  logic        test_mode = 1'b0;
   logic        rx_in_reset = 1'b1;
   logic        dec_in_reset = 1'b1;
   logic        tx_in_reset = 1'b1;
@@ -28,7 +29,7 @@ module tb_lzd_supervisor;
   logic [15:0] drop_count;
 
   lzd_supervisor dut (
-    .clk, .reset, .rx_activity, .framing_error, .retrain,
+    .clk, .reset, .rx_activity, .framing_error, .retrain, .test_mode,
     .rx_in_reset, .dec_in_reset, .tx_in_reset, .abort_ack, .egress_flushed,
     .link_flush, .stream_flush, .abort, .epoch, .ended_epoch, .rx_clock_present, .drop_count
   );
@@ -115,7 +116,7 @@ module tb_lzd_supervisor;
   bit      in_drop = 1'b0;
 
   always @(posedge clk) begin
-    if (retrain || rx_in_reset || dec_in_reset || tx_in_reset || !rx_running
+    if (retrain || test_mode || rx_in_reset || dec_in_reset || tx_in_reset || !rx_running
         || (in_drop && abort_ack != 4'hF))
       last_hold = $realtime;
   end
@@ -250,6 +251,7 @@ module tb_lzd_supervisor;
       1: rx_in_reset = 1'b1;
       2: dec_in_reset = 1'b1;
       3: tx_in_reset = 1'b1;
+      4: test_mode = 1'b1;
       default: ;
     endcase
     #(length);
@@ -257,6 +259,7 @@ module tb_lzd_supervisor;
       fail("link not flushed while the cause holds");
     case (which)
       0: retrain = 1'b0;
+      4: test_mode = 1'b0;
       1: rx_in_reset = 1'b0;
       2: dec_in_reset = 1'b0;
       3: tx_in_reset = 1'b0;
@@ -352,6 +355,63 @@ module tb_lzd_supervisor;
     level_cause("dec_reset_pulse", 2, 20);
     level_cause("tx_reset_held", 3, 3us);
     level_cause("tx_reset_pulse", 3, 20);
+    level_cause("test_mode_held", 4, 10us);
+
+    // A test mode drops the link within the synchronizer delay and keeps
+    // link_flush and abort asserted, with no second drop, until it ends.
+    start_test("test_mode_holds_the_flush");
+    start_drops = drops;
+    start_epoch = epoch;
+    start_releases = abort_rises;
+    wait_ns(1us);
+    #(2.3);
+    test_mode = 1'b1;
+    moment = $realtime;
+    while (!link_flush && $realtime - moment < 100)
+      @(posedge clk);
+    if (!link_flush)
+      fail("no drop 100 ns after the test mode");
+    $display("  drop %0t after the test mode", $realtime - moment);
+    if ($realtime - moment > 4 * OSC_PERIOD)
+      fail($sformatf("drop %0t after the test mode", $realtime - moment));
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      @(posedge clk);
+      if (!link_flush || !abort) begin
+        fail($sformatf("link_flush %0d and abort %0d in cycle %0d of the test", link_flush,
+                       abort, cycle));
+        break;
+      end
+    end
+    test_mode = 1'b0;
+    moment = $realtime;
+    wait_up(5us);
+    $display("  released %0t after the test mode ended", release_time - moment);
+    if (release_time - moment < 64 * OSC_PERIOD)
+      fail("released less than 64 cycles after the test mode ended");
+    if (drops != start_drops + 1 || abort_rises != start_releases + 1)
+      fail($sformatf("%0d drops and %0d abort rises, expected 1 each", drops - start_drops,
+                     abort_rises - start_releases));
+    expect_state(start_epoch + 8'd1, drop_count);
+    end_test();
+
+    // A test mode selected in a drop that already runs keeps that drop.
+    start_test("test_mode_in_a_drop");
+    start_drops = drops;
+    start_epoch = epoch;
+    retrain = 1'b1;
+    wait_ns(500);
+    test_mode = 1'b1;
+    wait_ns(200);
+    retrain = 1'b0;
+    wait_ns(5us);
+    if (!link_flush)
+      fail("released while the test mode holds");
+    test_mode = 1'b0;
+    wait_up(5us);
+    if (drops != start_drops + 1)
+      fail($sformatf("%0d drops, expected 1", drops - start_drops));
+    expect_state(start_epoch + 8'd1, drop_count);
+    end_test();
 
     start_test("forwarded_clock_lost");
     start_drops = drops;
@@ -419,6 +479,8 @@ module tb_lzd_supervisor;
       @(posedge clk);
     tx_in_reset = 1'b1;
     wait_ns(300);
+    if (!abort)
+      fail("abort withdrawn before the egress reset ends");
     tx_in_reset = 1'b0;
     wait_up(20us);
     if (abort_rises != start_releases + 2)
@@ -426,6 +488,26 @@ module tb_lzd_supervisor;
     if (drops != start_drops + 1)
       fail($sformatf("%0d drops, expected 1", drops - start_drops));
     rise_delay[2] = 8;
+    end_test();
+
+    // An engine leaving a decode reset must not find the old abort still
+    // high, or it answers it and then the repeated one: two markers.
+    start_test("decode_reset_in_a_drop");
+    start_drops = drops;
+    start_releases = abort_rises;
+    toggle_error();
+    while (abort_ack != 4'hF)
+      @(posedge clk);
+    dec_in_reset = 1'b1;
+    wait_ns(300);
+    if (abort)
+      fail("abort still high as the decode reset ends");
+    dec_in_reset = 1'b0;
+    wait_up(20us);
+    if (abort_rises != start_releases + 2)
+      fail($sformatf("abort rose %0d times in the drop, expected 2", abort_rises - start_releases));
+    if (drops != start_drops + 1)
+      fail($sformatf("%0d drops, expected 1", drops - start_drops));
     end_test();
 
     start_test("drop_while_acknowledges_fall");

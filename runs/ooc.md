@@ -389,3 +389,153 @@ The egress unit bench passes (14 passed), and so do the top-level tests
 `credit_eoe_egress_reset` and `credit_flush_never_good`. No test reads the
 data unit count in `EGRESS_STATUS`. A one-off read at the end of
 `four_streams` found 132 data units sent and 132 received.
+
+## Release 2.1 egress
+
+The egress now ends in a register stage that takes the framer's beat or a
+test pattern, and it holds the prefetch, the credit counter, the scheduler
+and the framer in reset from a flop while the pattern is sent. The pattern
+generator keeps a seven-bit window of the sequence per lane, and the entry
+logic adds the flush count, the owed markers and the scheduler's idle flag.
+The supervisor only gains the test bit as a drop cause.
+
+Both trees were run with `flow/ooc.sh lzd_tx 167 DIR SEED` on seeds 1 to 4.
+The tree before is commit b81899e with the release 2.1 ports in place and
+`pattern_active` tied low, so its egress logic is that of release 2.0.
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 177.27 | 166.03 (missed) |
+| 2 | 178.76 | 179.95 |
+| 3 | 182.25 | 179.69 |
+| 4 | 165.73 (missed) | 184.20 |
+
+| Cells | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,389 | 1,603 |
+| Flops | 1,501 | 1,773 |
+| CCU2C | 169 | 169 |
+| TRELLIS_COMB (placed, seed 1) | 1,837 | 2,051 |
+
+The 272 new flops are the 17 windows (119), the pattern beat and frame
+register (68), the output register (68), and 17 flops of synchronizers and
+entry logic. The 167 MHz goal is met on three of four seeds. No worst path
+of either tree passes through the new logic:
+
+| Run | Fmax (MHz) | Path | Delay (ns) | Routing (ns) |
+|---|---|---|---|---|
+| Before, seed 4 | 165.73 | `start_data` through the pick into the credit choice (6 levels) | 6.03 | 4.56 |
+| After, seed 1 | 166.03 | stream 2's prefetch through the carry chain of the word count into the start flag (4 levels, 4 carry cells) | 6.02 | 4.09 |
+| After, seed 2 | 179.95 | `pick` into a scheduler flop fed by `start_data` | 5.56 | 4.08 |
+| After, seed 3 | 179.69 | as seed 1, stream 0 | 5.57 | 3.58 |
+| After, seed 4 | 184.20 | `grant_count` into a scheduler flop fed by `start_data` | 5.43 | 3.52 |
+
+```
+clk-to-q  0.40  0.40 Source stream[2].prefetch.fifo_read_LUT4_C_2_Z_TRELLIS_FF_DI.Q
+routing   0.84  2.07 Net stream[2].prefetch.fifo_read_TRELLIS_FF_DI_Q_LUT4_D_Z_CCU2C_A0_A1 (66,50) -> (67,51)
+...
+setup     0.00  6.02 Source ..._CCU2C_CIN_COUT_LUT4_B_Z_TRELLIS_FF_DI.DI
+1.93 ns logic, 4.09 ns routing (after, seed 1)
+```
+
+Both misses lie in the scheduler's release 2.0 start logic, and the two
+trees trade them between seeds 1 and 4, so the spread is placement rather
+than the change. The end names of the paths come from nets that the mapper
+merged, so the table names the logic between them.
+
+`lzd_supervisor` was run with `flow/ooc.sh lzd_supervisor 133 DIR SEED` on
+seeds 1 and 2. It reaches 247.65 and 257.60 MHz after the change, against
+257.53 and 259.13 MHz before, with 63 LUT4 in both trees and 87 flops
+against 85.
+
+The egress unit bench passes (20 passed), and each of its ten new planted
+faults in `sim/unit/egress/mutants.sh` makes it fail. The top-level tests
+`smoke`, `register_identity`, `four_streams`, `credit_stall`,
+`review6_credit_line`, `egress_reset_midframe`, `resync_grants_in_flight`,
+`reset_egress_pll`, `frame_lane_late_four_streams`,
+`credit_eoe_egress_reset`, `credit_flush_never_good`,
+`drop_without_grants` and `engine_reset_marker` were run in normal mode on
+the testbench of commit b81899e with the changed RTL. All but `smoke` and
+`register_identity` pass, and those two fail only on the RELEASE value,
+0x421 in the new register file against 0x420 in that testbench. The full
+device was not placed and routed with this change.
+
+## Release 2.1 ingress and register port
+
+The eye report adds to `lzd_rx` a 128-bit working map and a 143-bit held
+report per lane and a 16-bit sweep count, all flops with clock enables and
+no reset. It adds to `lzd_regs` the eye report registers (`lzd_regs_eye`).
+Their `rx_clk` side selects one of 45 report words into a register every
+cycle, and their `mgmt_clk` side keeps the 45-word copy in distributed RAM.
+`lzd_rx` was run with `flow/ooc.sh lzd_rx 167 DIR SEED` on seeds 1 to 5 and
+`lzd_regs` with `flow/ooc.sh lzd_regs 67 DIR 1`. The tree before is the RTL
+of commit b81899e, which is that of release 2.0.
+
+Three ways of driving the new flops were placed and routed. The first
+shifted the working map on a flop copy of `tap_close`. The second shifts it
+on `sweep_move` and `choose`, which already follow `tap_close` by one cycle
+and reach every lane. The third, which is kept, adds a `keep` attribute to
+each lane's load strobe flop for the held report. Without it synthesis
+merges the ten copies into one flop that drives all 1,287 clock enables.
+
+| Seed | Before (MHz) | Copy of `tap_close` | Existing strobes | Strobe kept per lane (kept) |
+|---|---|---|---|---|
+| 1 | 185.25 | 191.90 | 184.33 | 193.99 |
+| 2 | 187.41 | 175.69 | 181.75 | 181.26 |
+| 3 | 188.36 | 176.43 | 190.91 | 191.98 |
+| 4 | 185.63 | 192.46 | 194.25 | 193.39 |
+| 5 | 185.43 | 182.35 | 192.38 | 171.23 |
+| Mean | 186.42 | 183.77 | 188.72 | 186.37 |
+
+Every worst path, before and after, has 6 LUT levels, some of them with a
+carry chain, and 3.4 to 4.2 ns of routing. All but one lie in the training
+controller, from a lane flag or a controller flop into the controller's
+state, count, fault or delay flops. The exception, the first variant on
+seed 1, is the deframer's error check into the stale-frame toggle. None
+passes through the map, the held report or the sweep count. The spread
+between seeds grows from 3.1 MHz before to 22.8 MHz in the kept tree. The
+kept tree reaches 193.99 MHz on seed 1, the seed of `make ooc`, against
+185.25 before, but seeds 2 and 5 stay below release 2.0's 185 MHz.
+
+```
+clk-to-q  0.40  0.40 Source train.lanes[0].lane_unit.mirror_held_TRELLIS_FF_DI_Q_...Q
+routing   1.07  1.47 Net ... (66,52) -> (64,49)
+...
+setup     0.00  5.84 Source locked_TRELLIS_FF_Q_DI_..._TRELLIS_FF_Q.CE
+1.93 ns logic, 3.91 ns routing (kept tree, seed 5)
+```
+
+| Cells (synthesis) | `lzd_rx` before | `lzd_rx` after | `lzd_regs` before | `lzd_regs` after | `lzd_regs_eye` alone |
+|---|---|---|---|---|---|
+| LUT4 | 1,598 | 1,591 | 2,087 | 3,503 | 1,287 |
+| Flops | 1,210 | 3,674 | 2,827 | 3,057 | 227 |
+| CCU2C | 195 | 203 | 189 | 231 | 41 |
+| TRELLIS_DPR16X4 | 9 | 9 | 0 | 24 | 24 |
+| DP16KD | 0 | 0 | 2 | 2 | 0 |
+| TRELLIS_COMB (placed, seed 1) | 2,240 | 2,253 | 2,591 | 4,271 | |
+
+The word select costs most of the new LUT4. It chooses among 1,440 bits
+with 4-input LUTs, because the flow maps without wide multiplexers.
+
+`lzd_regs` reaches 108.96 MHz on `mgmt_clk` and 100.62 MHz on `spi_sck`
+after the change, against 120.02 and 98.62 MHz before, so both keep more
+than a third over 50 and 25 MHz. The worst `mgmt_clk` path is the page
+buffer's block RAM into `answer_data` in both trees (8.33 ns before,
+9.18 ns after, of which 4.10 and 4.26 ns are the RAM output). The out-of-context run of `lzd_regs` times `rx_clk` at 67 MHz
+only, so `lzd_regs_eye` was also run alone with
+`flow/ooc.sh lzd_regs_eye 167 DIR 1`. Its `rx_clk` side reaches 190.62 MHz,
+on the path from the word index through the select into the word register
+(6 levels, 3.77 ns of routing), and its `mgmt_clk` side 161.76 MHz.
+
+The ingress unit bench passes in Verilator and in Icarus (38 passed each),
+the register unit benches pass (26, 4 and 13 passed), and the crossing check
+passes with the new rows. Each of the twelve new planted faults in
+`sim/unit/regs/mutants.sh` makes the register benches fail, and nine faults
+planted by hand in copies of the ingress RTL (map order, early load, count
+only before step 2, no hold, run start for first tap, sweep count reset,
+centre rule, a report that is not empty or not known at power-up) each make
+the ingress bench fail, the last in Icarus. The whole image, synthesized and packed with
+`make pack` from a working tree that also held the release 2.1 egress
+changes, has 50,495 LUT4, 37,949 flops, 309 TRELLIS_DPR16X4 and 162 DP16KD,
+and packs into 65,027 of 83,640 TRELLIS_COMB. The full device was not placed
+and routed with this change.
