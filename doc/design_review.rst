@@ -6,6 +6,8 @@ part in it. They worked concrete cases through it and reported only faults
 that they could show with a failing case. A second review of the plan added
 six cases (R2-1 to R2-6), and the review of the second release, given the
 requirements and the plan with its preset dictionary, added five (D1 to D5).
+The review of release 2.1, given the plan with its eye report and egress
+test patterns and the specification, added five more (L1 to L5).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A test named here is in the test
 plan (``doc/verification.rst``) or the run records in ``runs/``. A row whose
@@ -130,3 +132,28 @@ test does not exist yet says so.
      - low
      - The data port steps from the address that the open sets, its byte count is readable, and at the commit the engine reads the bytes back from the shadow and returns their CRC-32.
      - Testbench ``dict_load_crc`` (the returned CRC against the reference model's, and a short load whose count and CRC differ).
+   * - L1
+     - With the forwarded clock stopped, or with the test mode held like the retrain bit, ``link_flush`` never fell, so an egress that waited for the drop to end never sent the pattern. The mode also reached ``tx_clk`` about 40 ns before ``link_flush``, so an idle egress could switch before any trailer or end-of-epoch marker had been sent.
+     - high
+     - ``link_flush`` stays asserted for the whole test. The egress switches at a unit boundary once it has seen ``link_flush`` for 8 cycles and has sent every end-of-epoch marker that the drop asked for. The mode crosses as two independent level bits, so a change between the patterns never reads as normal.
+     - Testbenches ``egress_test_in_flight`` (four streams mid-block) and ``egress_test_no_clock`` (forwarded clock stopped).
+   * - L2
+     - With four grants held, a test mode and back sent a resync without clearing the grant count. The controller granted its four free buffers again, as the resync rule tells it to, and the egress held eight grants for four buffers.
+     - high
+     - Leaving a test mode takes the egress through its reset entry: grant count, data-unit count and credit edge history as at reset, a resync unit and the resync window.
+     - Testbench ``egress_test_grants_held`` (the controller model flags any data unit beyond its free buffers).
+   * - L3
+     - A per-word request for the eye map to the ``rx_clk`` side was never acknowledged while the forwarded clock was stopped, so the register port either stopped answering every transfer or returned zero as if the eye were closed.
+     - high
+     - The report is kept in the ``mgmt_clk`` domain, refreshed one word per snapshot pass and served at once, with its sweep count and an ``rx_clk`` running flag beside it.
+     - Testbench ``eye_report_no_clock`` (the map read with the forwarded clock stopped, then CONTROL written and SCRATCH read).
+   * - L4
+     - A link that never locks showed a valid map for a few microseconds of every 90 us sweep, while reading 36 words takes about 92 us, and a drop in mid-read could mix two sweeps under a valid bit read at both ends.
+     - medium
+     - Every report word carries its sweep count, the copy is complete only when 45 words in a row carry the same count, and a freeze bit stops the copy once it is complete.
+     - Testbenches ``eye_report_frozen`` (a frozen report read across a forced retrain, unchanged with its old sweep count) and ``eye_report_no_lock`` (a report read from a link that never locks).
+   * - L5
+     - The slowest Murphi runs took 98 to 205 s alone, and two passed the 300 s limit of a model run in the release 2.0 run under the load of the other parts.
+     - medium
+     - The models run alone as the first stage of ``make release``, and every run is cut to about 100 s alone. ``doc/protocol_models.rst`` says what each cut leaves out.
+     - The release 2.1 run (``runs/release-2.1.md``) and the run times in ``runs/models.md``.

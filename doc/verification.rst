@@ -58,6 +58,12 @@ To run one test, build once and call the model with its name::
    ``+pll_lock_ns=N``   PLL lock delay of the primitive model (5,000 ns)
    ``+trace_link``      print every change of the link supervisor's signals
    ``+trace_units``     print every egress unit as it is checked
+   ``+swap_lanes=A,B``  test-mode receiver: lanes *A* and *B* (0 to 16) swapped
+   ``+reverse_lane=K``  test-mode receiver: lane *K* with its bit order reversed
+   ``+pattern_dump=F``  test-mode receiver: the first PRBS-7 run's first 64
+                        beats and its lane results written to file *F*
+   ``+trace_markers``   print the engines' marker counts (trailers and
+                        end-of-epoch words written) as they change
    ===================  =========================================================
 
 ``sim/tb/run_tests.py`` runs a set from ``sim/tb/tests.list`` and every
@@ -121,7 +127,9 @@ Egress
 
 The receiver samples the sixteen data lanes and the frame lane on both
 edges of the forwarded clock. It aligns on eight consecutive idle beats and
-then splits the beats into units. Every header must pass its CRC-8, have
+then splits the beats into units. It aligns again after the forwarded clock
+has stopped for more than 20 ns, as in a board reset, because the clock can
+restart with one pulse short or missing. Every header must pass its CRC-8, have
 its reserved bits zero and have the payload length of its type. A frame-lane
 code other than T, H or P is an error outside a reset window. The receiver
 also measures how close any data edge comes to a forwarded-clock edge, and
@@ -134,6 +142,31 @@ time. A data unit that arrives with no granted buffer is an overflow and an
 error. On a resync unit the model stops toggling at once, waits 40 us and
 then grants every buffer that holds no data. The grant count in every
 header may never run ahead of the grants sent since that wait ended.
+
+While a test mode is selected, the receiver also looks for the patterns at
+its aligned beat phase. A beat that matches the clock pattern or one PRBS-7
+beat in at least 12 of its 17 lane nibbles is a pattern beat. It is kept
+from the unit decoder, and the first one ends any open unit. The clock
+pattern is taken as started only on its own frame nibble (0xA), which no
+unit beat has, because payload can look like its data lanes. Each lane's bit
+errors are counted against the pattern that the run started with, and
+PRBS-7 must start at beat 0. A run ends at the first beat that neither
+continues it nor starts the other pattern, and that beat goes to the unit
+decoder. A run that ends while a mode is still selected fails the test,
+unless the test resets the egress. After the mode is cleared, beats of
+either pattern are still taken until the first other beat, because the
+egress can send a beat of the clock pattern when the PRBS bit falls before
+the test bit. The plusargs ``+swap_lanes`` and ``+reverse_lane`` apply only
+to the beats that this receiver takes.
+
+At the end of a PRBS-7 run the receiver names every faulty lane from the
+run's first 64 beats in the same way as ``lzdmodel.prbs`` of the reference
+model. Lane 0's position is the one that most lanes with an exact phase
+agree on. Each lane is then good, has the phase of another lane (a swapped
+lane), matches the sequence once the four bits of each beat are reversed,
+or has bit errors. ``python3 -m lzdmodel.prbs F`` classifies a capture
+written with ``+pattern_dump=F`` again and fails if any lane's result
+differs from the testbench's.
 
 Checks
 ~~~~~~
@@ -344,11 +377,18 @@ the design review document.
                                 read in the first cycle after, SCRATCH back to 0
    ``mgmt_reset_sweep``         a 60 ns board reset in each ``mgmt_clk`` cycle of a  review row 5,
                                 read and of a write, one run per cycle, then a core  requirement: no
-                                PLL unlock in every fourth cycle, with the link      transfer in reset
-                                down and the egress PLL unlocked. Every read
-                                returns RELEASE or is flagged, every write is
-                                applied or reported by WRITE_DROPPED or
-                                RESET_SEEN, and every reset is reported
+                                PLL unlock in each cycle, with the link down and     transfer in reset
+                                the egress PLL unlocked. Every read returns the
+                                RELEASE value read before the sweep or is flagged,
+                                every write is applied or reported by
+                                WRITE_DROPPED or RESET_SEEN, and every reset is
+                                reported
+   ``egress_status_counts``     EGRESS_STATUS read 3 us after the egress goes        EGRESS_STATUS
+                                quiet: the data units and grants equal the
+                                controller's counts since its last resync unit,
+                                after the first resync, after traffic, after an
+                                egress reset with the egress quiet and after one
+                                in mid-traffic
    ``soft_reset``               a stream soft reset ends the open block with ABORT,  stream soft reset
                                 the other streams carry on
    ``parity_inject``            a block that reads the history ends PARITY with      PARITY
@@ -406,6 +446,85 @@ reset test checks.
                                  the next short block GOOD
    ============================  ========================================================  ===============
 
+.. table:: Short set, eye report
+
+   =======================  =======================================================  ===============
+   Test                     Checks                                                   Covers
+   =======================  =======================================================  ===============
+   ``eye_report_basic``     lanes about 175 ps apart, the report read after lock     eye report
+                            by the procedure of the interface document. Every
+                            lane's map matches the channel with each edge within
+                            one tap, the lane word gives the map's longest run, and
+                            ``LANE_n`` holds its centre. A retrain advances the
+                            sweep count and the new map matches as well
+   ``eye_report_no_lock``   lane 2 captured in reverse bit order, so the link never  review row L4
+                            locks. Freeze set while the refresh of a new sweep is
+                            under way lets it finish and then holds it, with a run
+                            on every lane and a map that matches the channel. A
+                            later sweep is read the same way, and training fault 3
+                            is shown
+   ``eye_report_frozen``    a frozen report keeps every word and its sweep count     review row L4,
+                            across a retrain with every lane moved by 300 ps, while  management
+                            the receiver's held report takes the new sweep.          reset, first
+                            Clearing freeze brings in the new map. A core PLL        cycle
+                            unlock with freeze set clears freeze, an EYE_STATUS
+                            read in the first ``mgmt_clk`` cycle after it is
+                            answered, and the report reads 0 until a sweep that
+                            ended after the reset is copied in full
+   ``eye_report_no_clock``  forwarded clock stopped. EYE_STATUS bit 2 reads 0, the   review row L3
+                            report reads as before, CONTROL and SCRATCH are written
+                            and read back, and every transfer is answered with
+                            READY. A new sweep is copied once the clock returns.
+                            With the ingress held in reset by CONTROL bit 0, bit 2
+                            reads 0 again and the report keeps every word
+   =======================  =======================================================  ===============
+
+The eye tests predict each lane's map from the channel model. A tap is bad
+when the lane's delayed data edge falls within 60 ps of an edge of the
+forwarded clock, where the IDDRX2F model draws the sample at random, so
+about 5 taps in every 80 are bad. The forwarded clock's offset and wander
+move a data edge against its sampling edge by less than 1 ps over the whole
+delay line, so the prediction ignores them and the tests keep the drifting
+clock. A reported tap may differ from the prediction only where the edge
+lies within 2 ps of the random window's boundary, because event times are
+rounded to 1 ps. Such a tap always borders an edge of the map, so every
+edge is within one tap, and a map shifted by one tap fails.
+
+.. table:: Short set, egress test patterns
+
+   ===========================  ========================================================  ===============
+   Test                         Checks                                                    Covers
+   ===========================  ========================================================  ===============
+   ``egress_clock_pattern``     clock pattern, PRBS-7 and the clock pattern again, 10 us  egress test
+                                each, with no error on any of the 17 lanes and no normal  modes
+                                beat between two patterns. Every stream's end-of-epoch
+                                marker before the first pattern beat, EGRESS_MODE with
+                                bit 8 set, a resync unit first after the test, and
+                                blocks GOOD in a new epoch
+   ``egress_prbs``              the same from PRBS-7. It fails with ``+swap_lanes=3,4``   egress test
+                                and with ``+reverse_lane=5``                              modes
+   ``egress_test_in_flight``    clock pattern selected with every stream mid-block.       review row L1
+                                Every open block ends LINK and every stream's marker
+                                arrives before the first pattern beat. After the test
+                                every resent block ends GOOD in the new epoch
+   ``egress_test_no_clock``     forwarded clock stopped and the link down, then PRBS-7    review row L1
+                                and the clock pattern start with no further marker, and
+                                EGRESS_MODE reads bit 8 set
+   ``egress_test_grants_held``  four grants held across a PRBS-7 test. The controller     review row L2
+                                grants its four buffers again after the resync, twelve
+                                data units pass through them with drains of 20 to 25 us,
+                                and EGRESS_STATUS counts only the grants since the
+                                resync
+   ``egress_test_resets``       during PRBS-7, each alone: a ``tx_clk`` reset (resync     domain reset,
+                                unit, markers, then PRBS-7 from beat 0), a ``dec_clk``    first cycle
+                                and an ``rx_clk`` reset (the pattern goes on), then a
+                                change to the clock pattern and a management reset (the
+                                test ends, a resync unit, then the markers of the
+                                ``dec_clk`` reset). An EGRESS_MODE read in the first
+                                cycle after each reset, a grant after the ``tx_clk``
+                                reset and a frame after the ``rx_clk`` reset
+   ===========================  ========================================================  ===============
+
 .. table:: Short set, preset dictionary
 
    ===========================  =======================================================  ================
@@ -413,10 +532,11 @@ reset test checks.
    ===========================  =======================================================  ================
    ``dict_basic``,              a 4 KB dictionary on streams 0 and 1, and on streams 2   preset
    ``dict_basic_upper``         and 3, each loaded while the previous stream decodes,    dictionary
-                                RELEASE 0x00000420, every block as its vector says,
-                                DICT_STATUS at the end. The two tests together cover
-                                every stream and run side by side, because four
-                                loads take 5.2 ms of SPI time
+                                RELEASE of a 2.x image with four engines, every
+                                block as its vector says, DICT_STATUS at the end.
+                                The two tests together cover every stream and run
+                                side by side, because four loads take 5.2 ms of
+                                SPI time
    ``dict_lengths``             *D* of 1, 8, 4,092 and 4,096 on streams 0 to 3, and a    review row D2
                                 first match at every offset from 1 to 63 for each
    ``dict_after_long_block``    a block of 61,448 bytes clears the history flag and the  review row D1
@@ -425,9 +545,14 @@ reset test checks.
                                 loads the bypass
    ``dict_header_errors``       no valid dictionary, a wrong identifier and byte 3       HEADER
                                 without the flag end HEADER with no shadow read
-   ``dict_reload_in_flight``    a reload while blocks of the old dictionary decode.      reload
-                                Each old block ends GOOD or HEADER and at least one of
-                                each is seen, then the new blocks end GOOD
+   ``dict_reload_in_flight``    a reload while one block of the old dictionary decodes   reload
+                                and six wait. The second old block is held open by
+                                holding back its frames after the first, and the open
+                                is written once the engine has started it. The test
+                                fails unless a probe sees a dictionary block open and
+                                a later one not yet started when the open reaches the
+                                engine. Every block started before then ends GOOD,
+                                every later one HEADER, then the new blocks end GOOD
    ``dict_decode_reset``        an open during a decode reset stays pending, and a       review row D3,
                                 commit and data writes are refused until it is served.   first cycle
                                 The reset released in the first and second
@@ -440,10 +565,18 @@ reset test checks.
                                 ``mgmt_clk`` cycle after each reset
    ``dict_soft_reset``          a stream soft reset during a copy ends the block ABORT,  stream soft
                                 keeps the dictionary, and the retried block copies       reset
-                                again
-   ``dict_parity``              one word written with parity inject near the end,        review row D4
-                                every tail block ends PARITY by the copy and by the
-                                bypass load, and DICT_STATUS bit 1 until the next open
+                                again. The write to CONTROL starts at the first shadow
+                                word, and the test fails unless a probe sees the copy
+                                running when the soft reset reaches the engine
+   ``dict_parity``              one word written with parity inject near the end. The    review row D4,
+                                commit's read-back finds it, so DICT_STATUS bit 1 is     shadow parity
+                                set before any block, and every tail block ends PARITY
+                                by the copy and by the bypass load. Then a clean
+                                commit with one parity bit of the shadow inverted by
+                                the testbench afterwards: bit 1 stays clear until the
+                                next block's copy finds the byte and the block ends
+                                PARITY. Probes count the read-back and copy failures
+                                and tell the two checks apart
    ``dict_load_crc``            refused opens and commit, the commit CRC against the     review row D5
                                 testbench's CRC-32, a word past *D* refused, and a
                                 short load whose count and CRC match the testbench's
@@ -667,6 +800,9 @@ egress beats.
    ``reversed_lane``             ``ingress_lane[2].capture.reverse_order``,
                                  which the netlist keeps only under an
                                  escaped instance name
+   ``dict_reload_in_flight``,    ``engine.dict`` and ``engine.front.sequencer``
+   ``dict_soft_reset``,          of ``core.g_stream[*]``, and ``dict_parity``
+   ``dict_parity``               writes the shadow memory of engine 3
    ============================  ===============================================
 
 The reset tests are left out whole, so their probes of nets that the netlist

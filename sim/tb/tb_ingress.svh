@@ -335,6 +335,15 @@ function automatic void sort_lanes();
       end
 endfunction
 
+// give each lane its own offset, 0 to 1999 ps
+function automatic void set_lane_offsets(input real offsets[9]);
+  lane_offset = offsets;
+  sort_lanes();
+  $display("[%0t] setup: lane offsets %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f ps",
+           $time, lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3], lane_offset[4],
+           lane_offset[5], lane_offset[6], lane_offset[7], lane_offset[8]);
+endfunction
+
 function automatic real offset_of_event(input int index);
   return (index == 9) ? clock_offset : lane_offset[index];
 endfunction

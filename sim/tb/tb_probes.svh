@@ -348,3 +348,98 @@ wire [15:0] probe_register_address = dut.core.registers.request_address;
 wire        probe_register_write = 1'b0;
 wire [15:0] probe_register_address = 16'h0;
 `endif
+
+// sweep count of the receiver's held eye report
+`ifndef NO_INCLUDES
+wire [15:0] probe_eye_sweeps = dut.core.eye_sweeps;
+wire        probe_eye_reachable = 1'b1;
+`else
+wire [15:0] probe_eye_sweeps = 16'h0;
+wire        probe_eye_reachable = 1'b0;
+`endif
+
+// dictionary requests, soft resets and shadow parity checks at each engine
+// A header counts when the sequencer starts a dictionary block, whether it
+// passes its checks or not. The open arrives when its toggle has crossed,
+// before the engine serves it.
+int dict_headers[STREAMS];
+int open_arrivals[STREAMS];
+int open_headers[STREAMS];
+bit open_met_block[STREAMS];
+bit dict_block_open[STREAMS];
+int soft_arrivals[STREAMS];
+bit soft_met_copy[STREAMS];
+int soft_copy_words[STREAMS];
+int commits_served[STREAMS];
+int readback_failures[STREAMS];
+int copy_parity_failures[STREAMS];
+
+`ifndef NO_INCLUDES
+for (genvar stream = 0; stream < STREAMS; stream++) begin : dict_probe
+  wire open_pending = dut.core.g_stream[stream].engine.dict.open_pending;
+  wire commit_done = dut.core.g_stream[stream].engine.dict.dict_flag_clear;
+  wire readback_bad = dut.core.g_stream[stream].engine.dict.readback_parity_bad;
+  wire copy_bad = dut.core.g_stream[stream].engine.shadow_parity_error;
+  wire soft_reset = dut.core.g_stream[stream].engine.soft_reset;
+  wire start = dut.core.g_stream[stream].engine.front.sequencer.do_start;
+  wire start_dict = dut.core.g_stream[stream].engine.front.sequencer.start_dict;
+  wire start_copy = dut.core.g_stream[stream].engine.front.sequencer.shadow_start;
+  wire block_open = dut.core.g_stream[stream].engine.front.sequencer.open;
+  wire copying = dut.core.g_stream[stream].engine.front.sequencer.shadow_active;
+  bit  open_before = 0;
+  bit  soft_before = 0;
+  bit  dict_block = 0;
+
+  always @(posedge dut.dec_clk) begin
+    // note what the engine holds as a request or reset arrives
+    if (open_pending && !open_before) begin
+      open_arrivals[stream]++;
+      open_headers[stream] = dict_headers[stream];
+      open_met_block[stream] = block_open && dict_block;
+      $display("[%0t] probe: open reaches engine %0d after %0d dictionary headers, dictionary block open %0d",
+               $time, stream, dict_headers[stream], open_met_block[stream]);
+    end
+    open_before = open_pending;
+    if (soft_reset && !soft_before && !probe_dec_reset) begin
+      soft_arrivals[stream]++;
+      soft_met_copy[stream] = copying;
+      soft_copy_words[stream] = shadow_running[stream] ? shadow_run[stream] : 0;
+      $display("[%0t] probe: soft reset reaches engine %0d, copy running %0d after %0d shadow words",
+               $time, stream, copying, soft_copy_words[stream]);
+    end
+    soft_before = soft_reset;
+
+    // count headers and parity results
+    if (!probe_dec_reset) begin
+      if (start && start_dict)
+        dict_headers[stream]++;
+      if (start)
+        dict_block = start_copy;
+      if (commit_done) begin
+        commits_served[stream]++;
+        if (readback_bad)
+          readback_failures[stream]++;
+      end
+      if (copy_bad)
+        copy_parity_failures[stream]++;
+    end
+    dict_block_open[stream] = block_open && dict_block;
+  end
+end
+`endif
+
+// engine marker counts with +trace_markers
+// A count steps for every trailer and end-of-epoch word that an engine
+// writes to its output FIFO.
+`ifndef NO_INCLUDES
+wire [3:0][15:0] probe_marker_gray = dut.core.marker_count_gray;
+
+initial if ($test$plusargs("trace_markers")) begin : marker_trace
+  forever begin
+    @(probe_marker_gray);
+    $display("[%0t] trace: marker counts %0d %0d %0d %0d", $time,
+             lzd_pkg::gray_to_binary(probe_marker_gray[0]), lzd_pkg::gray_to_binary(probe_marker_gray[1]),
+             lzd_pkg::gray_to_binary(probe_marker_gray[2]), lzd_pkg::gray_to_binary(probe_marker_gray[3]));
+  end
+end
+`endif

@@ -67,7 +67,7 @@ endtask
 // one block of a few small cases on every stream
 task automatic test_smoke();
   start_link();
-  expect_register(REG_RELEASE, 32'hFFFF, 32'h0420, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF, 32'h0421, "RELEASE");
   check_link_status(0);
   queue_cases("basic/literals_3_", 0, 1);
   queue_cases("basic/match_18", 1, 2);
@@ -87,7 +87,7 @@ task automatic test_register_identity();
   $display("[%0t] registers: IMAGE_ID %h", $time, identity);
   if (identity == 0 || identity == 32'hFFFF_FFFF)
     report_error($sformatf("IMAGE_ID reads %h", identity));
-  expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0420, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0421, "RELEASE");
   expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
   write_register(REG_SCRATCH, 32'hA5C3_0F96);
   expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'hA5C3_0F96, "SCRATCH");
@@ -520,7 +520,7 @@ task automatic first_cycle_spi();
   spi_read(REG_RELEASE, status, data);
   $display("[%0t] scenario: read in the first mgmt_clk cycle after reset, status %h data %h",
            $time, status, data);
-  if (status[7] && data != 32'h0420)
+  if (status[7] && data != 32'h0421)
     report_error($sformatf("first read after reset: READY with data %h", data));
 endtask
 
@@ -786,13 +786,15 @@ endtask
 `include "tb_tests_rate.svh"
 `include "tb_tests_dict.svh"
 `include "tb_tests_frame.svh"
+`include "tb_tests_eye.svh"
+`include "tb_tests_pattern.svh"
 
 // run each area's tests in a process of its own
 // Every task is inlined into the process that calls it, so one process for
 // all tests became one C++ function of about 400,000 lines that took eight
 // minutes to compile. One process per area gives functions that compile
 // side by side.
-localparam int AREAS = 8;
+localparam int AREAS = 10;
 
 string area_test;
 bit    area_go[AREAS];
@@ -845,6 +847,18 @@ initial begin : frame_area
   wait (area_go[7]);
   run_frame_tests(area_test, area_found[7]);
   area_done[7] = 1;
+end
+
+initial begin : eye_area
+  wait (area_go[8]);
+  run_eye_tests(area_test, area_found[8]);
+  area_done[8] = 1;
+end
+
+initial begin : pattern_area
+  wait (area_go[9]);
+  run_pattern_tests(area_test, area_found[9]);
+  area_done[9] = 1;
 end
 
 task automatic run_scenario(input string name);

@@ -231,7 +231,7 @@ task automatic test_dict_basic(input int first_stream, input int last_stream);
   Dictionary dictionary;
   int        count;
   start_link();
-  expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0420, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF_FFF0, 32'h0000_0420, "RELEASE of a 2.x image with four engines");
   for (int stream = first_stream; stream <= last_stream; stream++) begin
     install_dictionary(stream, $sformatf("basic_s%0d", stream));
     queue_dict_cases($sformatf("dict_basic/s%0d_", stream), stream, count);
@@ -322,12 +322,36 @@ task automatic test_dict_header_errors();
   check_dict_status(1, 0, -1, -1, -1, 0);
 endtask
 
-// reload while blocks of the old dictionary decode
+// stop a stream's frames once the block's first frame has gone out
+// A frame of 256 bytes takes 64 beats, so checking every rx_clk cycle
+// always catches the block before its second frame starts.
+task automatic hold_after_first_frame(input Block block, input int limit_us);
+  realtime start;
+  start = $realtime;
+  while (block.offset == 0 && $realtime - start < limit_us * 1_000_000.0)
+    @(posedge probe_rx_clk);
+  stream_hold[block.stream] = 1;
+  if (block.offset == 0)
+    report_error($sformatf("%s never started within %0d us", block.source.name, limit_us));
+  else if (block.offset >= block.data.size())
+    report_error($sformatf("%s went out whole in its first frame, so it cannot be held open",
+                           block.source.name));
+  $display("[%0t] scenario: stream %0d held after %0d of %0d bytes of %s", $time, block.stream,
+           block.offset, block.data.size(), block.source.name);
+endtask
+
+// reload while a block of the old dictionary decodes and more are queued
+// The second old block is held open in the engine by holding back its
+// remaining frames, and the later ones wait in the controller, so the open
+// reaches the engine inside the window on every seed.
 task automatic test_dict_reload_in_flight();
   VectorCase found[$];
   Block      blocks[$];
   Dictionary reload;
   logic [31:0] crc;
+  int        headers_before;
+  int        arrivals;
+  int        accepted;
   int        good;
   int        header;
   int        count;
@@ -339,22 +363,44 @@ task automatic test_dict_reload_in_flight();
     report_error("no dictionary named reload_b");
     return;
   end
+  write_register(dict_register(0, DICT_LENGTH), 32'(reload.length));
 
   // queue old blocks, each GOOD or HEADER
   select_cases("dict_reload/a_", found);
-  if (found.size() == 0)
-    report_error("no vector case starts with dict_reload/a_");
+  if (found.size() < 3) begin
+    report_error($sformatf("%0d vector cases start with dict_reload/a_, at least 3 needed",
+                           found.size()));
+    return;
+  end
+  headers_before = dict_headers[0];
   foreach (found[index]) begin
     blocks.push_back(queue_dict_block(found[index], 0));
     alternative_status_of[blocks[index].serial] = ST_HEADER_ERROR;
   end
   $display("[%0t] dict: %0d blocks of reload_a queued", $time, blocks.size());
-  if (blocks.size() != 0)
-    wait_block_end(blocks[0], 200);
 
-  // reload with reload_b
-  $display("[%0t] scenario: reload with reload_b while reload_a blocks decode", $time);
-  dict_open(0, reload.length);
+  // hold the second block open in the engine
+  hold_after_first_frame(blocks[1], 200);
+  `WAIT_FOR(dict_headers[0] - headers_before == 2 && dict_block_open[0], 200,
+            "the engine to start the second reload_a block")
+
+  // send the open and see where it lands
+  $display("[%0t] scenario: reload with reload_b while %s decodes and %0d reload_a blocks wait",
+           $time, blocks[1].source.name, blocks.size() - 2);
+  arrivals = open_arrivals[0];
+  write_dict_control(0, 32'h1);
+  `WAIT_FOR(open_arrivals[0] != arrivals, 20, "the open to reach engine 0")
+  accepted = open_headers[0] - headers_before;
+  $display("[%0t] dict: the open reached the engine after %0d reload_a headers, a dictionary block open %0d, %0d blocks queued",
+           $time, accepted, open_met_block[0], blocks.size() - accepted);
+  if (open_arrivals[0] - arrivals != 1 || !open_met_block[0] || accepted < 1 ||
+      accepted >= blocks.size())
+    report_error($sformatf("window missed: the open reached the engine after %0d of %0d headers with a dictionary block open %0d",
+                           accepted, blocks.size(), open_met_block[0]));
+  stream_hold[0] = 0;
+
+  // load and commit reload_b
+  dict_wait_open(0, DICT_OPEN_US);
   check_dict_status(0, 0, -1, reload.length, -1, 0);
   stream_dictionary[0] = "";
   dict_load(0, reload);
@@ -365,15 +411,24 @@ task automatic test_dict_reload_in_flight();
   predicted_flag[0] = 0;
   check_dict_status(0, 1, reload.identifier, reload.length, -1, 0);
 
-  // count the old blocks' outcomes
+  // check each old block against the header count at the open
   wait_idle(400);
   good = 0;
   header = 0;
-  foreach (blocks[index])
-    if (result_of_serial.exists(blocks[index].serial) && result_of_serial[blocks[index].serial] == ST_GOOD)
+  foreach (blocks[index]) begin
+    int expected;
+    int status;
+    expected = index < accepted ? ST_GOOD : ST_HEADER_ERROR;
+    status = result_of_serial.exists(blocks[index].serial) ? result_of_serial[blocks[index].serial] : -1;
+    if (status == ST_GOOD)
       good++;
-    else if (result_of_serial.exists(blocks[index].serial) && result_of_serial[blocks[index].serial] == ST_HEADER_ERROR)
+    else if (status == ST_HEADER_ERROR)
       header++;
+    if (status != expected)
+      report_error($sformatf("%s ended %s, accepted %s the open, so %s expected",
+                             blocks[index].source.name, status < 0 ? "never" : status_text(status),
+                             index < accepted ? "before" : "after", status_text(expected)));
+  end
   $display("[%0t] dict: reload_a blocks %0d GOOD, %0d HEADER of %0d", $time, good, header,
            blocks.size());
   if (good == 0 || header == 0)
@@ -575,10 +630,13 @@ task automatic test_dict_mgmt_reset();
 endtask
 
 // stream soft reset during a copy
+// The write to CONTROL starts at the copy's first shadow word and reaches the
+// engine about 2.3 us later, after about 200 of the 512 words of the copy.
 task automatic test_dict_soft_reset();
   Block block;
   Block retried;
   int   count;
+  int   arrivals;
   start_link();
   install_dictionary(2, "reset_dict");
   block = queue_dict_block(need_case("dict_resets/r_0"), 2);
@@ -586,8 +644,15 @@ task automatic test_dict_soft_reset();
 
   // soft reset stream 2 through CONTROL bit 6
   soft_count[2]++;
+  arrivals = soft_arrivals[2];
   $display("[%0t] scenario: soft reset of stream 2 after %0d shadow words", $time, shadow_run[2]);
   set_control(32'h40);
+  `WAIT_FOR(soft_arrivals[2] != arrivals, 10, "the soft reset to reach engine 2")
+  $display("[%0t] dict: the soft reset reached engine 2 with the copy running %0d, %0d of 512 shadow words taken",
+           $time, soft_met_copy[2], soft_copy_words[2]);
+  if (soft_arrivals[2] - arrivals != 1 || !soft_met_copy[2] || soft_copy_words[2] >= 512)
+    report_error($sformatf("window missed: the soft reset reached engine 2 with the copy running %0d after %0d shadow words",
+                           soft_met_copy[2], soft_copy_words[2]));
   #1_000_000;
   set_control(32'h0);
   wait_block_end(block, 200);
@@ -604,13 +669,58 @@ task automatic test_dict_soft_reset();
   check_dict_status(2, 1, 8'h51, 4096, 1, 0);
 endtask
 
-// a shadow word with inverted parity near the dictionary's end
+// flip one stored parity bit of the shadow, behind the register port's back
+// Row r holds bytes 0 to 3 of history address 8r in its low half and bytes 4
+// to 7 in its high half, with their parity bits in bits 35:32.
+`ifndef NO_INCLUDES
+task automatic flip_shadow_parity(input int stream, input int address);
+  int row;
+  int lane;
+  row = address / 8;
+  lane = address % 8;
+  case ({stream[1:0], lane >= 4})
+    3'b000: dut.core.g_stream[0].engine.dict.low_memory[row][32 + lane] = !dut.core.g_stream[0].engine.dict.low_memory[row][32 + lane];
+    3'b001: dut.core.g_stream[0].engine.dict.high_memory[row][28 + lane] = !dut.core.g_stream[0].engine.dict.high_memory[row][28 + lane];
+    3'b010: dut.core.g_stream[1].engine.dict.low_memory[row][32 + lane] = !dut.core.g_stream[1].engine.dict.low_memory[row][32 + lane];
+    3'b011: dut.core.g_stream[1].engine.dict.high_memory[row][28 + lane] = !dut.core.g_stream[1].engine.dict.high_memory[row][28 + lane];
+    3'b100: dut.core.g_stream[2].engine.dict.low_memory[row][32 + lane] = !dut.core.g_stream[2].engine.dict.low_memory[row][32 + lane];
+    3'b101: dut.core.g_stream[2].engine.dict.high_memory[row][28 + lane] = !dut.core.g_stream[2].engine.dict.high_memory[row][28 + lane];
+    3'b110: dut.core.g_stream[3].engine.dict.low_memory[row][32 + lane] = !dut.core.g_stream[3].engine.dict.low_memory[row][32 + lane];
+    default: dut.core.g_stream[3].engine.dict.high_memory[row][28 + lane] = !dut.core.g_stream[3].engine.dict.high_memory[row][28 + lane];
+  endcase
+  $display("[%0t] scenario: parity bit of shadow byte %0d on stream %0d inverted", $time, address,
+           stream);
+endtask
+`else
+task automatic flip_shadow_parity(input int stream, input int address);
+  report_error("the netlist keeps no shadow memory to write");
+endtask
+`endif
+
+// one commit served since the marks, no copy failure, and the read-back as expected
+task automatic check_commit_parity(input int stream, input int commits, input int readback,
+                                   input int copy_failures, input int expected_readback);
+  $display("[%0t] dict: stream %0d: %0d commits served, %0d read-back failures, %0d shadow words failing in copies",
+           $time, stream, commits_served[stream] - commits, readback_failures[stream] - readback,
+           copy_parity_failures[stream] - copy_failures);
+  if (commits_served[stream] - commits != 1 || readback_failures[stream] - readback != expected_readback ||
+      copy_parity_failures[stream] != copy_failures)
+    report_error($sformatf("stream %0d: %0d commits, %0d read-back failures and %0d copy failures, expected 1, %0d and 0",
+                           stream, commits_served[stream] - commits,
+                           readback_failures[stream] - readback,
+                           copy_parity_failures[stream] - copy_failures, expected_readback));
+endtask
+
+// a parity failure found by the commit, then one found only by a copy
 task automatic test_dict_parity();
   Dictionary   reset_dictionary;
   VectorCase   found[$];
   Block        block;
   logic [31:0] crc;
   int          count;
+  int          commits;
+  int          readback;
+  int          copy_failures;
   start_link();
   retry_failed = 0;
   reset_dictionary = find_dictionary("reset_dict");
@@ -620,6 +730,9 @@ task automatic test_dict_parity();
   end
 
   // word 1,021 holds bytes 4,084 to 4,087, which the tail blocks read
+  commits = commits_served[3];
+  readback = readback_failures[3];
+  copy_failures = copy_parity_failures[3];
   dict_open(3, reset_dictionary.length);
   dict_load(3, reset_dictionary, -1, 1021);
   dict_commit(3, reset_dictionary.identifier, crc);
@@ -628,6 +741,7 @@ task automatic test_dict_parity();
                            dict_crc(reset_dictionary)));
   stream_dictionary[3] = "reset_dict";
   check_dict_status(3, 1, reset_dictionary.identifier, reset_dictionary.length, -1, 1);
+  check_commit_parity(3, commits, readback, copy_failures, 1);
 
   // decode the tail blocks, by copy then bypass
   select_cases("dict_resets/tail_", found);
@@ -636,11 +750,15 @@ task automatic test_dict_parity();
   foreach (found[index])
     block = queue_failing_block(found[index], 3, ST_PARITY);
   wait_idle(300);
-  $display("[%0t] dict: %0d PARITY trailers, shadow runs%s", $time, trailers_by_status[ST_PARITY],
-           runs_text(shadow_runs[3]));
+  $display("[%0t] dict: %0d PARITY trailers, shadow runs%s, %0d shadow words failing in copies",
+           $time, trailers_by_status[ST_PARITY], runs_text(shadow_runs[3]),
+           copy_parity_failures[3] - copy_failures);
   if (trailers_by_status[ST_PARITY] != found.size())
     report_error($sformatf("%0d PARITY trailers for %0d tail blocks", trailers_by_status[ST_PARITY],
                            found.size()));
+  if (copy_parity_failures[3] - copy_failures < found.size())
+    report_error($sformatf("the copies found %0d parity failures for %0d tail blocks",
+                           copy_parity_failures[3] - copy_failures, found.size()));
   check_dict_status(3, 1, reset_dictionary.identifier, reset_dictionary.length, -1, 1);
 
   // clear the failure with a new open
@@ -648,6 +766,29 @@ task automatic test_dict_parity();
   queue_dict_cases("dict_resets/s_", 3, count);
   wait_idle(300);
   check_dict_status(3, 1, 8'h52, 100, 1, 0);
+
+  // commit short_dict again, then spoil byte 4,000, which a copy reads and a bypass load does not
+  commits = commits_served[3];
+  readback = readback_failures[3];
+  copy_failures = copy_parity_failures[3];
+  install_dictionary(3, "short_dict");
+  flip_shadow_parity(3, 4000);
+  check_dict_status(3, 1, 8'h52, 100, 0, 0);
+  check_commit_parity(3, commits, readback, copy_failures, 0);
+
+  // only the copy of the next block can find it
+  count = trailers_by_status[ST_PARITY];
+  block = queue_failing_block(need_case("dict_resets/s_0"), 3, ST_PARITY);
+  wait_idle(300);
+  $display("[%0t] dict: %0d PARITY trailer after the clean commit, %0d shadow words failing in the copy, %0d read-back failures",
+           $time, trailers_by_status[ST_PARITY] - count, copy_parity_failures[3] - copy_failures,
+           readback_failures[3] - readback);
+  if (trailers_by_status[ST_PARITY] - count != 1)
+    report_error("the block that copied the spoiled byte did not end PARITY");
+  if (copy_parity_failures[3] - copy_failures != 1 || readback_failures[3] != readback)
+    report_error($sformatf("the copy found %0d parity failures and the read-back %0d, expected one and none",
+                           copy_parity_failures[3] - copy_failures, readback_failures[3] - readback));
+  check_dict_status(3, 1, 8'h52, 100, -1, 1);
 endtask
 
 // the commit returns the CRC of what the shadow holds

@@ -36,6 +36,7 @@ module tb_xcheck;
   integer errors;
   integer samples;
   integer run_us;
+  time    check_start;
   reg     checking;
   reg     inject;
 
@@ -72,12 +73,18 @@ module tb_xcheck;
     end
   end
 
-  // one SPI read of the release register, mode 0
-  task spi_read_release;
+  // one SPI transfer, mode 0, read data in spi_answer
+  reg [31:0] spi_answer;
+
+  task spi_transfer;
+    input [7:0]  command;
+    input [15:0] address;
+    input [31:0] data;
     reg [63:0] bits;
     integer index;
     begin
-      bits = {8'h03, 16'h0001, 40'h0};
+      bits = {command, address, (command == 8'h02) ? {data, 8'h00} : 40'h0};
+      spi_answer = 32'h0;
       spi_mosi = bits[63];
       spi_cs_n = 1'b0;
       #20000;
@@ -87,6 +94,8 @@ module tb_xcheck;
           errors = errors + 1;
           $display("ERROR %0t ps: spi_miso unknown during a transfer", $time);
         end
+        if (command == 8'h03 && index >= 32)
+          spi_answer = {spi_answer[30:0], spi_miso};
         #20000;
         spi_sck = 1'b0;
         if (index < 63)
@@ -165,6 +174,7 @@ module tb_xcheck;
     #10_000_000;
     $display("xcheck: PLLs locked and every reset over at %0t ps, checking outputs", $time);
     checking = 1'b1;
+    check_start = $time;
 
     // with +inject_x, one unknown beat must be caught
     if (inject) begin
@@ -174,9 +184,32 @@ module tb_xcheck;
       release dut.\ingress_lane[3].delay .MOVE;
     end
     #15_000_000;
-    spi_read_release;
+    spi_transfer(8'h03, 16'h0001, 32'h0);
     $display("xcheck: SPI read done at %0t ps", $time);
-    #((run_us - 30) * 1_000_000);
+
+    // enter PRBS-7, change to the clock pattern, and leave the test mode
+    if (!inject) begin
+      spi_transfer(8'h02, 16'h0009, 32'h3);
+      #10_000_000;
+      spi_transfer(8'h03, 16'h0009, 32'h0);
+      $display("xcheck: EGRESS_MODE %h in PRBS-7 at %0t ps", spi_answer, $time);
+      if (spi_answer[8] !== 1'b1) begin
+        errors = errors + 1;
+        $display("ERROR %0t ps: no pattern on the lanes in PRBS-7", $time);
+      end
+      spi_transfer(8'h02, 16'h0009, 32'h1);
+      #5_000_000;
+      spi_transfer(8'h02, 16'h0009, 32'h0);
+      #10_000_000;
+      spi_transfer(8'h03, 16'h0009, 32'h0);
+      $display("xcheck: EGRESS_MODE %h after the test mode at %0t ps", spi_answer, $time);
+      if (spi_answer[8] !== 1'b0) begin
+        errors = errors + 1;
+        $display("ERROR %0t ps: the pattern did not end with the test mode", $time);
+      end
+    end
+    while ($time < check_start + (run_us - 10) * 64'd1_000_000)
+      #1_000_000;
     $display("xcheck: %0d samples", samples);
     if (samples < 1000) begin
       errors = errors + 1;
