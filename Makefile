@@ -168,16 +168,19 @@ gate:
 # so a part that fails or never ran is a miss.
 RELEASE := $(BUILD)/release
 
+# The Murphi models run first and alone. Their run times are sized for an
+# idle machine, and under the load of the other parts they passed the limit.
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then \
 	  echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; fi
 	rm -rf $(RELEASE) $(BUILD)/tb/rate
 	@mkdir -p $(RELEASE)
 	git rev-parse HEAD > $(RELEASE)/commit.txt
+	-$(MAKE) --no-print-directory release-model
 	-$(MAKE) --no-print-directory -k -j 8 release-parts
 	$(PYTHON) flow/release_summary.py --build $(BUILD) --seeds $(SEEDS) --usercode $(IMAGE_ID)
 
-release-parts: release-timing release-bit release-rate release-coverage release-gate release-xcheck release-model
+release-parts: release-timing release-bit release-rate release-coverage release-gate release-xcheck
 
 release-synth:
 	$(MAKE) --no-print-directory synth
@@ -205,6 +208,7 @@ release-xcheck:
 	  2>&1 | tee $(RELEASE)/xcheck.log
 
 release-model:
+	@mkdir -p $(RELEASE)
 	sh protocol/run_models.sh $(BUILD)/protocol 2>&1 | tee $(RELEASE)/model.log
 
 clean:

@@ -11,9 +11,10 @@ rumur, which turns a model into a C verifier that searches every reachable
 state.
 
 The models are small on purpose. Each runs at the smallest size at which the
-requests they are about can collide, and each finishes in less than five
-minutes on two cores. Where a size or a behaviour was cut to get there, this
-document says so.
+requests they are about can collide, and every run finishes in less than
+100 s on two cores of a machine shared with other jobs (``runs/models.md``).
+Where a size, a behaviour or a check was cut to get there, this document
+says so.
 
 Running the models
 ------------------
@@ -24,21 +25,31 @@ You run every model with ``make model`` or directly with
 the constants of the run, generates the verifier with two threads, compiles
 it with ``gcc -O2 -mcx16`` and runs it under a limit of 300 seconds. It prints
 the state count and the run time of every run and a summary at the end.
+``make release`` runs the models alone as its first stage, before its other
+parts start, because a run beside them can take more than twice as long.
 
 .. table:: Runs of ``run_models.sh``
 
    ===================================  =======================================  ==============
    Run                                  Settings                                 Expected
    ===================================  =======================================  ==============
-   ``credit_epoch``                     as committed                             no error
-   ``credit_epoch_two_streams``         two streams, one block each, one fault,  no error
-                                        no liveness search
+   ``credit_epoch``                     as committed, no liveness search         no error
+   ``credit_epoch_progress``            one block, with the liveness search      no error
+   ``credit_epoch_two_streams``         two streams, one block each, one fault   no error
+   ``credit_epoch_grants``              one egress buffer, one fault             no error
+   ``credit_epoch_test_exit``           one egress buffer, one test mode, no     no error
+                                        fault, with the liveness search
+   ``credit_epoch_test_faults``         one test mode, one block, one fault,     no error
+                                        with the liveness search
    ``credit_epoch_stale_accepted``      ``MUTATION=1``                           counterexample
    ``credit_epoch_last_word_not_held``  ``MUTATION=2``                           counterexample
-   ``credit_epoch_early_flush``          ``MUTATION=3``                           counterexample
-   ``copy_pipeline``                    as committed                             no error
-   ``copy_pipeline_short_window``       ``MUTATION=1``                           counterexample
-   ``copy_pipeline_early_ram_data``     ``MUTATION=2``                           counterexample
+   ``credit_epoch_early_flush``         ``MUTATION=3``                           counterexample
+   ``credit_epoch_grant_count_kept``    ``MUTATION=4``, as the test exit run     counterexample
+   ``credit_epoch_pattern_early``       ``MUTATION=5``, as the test exit run     counterexample
+   ``copy_pipeline_first_byte``         first block of 1 byte                    no error
+   ``copy_pipeline_first_word``         first block of 2 bytes                   no error
+   ``copy_pipeline_short_window``       ``MUTATION=1``, first block of 1 byte    counterexample
+   ``copy_pipeline_early_ram_data``     ``MUTATION=2``, first block of 1 byte    counterexample
    ``copy_pipeline_lanes_in_c5``        ``MUTATION=3``                           counterexample
    ``copy_pipeline_dictionary``         ``DICTIONARY=1``                         no error
    ``copy_pipeline_dict_flag``          ``DICTIONARY=1 MUTATION=4``              counterexample
@@ -58,7 +69,11 @@ reports a counterexample, or a mutation does not produce one.
 ``run_models.sh findings`` runs instead the model with each rule of the link
 protocol put back as it was first written, and the copy pipeline with a
 window at and below its smallest safe size. Every one of these runs must end
-as the sections on findings and on the window size below say.
+as the sections on findings and on the window size below say. The run of
+``REPEAT_ABORT``, which fails only in the liveness search, has one block as
+``credit_epoch_progress`` does. The run of ``PATTERN_START`` has one test
+mode and no fault, and the 6-word window passes in two runs split by the
+first block's length.
 ``run_models.sh all`` runs both sets.
 The logs, with the full counterexample traces, are in
 ``build/protocol/<run>.log``, or in the folder that you give as an argument.
@@ -86,7 +101,11 @@ in a step of their own.
                      up and it holds the credits, charges each frame its word
                      count, sends training when it has nothing to send, takes
                      link state, epoch and counts from egress units, resolves
-                     blocks on trailers and end-of-epoch records
+                     blocks on trailers and end-of-epoch records, grants each
+                     empty egress buffer once, stops granting when a resync
+                     unit arrives and grants every empty buffer again after
+                     its wait
+   credit line       the transitions on their way to the egress
    ingress wire      an ordered channel of frames and training beats, in which a
                      bit error can corrupt any header field and the data of a
                      frame
@@ -100,43 +119,75 @@ in a step of their own.
                      new SOB, takes abort through its own synchronizer, writes
                      LINK and an end-of-epoch marker, discards up to the next SOB
    output FIFO       2 markers (trailers and end-of-epoch markers)
-   egress            sends a resync unit after its reset, credit units, trailers
-                     and end-of-epoch units, each header with link state and
-                     epoch from its synchronized copies of ``locked``,
-                     ``link_flush`` and ``epoch``
+   egress            sends a resync unit after its reset, credit units, trailers,
+                     end-of-epoch units and data units, each header with link
+                     state and epoch from its synchronized copies of
+                     ``locked``, ``link_flush`` and ``epoch``, counts the
+                     grants outside reset, the resync window and the pattern,
+                     switches to the test pattern and back
    supervisor        runs the link-drop sequence on a framing error, a loss of
-                     the forwarded clock and a reset of the ``dec_clk`` or
-                     ``tx_clk`` domain
+                     the forwarded clock, a reset of the ``dec_clk`` or
+                     ``tx_clk`` domain and a test mode, which holds the drop
+                     until normal is selected
+   software          selects a test mode, and selects normal again once
+                     EGRESS_MODE reports the pattern
    ================  ==============================================================
 
 Blocks have fixed shapes. Block 1 is a frame of two words followed by a short
 last frame of one word, and block 2 is a frame of one word. Two faults can be
 injected in a run, in any order and at any point: a bit error on a frame, a
 loss of the forwarded clock, a reset of the ``dec_clk`` domain and a reset of
-the ``tx_clk`` domain. Epochs therefore run from 1 to 3. Each fault causes at
-most one link drop.
+the ``tx_clk`` domain. Each fault and each test mode causes at most one link
+drop, so epochs run from 1 to 3. A data unit carries no stream and no data.
+The egress sends one whenever it holds a grant, which is the most that any
+data could ask of the controller's buffers.
 
 .. table:: Sizes of ``credit_epoch.m``
 
    ==================  =========  =============  ============================
    Size                Model      Image          Why it is enough
    ==================  =========  =============  ============================
-   streams             1 (2)      4              streams share only the link
+   streams             2          4              streams share only the link
                                                  and the supervisor
    stream FIFO         2 words    1,024 words    a two-word frame fills it
    credit count        modulo 4   modulo 65,536  larger than the FIFO, as in
                                                  the image
-   blocks per stream   2 (1)      unbounded      one long and one short block
-   faults per run      2 (1)      unbounded      a fault during the recovery
+   blocks per stream   2          unbounded      one long and one short block
+   faults per run      2          unbounded      a fault during the recovery
                                                  from another
    frames on the wire  2          many           one frame behind another
    output FIFO         2 markers  512 words      a LINK trailer and its
                                                  end-of-epoch marker
    egress units        2          one link       a credit unit can pass a
                                                  marker
+   egress buffers      1          any number     a grant held across a
+                                                 resync or a test mode
+   test modes          1          unbounded      a test mode that meets
+                                                 traffic, grants or a fault
    ==================  =========  =============  ============================
 
-The values in parentheses are those of the two-stream run.
+The sizes above are the largest that any run has. Every run checks the
+safety properties at the sizes below, and three of them also search for
+deadlock. Sizes were cut, and the search was split into runs, until every
+run finished in about 100 s.
+
+.. table:: Sizes of the runs of ``credit_epoch.m``
+
+   ============================  =======  ======  ======  =======  =====  ========
+   Run                           Streams  Blocks  Faults  Buffers  Tests  Liveness
+   ============================  =======  ======  ======  =======  =====  ========
+   ``credit_epoch``              1        2       2       0        0      no
+   ``credit_epoch_progress``     1        1       2       0        0      yes
+   ``credit_epoch_two_streams``  2        1       1       0        0      no
+   ``credit_epoch_grants``       1        2       1       1        0      no
+   ``credit_epoch_test_exit``    1        2       0       1        1      yes
+   ``credit_epoch_test_faults``  1        1       1       0        1      yes
+   ============================  =======  ======  ======  =======  =====  ========
+
+With no buffer the model has no grants, no data units and no resync window,
+and with no test the egress never sends a pattern. The two streams are a
+scalarset, so the two-stream run searches each state once for both orders of
+the streams.
 
 .. table:: Properties of ``credit_epoch.m``
 
@@ -159,16 +210,22 @@ The values in parentheses are those of the two-stream run.
    unexpected messages                         a word without SOB outside a block, a trailer of an
                                                unknown block that is not LINK, or a block sent in an
                                                epoch whose end-of-epoch record has arrived, are errors
+   no buffer overrun                           every data unit reaches the controller while it has a
+                                               buffer that it granted and that is still empty
+   markers before the pattern                  when the egress starts a test pattern, every block that
+                                               the controller still holds has its trailer or an
+                                               end-of-epoch unit that covers it on the link
    no deadlock                                 from every reachable state every block can still be
-                                               resolved (rumur ``liveness``)
+                                               resolved (rumur ``liveness``), in the runs with the
+                                               liveness search
    ==========================================  ========================================================
 
 The data of a block is represented by a block number and a word index in each
 FIFO word, so the engine can tell a word of its own block from a lost, stale
-or corrupt one. The egress carries no data units, because the order and loss
-of trailers and end-of-epoch markers is what the controller acts on. A flush
-of the output FIFO while a block has output in it is recorded against the
-block instead.
+or corrupt one. The data units of the egress carry no data, because the
+order and loss of trailers and end-of-epoch markers is what the controller
+acts on. A flush of the output FIFO while a block has output in it is
+recorded against the block instead.
 
 The model makes these timing assumptions. Each one is a guard on a step, and
 each one holds in the image by a wide margin.
@@ -182,16 +239,34 @@ each one holds in the image by a wide margin.
 * The egress reads the stream FIFO's read count without delay. The Gray-coded
   count is a few cycles behind in the image, which only makes the controller's
   view more conservative while the epoch is unchanged.
+* The controller's round trip is below the resync window of 32.8 us. Every
+  credit line transition that the controller sent before it took a resync
+  unit therefore reaches the egress inside the window, and the controller's
+  wait of 40 us outlasts the window of the last resync unit it took.
+* The egress starts a pattern only after it has seen the abort of the drop,
+  because abort and ``link_flush`` cross with the same depth and the egress
+  waits for 8 cycles of ``link_flush``.
+* In the runs with a test mode, every end-of-epoch marker of a drop has been
+  sent before the link locks again. The egress sends or discards everything
+  ahead of a marker within a few microseconds of the drop, and lock takes
+  68 us.
 
 What ``credit_epoch.m`` leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The stream soft reset and the ABORT code, the retrain bit and a reset of the
   ``rx_clk`` domain. The last two take the same path as a framing error.
-* Egress grants and the resync window. The controller accepts a resync unit
-  and does nothing else with it.
-* Data units on the egress, and the packer, CRC and error codes of the engine
-  other than LINK and LENGTH.
+* Grants and a test mode with a fault in the same run. The test exit run has
+  grants and no fault, the test faults run has faults and no grants, and the
+  grants run has a fault and no test mode. A run with all three explored
+  23 million states in 179 s.
+* More than one egress buffer, the stream and length of a data unit, the
+  order of data units between streams, and the egress discard of data words,
+  which the model represents by turning a GOOD trailer into LINK.
+* Software selecting normal before the pattern has started, a change between
+  the two patterns and a management reset during a test mode. The model has
+  one test bit and no pattern content.
+* The packer, CRC and error codes of the engine other than LINK and LENGTH.
 * The epoch's wrap from 255 to 1. The model has at most two drops, so epochs
   never wrap, and the comparison in the end-of-epoch rule is a plain one.
 * A garbled read count. A reset of the ``dec_clk`` domain clears the read
@@ -200,8 +275,13 @@ What ``credit_epoch.m`` leaves out
   belong to an epoch that is being flushed, but what a garbled count does to
   the controller in that window is not checked.
 * Four streams, and two streams with liveness. The two-stream run checks the
-  safety properties only, with one block on each stream and one fault. Its
-  liveness search did not finish within the limit.
+  safety properties only, with one block on each stream and one fault. With
+  the liveness search it took 225 s.
+* Liveness with both blocks. ``credit_epoch`` searches the full size for the
+  safety properties only, and ``credit_epoch_progress`` searches for deadlock
+  with the long block alone, so the short block and a block that follows
+  another on the same stream are checked for safety only. The liveness
+  search took two thirds of the time of the full-size run.
 
 Copy pipeline model
 -------------------
@@ -221,11 +301,21 @@ word follows the replication rule, with a negative window position read from
 the lane registers. The assembled word is then shifted into the window and
 loaded into the lane registers, and C5 writes it into the RAM.
 
-The model has two runs. With ``DICTIONARY=0`` it runs the first release's
-two blocks without a dictionary, and its state space is the same as before
-the base moved. With ``DICTIONARY=1`` the second block is a dictionary
-block, and the model adds the dictionary region of the history, the shadow,
-the copy and bypass words and the history flag.
+The model has two configurations. With ``DICTIONARY=0`` it runs the first
+release's two blocks without a dictionary, and its state space is the same
+as before the base moved. With ``DICTIONARY=1`` the second block is a
+dictionary block, and the model adds the dictionary region of the history,
+the shadow, the copy and bypass words and the history flag.
+
+The search without a dictionary is split by the length of the first block
+into two runs, ``copy_pipeline_first_byte`` (``FIRST_LIMIT=1``) and
+``copy_pipeline_first_word`` (``FIRST_SHORTEST=2``). Between them they
+reach every state of the search with both lengths, so the split leaves
+nothing out, and each takes about half the time. The mutation runs 1 and 2 and the
+11-byte window run search with the one-byte first block only, which is
+enough for each to find its counterexample. Words are passed to the model's
+procedures by reference, which took about a quarter off the time of a run and
+left every state count as it was.
 
 .. table:: Sizes of ``copy_pipeline.m``
 
@@ -255,7 +345,7 @@ the copy and bypass words and the history flag.
    reloads                 1         unbounded
    ======================  ========  ==========  =====================================
 
-The block and blocks rows are those of the run without a dictionary. Every
+The block and blocks rows are those of the runs without a dictionary. Every
 size of the dictionary run follows from the word, the window and the base.
 The base must exceed the window by at least one row, or a copy would be no
 longer than a bypass load, and the history must exceed the base, or no block
@@ -446,23 +536,27 @@ each such run fails.
 
 .. table:: Counterexamples
 
-   ===  ==================================================  ================  ================================
-   No.  Counterexample                                      Constant          Result with the constant at 0
-   ===  ==================================================  ================  ================================
-   1    word without SOB outside a block                    none (model)      assertion
-   2    credits above the FIFO depth after a stale frame    none (model)      invariant
+   ===  ==================================================  =================  ================================
+   No.  Counterexample                                      Constant           Result with the constant at 0
+   ===  ==================================================  =================  ================================
+   1    word without SOB outside a block                    none (model)       assertion
+   2    credits above the FIFO depth after a stale frame    none (model)       invariant
         with a corrupt epoch field
-   3    end-of-epoch record fails a block of the next       ``EOE_SCOPE``     trailer of a block that is not
-        epoch                                                                 outstanding
-   4    block sent after its epoch's end-of-epoch record    ``HEADER_VIEW``   block sent in an epoch already
-                                                                              ended
-   5    credit word with link up and the new epoch while    ``EPOCH_ORDER``   block sent in an epoch already
-        the receiver is in reset                                              ended, or credits return at idle
-   6    end-of-epoch marker lost in an egress reset during  ``REPEAT_ABORT``  every block resolved (liveness)
+   3    end-of-epoch record fails a block of the next       ``EOE_SCOPE``      trailer of a block that is not
+        epoch                                                                  outstanding
+   4    block sent after its epoch's end-of-epoch record    ``HEADER_VIEW``    block sent in an epoch already
+                                                                               ended
+   5    credit word with link up and the new epoch while    ``EPOCH_ORDER``    block sent in an epoch already
+        the receiver is in reset                                               ended, or credits return at idle
+   6    end-of-epoch marker lost in an egress reset during  ``REPEAT_ABORT``   every block resolved (liveness)
         the drop
-   7    GOOD trailer after the output FIFO was flushed      ``FLUSH_LINK``    GOOD trailer after flushed
-                                                                              output data
-   ===  ==================================================  ================  ================================
+   7    GOOD trailer after the output FIFO was flushed      ``FLUSH_LINK``     GOOD trailer after flushed
+                                                                               output data
+   8    test pattern started before the drop of the test    ``PATTERN_START``  pattern started before a block
+        mode                                                                   was resolved
+   9    owed marker cleared by the marker of an earlier     none (model)       assertion
+        drop
+   ===  ==================================================  =================  ================================
 
 **1. A word without SOB outside a block.** A bit error cleared the SOB bit of
 a two-word frame that starts a block. The first word is written before the
@@ -563,6 +657,22 @@ stop the forwarded clock with a block open on stream 0, wait until every
 CONTROL register for 2 us. Expect the resync unit and then an end-of-epoch
 record on every stream, and the open block failed.
 
+A ``dec_clk`` reset during a drop flushes the output FIFOs in the same way
+and is repeated by the same rule. There the engines are reset too, and an
+engine leaves its reset with its abort synchronizer cleared, so an abort
+still high at that moment reads as a new abort: the engine writes a marker
+for it and a second one for the repeat. The supervisor therefore withdraws
+abort as soon as it sees a decode reset and raises it again once the reset
+is over and every acknowledgement has fallen. For an egress reset abort
+stays high until the reset is over, so that the egress leaves its reset
+with abort high and waits for the markers before a test pattern. The model
+follows both: a decode reset in a drop sets ``repeat_abort``, the
+withdrawal may fire while the decode reset lasts but not while the egress
+reset lasts, and the decode domain leaves its reset only once the
+withdrawal has been made. The model does not count markers, so it does not
+show that a marker comes once; the testbench test ``egress_test_resets``
+and the supervisor unit test ``decode_reset_in_a_drop`` do.
+
 **7. A GOOD trailer after the output FIFO was flushed.** The engine had read
 the last word of a block, so its data was in the output FIFO and its trailer
 was about to be written. A reset of the ``tx_clk`` domain flushed the FIFO.
@@ -585,6 +695,36 @@ through CONTROL lasts at least one SPI transfer (about 2.3 us), far longer
 than abort takes to reach the engines. The test therefore checks the outcome
 at every point of the sweep, but it cannot open the output FIFO to an engine
 that has not yet seen abort, which is the race that the model found.
+
+**8. A test pattern before the drop.** The egress switched to the pattern
+once it had seen the test bit with ``link_flush`` low, which was meant to be
+the end of the drop that the test mode causes. The test bit reaches
+``tx_clk`` before ``link_flush`` rises, so with a block on its way the
+egress started the pattern before any abort, and the block's trailer and
+end-of-epoch marker could not be sent until the test ended. A test mode holds
+the drop until normal is selected, so waiting for ``link_flush`` to fall
+would also never end, which only the liveness search shows. The
+``PATTERN_START=0`` run stops at the assertion first. Rule (change): the egress
+starts the pattern only after 8 cycles of ``link_flush`` with the test bit
+seen, and after every end-of-epoch marker that the last abort asked for has
+been sent. Testbench cases ``egress_test_in_flight`` and
+``egress_test_no_clock``.
+
+**9. An owed marker cleared by an earlier drop's marker.** A drop ended with
+its end-of-epoch marker still in the output FIFO, and the model let the link
+lock again at once. The controller sent a block in the new epoch, and a test
+mode then started the next drop. The egress sent the old marker, which
+cleared the stream's owed flag, and started the pattern before the engine
+had written the marker that covers the new block. In the image the old
+marker leaves within a few microseconds and lock takes 68 us, so no block can
+be sent in between. The model now takes it that a drop's markers have left
+before the link locks (a timing assumption of the test runs). The owed flag
+can still be cleared by an earlier drop's marker when a test mode is
+selected during training, and the pattern then starts before the new drop's
+marker is sent. No block is left unresolved, because the link was never up
+in the epoch that the new marker ends, and that marker follows the resync
+unit after the test. No testbench case covers this, since it needs a test
+mode selected within a few microseconds of the end of a drop.
 
 The copy pipeline model found no counterexample with the stages as specified,
 including the window read in C3 and the lane registers added to the
@@ -669,6 +809,11 @@ that has stopped checking anything is caught.
    ``credit_epoch.m``   3        the stream FIFOs and their read      credit unit with link up and a   ``decode_reset_credit_unit``
                                  counts are flushed with the drop,    count from after the flush
                                  before the egress has seen it
+   ``credit_epoch.m``   4        the grant count is kept through a    data unit without a granted      ``egress_test_grants_held``
+                                 test mode                            buffer
+   ``credit_epoch.m``   5        the pattern starts once              pattern started before a block   ``egress_test_in_flight``
+                                 ``link_flush`` is seen, without      was resolved
+                                 waiting for the markers
    ``copy_pipeline.m``  1        the bypass window is one word short  source byte not in the bypass    ``copy_hazards``,
                                                                       window                           ``window_edge_offsets_57_to_63``
    ``copy_pipeline.m``  2        C4 takes the RAM data of the word    history byte read before it was  ``copy_hazards``,
@@ -692,3 +837,12 @@ without being charged, and the credit check would fail on the next credit
 unit. If the last word of a frame were written before its check, the block of
 ``clock_stop_before_check`` would end GOOD, which the test reports. Neither
 fault has been planted in the RTL to confirm this.
+
+Mutation 4 gives the case of the grant count at model size. After the first
+resync the controller grants its one buffer, and the egress holds the grant
+when a test mode starts. The egress sends the end-of-epoch marker, starts
+the pattern with the grant still counted, and leaves it with a resync unit.
+The controller takes the resync, waits out the window and grants its empty
+buffer again, so the egress holds two grants and sends two data units into
+one buffer. ``egress_test_grants_held`` runs the same sequence with four
+buffers at the top level.

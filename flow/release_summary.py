@@ -210,15 +210,51 @@ def xcheck(build):
     return "no unknown output after reset, image and engine with a dictionary, injected unknowns seen"
 
 
+MODEL_HEADER = re.compile(r"^== (\S+): ")
+MODEL_RESULT = re.compile(r"^(\S+): (ok|FAIL)\b.* in ([\d.]+) s \(log ")
+MODEL_SUMMARY = re.compile(r"^(\S+) (ok|FAIL)\b")
+
+
 def model(build):
     path = build / "release" / "model.log"
     lines = read(path)
-    runs = [line for line in lines if re.match(r"^\S+ (ok|FAIL)\b", line)]
-    if any(" FAIL" in line for line in runs) or any(re.match(r"^\d+ run\(s\) failed$", line) for line in lines):
-        raise Miss(f"{path}: a model run failed")
+
+    # A run is named three times: its header, its result line and its row in
+    # the script's own summary. Count it once, by name.
+    started = []
+    results = {}
+    summary_rows = {}
+    in_summary = False
+    for line in lines:
+        header = MODEL_HEADER.match(line)
+        if line == "== summary":
+            in_summary = True
+        elif header:
+            started.append(header.group(1))
+        elif in_summary and MODEL_SUMMARY.match(line):
+            name, verdict = MODEL_SUMMARY.match(line).groups()
+            summary_rows.setdefault(name, set()).add(verdict)
+        elif MODEL_RESULT.match(line):
+            name, verdict, seconds = MODEL_RESULT.match(line).groups()
+            results.setdefault(name, []).append((verdict, float(seconds)))
+
+    names = sorted(set(started) | set(results) | set(summary_rows))
+    if not names:
+        raise Miss(f"{path}: no model run")
+    failed = sorted(name for name in names
+                    if "FAIL" in summary_rows.get(name, ()) or any(v == "FAIL" for v, _ in results.get(name, ())))
+    if failed or any(re.match(r"^\d+ run\(s\) failed$", line) for line in lines):
+        raise Miss(f"{path}: model runs failed ({', '.join(failed) or 'unnamed'})")
+    for name in names:
+        if name not in results:
+            raise Miss(f"{path}: no result line for {name}")
+        if name not in summary_rows:
+            raise Miss(f"{path}: {name} is missing from the summary")
     if "all runs as expected" not in lines:
         raise Miss(f"{path}: no 'all runs as expected' line")
-    return f"{len(runs)} model runs as expected"
+    longest = max(names, key=lambda name: max(seconds for _, seconds in results[name]))
+    seconds = max(seconds for _, seconds in results[longest])
+    return f"{len(names)} model runs as expected, longest {seconds:.0f} s ({longest})"
 
 
 def main():

@@ -14,6 +14,9 @@ const
   WIDTH: 2;
   WINDOW: 16;
   LIMIT: 20;
+
+  -- shortest and longest first block of the run without a dictionary
+  FIRST_SHORTEST: 1;
   FIRST_LIMIT: 2;
 
   BASE: 18;
@@ -94,7 +97,7 @@ begin
 end;
 
 -- bytes an offset can reach back from the first match byte of a word
-function reach(w: word_t): 0..2*HISTORY;
+function reach(var w: word_t): 0..2*HISTORY;
 begin
   if DICTIONARY = 1 & w.block = 1 then
     return w.pos + w.lits + dict_length;
@@ -105,7 +108,7 @@ end;
 -- offsets at the edges of the replication, lane register, window and history
 -- ranges, and the first dictionary byte; the pipeline treats every offset
 -- between two of them alike
-function near_offset(choice: 0..5; w: word_t): 0..2*HISTORY;
+function near_offset(choice: 0..5; var w: word_t): 0..2*HISTORY;
 begin
   switch choice
   case 1: return 1;
@@ -117,7 +120,7 @@ begin
   endswitch;
 end;
 
-function near_legal(choice: 0..5; w: word_t): boolean;
+function near_legal(choice: 0..5; var w: word_t): boolean;
 begin
   if choice = 5 & !(DICTIONARY = 1 & w.block = 1 & reach(w) < WINDOW) then
     return false;
@@ -190,7 +193,7 @@ begin
   return true;
 end;
 
-function near_copy(w: word_t): boolean;
+function near_copy(var w: word_t): boolean;
 begin
   return w.valid & w.match > 0 & !w.far;
 end;
@@ -199,7 +202,7 @@ end;
 -- wherever they land. Every check fails on an undefined byte as it does on
 -- a wrong one, and the block's lengths then differ only in the addresses
 -- that they overwrite below the base.
-function anonymous(w: word_t): boolean;
+function anonymous(var w: word_t): boolean;
 begin
   return DICTIONARY = 1 & !w.shadow & w.block = 0;
 end;
@@ -277,7 +280,7 @@ end;
 
 -- C4: assemble literals and match bytes, check each against the block or
 -- the dictionary
-procedure assemble(w: word_t; ram: word_t);
+procedure assemble(var w: word_t; var ram: word_t);
 var source: -2*HISTORY..HISTORY;
     expected: -2*HISTORY..HISTORY;
     slot: -WIDTH..HISTORY;
@@ -344,7 +347,7 @@ begin
   endfor;
 end;
 
-procedure shift_window(w: word_t);
+procedure shift_window(var w: word_t);
 var count: bytes_t;
 begin
   count := w.lits + w.match;
@@ -366,7 +369,7 @@ begin
 end;
 
 -- the last byte written to each lane
-procedure load_recent(w: word_t);
+procedure load_recent(var w: word_t);
 var lane_of: lane_t;
 begin
   for lane: lane_t do
@@ -385,7 +388,7 @@ begin
 end;
 
 -- C5: write the word at its unaligned position
-procedure write_history(w: word_t);
+procedure write_history(var w: word_t);
 var address: address_t;
 begin
   for lane: lane_t do
@@ -531,7 +534,7 @@ ruleset length: 1..BASE; flag_start: boolean; dictionary_first: boolean; length_
 endruleset;
 
 rule "sequencer starts the next block"
-  DICTIONARY = 0 & block = 0 & next_pos > 0
+  DICTIONARY = 0 & block = 0 & next_pos > 0 & next_pos >= FIRST_SHORTEST
 ==>
 begin
   block := 1;
@@ -574,7 +577,6 @@ ruleset lits: bytes_t; match: bytes_t; far_choice: 0..1+DICTIONARY; near_choice:
     & (near_choice > 0 -> near_legal(near_choice, stage[3]))
   ==>
   var incoming: word_t;
-      ram: word_t;
   begin
     -- C0 read before the C5 write of this edge
     read_history(stage[0]);
@@ -588,8 +590,11 @@ ruleset lits: bytes_t; match: bytes_t; far_choice: 0..1+DICTIONARY; near_choice:
     -- C4 assembly, bypass window and lane registers
     if stage[4].valid then
       if !stage[4].shadow then
-        if MUTATION = 2 then ram := stage[3]; else ram := stage[4]; endif;
-        assemble(stage[4], ram);
+        if MUTATION = 2 then
+          assemble(stage[4], stage[3]);
+        else
+          assemble(stage[4], stage[4]);
+        endif;
       endif;
       shift_window(stage[4]);
       if MUTATION != 3 then

@@ -9,7 +9,12 @@ const
   WIRE: 2;
   OUT_DEPTH: 2;
   UNITS: 2;
-  PROGRESS: 1;
+  PROGRESS: 0;
+
+  -- egress buffers of the controller, 0 to leave out grants and data units
+  BUFFERS: 0;
+  -- selections of an egress test mode
+  TESTS: 0;
 
   -- 1 selects the corrected rule, 0 the rule as first written
   EOE_SCOPE: 1;
@@ -17,19 +22,26 @@ const
   EPOCH_ORDER: 1;
   REPEAT_ABORT: 1;
   FLUSH_LINK: 1;
+  PATTERN_START: 1;
 
   -- 0 none, 1 stale frames accepted, 2 last word not held, 3 read counts
-  -- restart at a decode reset and at the drop, before the egress sees flush
+  -- restart at a decode reset and at the drop, before the egress sees flush,
+  -- 4 grant count kept through a test mode, 5 pattern started without
+  -- waiting for the end-of-epoch markers
   MUTATION: 0;
 
+  DROPS: FAULTS + TESTS;
+  GRANT_LIMIT: BUFFERS * (DROPS + 2);
+
 type
-  stream_t: 0..STREAMS-1;
-  epoch_t: 0..FAULTS+1;
+  stream_t: scalarset(STREAMS);
+  epoch_t: 0..DROPS+1;
   block_t: 0..BLOCKS;
   index_t: 0..2;
   words_t: 1..2;
   count_t: 0..COUNT_MOD-1;
   fault_t: 0..FAULTS;
+  drops_t: 0..DROPS;
 
   frame_t: record
     train: boolean;
@@ -41,7 +53,7 @@ type
     eob: boolean;
     epoch: epoch_t;
     corrupt: boolean;
-    drops: fault_t;
+    drops: drops_t;
   end;
 
   word_t: record
@@ -60,7 +72,7 @@ type
     epoch: epoch_t;
   end;
 
-  unit_kind_t: enum { U_TRAILER, U_EOE, U_CREDIT, U_RESYNC };
+  unit_kind_t: enum { U_TRAILER, U_EOE, U_CREDIT, U_RESYNC, U_DATA };
 
   unit_t: record
     kind: unit_kind_t;
@@ -78,6 +90,7 @@ type
   engine_state_t: enum { E_IDLE, E_OPEN, E_END, E_DISCARD, E_WAIT };
   sup_state_t: enum { S_UP, S_DROP, S_REPEAT, S_RELEASE };
   block_state_t: enum { B_WAIT, B_SENDING, B_SENT, B_GOOD, B_FAILED };
+  grant_state_t: enum { G_START, G_GRANT, G_WAIT };
 
 var
   -- controller
@@ -89,6 +102,10 @@ var
   next_frame: array [stream_t] of 0..1;
   block_state: array [stream_t] of array [1..BLOCKS] of block_state_t;
   block_epoch: array [stream_t] of array [1..BLOCKS] of epoch_t;
+  grant_state: grant_state_t;
+  buffer_granted: 0..BUFFERS;
+  buffer_full: 0..BUFFERS;
+  credit_line: 0..GRANT_LIMIT;
 
   -- ingress wire
   wire: array [0..WIRE-1] of frame_t;
@@ -131,6 +148,15 @@ var
   tx_discard: array [stream_t] of boolean;
   link: array [0..UNITS-1] of unit_t;
   link_count: 0..UNITS;
+  grant_count: 0..GRANT_LIMIT;
+  resync_window: boolean;
+  tx_test: boolean;
+  pattern: boolean;
+  eoe_owed: array [stream_t] of boolean;
+
+  -- management
+  test_mode: boolean;
+  tests: 0..TESTS;
 
   -- supervisor
   sup_state: sup_state_t;
@@ -141,7 +167,7 @@ var
   epoch_pending: boolean;
   repeat_abort: boolean;
   faults: fault_t;
-  drops: fault_t;
+  drops: drops_t;
 
   -- ghosts
   delivered_good: array [stream_t] of array [1..BLOCKS] of boolean;
@@ -293,6 +319,9 @@ begin
   if !tx_reset then
     for s: stream_t do
       tx_discard[s] := true;
+      if TESTS > 0 then
+        eoe_owed[s] := true;
+      endif;
     endfor;
   endif;
 end;
@@ -378,11 +407,17 @@ begin
   undefine engine_status[s];
 end;
 
+-- The runs with a test mode also take it that the markers of a drop have
+-- left before the link locks again. The egress sends or discards what is
+-- ahead of them within a few microseconds, and lock takes 68 us.
 function settled(): boolean;
 begin
   return !tx_reset & !isundefined(tx_epoch)
     & tx_flush = flush & tx_epoch = epoch & tx_up = (rx_state = RX_UP)
-    & forall s: stream_t do abort_seen[s] = abort endforall;
+    & forall s: stream_t do abort_seen[s] = abort endforall
+    & (TESTS = 0 | forall s: stream_t do
+                     forall i: 0..OUT_DEPTH-1 do i >= out_count[s] | !out[s][i].eoe endforall
+                   endforall);
 end;
 
 function all_resolved(): boolean;
@@ -394,11 +429,36 @@ begin
   endforall;
 end;
 
+function resync_on_link(): boolean;
+begin
+  return exists i: 0..UNITS-1 do i < link_count & link[i].kind = U_RESYNC endexists;
+end;
+
+-- a trailer or end-of-epoch unit already on the link will resolve the block
+function resolution_sent(s: stream_t; b: 1..BLOCKS): boolean;
+begin
+  return exists i: 0..UNITS-1 do
+    i < link_count
+    & ((link[i].kind = U_TRAILER & link[i].stream = s & link[i].block = b)
+       | (link[i].kind = U_EOE & link[i].stream = s & link[i].ended >= block_epoch[s][b]))
+  endexists;
+end;
+
+procedure send_header(var u: unit_t);
+begin
+  u.up := tx_up & !tx_flush;
+  u.epoch := tx_epoch;
+end;
+
 startstate "power-up"
 begin
   view_up := false;
   view_epoch := 0;
   zero_counts();
+  grant_state := G_START;
+  buffer_granted := 0;
+  buffer_full := 0;
+  credit_line := 0;
   for s: stream_t do
     next_block[s] := 1;
     next_frame[s] := 0;
@@ -434,6 +494,16 @@ begin
   endfor;
   undefine link;
   link_count := 0;
+  grant_count := 0;
+  resync_window := false;
+  tx_test := false;
+  pattern := false;
+  for s: stream_t do
+    eoe_owed[s] := false;
+  endfor;
+
+  test_mode := false;
+  tests := 0;
 
   sup_state := S_UP;
   epoch := 1;
@@ -573,13 +643,89 @@ begin
       endif;
     endfor;
 
+  case U_DATA:
+    assert buffer_granted > 0 "data unit without a granted buffer";
+    buffer_granted := buffer_granted - 1;
+    buffer_full := buffer_full + 1;
+
+  -- the controller stops toggling and waits 40 us before it grants again
   case U_RESYNC:
+    if BUFFERS > 0 then
+      grant_state := G_WAIT;
+    endif;
   endswitch;
+end;
+
+-- controller buffers and the credit line
+
+rule "controller grants a buffer"
+  grant_state = G_GRANT & buffer_granted + buffer_full < BUFFERS
+==>
+begin
+  buffer_granted := buffer_granted + 1;
+  credit_line := credit_line + 1;
+end;
+
+rule "controller empties a buffer"
+  buffer_full > 0
+==>
+begin
+  buffer_full := buffer_full - 1;
+end;
+
+-- The wait of 40 us outlasts the resync window of 32.8 us that the last
+-- resync received opened. A window opened by a later resync does not hold
+-- the controller back.
+rule "controller grants its free buffers again"
+  grant_state = G_WAIT & !(resync_window & !resync_on_link())
+==>
+begin
+  buffer_granted := BUFFERS - buffer_full;
+  credit_line := credit_line + buffer_granted;
+  grant_state := G_GRANT;
+end;
+
+rule "credit line transition reaches the egress"
+  credit_line > 0
+==>
+begin
+  credit_line := credit_line - 1;
+  if !tx_reset & !pattern & !resync_pending & !resync_window then
+    grant_count := grant_count + 1;
+  endif;
+end;
+
+-- The controller's round trip is below the window, so every transition sent
+-- before it took the resync has arrived when the window ends.
+rule "egress ends the resync window"
+  resync_window & credit_line = 0 & !resync_on_link()
+==>
+begin
+  resync_window := false;
+end;
+
+-- management
+
+rule "software selects a test mode"
+  tests < TESTS & !test_mode
+==>
+begin
+  test_mode := true;
+  tests := tests + 1;
+end;
+
+-- software waits for the pattern (EGRESS_MODE bit 8) before it selects
+-- normal again
+rule "software selects normal"
+  test_mode & pattern
+==>
+begin
+  test_mode := false;
 end;
 
 -- ingress wire faults
 
-ruleset i: 0..WIRE-1; e: 1..FAULTS+1; target: stream_t; sob: boolean do
+ruleset i: 0..WIRE-1; e: 1..DROPS+1; target: stream_t; sob: boolean do
   rule "bit error corrupts a frame"
     faults < FAULTS & i < wire_count & !wire[i].train & !wire[i].corrupt
     & (sob -> wire[i].words = 2)
@@ -811,6 +957,9 @@ rule "decode domain reset"
 begin
   faults := faults + 1;
   dec_reset := true;
+  if REPEAT_ABORT = 1 & sup_state = S_DROP then
+    repeat_abort := true;
+  endif;
   for s: stream_t do
     engine_reset(s);
     -- the stream FIFO is cleared, and its read count kept until the flush;
@@ -828,9 +977,10 @@ begin
   clear_outputs();
 end;
 
--- the reset is held far longer than the supervisor takes to see it
+-- the reset is held far longer than the supervisor takes to see it, so
+-- an abort to be repeated has been withdrawn before the reset ends
 rule "decode domain leaves reset"
-  dec_reset & sup_state = S_DROP
+  dec_reset & (sup_state = S_DROP | sup_state = S_REPEAT) & !repeat_abort
 ==>
 begin
   dec_reset := false;
@@ -855,15 +1005,68 @@ begin
   undefine tx_epoch;
   for s: stream_t do
     tx_discard[s] := false;
+    eoe_owed[s] := false;
   endfor;
+  grant_count := 0;
+  resync_window := false;
+  pattern := false;
   clear_outputs();
 end;
 
+-- abort already high in the first cycle after the reset counts as a rise
 rule "egress domain leaves reset"
   tx_reset & sup_state = S_DROP
 ==>
 begin
   tx_reset := false;
+  if TESTS > 0 & abort then
+    for s: stream_t do
+      eoe_owed[s] := true;
+    endfor;
+  endif;
+end;
+
+-- the test bit's synchronizer has no reset
+rule "egress samples the test bit"
+  tx_test != test_mode
+==>
+begin
+  tx_test := test_mode;
+end;
+
+-- Abort and link_flush rise together and cross with the same depth, so
+-- after 8 cycles of link_flush the egress has seen the abort of the drop.
+rule "egress starts the pattern"
+  !tx_reset & !pattern & tx_test
+  & (PATTERN_START = 0 -> !tx_flush)
+  & (PATTERN_START = 1 -> tx_flush
+     & (MUTATION = 5 | (!epoch_pending & forall s: stream_t do !eoe_owed[s] endforall)))
+==>
+begin
+  for s: stream_t do
+    for b: 1..BLOCKS do
+      if block_state[s][b] = B_SENDING | block_state[s][b] = B_SENT then
+        assert resolution_sent(s, b) "pattern started before a block was resolved";
+      endif;
+    endfor;
+  endfor;
+  pattern := true;
+  resync_window := false;
+  if MUTATION != 4 then
+    grant_count := 0;
+  endif;
+end;
+
+-- leaving the pattern is leaving a reset
+rule "egress leaves the pattern"
+  !tx_reset & pattern & !tx_test
+==>
+begin
+  pattern := false;
+  resync_pending := true;
+  if MUTATION != 4 then
+    grant_count := 0;
+  endif;
 end;
 
 rule "egress samples link up"
@@ -892,7 +1095,7 @@ end;
 -- words, and a trailer whose block lost some goes out as LINK
 ruleset s: stream_t do
   rule "egress drops the data of a trailer's block"
-    !tx_reset & tx_discard[s] & out_count[s] > 0 & !out[s][0].eoe & out[s][0].status != LINK
+    !tx_reset & !pattern & tx_discard[s] & out_count[s] > 0 & !out[s][0].eoe & out[s][0].status != LINK
   ==>
   begin
     out[s][0].status := LINK;
@@ -900,7 +1103,7 @@ ruleset s: stream_t do
 endruleset;
 
 rule "egress sends resync"
-  !tx_reset & resync_pending & link_count < UNITS
+  !tx_reset & !pattern & resync_pending & link_count < UNITS
 ==>
 var u: unit_t;
 begin
@@ -908,10 +1111,25 @@ begin
   u.kind := U_RESYNC;
   push_link(u);
   resync_pending := false;
+  resync_window := BUFFERS > 0;
+end;
+
+-- any data waiting is sent on a grant; the stream and the data are left out
+rule "egress sends a data unit"
+  !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & grant_count > 0
+  & link_count < UNITS
+==>
+var u: unit_t;
+begin
+  undefine u;
+  u.kind := U_DATA;
+  send_header(u);
+  grant_count := grant_count - 1;
+  push_link(u);
 end;
 
 rule "egress sends a credit unit"
-  !tx_reset & !resync_pending & !isundefined(tx_epoch) & link_count < UNITS
+  !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & link_count < UNITS
   & !(exists i: 0..UNITS-1 do i < link_count & link[i].kind = U_CREDIT endexists)
 ==>
 var u: unit_t;
@@ -933,7 +1151,7 @@ end;
 
 ruleset s: stream_t do
   rule "egress sends a marker"
-    !tx_reset & !resync_pending & !isundefined(tx_epoch) & out_count[s] > 0
+    !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & out_count[s] > 0
     & link_count < UNITS
   ==>
   var u: unit_t;
@@ -946,6 +1164,7 @@ ruleset s: stream_t do
       u.kind := U_EOE;
       u.ended := out[s][0].epoch;
       tx_discard[s] := false;
+      eoe_owed[s] := false;
     else
       u.kind := U_TRAILER;
       u.block := out[s][0].block;
@@ -959,7 +1178,7 @@ endruleset;
 -- supervisor
 
 rule "supervisor drops the link"
-  sup_state = S_UP & (framing_error | clock_lost | dec_reset | tx_reset)
+  sup_state = S_UP & (framing_error | clock_lost | dec_reset | tx_reset | test_mode)
 ==>
 begin
   framing_error := false;
@@ -1001,8 +1220,11 @@ begin
   epoch_pending := false;
 end;
 
--- an egress reset in the drop may have flushed end-of-epoch markers already
--- written, so the engines are asked for them again
+-- a decode or egress reset in the drop may have flushed end-of-epoch
+-- markers already written, so the engines are asked for them again. Abort
+-- is withdrawn during a decode reset, so that no engine leaves the reset
+-- with the old abort high, and after an egress reset, so that the egress
+-- leaves its reset with abort high and waits for the markers.
 rule "supervisor withdraws the abort"
   sup_state = S_DROP & repeat_abort & !tx_reset & abort
 ==>
@@ -1013,7 +1235,8 @@ begin
 end;
 
 rule "supervisor repeats the abort"
-  sup_state = S_REPEAT & forall s: stream_t do !abort_ack[s] endforall
+  sup_state = S_REPEAT & !dec_reset & !tx_reset
+  & forall s: stream_t do !abort_ack[s] endforall
 ==>
 begin
   raise_abort();
@@ -1024,6 +1247,7 @@ end;
 -- see the receiver in reset
 rule "supervisor releases the link"
   sup_state = S_DROP & !epoch_pending & !repeat_abort & !dec_reset & !tx_reset & !clock_lost
+  & !test_mode
   & stream_flush & !tx_up
   & forall s: stream_t do abort_ack[s] endforall
 ==>

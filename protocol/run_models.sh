@@ -122,13 +122,20 @@ run() {
 
 if [ "$mode" != findings ]; then
   run credit_epoch credit_epoch pass
-  run credit_epoch_two_streams credit_epoch pass STREAMS=2 BLOCKS=1 FAULTS=1 PROGRESS=0
+  run credit_epoch_progress credit_epoch pass BLOCKS=1 PROGRESS=1
+  run credit_epoch_two_streams credit_epoch pass STREAMS=2 BLOCKS=1 FAULTS=1
+  run credit_epoch_grants credit_epoch pass BUFFERS=1 FAULTS=1
+  run credit_epoch_test_exit credit_epoch pass BUFFERS=1 TESTS=1 FAULTS=0 PROGRESS=1
+  run credit_epoch_test_faults credit_epoch pass TESTS=1 BLOCKS=1 FAULTS=1 PROGRESS=1
   run credit_epoch_stale_accepted credit_epoch fail MUTATION=1
   run credit_epoch_last_word_not_held credit_epoch fail MUTATION=2
   run credit_epoch_early_flush credit_epoch fail MUTATION=3
-  run copy_pipeline copy_pipeline pass
-  run copy_pipeline_short_window copy_pipeline fail MUTATION=1
-  run copy_pipeline_early_ram_data copy_pipeline fail MUTATION=2
+  run credit_epoch_grant_count_kept credit_epoch fail BUFFERS=1 TESTS=1 FAULTS=0 MUTATION=4
+  run credit_epoch_pattern_early credit_epoch fail BUFFERS=1 TESTS=1 FAULTS=0 MUTATION=5
+  run copy_pipeline_first_byte copy_pipeline pass FIRST_LIMIT=1
+  run copy_pipeline_first_word copy_pipeline pass FIRST_SHORTEST=2
+  run copy_pipeline_short_window copy_pipeline fail FIRST_LIMIT=1 MUTATION=1
+  run copy_pipeline_early_ram_data copy_pipeline fail FIRST_LIMIT=1 MUTATION=2
   run copy_pipeline_lanes_in_c5 copy_pipeline fail MUTATION=3
   run copy_pipeline_dictionary copy_pipeline pass DICTIONARY=1
   run copy_pipeline_dict_flag copy_pipeline fail DICTIONARY=1 MUTATION=4
@@ -142,10 +149,12 @@ if [ "$mode" != models ]; then
   run spec_eoe_scope credit_epoch fail EOE_SCOPE=0
   run spec_header_view credit_epoch fail HEADER_VIEW=0
   run spec_epoch_order credit_epoch fail EPOCH_ORDER=0
-  run spec_repeat_abort credit_epoch fail REPEAT_ABORT=0
+  run spec_repeat_abort credit_epoch fail REPEAT_ABORT=0 BLOCKS=1 PROGRESS=1
   run spec_flush_link credit_epoch fail FLUSH_LINK=0
-  run window_six_words copy_pipeline pass WINDOW=12 LIMIT=16
-  run window_under_six_words copy_pipeline fail WINDOW=11 LIMIT=15
+  run spec_pattern_start credit_epoch fail PATTERN_START=0 TESTS=1 FAULTS=0
+  run window_six_words_first_byte copy_pipeline pass WINDOW=12 LIMIT=16 FIRST_LIMIT=1
+  run window_six_words_first_word copy_pipeline pass WINDOW=12 LIMIT=16 FIRST_SHORTEST=2
+  run window_under_six_words copy_pipeline fail WINDOW=11 LIMIT=15 FIRST_LIMIT=1
 fi
 
 echo

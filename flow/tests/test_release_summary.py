@@ -7,6 +7,7 @@ from pathlib import Path
 import pytest
 
 SCRIPT = Path(__file__).resolve().parent.parent / "release_summary.py"
+REPEATED_MODEL_LOG = Path(__file__).resolve().parent / "release_model_repeated.log"
 
 STAT = """\
 === hornbeam_top ===
@@ -66,7 +67,14 @@ GOOD = {
                         "3 passed, 0 failed\ngate: PASS\n",
     "release/xcheck.log": "PASS xcheck (102 s)\nPASS xcheck_inject (58 s)\nPASS xcheck_engine (3 s)\n"
                           "PASS xcheck_engine_inject (23 s)\n4 passed, 0 failed\n",
-    "release/model.log": "credit_epoch ok 12.0 s; 100 states, 200 rules fired\nall runs as expected\n",
+    "release/model.log": "== credit_epoch: credit_epoch.m  (expect pass)\n"
+                         "credit_epoch: ok in 12.0 s (log p/credit_epoch.log)\n"
+                         "== copy_pipeline: copy_pipeline.m  (expect pass)\n"
+                         "copy_pipeline: ok in 95.3 s (log p/copy_pipeline.log)\n"
+                         "\n== summary\n"
+                         "credit_epoch ok 12.0 s; 100 states, 200 rules fired in 12s.\n"
+                         "copy_pipeline ok 95.3 s; 300 states, 400 rules fired in 95s.\n"
+                         "all runs as expected\n",
 }
 
 
@@ -90,6 +98,15 @@ def test_every_part_met(tmp_path):
     assert "release: 9 of 9 parts met, PASS" in table
     assert "seed 1 +0.11 ns, seed 2 +0.43 ns, seed 3 +0.58 ns, seed 4 +0.27 ns (missed)" in table
     assert "90.8 percent" in table
+    assert "2 model runs as expected, longest 95 s (copy_pipeline)" in table
+
+
+# The run_models.sh log names every run in its result line and again in its
+# own summary, and this one repeats a result line as well.
+def test_each_model_run_counted_once(tmp_path):
+    result, table = summary(tmp_path, {"release/model.log": REPEATED_MODEL_LOG.read_text()})
+    assert result.returncode == 0
+    assert "3 model runs as expected, longest 60 s (credit_epoch)" in table
 
 
 @pytest.mark.parametrize("changes, removed, reason", [
@@ -124,7 +141,17 @@ def test_every_part_met(tmp_path):
      "no result for xcheck_engine"),
     ({"release/rate.log": GOOD["release/rate.log"].replace("(32 blocks", "(8 blocks")}, (),
      "expected 32"),
-    ({"release/model.log": "credit_epoch FAIL time-out after 300 s\n1 run(s) failed\n"}, (), "a model run failed"),
+    ({"release/model.log": GOOD["release/model.log"].replace("copy_pipeline: ok in 95.3", "copy_pipeline: FAIL "
+                                                              "time-out after 300 s in 300.0")
+      .replace("copy_pipeline ok 95.3 s; 300 states, 400 rules fired in 95s.", "copy_pipeline FAIL time-out")
+      .replace("all runs as expected", "1 run(s) failed")}, (), "model runs failed (copy_pipeline)"),
+    ({"release/model.log": "== credit_epoch: credit_epoch.m  (expect pass)\n== summary\n"
+                           "credit_epoch FAIL rumur\n1 run(s) failed\n"}, (), "model runs failed (credit_epoch)"),
+    ({"release/model.log": GOOD["release/model.log"].replace("copy_pipeline: ok in 95.3 s (log p/copy_pipeline.log)\n",
+                                                              "")},
+     (), "no result line for copy_pipeline"),
+    ({"release/model.log": GOOD["release/model.log"].replace("all runs as expected\n", "")},
+     (), "no 'all runs as expected' line"),
     ({"synth/stat.txt": STAT.replace("LUT4", "LUT")}, (), "no count of LUT4"),
 ])
 def test_a_miss_fails(tmp_path, changes, removed, reason):

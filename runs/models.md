@@ -230,3 +230,157 @@ bubbles inside the dictionary block after its first word. The document on
 the protocol models gives the reasons. Neither new mutation has been
 planted in the RTL, and the two top-level tests named above are written
 separately and were not run here.
+
+## Release 2.1: run times of about 100 s
+
+In the release 2.0 run two copy pipeline mutations passed the 300 s limit
+under the load of the other parts, and alone the slowest runs took 124 to
+205 s. Every run is now cut to about 100 s alone, and `make release` runs
+the models alone before its other parts. The figures below come from two
+`protocol/run_models.sh all` runs, one on the models of commit b81899e
+(before) and one on the changed models (after). The verifiers ran one at a
+time with the two threads that the script gives them, with rumur
+v2025.02.02-1 and `gcc -O2 -mcx16`. The machine was not idle. Its 15 cores
+were shared with Verilator builds and testbench runs of other work, at a
+load average of 2.6 to 15.6 (mean 11.3) before and 8.3 to 17.3 (mean 12.2)
+after. Exploratory runs of changed copies of the models, with two threads,
+ran beside most of the before measurement, and a pytest run of the flow
+scripts beside the first after run.
+
+### Cause and fix
+
+About two thirds of the time of `credit_epoch` was its liveness search
+(60 s of exploration, then about 110 s proving 8.4 million liveness
+constraints). The full size now runs for safety alone, and the liveness search runs in
+`credit_epoch_progress` with one block. `spec_repeat_abort`, which fails only
+in the liveness search, runs with one block as well and still fails.
+
+The two streams of `credit_epoch_two_streams` are now a scalarset. Their
+block shapes are the same, so rumur's symmetry reduction keeps each state
+once for both orders of the streams, and the state count halved. With a
+single stream the scalarset changes nothing (9,165,430 states before and
+after).
+
+The copy pipeline model spent most of its time copying words, which were
+passed to its procedures by value. Passed by reference, the run without a
+dictionary took 136 s instead of 187 s for the same 1,663,013 states, in an
+exploratory run under the same load. The
+search is then split by the length of the first block, 1 or 2 bytes. The
+two runs reach 833,021 and 846,771 states, which together cover the
+unsplit run, and the mutation runs and the 11-byte window run use the
+one-byte first block.
+
+```
+== copy_pipeline_first_byte: copy_pipeline.m FIRST_LIMIT=1 (expect pass)
+833021 states, 9111630 rules fired in 67s.
+== copy_pipeline_first_word: copy_pipeline.m FIRST_SHORTEST=2 (expect pass)
+846771 states, 9189455 rules fired in 70s.
+```
+
+### Grants and the test mode
+
+The credit model now has the controller's egress buffers, the credit line,
+the resync window, data units and an egress test mode, in three new runs
+and two mutations. Mutation 4 keeps the grant count through a test mode
+and fails with "data unit without a granted buffer", and mutation 5 starts
+the pattern without waiting for the markers and fails with "pattern started
+before a block was resolved". With the code of mutation 4 switched off in a
+copy of the model, the script reported
+`credit_epoch_grant_count_kept FAIL no counterexample (exit 0)` (1,416,119
+states, 7.7 s).
+
+The first version of the test runs failed in 8.7 s with "pattern started
+before a block was resolved", because the model let the link lock again
+while an earlier drop's marker still waited in the output FIFO. That marker
+cleared the owed flag of the next drop. The image sends the marker within a
+few microseconds and takes 68 us to lock, so the test runs now make that a
+timing assumption (finding 9 in the document on the protocol models).
+
+| Configuration tried | States | Time | Result |
+|---|---|---|---|
+| one buffer, one test, one block, one fault of any kind | 23,269,974 | 179 s | no error, too slow |
+| the same, only a `tx_clk` reset as fault | 16,384,541 | 131 s | no error, too slow |
+| the same, only a `dec_clk` reset as fault | 8,558,464 | 62 s | no error |
+| one buffer, one test, two blocks, no fault, liveness (committed) | 1,416,119 | 30 s | no error |
+| no buffer, one test, one block, one fault, liveness (committed) | 2,864,804 | 41 s | no error |
+| one buffer, two blocks, one fault (committed) | 3,430,559 | 25 s | no error |
+| the same with liveness | 3,430,559 | 72 s | no error |
+| two streams with liveness | 7,179,733 | 225 s | no error, too slow |
+
+These tries ran two or three at a time under a load average of 10 to 15.
+
+### Before and after
+
+| Run before | States | Time | Run after | States | Time |
+|---|---|---|---|---|---|
+| credit_epoch | 9,165,430 | 172.2 s | credit_epoch (safety) | 9,165,430 | 60.5 s |
+| | | | credit_epoch_progress (liveness, one block) | 3,025,476 | 46.8 s |
+| credit_epoch_two_streams | 14,316,796 | 132.9 s | credit_epoch_two_streams | 7,179,733 | 83.3 s |
+| | | | credit_epoch_grants | 3,430,559 | 25.0 s |
+| | | | credit_epoch_test_exit | 1,416,119 | 29.1 s |
+| | | | credit_epoch_test_faults | 2,864,804 | 41.5 s |
+| credit_epoch_stale_accepted | 69,752 | 0.3 s | credit_epoch_stale_accepted | 556,184 | 3.1 s |
+| credit_epoch_last_word_not_held | 230,407 | 1.3 s | credit_epoch_last_word_not_held | 211,930 | 1.0 s |
+| credit_epoch_early_flush | 45,405 | 0.2 s | credit_epoch_early_flush | 54,124 | 0.3 s |
+| | | | credit_epoch_grant_count_kept | 39,115 | 0.3 s |
+| | | | credit_epoch_pattern_early | 2,195 | 0.0 s |
+| copy_pipeline | 1,663,013 | 186.7 s | copy_pipeline_first_byte | 833,021 | 67.0 s |
+| | | | copy_pipeline_first_word | 846,771 | 69.7 s |
+| copy_pipeline_short_window | 1,549,634 | 157.1 s | copy_pipeline_short_window | 362,173 | 15.6 s |
+| copy_pipeline_early_ram_data | 1,109,098 | 92.2 s | copy_pipeline_early_ram_data | 826,000 | 53.6 s |
+| copy_pipeline_lanes_in_c5 | 24,904 | 0.3 s | copy_pipeline_lanes_in_c5 | 25,546 | 0.2 s |
+| copy_pipeline_dictionary | 952,276 | 53.3 s | copy_pipeline_dictionary | 952,276 | 42.6 s |
+| copy_pipeline_dict_flag | 2,611 | 0.1 s | copy_pipeline_dict_flag | 2,617 | 0.1 s |
+| copy_pipeline_dict_flag_bytes | 631,386 | 17.8 s | copy_pipeline_dict_flag_bytes | 623,577 | 12.2 s |
+| copy_pipeline_dict_layout | 719 | 0.0 s | copy_pipeline_dict_layout | 773 | 0.0 s |
+| copy_pipeline_dict_layout_bytes | 154,545 | 3.1 s | copy_pipeline_dict_layout_bytes | 183,801 | 2.3 s |
+| spec_eoe_scope | 279,019 | 1.3 s | spec_eoe_scope | 869,066 | 5.2 s |
+| spec_header_view | 73,061 | 0.3 s | spec_header_view | 48,454 | 0.2 s |
+| spec_epoch_order | 23,394 | 0.1 s | spec_epoch_order | 5,407 | 0.0 s |
+| spec_repeat_abort | 8,270,772 | 179.5 s | spec_repeat_abort (one block) | 2,736,208 | 47.9 s |
+| spec_flush_link | 312,076 | 1.5 s | spec_flush_link | 250,379 | 1.2 s |
+| | | | spec_pattern_start | 1,545 | 0.0 s |
+| window_six_words | 1,301,091 | 130.8 s | window_six_words_first_byte | 652,116 | 46.4 s |
+| | | | window_six_words_first_word | 665,866 | 46.8 s |
+| window_under_six_words | 1,244,339 | 108.2 s | window_under_six_words | 518,368 | 28.9 s |
+
+`make model` then ran its 21 runs as expected on the same models, at a load
+average of 8.8 to 14.8. Its five longest runs:
+
+```
+credit_epoch ok 57.4 s; 9165430 states, 39233636 rules fired in 57s.
+credit_epoch_progress ok 43.3 s; 3025476 states, 13038189 rules fired in 44s.
+credit_epoch_two_streams ok 77.3 s; 7179733 states, 34069842 rules fired in 77s.
+copy_pipeline_first_byte ok 60.5 s; 833021 states, 9111630 rules fired in 60s.
+copy_pipeline_first_word ok 59.6 s; 846771 states, 9189455 rules fired in 60s.
+all runs as expected
+```
+
+The runs that must fail stop at the first counterexample that one of the
+two threads finds, so their state counts and times change from run to
+run. `copy_pipeline_short_window` found its counterexample after 59 s and
+811,130 states in an earlier try with the same settings.
+
+### Not checked
+
+No run was timed on an idle machine, so the figures above are upper
+figures for a run alone. The script keeps its limit of 300 s and does not
+fail a run that takes longer than 100 s. The release summary prints the
+longest run, which is where a slower run shows. The document on the protocol
+models lists what each cut leaves out, among them liveness with both blocks,
+two streams with liveness, and a fault during a test mode with grants held.
+
+### The decode reset order of the supervisor
+
+After the runs above, the supervisor was changed to withdraw abort as soon
+as it sees a decode reset during a drop (the specification, section on
+end-of-epoch records), and the credit model with it: a decode reset in a
+drop sets `repeat_abort`, the withdrawal may fire during a decode reset
+but not during an egress reset, and the decode domain leaves its reset
+only after the withdrawal. A first version that withdrew abort at once for
+the egress reset as well failed `credit_epoch_test_faults` with "pattern
+started before a block was resolved", so the egress reset keeps its order.
+`make model` then ran the 21 runs of the models set on the changed model,
+all as expected, under a load average of about 15 (the slowest,
+`credit_epoch_two_streams`, in 78.8 s). The run times of the release record
+were measured alone.
