@@ -49,14 +49,36 @@ Runs outside CI:
 | `make ooc` | out-of-context timing of each unit |
 | `make rate` | full-length rate runs in Verilator |
 | `make coverage` | line coverage of the RTL over the short set |
-| `make gate` | `smoke`, `four_streams` and `dict_header_errors` on the synthesized netlist; `GATE_FAULT=P005` plants that row of the planted-bug table first, and the run must then fail |
-| `make release` | every release run above, the rate runs at 32 blocks, coverage, the gate-level and four-state runs, from a clean checkout and side by side, then one summary table in `build/release/summary.txt` that fails on any miss |
+| `make gate` | `smoke`, `four_streams`, `dict_header_errors` and `egress_prbs` on the synthesized netlist; `GATE_FAULT=P005` plants that row of the planted-bug table first, and the run must then fail |
+| `make release` | from a clean checkout: the Murphi models alone first, then every other release run above side by side (timing on seeds 1 to 4, bitstream, the rate runs at 32 blocks, coverage, the gate-level and four-state runs), then one summary table in `build/release/summary.txt` that fails on any miss |
 
 Point `build/` at a folder outside the checkout if you want results to
 survive a fresh checkout. Every stage is redone when the content of its
 inputs changes.
 
 ## Status
+
+Release 2.1 adds link diagnostics: an ingress eye report (the map of 128
+delay taps of each of the nine lanes from the last training sweep, with its
+first tap, run length and sweep count, kept in the register port and
+readable with the forwarded clock stopped) and two egress test patterns
+(clock pattern and PRBS-7 on all sixteen data lanes and the frame lane),
+so that the frame lane's offset and the serializer bit order can be
+measured on a board. RELEASE reads 0x421. Its RTL, tests and models are on
+`main` from commit c12b39d. The release run of release 2.1 has not been
+made yet, so the table below is still that of release 2.0. What has run on
+the release 2.1 RTL so far:
+
+- The short set passes 70 of 70 (69 in one run of the whole set, and
+  `image_update` after the egress receiver was taught to align again after
+  a board reset; `runs/link_diagnostics.md`).
+- The faults of review rows L1 to L4 were put back one at a time and each
+  covering test failed on its copy; `egress_prbs` fails on two swapped lanes
+  and on a reversed lane (`runs/link_diagnostics.md`).
+- `make model`: 21 runs as expected; `make pnr` on the working tree of
+  commit c12b39d without its last supervisor change met every clock and hold
+  on all four seeds (`dec_clk` 1.72, 1.67, 1.72, 1.46 ns, `tx_clk` 1.30, 0.63,
+  0.78, 0.68 ns of slack). These runs are not the release record.
 
 Release 2.0 is commit b6e8c2f (tag `v2.0`). It adds the preset dictionary of
 up to 4 KB per stream to every engine, keeps every behaviour of release 1.0,
@@ -98,7 +120,27 @@ commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
 | Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release2-seed1.png` |
 | Interface | `doc/interface.rst`: pins, SPI transfer format, register map, and the outcome wherever requests meet |
 | Timing budgets | `doc/timing_budgets.rst`, every figure marked routed, derived or assumed |
+| Link bring-up | below |
 | Known issues | the list below |
+
+Link bring-up on a board, with the release 2.1 image:
+
+1. Train the ingress and read its eye report by the procedure *Reading the
+   eye report* of `doc/interface.rst`. Each lane's run of good taps and its
+   chosen tap show the ingress margin; the tap step of 25 ps is assumed.
+   A lane captured in reverse bit order never locks, and training fault 3
+   with a complete map says so.
+2. Select the clock pattern (EGRESS_MODE 0x1) and measure each data lane
+   and the frame lane against `tx_clk_out` by the procedure *Measuring the
+   egress on a board* of `doc/timing_budgets.rst`. The frame lane passes
+   between 0.17 ns before and 2.17 ns after the data lanes.
+3. Select PRBS-7 (0x3) and check every lane's bit order and its phase of
+   8*k* steps ahead of lane 0 (frame lane 1 step): a lane at another lane's
+   phase is swapped, and a lane that matches only with its four bits
+   reversed has the opposite serializer order.
+4. Write 0x0 and take units again from the resync unit on, as *Egress test
+   modes* of `doc/interface.rst` describes. No board has been measured with
+   these steps yet.
 
 Met: every clock and hold on all four seeds, the 750 MB/s aggregate on every
 four-stream 2:1 rate test and on the three dictionary rate tests, the rate
@@ -121,7 +163,8 @@ been run on a board.
   from simulation models and nextpnr. No primary document stating it was
   found. If it were reversed, the receiver would not lock and would report
   training fault 3, and the egress idle beats let the controller see the
-  reversal (`doc/clocking.rst`).
+  reversal (`doc/clocking.rst`). Release 2.1's eye report and PRBS-7 mode
+  let a board show it; no board has been measured.
 - nextpnr does not time the edge clocks into the DDR cells, the skew between
   the bridged egress data clock and its 90-degree clock, or the centring of
   the egress forwarded clock. `doc/timing_budgets.rst` budgets these paths on
@@ -129,12 +172,39 @@ been run on a board.
   two-bit eye (1.36 ns early, 0.98 ns late), but its 0.81 ns lag behind the
   data lanes rests on an LVCMOS25 figure standing in for LVDS25E, so a board
   measurement must find the frame lane between 0.17 ns before and 2.17 ns
-  after the data lanes at the controller.
+  after the data lanes at the controller. The clock pattern of release 2.1
+  and the procedure in `doc/timing_budgets.rst` are the means to measure
+  it; it has not been measured.
+- Link diagnostics (release 2.1):
+  - Out of context the egress reaches 166.03 MHz on seed 1, below the
+    167 MHz aimed at, and 179.95, 179.69 and 184.20 MHz on seeds 2 to 4. The
+    ingress reaches 193.99 MHz on seed 1 but 181.26 and 171.23 MHz on seeds
+    2 and 5, against release 2.0's 185 MHz; its worst paths lie in the
+    training controller, not in the eye report (`runs/ooc.md`).
+  - When PRBS-7 is left, one beat of the clock pattern can come before the
+    resync unit, because the two mode bits cross on their own. The
+    interface tells the controller to take units only from the resync unit
+    on.
+  - A decode reset while the egress waits for the markers of a test mode
+    withdraws abort for a few cycles. If every marker had already been sent,
+    the pattern can start in that gap; the repeated markers then follow the
+    resync unit at the end of the test, which the specification allows.
+  - The egress counts abort high in the first cycle after its own reset as
+    a rise. That rests on the supervisor keeping abort high until it has
+    seen an egress reset end, about 40 ns later than the egress does; no
+    timing run checks that margin.
+  - Not checked by a test: that a change between the patterns takes effect
+    at the very next beat (the tests allow 5 us), the clock pattern's start
+    with a faulty frame lane, and a dictionary request during a test mode.
+  - The credit model leaves the owed markers of one drop to be cleared by an
+    earlier drop's marker only if the link locks again within the few
+    microseconds the marker takes; it makes that a timing assumption
+    (finding 9 of `doc/protocol_models.rst`).
 - The ingress receiver stops watching the deskew marker once the link is up,
   so a lane that slips later shows as frame check errors, which drop the link.
   A lane named in an out-of-range skew fault is chosen by majority.
-- The gate-level run has zero delay and runs `smoke`, `four_streams` and
-  `dict_header_errors`. The netlist keeps no copy-unit operations, so on it
+- The gate-level run has zero delay and runs `smoke`, `four_streams`,
+  `dict_header_errors` and `egress_prbs`. The netlist keeps no copy-unit operations, so on it
   `dict_header_errors` checks trailers, output and registers but not the
   shadow-word runs, and says so. The rate, decode-reset and drop tests need
   probes that the netlist does not keep, and report so if run on it. The
@@ -152,26 +222,21 @@ been run on a board.
   - No test reaches the HEADER check of a dictionary block whose header meets
     a request that the engine has not yet served, because that window is the
     few synchronizer cycles between a request and its service.
-  - `dict_reload_in_flight` and `dict_soft_reset` need the reload or soft
-    reset to meet blocks or a copy in flight, which depends on the SPI timing
-    of seed 1. `dict_parity` does not tell the commit's parity check from the
-    copy's.
+  - `dict_reload_in_flight` holds its open block by starving it of data, so
+    an open that meets a block streaming at full rate or a copy is not
+    built; the soft reset of `dict_soft_reset` always lands in the first
+    half of the copy (`runs/test_windows.md`).
   - The copy-pipeline model scales the dictionary block to 4 bytes and leaves
     out the open and commit as separate steps, resets and aborts during a
-    copy, and shadow parity (`doc/protocol_models.rst`). Its largest runs
-    take 120 to 250 s, close to the 300 s limit of a model run: in the
-    release run two mutation runs passed that limit under the load of the
-    other parts and were run again alone (`runs/release-2.0.md`).
+    copy, and shadow parity (`doc/protocol_models.rst`). Its search is split
+    by the first block's length to keep each run near 70 s.
   - Each engine's registered decode reset has no placement constraint.
 - Register port: the device does not repeat a transfer that meets a
   management reset. It reports the reset with RESET_SEEN in the next status
   byte, and software must confirm each transfer with that byte
-  (`doc/interface.rst`). `mgmt_reset_sweep` resets in every `mgmt_clk` cycle
-  of a transfer through the board reset, but only in every fourth cycle
-  through the core PLL. A snapshot capture that meets a source reset is taken
-  again at most 23 ns after the acknowledge, against 40 ns before the copy;
-  no timing run checks this margin. No test reads the data-unit count of
-  EGRESS_STATUS, which now has a counter of its own.
+  (`doc/interface.rst`). A snapshot capture that meets a source reset is
+  taken again at most 23 ns after the acknowledge, against 40 ns before the
+  copy; no timing run checks this margin.
 - Image control: the flash model's timing figures are assumed typical values,
   its busy times are scaled down 1,000 times, and a reset within 5 ns of a
   rising flash clock breaks the flash's chip-select hold time whatever the
@@ -183,7 +248,8 @@ been run on a board.
 - The drop bound of 10 us without egress grants is checked on one seed. The
   resync rule assumes a controller round trip below 32.8 us.
 - The Murphi credit model checks liveness for one stream only and leaves out
-  soft reset, egress grants, the resync window and epoch wrap. The copy
+  soft reset and epoch wrap; it does not count markers, so a repeated
+  end-of-epoch record is checked by the testbench only. The copy
   model's first mutation (the bypass window a word short) cannot be planted in
   the RTL in one line, so the engine bench shows `copy_hazards` catching the
   other two only.

@@ -157,8 +157,8 @@ pattern before the resync unit, because the PRBS bit reaches `tx_clk` a
 cycle before the test bit. Its frame nibble (0xA) reads as a payload code.
 The receiver takes it as a pattern beat, but a controller that resumes unit
 decoding as soon as it has written 0x0 would see a payload beat outside a
-unit. The interface document does not yet say to ignore beats until the
-resync unit.
+unit. The interface document's procedure for the test modes now tells the
+controller to take units again only from the resync unit on.
 
 Not checked: that a change between the patterns takes effect at the very
 next beat (the tests allow 5 us from the write), the clock pattern's start
