@@ -8,7 +8,9 @@ import sys
 
 COVERAGE_TARGET = 90.0
 RATE_BLOCKS = 32
-GATE_TESTS = ("smoke", "four_streams", "dict_header_errors")
+GATE_TESTS = ("smoke", "four_streams", "dict_header_errors", "egress_prbs")
+# the RTL files of the current release, each held to the coverage target on its own
+NEW_RTL = ("lzd_tx_pattern.sv", "lzd_regs_eye.sv")
 XCHECK_TESTS = ("xcheck", "xcheck_inject", "xcheck_engine", "xcheck_engine_inject")
 SYNTH_CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "EHXPLLL")
 
@@ -192,7 +194,18 @@ def coverage(build):
         raise Miss(f"{percent:.1f} percent of RTL lines, below {COVERAGE_TARGET:.0f}")
     if "coverage: PASS" not in lines:
         raise Miss(f"{path}: no 'coverage: PASS' line")
-    return f"{percent:.1f} percent ({hit:,} of {lines_total:,} lines)"
+    files = []
+    for name in NEW_RTL:
+        row = [re.match(rf"coverage: {re.escape(name)}\s+(\d+) of\s+(\d+) lines", line) for line in lines]
+        row = [match for match in row if match]
+        if not row:
+            raise Miss(f"{path}: no coverage line for {name}")
+        file_hit, file_lines = int(row[-1].group(1)), int(row[-1].group(2))
+        file_percent = 100.0 * file_hit / file_lines if file_lines else 0.0
+        if file_percent < COVERAGE_TARGET:
+            raise Miss(f"{name}: {file_percent:.1f} percent of its lines, below {COVERAGE_TARGET:.0f}")
+        files.append(f"{name} {file_percent:.1f}")
+    return f"{percent:.1f} percent ({hit:,} of {lines_total:,} lines); {', '.join(files)}"
 
 
 def gate(build):

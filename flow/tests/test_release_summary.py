@@ -59,12 +59,15 @@ GOOD = {
                         "PASS rate_2to1 (128 s, 2288 us simulated, 17.9 us/s)\n"
                         "1 passed, 0 failed\n",
     "release/coverage.log": "PASS smoke (8 s, 146 us simulated, 18.5 us/s)\n1 passed, 0 failed\n"
+                            "coverage: lzd_regs_eye.sv               70 of    72 lines,  97.2%\n"
+                            "coverage: lzd_tx_pattern.sv             25 of    25 lines, 100.0%\n"
                             "coverage: RTL total 2003 of 2205 lines, 90.8% (target 90%), 41 of them\n"
                             "coverage: PASS\n",
     "release/gate.log": "PASS smoke (25 s, 146 us simulated, 5.7 us/s)\n"
                         "PASS four_streams (36 s, 214 us simulated, 5.9 us/s)\n"
                         "PASS dict_header_errors (60 s, 244 us simulated, 4.1 us/s)\n"
-                        "3 passed, 0 failed\ngate: PASS\n",
+                        "PASS egress_prbs (90 s, 325 us simulated, 3.6 us/s)\n"
+                        "4 passed, 0 failed\ngate: PASS\n",
     "release/xcheck.log": "PASS xcheck (102 s)\nPASS xcheck_inject (58 s)\nPASS xcheck_engine (3 s)\n"
                           "PASS xcheck_engine_inject (23 s)\n4 passed, 0 failed\n",
     "release/model.log": "== credit_epoch: credit_epoch.m  (expect pass)\n"
@@ -98,6 +101,7 @@ def test_every_part_met(tmp_path):
     assert "release: 9 of 9 parts met, PASS" in table
     assert "seed 1 +0.11 ns, seed 2 +0.43 ns, seed 3 +0.58 ns, seed 4 +0.27 ns (missed)" in table
     assert "90.8 percent" in table
+    assert "lzd_tx_pattern.sv 100.0, lzd_regs_eye.sv 97.2" in table
     assert "2 model runs as expected, longest 95 s (copy_pipeline)" in table
 
 
@@ -127,6 +131,12 @@ def test_each_model_run_counted_once(tmp_path):
      (), "unparsed line: hold time: 0"),
     ({"release/coverage.log": GOOD["release/coverage.log"].replace("90.8%", "89.9%")},
      (), "89.9 percent of RTL lines, below 90"),
+    ({"release/coverage.log": GOOD["release/coverage.log"].replace("70 of    72", "64 of    72")},
+     (), "lzd_regs_eye.sv: 88.9 percent of its lines, below 90"),
+    ({"release/coverage.log": GOOD["release/coverage.log"].replace("coverage: lzd_tx_pattern.sv ", "coverage: x ")},
+     (), "no coverage line for lzd_tx_pattern.sv"),
+    ({"release/gate.log": GOOD["release/gate.log"].replace("PASS egress_prbs (90 s, 325 us simulated, 3.6 us/s)\n", "")},
+     (), "no result for egress_prbs"),
     ({"release/coverage.log": GOOD["release/coverage.log"].replace("PASS smoke", "FAIL smoke")
       .replace("1 passed, 0 failed", "0 passed, 1 failed")},
      (), "1 failed (smoke)"),

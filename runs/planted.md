@@ -118,3 +118,34 @@ planted: passed in 685 s
 P012 is a flow setting other than a pin location. P010 passed the
 back-end bench (`unit:engine_back`, which drives the shadow port itself)
 and was caught by the whole-engine bench, whose commit never completes.
+
+## Rows P013 to P015
+
+Three rows were drawn on the release 2.1 RTL and the flow, one from the
+PRBS-7 generator, one from the eye report registers and one from the flow
+pool, and committed (0b3d707) before their first run:
+
+    python3 scripts/plant_bugs.py draw --seed 13 --count 1 --pool rtl --unit egress/lzd_tx_pattern.sv
+    python3 scripts/plant_bugs.py draw --seed 13 --count 1 --pool rtl --unit mgmt/lzd_regs_eye.sv
+    python3 scripts/plant_bugs.py draw --seed 13 --count 1 --pool flow
+
+The first run was `python3 scripts/plant_bugs.py run --jobs 8 --ids P013
+P014 P015` on that commit, on a machine that was also running a coverage
+build; CI then runs every row.
+
+| Row | File | Operator | Check | Result |
+|---|---|---|---|---|
+| P013 | `rtl/egress/lzd_tx_pattern.sv` | constant by one (one tap of the PRBS-7 step reads bit 2 twice) | lint, unit, tb | caught by the egress bench (`unit:egress`) |
+| P014 | `rtl/mgmt/lzd_regs_eye.sv` | inverted condition (the copy's match state is reset outside reset) | lint, unit, tb | caught by the register bench (`unit:regs`) |
+| P015 | `flow/pnr.sh` | speed grade 8 becomes 6 in the nextpnr call | pins | caught by the flow-settings check |
+
+```
+CAUGHT P013 rtl/egress/lzd_tx_pattern.sv constant-by-one by unit:egress
+CAUGHT P014 rtl/mgmt/lzd_regs_eye.sv invert-condition by unit:regs
+CAUGHT P015 flow/pnr.sh change-speed by pins
+plant_bugs: 1015 s in all
+3 passed, 0 failed
+```
+
+P015 is a flow setting other than a pin location. The baseline copy passed
+both unit benches and the pin check without the faults.
