@@ -713,9 +713,12 @@ Coverage
 ``coverage`` builds a second model with Verilator line coverage, runs the
 short set on it and merges the results with ``verilator_coverage``. Only
 the files under ``rtl`` count. A line that ran but holds a branch that never
-ran counts as run, and the report gives how many such lines there are. Note
-that a constant function, which runs only at elaboration, counts as not
-run, and a file of wiring alone has no coverage points.
+ran counts as run, and the report gives how many such lines there are. A constant
+function, which runs only at elaboration, would count as not run, so each
+of them (the CRC masks of the framer and the deframer, the CRC matrices of
+the block CRC, the copy unit's modulo table and the PRBS-7 lane starts) is
+marked ``coverage_off`` in the RTL; the tests check their results through
+the logic that uses them. A file of wiring alone has no coverage points.
 
 Limits of the testbench
 -----------------------

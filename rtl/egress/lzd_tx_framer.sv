@@ -29,6 +29,7 @@ module lzd_tx_framer (
 
   // The CRC is linear, so each check bit is the parity of a fixed subset of
   // the header bits. Writing it that way gives a balanced XOR tree.
+  /* verilator coverage_off */
   function automatic logic [55:0] crc_mask(input logic [2:0] check_bit);
     logic [55:0] mask;
     logic [7:0]  check;
@@ -38,6 +39,7 @@ module lzd_tx_framer (
     end
     return mask;
   endfunction
+  /* verilator coverage_on */
 
   // assemble the header
   logic [55:0] header_fields;

@@ -19,6 +19,7 @@ module lzd_tx_pattern (
   // bits 8k to 8k + 6 of PRBS-7, where lane k starts
   // Compute every lane's start in one call, because read_slang gives up
   // after unrolling 4,000 loop iterations and a call per lane needs more.
+  /* verilator coverage_off */
   function automatic logic [LANES-1:0][6:0] lane_seeds();
     logic [126:0]          sequence_bits;
     logic [LANES-1:0][6:0] seeds;
@@ -29,6 +30,7 @@ module lzd_tx_pattern (
         seeds[k][i] = sequence_bits[(LANE_STEP * k + i) % 127];
     return seeds;
   endfunction
+  /* verilator coverage_on */
 
   localparam logic [LANES-1:0][6:0] SEEDS = lane_seeds();
 

@@ -23,6 +23,7 @@ module lzd_block_crc
 );
 
   // undo zero bytes that were processed after the block's last byte
+  /* verilator coverage_off */
   function automatic logic [31:0] unprocess(input logic [31:0] value, input int bytes);
     logic [31:0] result;
     result = value;
@@ -30,10 +31,12 @@ module lzd_block_crc
       result = ((result ^ (result[31] ? 32'hEDB88320 : 32'd0)) << 1) | 32'(result[31]);
     return result;
   endfunction
+  /* verilator coverage_on */
 
   // Both steps are linear, so they are built as constant matrices, which
   // gives every state bit one flat XOR instead of a chain of 64 bit steps.
   // Row i is bits 96i to 96i + 95 of the update and 32i to 32i + 31 of an undo.
+  /* verilator coverage_off */
   function automatic logic [3071:0] update_matrix();
     logic [3071:0] matrix;
     logic [31:0]   column;
@@ -47,7 +50,9 @@ module lzd_block_crc
     end
     return matrix;
   endfunction
+  /* verilator coverage_on */
 
+  /* verilator coverage_off */
   function automatic logic [1023:0] unprocess_matrix(input int bytes);
     logic [1023:0] matrix;
     logic [31:0]   column;
@@ -58,6 +63,7 @@ module lzd_block_crc
     end
     return matrix;
   endfunction
+  /* verilator coverage_on */
 
   localparam logic [3071:0] UPDATE = update_matrix();
   localparam logic [1023:0] UNDO_1 = unprocess_matrix(1);

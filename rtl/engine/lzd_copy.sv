@@ -34,6 +34,7 @@ module lzd_copy
   localparam logic [1:0] FROM_FAR     = 2'd2;
 
   // match byte m of a short offset d repeats byte m mod d
+  /* verilator coverage_off */
   function automatic logic [191:0] modulo_table();
     logic [191:0] table_value;
     for (int value = 0; value < 8; value++)
@@ -41,6 +42,7 @@ module lzd_copy
         table_value[3 * (8 * value + divisor) +: 3] = (divisor == 0) ? 3'(value) : 3'(value % divisor);
     return table_value;
   endfunction
+  /* verilator coverage_on */
 
   localparam logic [191:0] MODULO = modulo_table();
 

@@ -42,6 +42,7 @@ module lzd_rx_deframer (
   // linear, and compute the data term a beat early to keep the loop short.
   // Each bit is an explicit XOR tree because synthesis maps the unrolled
   // shift loop about twice as deep.
+  /* verilator coverage_off */
   function automatic logic [31:0] crc_mask(input logic [4:0] bit_index);
     logic [31:0] mask;
     logic [31:0] column;
@@ -51,6 +52,7 @@ module lzd_rx_deframer (
     end
     return mask;
   endfunction
+  /* verilator coverage_on */
 
   logic [31:0] state_term;
   logic [31:0] data_term;
