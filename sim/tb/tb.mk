@@ -14,7 +14,7 @@ TB_SOURCES   := sim/tb/tb_top.sv $(wildcard sim/tb/*.svh)
 PRIMITIVES   := $(sort $(wildcard sim/primitives/*.sv))
 MODELS       := $(sort $(wildcard sim/models/*.sv))
 
-VERILATOR_FLAGS := --timing -j $(JOBS) --timescale 1ps/1ps \
+VERILATOR_FLAGS := --timing -j $(JOBS) --output-groups 0 --timescale 1ps/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   +incdir+sim/tb -y sim/primitives -y sim/models +libext+.sv
 
@@ -22,7 +22,10 @@ VERILATOR_FLAGS := --timing -j $(JOBS) --timescale 1ps/1ps \
 # about eight minutes at -Os and under a minute at -O0, and the simulation
 # speed is set by the RTL classes, which keep Verilator's optimization. The
 # precompiled header is built at -Os and would be refused, so these units read
-# the plain header.
+# the plain header. --output-groups 0 keeps Verilator from joining the
+# testbench class with RTL classes into one unit when JOBS is small, where
+# the rule above would miss it: on 5 cores the build took 14 minutes with
+# the grouping and 4 minutes without it.
 MODEL_MAKE = $(MAKE) --no-print-directory -j $(JOBS) -f Vtb.mk \
   --eval='Vtb_tb__%.o: OPT_FAST := -O0' --eval='Vtb_tb__%.o: OPT_SLOW := -O0' \
   --eval='Vtb_tb__%.o: VK_PCH_I_FAST :=' --eval='Vtb_tb__%.o: VK_PCH_I_SLOW :='

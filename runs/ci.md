@@ -277,3 +277,37 @@ user    183m53.889s
 CI passes in 14 min 14 s, within the 20-minute aim, with every check kept
 and one more short-set test. The testbench stage is again the longest, set
 by `image_update` (517 s).
+
+## Release 2.1 candidate, over the aim
+
+`.ci/run` ran in a fresh clone of commit c253798 with an empty HOME on 15
+otherwise idle cores, with the 70 tests of the release 2.1 short set and
+the 15 planted rows:
+
+```
+unit: passed in 329 s
+synth: passed in 1121 s
+pack: passed in 25 s
+run_tests: 70 tests in set short, 15 at a time, seed 1
+70 passed, 0 failed
+tb: passed in 1407 s
+plant_bugs: P006: testbench built in 867 s
+plant_bugs: P007: testbench built in 868 s
+plant_bugs: baseline: testbench built (820 s)
+14 passed, 0 failed
+planted: passed in 1744 s
+ci: passed in 1744 s
+real    29m6.815s
+user    329m22.357s
+```
+
+Every check passed, in 29 min 7 s against the 20-minute aim. The planted
+stage was the long pole again: its three testbench models took 820 to
+868 s each on five cores. The testbench class has grown with the release
+2.1 tests, and with five build jobs Verilator joins its files with RTL
+classes into a few large units, which miss the `-O0` rule of
+`sim/tb/tb.mk` and compile at `-Os`. With `--output-groups 0` the same
+build on five cores took 3 min 59 s (13 min of CPU) instead of about
+14 minutes, and the main testbench build, on 15 cores, was not grouped
+before either. The 70 tests ran at 3 to 4 us/s in CI against 6 to 9 alone,
+because the stages together ask for about twice the cores.

@@ -136,3 +136,28 @@ PASS four_streams (42 s, 243 us simulated, 5.8 us/s)
 2 passed, 0 failed
 gate: PASS
 ```
+
+## Release 2.1 netlist with `egress_prbs`
+
+`make gate` ran with `JOBS=4` on the netlist synthesized from the working
+tree of commit c12b39d (the RTL of that commit; the later coverage markers
+are comments), with `egress_prbs` added to the four tests. The build took
+86 minutes on a machine that was running a coverage run, a planted-bug run
+and CI beside it. With `-j 4` Verilator groups the generated files into
+four units, so the testbench class is compiled with the netlist at `-O1` in
+one of them, not at `-O0` as the per-file rule intends. A build with
+`--output-groups 0` was tried beside it and had compiled 68 of its 215
+units after 36 minutes, so it was stopped and not kept.
+
+```
+gate: netlist 12 s, build 5180 s
+PASS smoke (69 s, 177 us simulated, 2.6 us/s)
+PASS four_streams (92 s, 243 us simulated, 2.6 us/s)
+PASS dict_header_errors (93 s, 244 us simulated, 2.6 us/s)
+PASS egress_prbs (127 s, 325 us simulated, 2.6 us/s)
+4 passed, 0 failed
+gate: PASS
+```
+
+On the netlist `egress_prbs` checks all 17 lanes of both patterns bit by
+bit through the synthesized pattern generator, output register and framer.
