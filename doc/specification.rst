@@ -1101,29 +1101,31 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-placement of release 2.0 (seed 1 of its release run) is:
+placement of release 2.1 (seed 1 of its release run) is:
 
-.. table:: Block RAM placement per engine, release 2.0, seed 1
+.. table:: Block RAM placement per engine, release 2.1, seed 1
 
    ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
    Engine  History rows  History columns  Stream FIFO          Output FIFO           Dictionary shadow    Longest             Longest
                                                                                                           history-copy net    shadow-copy net
    ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
-   0       70, 82        X42 to X89       row 46, X35 to X42   row 46, X105 to X109  row 82, X64 to X71   53 tiles            16 tiles
-   1       22, 46, 70    X4 to X28        row 22, X26 to X35   row 46, X93 to X96    row 46, X44 to X46   40 tiles            21 tiles
-   2       70, 82        X49 to X120      row 46, X49 to X55   row 46, X118 to X120  row 70, X64 to X89   76 tiles            38 tiles
-   3       22            X37 to X120      row 22, X22 to X42   row 22, X107 to X111  row 22, X64 to X89   75 tiles            40 tiles
+   0       70, 82        X71 to X120      row 46, X4 to X17    row 46, X107 to X111  row 70, X80 to X82   40 tiles            8 tiles
+   1       22            X24 to X116      row 46, X22 to X28   row 22, X62 to X64    row 22, X82 to X84   84 tiles            10 tiles
+   2       46, 70        X31 to X120      row 46, X8 to X19    row 22, X118 to X120  row 46, X60 to X82   90 tiles            47 tiles
+   3       70, 82        X4 to X55        row 22, X31 to X37   row 46, X62 to X91    row 46, X49 to X51   37 tiles            19 tiles
    ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
 
-Every shadow sits in a row that also holds its engine's history. Engine 1's
-history spans three rows on this seed, in a narrow band at the left edge
-(X4 to X28), and its longest history-copy net is 40 tiles. The worst
-``dec_clk`` path of each of the four seeds runs inside an engine's front end:
-in the parser (seeds 1, 3 and 4) or from the aligner into the sequencer's
-queue (seed 2), never from a shadow or a history RAM into the copy unit.
-nextpnr reports one worst path per clock, so a shadow-to-copy path could
-still be among the next few. No floorplan change was made for the shadows.
-``runs/placement-release2-seed1.png`` shows the placement.
+No engine's history spans more than two rows on this seed, and every shadow
+is in a row of its engine's history or the next one. Engines 1 and 2 have
+history-copy nets of 84 and 90 tiles, because their history RAMs spread
+along most of a row. The worst ``dec_clk`` path of each seed is in the
+record of the release run (``runs/release-2.1.md``); nextpnr reports one
+worst path per clock, so a history-to-copy or shadow-to-copy path could
+still be among the next few. The eye report and the test patterns use no
+block RAM, so the count stays at 162. ``runs/placement-release2.1-seed1.png``
+shows the placement (engines 0 to 3 in red, green, blue and orange, the
+ingress purple, the egress cyan, the register port grey), and
+``runs/placement-release2-seed1.png`` that of release 2.0.
 
 The stream FIFOs and output FIFOs sit wherever the placer puts them between
 their two domains. Their read sides therefore register the block RAM output

@@ -58,58 +58,45 @@ inputs changes.
 
 ## Status
 
-Release 2.1 adds link diagnostics: an ingress eye report (the map of 128
-delay taps of each of the nine lanes from the last training sweep, with its
-first tap, run length and sweep count, kept in the register port and
-readable with the forwarded clock stopped) and two egress test patterns
-(clock pattern and PRBS-7 on all sixteen data lanes and the frame lane),
-so that the frame lane's offset and the serializer bit order can be
-measured on a board. RELEASE reads 0x421. Its RTL, tests and models are on
-`main` from commit c12b39d. The release run of release 2.1 has not been
-made yet, so the table below is still that of release 2.0. What has run on
-the release 2.1 RTL so far:
-
-- The short set passes 70 of 70 (69 in one run of the whole set, and
-  `image_update` after the egress receiver was taught to align again after
-  a board reset; `runs/link_diagnostics.md`).
-- The faults of review rows L1 to L4 were put back one at a time and each
-  covering test failed on its copy; `egress_prbs` fails on two swapped lanes
-  and on a reversed lane (`runs/link_diagnostics.md`).
-- `make model`: 21 runs as expected; `make pnr` on the working tree of
-  commit c12b39d without its last supervisor change met every clock and hold
-  on all four seeds (`dec_clk` 1.72, 1.67, 1.72, 1.46 ns, `tx_clk` 1.30, 0.63,
-  0.78, 0.68 ns of slack). These runs are not the release record.
-
-Release 2.0 is commit b6e8c2f (tag `v2.0`). It adds the preset dictionary of
-up to 4 KB per stream to every engine, keeps every behaviour of release 1.0,
-and is closed again on the same pins and clocks. The whole function is built
-at full size: four engines with their dictionary shadows, eight ingress
-lanes, sixteen egress lanes, both PLLs, every I/O cell, the register port
-and image control, on the frozen pin plan. Every figure below comes from the
-release run, `make release` from a clean checkout of that commit
-(`runs/release-2.0.md`), unless its row names another run. Release 1.0 is
-commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
+Release 2.1 is commit 927b8ad (tag `v2.1`). It adds link diagnostics to
+release 2.0: an ingress eye report (the map of 128 delay taps of each of the
+nine lanes from the last training sweep, with its first tap, run length and
+sweep count, copied into the register port and readable with the forwarded
+clock stopped) and two egress test patterns (a clock pattern and PRBS-7 on
+all sixteen data lanes and the frame lane), so that the frame lane's offset
+and the serializer bit order can be measured on a board. RELEASE reads
+0x421. Everything a user of release 2.0 sees stays as it was, apart from
+one more beat of egress latency and one marker fewer after a decode reset
+during a drop. The whole function is built at full size: four engines with
+their dictionary shadows, eight ingress lanes, sixteen egress lanes, both
+PLLs, every I/O cell, the register port and image control, on the frozen
+pin plan and clocks. Every figure below comes from the release run,
+`make release` in one command from a clean checkout of that commit
+(`runs/release-2.1.md`), unless its row names another run. Release 2.0 is
+commit b6e8c2f (tag `v2.0`, `runs/release-2.0.md`), release 1.0 commit
+dccbaff (tag `v1.0`).
 
 | Item | Result | Run |
 |---|---|---|
-| Size | 48,953 LUT4, 4,161 CCU2C, 285 TRELLIS_DPR16X4, 34,981 flops, 162 of 208 DP16KD, 48 I/O, 2 PLLs; 63,259 of 83,640 TRELLIS_COMB placed. Growth over release 1.0 by unit in `runs/release-2.0.md` | release run |
-| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.99, 1.42, 1.95 and 1.13 ns on seeds 1 to 4, `tx_clk` 0.77, 1.09, 1.13 and 0.45 ns | release run, `runs/pnr.md` (run 9) |
-| Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed | release run, `make cdc` |
-| Out-of-context timing | one engine with its dictionary 116.73 MHz on seed 1, 117.15 on seed 2, 117.67 on seed 4, against 116 (seed 3 did not converge); egress 173.5 MHz; ingress 185 to 188 MHz | `runs/ooc.md` |
-| Top-level testbench | 59 passed, 0 failed (short set, eleven dictionary tests among them; 58 on the release commit, where `dict_basic` was one test) | CI, `runs/ci.md`, commit fe5d211 |
-| Line coverage of the RTL | 95.5 percent over the short set (2,635 of 2,758 lines); dictionary RTL `lzd_dict.sv` 97.3 and `lzd_regs_dict.sv` 97.4 percent | release run |
-| Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token mix, 953.8 on offsets 1 to 8, 771.6 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (floor 475.1, no credit wait) | release run, 32 blocks |
-| Rates, preset dictionary | 916.1 MB/s with 4 KB dictionaries on blocks of 1 to 64 KB, 939.2 when every dictionary block copies, 757.0 on 96-byte dictionary blocks (floor 750 each) | release run |
+| Release run | 9 of 9 parts met in one command, 77 min 46 s, the Murphi models alone first | release run |
+| Size | 50,584 LUT4, 4,191 CCU2C, 309 TRELLIS_DPR16X4, 37,949 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 65,130 of 83,640 TRELLIS_COMB placed. Growth over release 2.0 by unit in `runs/release-2.1.md` | release run |
+| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.26, 1.74, 1.85 and 1.67 ns on seeds 1 to 4, `tx_clk` 1.17, 1.09, 0.95 and 1.17 ns, `rx_clk` 1.07, 1.17, 1.59 and 0.95 ns; no worst `tx_clk` path through the test-pattern logic | release run, `runs/pnr.md` (run 10) |
+| Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed (128 rows) | release run, `make cdc` |
+| Out-of-context timing | egress 166.03 MHz on seed 1 against 167 (179.95, 179.69 and 184.20 on seeds 2 to 4); ingress 193.99 MHz on seed 1, 181.26 and 171.23 on seeds 2 and 5 against release 2.0's 185; eye report registers 190.62 MHz in `rx_clk`; one engine with its dictionary not run again, because its RTL did not change (116.73 MHz on seed 1 in release 2.0) | `runs/ooc.md` |
+| Top-level testbench | 70 passed, 0 failed (short set; the eye report, egress test-mode and EGRESS_STATUS tests among them) | CI on the release commit, `runs/ci.md` |
+| Review findings L1 to L4 | each covering test fails on a copy with that finding's fault put back; `egress_prbs` fails on two swapped lanes and on a reversed lane | `runs/link_diagnostics.md` |
+| Line coverage of the RTL | 97.3 percent over the short set (2,779 of 2,857 lines, constant functions left out); `lzd_tx_pattern.sv` and `lzd_regs_eye.sv` 100 percent | release run |
+| Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token mix, 953.8 on offsets 1 to 8, 774.9 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (floor 475.1) | release run, 32 blocks |
+| Rates, preset dictionary | 916.1 MB/s with 4 KB dictionaries, 939.2 when every dictionary block copies, 756.9 on 96-byte dictionary blocks (floor 750 each) | release run |
 | Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 953.3 with two (floor 600) | release run |
 | Rate per engine | 2.73 bytes a `dec_clk` cycle on 2:1 data with four streams, where the ingress is the limit (required 2.14); 5.90 with one stream loaded | release run |
-| Review faults put back | D1 to D5 each fail their covering test on a copy of the RTL with the fault restored | `runs/dictionary_faults.md` |
-| Gate-level smoke test | `smoke`, `four_streams` and `dict_header_errors` pass on the synthesized netlist | release run |
-| Four-state runs | no unknown value on any output after reset (whole image), and none on one engine's control outputs through a dictionary block before and after a load (Icarus) | release run |
-| Murphi models | both models pass, the copy-pipeline model with the dictionary, and every mutation gives a counterexample (two runs repeated alone, see the record) | release run |
+| Gate-level smoke test | `smoke`, `four_streams`, `dict_header_errors` and `egress_prbs` pass on the synthesized netlist | release run |
+| Four-state runs | no unknown value on any output after reset, with PRBS-7 entered and the test mode left (whole image), and none on one engine's control outputs through a dictionary block (Icarus) | release run |
+| Murphi models | 21 runs as expected, alone, each within 79 s; both models pass, the credit model with grants and a test mode, and every mutation gives a counterexample | release run, `runs/models.md` |
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
-| Planted bugs | 11 rows caught, 1 row shown equivalent; rows P010 to P012 (dictionary RTL and a place-and-route setting) committed before their first run | `runs/planted.md` |
-| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 14 min 14 s on 15 otherwise idle cores (59 short-set tests, the planted rows, synthesis and packing side by side); the release commit took 23 min 3 s, before the planted stage's builds were fixed and `dict_basic` was split | `runs/ci.md`, commit fe5d211 |
+| Planted bugs | 14 rows caught, 1 shown equivalent; rows P013 to P015 (PRBS-7 generator, eye report registers and the speed grade of the place-and-route call) committed before their first run | `runs/planted.md`, CI |
+| Continuous integration | `.ci/run` passes in a fresh clone of the release commit with an empty HOME in 20 min 49 s on 15 otherwise idle cores, 49 s over the 20-minute aim (70 short-set tests, 15 planted rows, synthesis and packing side by side) | `runs/ci.md` |
 
 ## Hand-off
 
@@ -117,7 +104,7 @@ commit dccbaff (tag `v1.0`, `runs/release-1.0.md`).
 |---|---|
 | Pin and bank plan | `doc/interface.rst`, section Pins, and `doc/clocking.rst`, section Banks and I/O standards; `constraints/hornbeam.lpf` is generated from them by `scripts/pin_plan.py` |
 | Clock and reset plan | `doc/clocking.rst` (PLLs, edge clocks, bit order, input delay lines), `doc/specification.rst`, sections Clocks and Resets, and `doc/clock_crossings.rst` |
-| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release2-seed1.png` |
+| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release2.1-seed1.png` |
 | Interface | `doc/interface.rst`: pins, SPI transfer format, register map, and the outcome wherever requests meet |
 | Timing budgets | `doc/timing_budgets.rst`, every figure marked routed, derived or assumed |
 | Link bring-up | below |
@@ -142,17 +129,20 @@ Link bring-up on a board, with the release 2.1 image:
    modes* of `doc/interface.rst` describes. No board has been measured with
    these steps yet.
 
-Met: every clock and hold on all four seeds, the 750 MB/s aggregate on every
+Met in release 2.1: `make release` in one command with the models alone
+first and each model run within about 100 s, every clock and hold on all
+four seeds, the same block RAM count, the 750 MB/s aggregate on every
 four-stream 2:1 rate test and on the three dictionary rate tests, the rate
 floors with one and two streams and on incompressible data, 90 percent line
-coverage overall and on the dictionary RTL, the gate-level smoke test with a
-dictionary test, the four-state runs, the Murphi models, the bitstream and
-flash image, every pin with its I/O standard, CI within 20 minutes (after
-the release commit, see the known issues), and one engine's
-out-of-context target of 116 MHz on seeds 1, 2 and 4. Not met or not shown:
-the out-of-context run of seed 3 did not converge, the frame lane's margin
-rests on an assumed LVDS25E delay that a board must confirm, and nothing has
-been run on a board.
+coverage overall and of the new RTL, the gate-level run with `egress_prbs`,
+the four-state run with a test mode entered and left, the Murphi models,
+the bitstream and flash image, every pin with its I/O standard, the L1 to
+L4 faults each caught by its test, and the new planted rows caught. Not met
+or not shown: CI of the release commit took 20 min 49 s against the
+20-minute aim; out of context the egress misses 167 MHz on seed 1 and the
+ingress stays below 185 MHz on two of five seeds; the frame lane's margin
+and the serializer bit order rest on assumed figures that a board must
+confirm with the new patterns; and nothing has been run on a board.
 
 ## Known issues
 
@@ -193,6 +183,10 @@ been run on a board.
     a rise. That rests on the supervisor keeping abort high until it has
     seen an egress reset end, about 40 ns later than the egress does; no
     timing run checks that margin.
+  - On seeds 2 to 4 of the release run the worst `rx_clk` path is the eye
+    report's word select (one of 45 words into a register), and the
+    `rx_clk` slack fell from 1.40 to 2.43 ns in release 2.0 to 0.95 to
+    1.59 ns (`runs/pnr.md`, run 10).
   - Not checked by a test: that a change between the patterns takes effect
     at the very next beat (the tests allow 5 us), the clock pattern's start
     with a faulty frame lane, and a dictionary request during a test mode.
@@ -258,12 +252,11 @@ been run on a board.
   board.
 - Two floorplan constraints (engine bands, block RAMs in rows) made timing
   worse in release 1.0, so placement is left to nextpnr (`runs/pnr.md`).
-- CI of the release commit itself took 23 min 3 s. The fix that brings it
-  to 14 min 14 s (the planted stage's testbench builds on five cores, and
-  `dict_basic` in two tests) came after the release commit, and the release
-  run was not repeated for it, because it changes no RTL. The release's
-  coverage figure comes from the short set with `dict_basic` as one test
-  (`runs/ci.md`).
+- CI of the release commit took 20 min 49 s on 15 idle cores, 49 s over
+  the 20-minute aim. The testbench stage is the long pole: its 70 tests take
+  10,830 s in all, the longest (`image_update`) 678 s, and they run at
+  about two thirds of their speed alone because the stages together ask for
+  more cores than there are (`runs/ci.md`).
 - The rate tests run on seed 1 only. `rate_incompressible` clears its
   475.1 MB/s floor by about 0.1 MB/s, and the floor holds an assumed 1 us for
   the last frame's trip through the receiver and engine. With four streams

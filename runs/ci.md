@@ -311,3 +311,29 @@ build on five cores took 3 min 59 s (13 min of CPU) instead of about
 14 minutes, and the main testbench build, on 15 cores, was not grouped
 before either. The 70 tests ran at 3 to 4 us/s in CI against 6 to 9 alone,
 because the stages together ask for about twice the cores.
+
+## Release 2.1 commit 927b8ad
+
+`.ci/run` in a fresh clone of the release commit 927b8ad with an empty HOME,
+on 15 otherwise idle cores:
+
+```
+unit: passed in 357 s
+planted: passed in 882 s
+synth: passed in 1019 s
+pack: passed in 22 s
+run_tests: 70 tests in set short, 15 at a time, seed 1
+70 passed, 0 failed
+tb: passed in 1247 s
+ci: passed in 1247 s
+real    20m49.479s
+user    257m56.439s
+```
+
+Every check passed, in 20 min 49 s: 49 s over the 20-minute aim. The
+planted stage fell from 1,744 to 882 s (its testbench models from about
+850 s to 277 to 298 s), and the CPU time from 329 to 258 minutes. The
+testbench stage is now the long pole. Its tests take 10,830 s in all, so
+15 at a time need at least 722 s, and the longest, `image_update`, took
+678 s at 3.8 us/s, against 6 us/s alone, because the stages together still
+ask for more cores than there are.

@@ -161,3 +161,16 @@ gate: PASS
 
 On the netlist `egress_prbs` checks all 17 lanes of both patterns bit by
 bit through the synthesized pattern generator, output register and framer.
+
+In the release 2.1 run (`JOBS=8`, `runs/release-2.1.md`) the same build took
+1,254 s and the four tests passed at 3.3 to 3.7 us/s:
+
+```
+gate: netlist 16 s, build 1254 s
+PASS smoke (51 s, 177 us simulated, 3.5 us/s)
+PASS dict_header_errors (67 s, 244 us simulated, 3.7 us/s)
+PASS four_streams (67 s, 243 us simulated, 3.6 us/s)
+PASS egress_prbs (97 s, 325 us simulated, 3.3 us/s)
+4 passed, 0 failed
+gate: PASS
+```

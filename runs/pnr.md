@@ -387,3 +387,47 @@ history spans three rows at the left edge of the device.
 `runs/placement-release2-seed1.png` shows the placement. Routing took
 longer than in run 7 (up to about 2,000 s of routing on seeds 3 and 4,
 with the machine shared by the rest of the release run).
+
+## Run 10: release 2.1, every clock met on all four seeds
+
+Run 10 is the place and route of the release 2.1 run (commit 927b8ad,
+`runs/release-2.1.md`), with the eye report in the receiver and the register
+port, the egress test patterns behind an output register, and
+`gray_to_binary` built as one reduction per bit. Synthesis gave 50,584 LUT4,
+4,191 CCU2C, 37,949 flops and 162 DP16KD.
+
+| Seed | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| 1 | 98.33 MHz, 1.26 ns | 144.36 MHz, 1.07 ns | 146.39 MHz, 1.17 ns | 0 violations |
+| 2 | 103.23 MHz, 1.74 ns | 146.31 MHz, 1.17 ns | 144.63 MHz, 1.09 ns | 0 violations |
+| 3 | 104.45 MHz, 1.85 ns | 155.91 MHz, 1.59 ns | 141.88 MHz, 0.95 ns | 0 violations |
+| 4 | 102.45 MHz, 1.67 ns | 141.84 MHz, 0.95 ns | 146.39 MHz, 1.17 ns | 0 violations |
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+```
+
+Against run 9 (release 2.0) the `tx_clk` slack grew on seeds 1 and 4 (0.77
+to 1.17 ns and 0.45 to 1.17 ns) and stayed about the same on seeds 2 and 3.
+On seed 3 the worst `tx_clk` path still runs from the words-read
+synchronizer through its gray-to-binary conversion (7.05 ns), now built as
+one reduction per bit. The committed seed's `dec_clk`
+slack fell from 1.99 to 1.26 ns, with the worst path in the parser as
+before. The `rx_clk` slack fell on every seed, and on seeds 2 to 4 the worst
+`rx_clk` path is the eye report's word select. No worst `tx_clk` path passes
+through the test-pattern logic:
+
+```
+seed 1 tx_clk: core.transmitter.scheduler.choose_credit -> scheduler.pick_next
+seed 2 tx_clk: core.g_stream[3].output_fifo.memory -> output_fifo.staged_data, 4.26 ns logic, 2.65 ns routing
+seed 3 tx_clk: core.transmitter.read_sync.sync_out -> transmitter.words_read
+seed 4 tx_clk: core.transmitter.scheduler.abort_previous logic, 1.66 ns logic, 5.18 ns routing
+seed 3 rx_clk: core.registers.eye.send_index -> eye.send_word, 1.66 ns logic, 4.76 ns routing
+```
+
+A `make pnr` of the working tree before the supervisor's last change, the
+tb changes and this run's commits (same RTL otherwise) met every clock on
+all four seeds too, with `dec_clk` slack of 1.72, 1.67, 1.72 and 1.46 ns
+and `tx_clk` slack of 1.30, 0.63, 0.78 and 0.68 ns, which shows the spread
+between placements of nearly the same netlist.
