@@ -16,7 +16,8 @@ DEVICE   := --85k --package CABGA381 --speed 8
 .PHONY: gate planted long coverage test unit docs lint flow-test cdc model-test cases pins tb synth pack pnr bit model ooc rate release release-parts release-synth release-timing release-bit release-rate release-coverage release-gate release-xcheck release-model clean
 
 # Continuous integration. The stages share no files, so .ci/run starts them
-# side by side with make -j.
+# side by side with make -j. The planted-bug stage runs at a lower priority,
+# because it ends minutes before the testbench stage, which sets the time.
 test: lint unit docs model-test flow-test cases pins cdc tb synth pack planted
 	@echo "test: all stages passed"
 
@@ -90,7 +91,7 @@ tb:
 planted:
 	$(call started,planted)
 	@echo "planted: every planted bug must be caught"
-	$(PYTHON) scripts/plant_bugs.py run --jobs $(JOBS) --build $(BUILD)/planted
+	nice -n 10 $(PYTHON) scripts/plant_bugs.py run --jobs $(JOBS) --build $(BUILD)/planted
 	$(call finished,planted)
 
 # synthesis and packing of the whole design
