@@ -96,7 +96,7 @@ dccbaff (tag `v1.0`).
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
 | Planted bugs | 14 rows caught, 1 shown equivalent; rows P013 to P015 (PRBS-7 generator, eye report registers and the speed grade of the place-and-route call) committed before their first run | `runs/planted.md`, CI |
-| Continuous integration | `.ci/run` passes in a fresh clone of the release commit with an empty HOME in 20 min 49 s on 15 otherwise idle cores, 49 s over the 20-minute aim (70 short-set tests, 15 planted rows, synthesis and packing side by side) | `runs/ci.md` |
+| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 16 min 56 s on 15 otherwise idle cores (70 short-set tests, 15 planted rows, synthesis and packing side by side) on commit 6640272, which runs the planted stage at a lower priority; on the release commit itself it took 20 min 49 s, 49 s over the 20-minute aim | `runs/ci.md`, commits 927b8ad and 6640272 |
 
 ## Hand-off
 
@@ -139,7 +139,7 @@ the four-state run with a test mode entered and left, the Murphi models,
 the bitstream and flash image, every pin with its I/O standard, the L1 to
 L4 faults each caught by its test, and the new planted rows caught. Not met
 or not shown: CI of the release commit took 20 min 49 s against the
-20-minute aim; out of context the egress misses 167 MHz on seed 1 and the
+20-minute aim (16 min 56 s on the later commit 6640272); out of context the egress misses 167 MHz on seed 1 and the
 ingress stays below 185 MHz on two of five seeds; the frame lane's margin
 and the serializer bit order rest on assumed figures that a board must
 confirm with the new patterns; and nothing has been run on a board.
@@ -253,10 +253,10 @@ confirm with the new patterns; and nothing has been run on a board.
 - Two floorplan constraints (engine bands, block RAMs in rows) made timing
   worse in release 1.0, so placement is left to nextpnr (`runs/pnr.md`).
 - CI of the release commit took 20 min 49 s on 15 idle cores, 49 s over
-  the 20-minute aim. The testbench stage is the long pole: its 70 tests take
-  10,830 s in all, the longest (`image_update`) 678 s, and they run at
-  about two thirds of their speed alone because the stages together ask for
-  more cores than there are (`runs/ci.md`).
+  the 20-minute aim. The testbench stage was the long pole, its tests
+  slowed by the other stages. Commit 6640272, after the release commit,
+  runs the planted stage at a lower priority, and CI then took 16 min 56 s;
+  the release run was not repeated for that change (`runs/ci.md`).
 - The rate tests run on seed 1 only. `rate_incompressible` clears its
   475.1 MB/s floor by about 0.1 MB/s, and the floor holds an assumed 1 us for
   the last frame's trip through the receiver and engine. With four streams

@@ -337,3 +337,38 @@ testbench stage is now the long pole. Its tests take 10,830 s in all, so
 15 at a time need at least 722 s, and the longest, `image_update`, took
 678 s at 3.8 us/s, against 6 us/s alone, because the stages together still
 ask for more cores than there are.
+
+## Within the aim after the release commit
+
+Commit 6640272 runs the planted-bug stage under `nice -n 10`, so that the
+testbench stage, which sets the time, takes the cores first. It changes no
+RTL, test or check. `.ci/run` in a fresh clone of that commit with an empty
+HOME, on 15 otherwise idle cores:
+
+```
+unit: passed in 237 s
+plant_bugs: baseline: testbench built (231 s)
+planted: passed in 719 s
+synth: passed in 826 s
+pack: passed in 21 s
+run_tests: 70 tests in set short, 15 at a time, seed 1
+70 passed, 0 failed
+tb: passed in 1013 s
+ci: passed in 1013 s
+real    16m56.212s
+user    224m45.646s
+```
+
+| Stage | 927b8ad (release 2.1) | 6640272 |
+|---|---|---|
+| planted | 882 s | 719 s |
+| synth | 1,019 s | 826 s |
+| tb | 1,247 s | 1,013 s |
+| `image_update` | 678 s | 582 s |
+| `.ci/run` | 20 min 49 s | 16 min 56 s |
+
+CI passes in 16 min 56 s, within the 20-minute aim, with every check kept.
+The CPU time fell from 258 to 225 minutes as well, so less of it went to
+contention. The release commit itself stays at 20 min 49 s, and the release
+run was not repeated for this change, which touches only the CI priority
+of one stage.
