@@ -734,6 +734,24 @@ Limits of the testbench
 * Line coverage is not part of the short set, because the coverage model
   takes a second build.
 
+Equivalence of the training controller
+--------------------------------------
+
+The ingress training controller keeps its state one-hot and registers its
+count compares a cycle ahead, which shortened its paths without changing
+its behaviour. A sequential equivalence check shows that every port of
+``lzd_rx_train``, with its nine lanes, is equal cycle by cycle to that of
+commit 6d3c592, for any lane input and any reset::
+
+    sh flow/train_equiv.sh 6d3c592
+
+The script builds a miter of both versions with Yosys and proves it with
+ABC's ``dprove`` (register correspondence, induction and a bounded search).
+It exits non-zero unless ABC reports the networks equivalent, so an
+undecided run also fails. It needs the checkout's history and is not part
+of ``make test``. A copy whose LOAD state ends a cycle early fails in
+frame 5 (``runs/ooc.md``).
+
 Gate-level smoke test
 ---------------------
 

@@ -41,18 +41,36 @@ module lzd_rx_train (
   localparam logic [3:0] FAULT_REVERSED = 4'd3;
   localparam logic [3:0] FAULT_UNSTABLE = 4'd4;
 
-  typedef enum logic [4:0] {
+  // Keep the state one-hot, because every transition then reads one flop
+  // instead of a five-bit decode.
+  typedef enum int {
     LOAD, SETTLE, WATCH, CLOSE, MOVE, CHOOSE,
     CENTRE_LOAD, CENTRE_STEP, CENTRE_SETTLE, VERIFY, ROTATE,
     ALIGN_WAIT, SEARCH, SEARCH_END, COLLECT, CONFIRM, DESKEW, DESKEW_WAIT, QUALIFY, LOCK
   } state_t;
 
-  state_t     state;
+  localparam int STATES = LOCK + 1;
+
+  logic [STATES-1:0] state;
+  logic [STATES-1:0] next_state;
   logic [7:0] count;
   logic [6:0] tap;
   logic [6:0] step;
   logic [1:0] phase;
   logic       chosen;
+
+  // Register each count compare a cycle ahead of the state that reads it.
+  logic load_done;
+  logic settle_done;
+  logic watch_done;
+  logic reduce_done;
+  logic align_done;
+  logic search_done;
+  logic collect_done;
+  logic confirm_done;
+  logic qualify_done;
+  logic tap_last;
+  logic step_last;
 
   logic [LANES-1:0] found;
   logic [LANES-1:0] good;
@@ -88,6 +106,9 @@ module lzd_rx_train (
   logic marker_all;
   logic [LANES-1:0] seen_held;
   logic [LANES-1:0] reversed_held;
+  logic seen_all;
+  logic seen_minority;
+  logic reversed_any;
 
   // Decode every lane strobe a cycle early and register it, because each one
   // enables flops in all nine lanes and the lanes sit far from this logic.
@@ -110,23 +131,22 @@ module lzd_rx_train (
       collect_count  <= '0;
       set_delay      <= 1'b0;
     end else begin
-      watch_first    <= (state == SETTLE || state == CENTRE_SETTLE) && count == SETTLE_CYCLES - 1;
-      watch          <= (state == WATCH || state == VERIFY) && count != WATCH_BEATS - 1;
-      watching       <= ((state == SETTLE || state == CENTRE_SETTLE) && count == SETTLE_CYCLES - 1)
-                        || ((state == WATCH || state == VERIFY) && count != WATCH_BEATS - 1);
-      tap_close      <= state == WATCH && count == WATCH_BEATS - 1;
-      sweep_clear    <= state == LOAD;
-      choose         <= state == CLOSE && tap == LAST_TAP;
-      sweep_move     <= state == CLOSE && tap != LAST_TAP;
-      centre_move    <= (state == CENTRE_LOAD && count == LOAD_CYCLES - 1)
-                        || (state == CENTRE_STEP && phase == 2'd3 && step != LAST_TAP);
-      set_rotation   <= state == ROTATE && count == REDUCE_CYCLES - 1 && good_all;
-      search_clear   <= state == ALIGN_WAIT;
-      collect        <= state == SEARCH || state == COLLECT;
-      mirror_collect <= state == SEARCH || state == COLLECT || state == CONFIRM;
-      collect_count  <= state == SEARCH ? 2'd0 : count[1:0];
-      set_delay      <= state == DESKEW && count == REDUCE_CYCLES - 1
-                        && &seen_held && !(|reversed_held);
+      watch_first    <= (state[SETTLE] || state[CENTRE_SETTLE]) && settle_done;
+      watch          <= (state[WATCH] || state[VERIFY]) && !watch_done;
+      watching       <= ((state[SETTLE] || state[CENTRE_SETTLE]) && settle_done)
+                        || ((state[WATCH] || state[VERIFY]) && !watch_done);
+      tap_close      <= state[WATCH] && watch_done;
+      sweep_clear    <= state[LOAD];
+      choose         <= state[CLOSE] && tap_last;
+      sweep_move     <= state[CLOSE] && !tap_last;
+      centre_move    <= (state[CENTRE_LOAD] && load_done)
+                        || (state[CENTRE_STEP] && phase == 2'd3 && !step_last);
+      set_rotation   <= state[ROTATE] && reduce_done && good_all;
+      search_clear   <= state[ALIGN_WAIT];
+      collect        <= state[SEARCH] || state[COLLECT];
+      mirror_collect <= state[SEARCH] || state[COLLECT] || state[CONFIRM];
+      collect_count  <= state[SEARCH] ? 2'd0 : count[1:0];
+      set_delay      <= state[DESKEW] && reduce_done && seen_all && !reversed_any;
     end
   end
 
@@ -201,6 +221,8 @@ module lzd_rx_train (
   (* keep *) logic [GROUPS-1:0] training_group;
   (* keep *) logic [GROUPS-1:0] first_group;
   (* keep *) logic [GROUPS-1:0] second_group;
+  (* keep *) logic [GROUPS-1:0] seen_group;
+  (* keep *) logic [GROUPS-1:0] reversed_group;
 
   for (genvar group = 0; group < GROUPS; group++) begin : groups
     assign found_group[group]      = &found[3*group +: 3];
@@ -212,6 +234,18 @@ module lzd_rx_train (
     assign training_group[group]   = &training_beat[3*group +: 3];
     assign first_group[group]      = &first_beat[3*group +: 3];
     assign second_group[group]     = &second_beat[3*group +: 3];
+    assign seen_group[group]       = &seen[3*group +: 3];
+    assign reversed_group[group]   = |reversed[3*group +: 3];
+  end
+
+  // Name the lanes that disagree with the majority, counted from the lanes
+  // that saw the marker in time.
+  logic [3:0] seen_count;
+
+  always_comb begin
+    seen_count = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      seen_count = seen_count + 4'(seen[lane]);
   end
 
   always_ff @(posedge clk or posedge reset) begin
@@ -222,6 +256,9 @@ module lzd_rx_train (
       marker_all     <= 1'b0;
       seen_held      <= '0;
       reversed_held  <= '0;
+      seen_all       <= 1'b0;
+      seen_minority  <= 1'b1;
+      reversed_any   <= 1'b0;
       late_any       <= '0;
       every_training <= 1'b0;
       every_first    <= 1'b0;
@@ -233,6 +270,9 @@ module lzd_rx_train (
       marker_all     <= &marker_group_all;
       seen_held      <= seen;
       reversed_held  <= reversed;
+      seen_all       <= &seen_group;
+      seen_minority  <= seen_count < 4'd5;
+      reversed_any   <= |reversed_group;
       late_any       <= {|high_group, |low_group};
       every_training <= &training_group;
       every_first    <= &first_group;
@@ -251,16 +291,6 @@ module lzd_rx_train (
       latest <= {1'b0, late_any[0]};
   end
 
-  // Name the lanes that disagree with the majority, counted from the lanes
-  // that saw the marker in time.
-  logic [3:0] seen_count;
-
-  always_comb begin
-    seen_count = '0;
-    for (int lane = 0; lane < LANES; lane++)
-      seen_count = seen_count + 4'(seen_held[lane]);
-  end
-
   // compare the lanes while qualifying
   logic all_training;
   logic marker_split;
@@ -276,173 +306,187 @@ module lzd_rx_train (
     end
   end
 
-  // sequence the sweep, the centring, the deskew and the lock count
+  // end each state
+  logic [STATES-1:0] leave;
+  logic [STATES-1:0] leaving;
+  logic              unstable;
+
+  assign unstable = !all_training || marker_split;
+
+  always_comb begin
+    leave                = '0;
+    leave[LOAD]          = load_done;
+    leave[SETTLE]        = settle_done;
+    leave[WATCH]         = watch_done;
+    leave[CLOSE]         = 1'b1;
+    leave[MOVE]          = 1'b1;
+    leave[CHOOSE]        = reduce_done;
+    leave[CENTRE_LOAD]   = load_done;
+    leave[CENTRE_STEP]   = phase == 2'd3 && step_last;
+    leave[CENTRE_SETTLE] = settle_done;
+    leave[VERIFY]        = watch_done;
+    leave[ROTATE]        = reduce_done;
+    leave[ALIGN_WAIT]    = align_done;
+    leave[SEARCH]        = marker_any || search_done;
+    leave[SEARCH_END]    = reduce_done;
+    leave[COLLECT]       = collect_done;
+    leave[CONFIRM]       = confirm_done;
+    leave[DESKEW]        = reduce_done;
+    leave[DESKEW_WAIT]   = align_done;
+    leave[QUALIFY]       = unstable || qualify_done;
+  end
+
+  assign leaving = state & leave;
+
+  // enter the next state
+  always_comb begin
+    next_state = state & ~leave;
+
+    next_state[LOAD]          |= (leaving[CHOOSE] && !found_all)
+                                 || (leaving[ROTATE] && !good_all)
+                                 || leaving[SEARCH_END]
+                                 || (leaving[DESKEW] && (!seen_all || reversed_any))
+                                 || (leaving[QUALIFY] && (unstable || !marker_joint));
+    next_state[SETTLE]        |= leaving[LOAD] || leaving[MOVE];
+    next_state[WATCH]         |= leaving[SETTLE];
+    next_state[CLOSE]         |= leaving[WATCH];
+    next_state[MOVE]          |= leaving[CLOSE] && !tap_last;
+    next_state[CHOOSE]        |= leaving[CLOSE] && tap_last;
+    next_state[CENTRE_LOAD]   |= leaving[CHOOSE] && found_all;
+    next_state[CENTRE_STEP]   |= leaving[CENTRE_LOAD];
+    next_state[CENTRE_SETTLE] |= leaving[CENTRE_STEP];
+    next_state[VERIFY]        |= leaving[CENTRE_SETTLE];
+    next_state[ROTATE]        |= leaving[VERIFY];
+    next_state[ALIGN_WAIT]    |= leaving[ROTATE] && good_all;
+    next_state[SEARCH]        |= leaving[ALIGN_WAIT];
+    next_state[SEARCH_END]    |= leaving[SEARCH] && !marker_any;
+    next_state[COLLECT]       |= leaving[SEARCH] && marker_any;
+    next_state[CONFIRM]       |= leaving[COLLECT];
+    next_state[DESKEW]        |= leaving[CONFIRM];
+    next_state[DESKEW_WAIT]   |= leaving[DESKEW] && seen_all && !reversed_any;
+    next_state[QUALIFY]       |= leaving[DESKEW_WAIT];
+    next_state[LOCK]          |= leaving[QUALIFY] && !unstable && marker_joint;
+  end
+
+  // Restart the count as each state ends, except where it runs on from WATCH
+  // into CLOSE and from CENTRE_LOAD through the centring. The count wraps to
+  // zero as QUALIFY runs out, so a restart there changes nothing.
+  localparam logic [STATES-1:0] RUN_ON = (STATES'(1) << WATCH) | (STATES'(1) << CENTRE_LOAD);
+
+  logic restart;
+
+  assign restart = |(leaving & ~RUN_ON);
+
+  // Start COLLECT at count 1, because the beat that ended SEARCH was
+  // arrival 0.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      state        <= LOAD;
+      state        <= STATES'(1) << LOAD;
       count        <= '0;
-      tap          <= '0;
-      step         <= '0;
-      phase        <= '0;
-      chosen       <= 1'b0;
+      load_done    <= 1'b0;
+      settle_done  <= 1'b0;
+      watch_done   <= 1'b0;
+      reduce_done  <= 1'b0;
+      align_done   <= 1'b0;
+      search_done  <= 1'b0;
+      collect_done <= 1'b0;
+      confirm_done <= 1'b0;
+      qualify_done <= 1'b0;
+    end else begin
+      state <= next_state;
+      if (!state[LOCK]) begin
+        count        <= restart ? 8'(state[SEARCH] && marker_any) : count + 1'b1;
+        load_done    <= !restart && count == LOAD_CYCLES - 2;
+        settle_done  <= !restart && count == SETTLE_CYCLES - 2;
+        watch_done   <= !restart && count == WATCH_BEATS - 2;
+        reduce_done  <= !restart && count == REDUCE_CYCLES - 2;
+        align_done   <= !restart && count == ALIGN_CYCLES - 2;
+        search_done  <= !restart && count == SEARCH_BEATS - 2;
+        collect_done <= !restart && count == DESKEW_RANGE - 1;
+        confirm_done <= !restart && count == CONFIRM_BEATS - 2;
+        qualify_done <= !restart && count == LAST_LOCK_BEAT - 1;
+      end
+    end
+  end
+
+  // step the sweep and the centring
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      tap       <= '0;
+      tap_last  <= 1'b0;
+      step      <= '0;
+      step_last <= 1'b0;
+      phase     <= '0;
+      chosen    <= 1'b0;
+    end else begin
+      if (state[LOAD]) begin
+        tap      <= '0;
+        tap_last <= 1'b0;
+        chosen   <= 1'b0;
+      end
+      if (state[MOVE]) begin
+        tap      <= tap + 1'b1;
+        tap_last <= tap == LAST_TAP - 1;
+      end
+      if (state[CHOOSE] && reduce_done && found_all)
+        chosen <= 1'b1;
+      if (state[CENTRE_LOAD] && load_done) begin
+        step      <= '0;
+        step_last <= 1'b0;
+        phase     <= '0;
+      end
+      if (state[CENTRE_STEP]) begin
+        phase <= phase + 1'b1;
+        if (phase == 2'd3) begin
+          step      <= step + 1'b1;
+          step_last <= step == LAST_TAP - 1;
+        end
+      end
+    end
+  end
+
+  // report the outcome
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       locked       <= 1'b0;
       marker_joint <= 1'b0;
       fault        <= FAULT_NONE;
       lane_fault   <= '0;
     end else begin
-      count <= count + 1'b1;
-      case (state)
-        LOAD: begin
-          tap    <= '0;
-          chosen <= 1'b0;
-          if (count == LOAD_CYCLES - 1) begin
-            state <= SETTLE;
-            count <= '0;
-          end
+      if (state[DESKEW_WAIT])
+        marker_joint <= 1'b0;
+      if (state[QUALIFY] && marker_all)
+        marker_joint <= 1'b1;
+
+      if (state[SEARCH_END] && reduce_done) begin
+        fault      <= reversed_any ? FAULT_REVERSED : FAULT_NO_MARKER;
+        lane_fault <= reversed_held;
+      end
+
+      if (state[DESKEW] && reduce_done) begin
+        if (reversed_any) begin
+          fault      <= FAULT_REVERSED;
+          lane_fault <= reversed_held;
+        end else if (!seen_all) begin
+          fault      <= FAULT_SKEW;
+          lane_fault <= seen_minority ? seen_held : ~seen_held;
         end
-        SETTLE:
-          if (count == SETTLE_CYCLES - 1) begin
-            state <= WATCH;
-            count <= '0;
+      end
+
+      if (state[QUALIFY]) begin
+        if (unstable) begin
+          fault      <= FAULT_UNSTABLE;
+          lane_fault <= '0;
+        end else if (qualify_done) begin
+          if (marker_joint) begin
+            locked <= 1'b1;
+            fault  <= FAULT_NONE;
+          end else begin
+            fault  <= FAULT_NO_MARKER;
           end
-        WATCH:
-          if (count == WATCH_BEATS - 1)
-            state <= CLOSE;
-        CLOSE: begin
-          count <= '0;
-          if (tap == LAST_TAP)
-            state <= CHOOSE;
-          else
-            state <= MOVE;
+          lane_fault <= '0;
         end
-        MOVE: begin
-          tap   <= tap + 1'b1;
-          state <= SETTLE;
-          count <= '0;
-        end
-        CHOOSE:
-          if (count == REDUCE_CYCLES - 1) begin
-            count <= '0;
-            if (found_all) begin
-              state  <= CENTRE_LOAD;
-              chosen <= 1'b1;
-            end else begin
-              state <= LOAD;
-            end
-          end
-        CENTRE_LOAD:
-          if (count == LOAD_CYCLES - 1) begin
-            state <= CENTRE_STEP;
-            step  <= '0;
-            phase <= '0;
-          end
-        CENTRE_STEP: begin
-          phase <= phase + 1'b1;
-          if (phase == 2'd3) begin
-            step <= step + 1'b1;
-            if (step == LAST_TAP) begin
-              state <= CENTRE_SETTLE;
-              count <= '0;
-            end
-          end
-        end
-        CENTRE_SETTLE:
-          if (count == SETTLE_CYCLES - 1) begin
-            state <= VERIFY;
-            count <= '0;
-          end
-        VERIFY:
-          if (count == WATCH_BEATS - 1) begin
-            state <= ROTATE;
-            count <= '0;
-          end
-        ROTATE:
-          if (count == REDUCE_CYCLES - 1) begin
-            count <= '0;
-            if (good_all)
-              state <= ALIGN_WAIT;
-            else
-              state <= LOAD;
-          end
-        ALIGN_WAIT:
-          if (count == ALIGN_CYCLES - 1) begin
-            state <= SEARCH;
-            count <= '0;
-          end
-        SEARCH:
-          if (marker_any) begin
-            state <= COLLECT;
-            count <= 8'd1;
-          end else if (count == SEARCH_BEATS - 1) begin
-            state <= SEARCH_END;
-            count <= '0;
-          end
-        SEARCH_END:
-          if (count == REDUCE_CYCLES - 1) begin
-            state      <= LOAD;
-            count      <= '0;
-            fault      <= |reversed_held ? FAULT_REVERSED : FAULT_NO_MARKER;
-            lane_fault <= reversed_held;
-          end
-        COLLECT:
-          if (count == DESKEW_RANGE) begin
-            state <= CONFIRM;
-            count <= '0;
-          end
-        CONFIRM:
-          if (count == CONFIRM_BEATS - 1) begin
-            state <= DESKEW;
-            count <= '0;
-          end
-        DESKEW:
-          if (count == REDUCE_CYCLES - 1) begin
-            count <= '0;
-            if (|reversed_held) begin
-              state      <= LOAD;
-              fault      <= FAULT_REVERSED;
-              lane_fault <= reversed_held;
-            end else if (!(&seen_held)) begin
-              state      <= LOAD;
-              fault      <= FAULT_SKEW;
-              lane_fault <= seen_count < 4'd5 ? seen_held : ~seen_held;
-            end else begin
-              state <= DESKEW_WAIT;
-            end
-          end
-        DESKEW_WAIT: begin
-          marker_joint <= 1'b0;
-          if (count == ALIGN_CYCLES - 1) begin
-            state <= QUALIFY;
-            count <= '0;
-          end
-        end
-        QUALIFY: begin
-          if (marker_all)
-            marker_joint <= 1'b1;
-          if (!all_training || marker_split) begin
-            state      <= LOAD;
-            count      <= '0;
-            fault      <= FAULT_UNSTABLE;
-            lane_fault <= '0;
-          end else if (count == LAST_LOCK_BEAT) begin
-            if (marker_joint) begin
-              state      <= LOCK;
-              locked     <= 1'b1;
-              fault      <= FAULT_NONE;
-              lane_fault <= '0;
-            end else begin
-              state      <= LOAD;
-              count      <= '0;
-              fault      <= FAULT_NO_MARKER;
-              lane_fault <= '0;
-            end
-          end
-        end
-        LOCK:
-          count <= count;
-        default:
-          state <= LOAD;
-      endcase
+      end
     end
   end
 
@@ -451,7 +495,7 @@ module lzd_rx_train (
     if (reset)
       delay_loadn <= '0;
     else
-      delay_loadn <= {LANES{state != LOAD && state != CENTRE_LOAD}};
+      delay_loadn <= {LANES{!state[LOAD] && !state[CENTRE_LOAD]}};
   end
 
   assign delay_dir = '0;

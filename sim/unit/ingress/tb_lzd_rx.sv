@@ -806,7 +806,7 @@ module tb_lzd_rx;
     start_test("train_qualify_broken");
     load_events = 0;
     do_reset();
-    while (dut.train.state != dut.train.QUALIFY)
+    while (!dut.train.state[dut.train.QUALIFY])
       @(posedge clk);
     wait_cycles(50);
     push_beat(LANE_H, 32'h0000FFFF, 0);

@@ -460,6 +460,38 @@ the testbench of commit b81899e with the changed RTL. All but `smoke` and
 0x421 in the new register file against 0x420 in that testbench. The full
 device was not placed and routed with this change.
 
+### The committed egress
+
+The "After" column above was taken on a working tree ahead of the commit of
+the release 2.1 RTL, and it was not reproduced on the committed tree. The
+egress RTL of commit c12b39d, which is also that of release 2.1 (the later
+commits change only two comments in it), synthesizes to 1,649 LUT4, 1,773
+flops and 169 CCU2C, and places into 2,097 TRELLIS_COMB. The run was
+`flow/ooc.sh lzd_tx 167 DIR SEED` on seeds 1 to 4, once on commit c12b39d and
+once on commit 6d3c592, and both gave the same figures:
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| Fmax (MHz) | 175.99 | 179.05 | 177.71 | 180.60 |
+
+Every seed meets 167 MHz, with 5.4 to 8.1 percent to spare. Each worst path
+ends in one stream's start flag (`startable`) or in the load of its prefetch
+head, and begins at a scheduler flop (`pick`, `choose_credit`), a word-read
+flag or the synchronized marker count. They are 5 to 7 LUT levels, some
+through the carry chains of the word count, with 4.06 to 4.39 ns of routing
+in 5.54 to 5.68 ns. None passes through the test-pattern logic.
+
+```
+clk-to-q  0.40  0.40 Source scheduler.pick_TRELLIS_FF_Q_3.Q
+routing   1.01  1.40 Net scheduler.pick[3] (65,47) -> (65,47)
+logic     0.18  2.59 Source stream[3].prefetch.pop_LUT4_Z.F
+routing   0.99  3.58 Net pop[3]
+logic     0.18  3.76 Source stream[3].prefetch.load_LUT4_Z.F
+...
+setup     0.00  5.63 Source ..._TRELLIS_FF_DI.DI
+1.48 ns logic, 4.15 ns routing (seed 3)
+```
+
 ## Release 2.1 ingress and register port
 
 The eye report adds to `lzd_rx` a 128-bit working map and a 143-bit held
@@ -539,3 +571,51 @@ the ingress bench fail, the last in Icarus. The whole image, synthesized and pac
 changes, has 50,495 LUT4, 37,949 flops, 309 TRELLIS_DPR16X4 and 162 DP16KD,
 and packs into 65,027 of 83,640 TRELLIS_COMB. The full device was not placed
 and routed with this change.
+
+### A one-hot training controller
+
+The misses on seeds 2 and 5 lay in the training controller. Its 20 states
+were a five-bit value, so every transition and strobe decoded it first, and
+each state's end was an eight-bit compare of the shared count. Seed 5's path
+ran through the `step` incrementer, and seed 2's through the nine-lane
+popcount that names the lanes of a skew fault.
+
+The controller now keeps its state one-hot, with one `leave` condition per
+state. Each count compare (`settle_done`, `watch_done` and seven more) and
+the last tap and step are registered a cycle ahead from the count's next
+value. The skew decision (`seen_all`, `reversed_any` and the minority flag)
+is registered from the lane flags on the same edge as `seen_held`. The
+controller is cycle-exact at its ports: `flow/train_equiv.sh 6d3c592`
+builds a miter of the new `lzd_rx_train` and that of commit 6d3c592, with
+their lanes, for any input and any reset, and ABC's `dprove` gives
+"Networks are equivalent" by induction (115 s of proof on a busy machine). The same check on a copy
+whose LOAD state ends a cycle early fails in frame 5.
+
+`flow/ooc.sh lzd_rx 167 DIR SEED` on seeds 1 to 5:
+
+| Seed | Release 2.0 (MHz) | Commit 6d3c592 (MHz) | One-hot controller (MHz) |
+|---|---|---|---|
+| 1 | 185.25 | 193.99 | 209.78 |
+| 2 | 187.41 | 181.26 | 207.73 |
+| 3 | 188.36 | 191.98 | 210.26 |
+| 4 | 185.63 | 193.39 | 214.13 |
+| 5 | 185.43 | 171.23 | 212.81 |
+
+| Cells | Commit 6d3c592 | One-hot controller |
+|---|---|---|
+| LUT4 (synthesis) | 1,591 | 1,600 |
+| Flops | 3,674 | 3,701 |
+| CCU2C | 203 | 203 |
+| TRELLIS_COMB (placed, seed 1) | 2,253 | 2,262 |
+
+Every seed now keeps more than 185 MHz. On seed 1 the worst path is in the
+controller (five LUT levels into a state flop, 4.76 ns with 3.47 ns of
+routing). On seeds 2 to 5 it is a lane's centre arithmetic, unchanged since
+release 2.0: `best_length` through two carry chains (half the run, plus its
+start) and one LUT into the centre (4.67 to 4.81 ns, 56 to 59 percent of it
+routing). The same logic with other comment wording gave 211.77 to 215.66
+MHz, because cell names follow source lines and move the placement.
+
+The ingress unit bench passes in Verilator and in Icarus (38 passed each);
+one of its probes now reads the one-hot state. Planted row P006 still
+applies to the controller's outcome, and the unit bench catches it.
