@@ -1101,7 +1101,7 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-placement of release 2.1 (seed 1 of its release run) is:
+placement of release 2.1 (seed 1 of its release run at commit 38b74bf) is:
 
 .. table:: Block RAM placement per engine, release 2.1, seed 1
 
@@ -1109,16 +1109,17 @@ placement of release 2.1 (seed 1 of its release run) is:
    Engine  History rows  History columns  Stream FIFO          Output FIFO           Dictionary shadow    Longest             Longest
                                                                                                           history-copy net    shadow-copy net
    ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
-   0       70, 82        X71 to X120      row 46, X4 to X17    row 46, X107 to X111  row 70, X80 to X82   40 tiles            8 tiles
-   1       22            X24 to X116      row 46, X22 to X28   row 22, X62 to X64    row 22, X82 to X84   84 tiles            10 tiles
-   2       46, 70        X31 to X120      row 46, X8 to X19    row 22, X118 to X120  row 46, X60 to X82   90 tiles            47 tiles
-   3       70, 82        X4 to X55        row 22, X31 to X37   row 46, X62 to X91    row 46, X49 to X51   37 tiles            19 tiles
+   0       22, 46, 70    X4 to X71        row 22, X35 to X42   row 22, X91 to X93    rows 22, 46, X44     68 tiles            17 tiles
+   1       22, 46, 70    X28 to X120      rows 46, 70,         row 22, X118 to X120  row 46, X96 to X98   94 tiles            9 tiles
+                                          X35 to X69
+   2       70, 82        X53 to X120      row 70, X28 to X35   row 22, X109 to X116  row 70, X93 to X96   61 tiles            8 tiles
+   3       22, 46, 70    X15 to X89       row 70, X40 to X46   row 22, X100 to X102  row 46, X64 to X80   72 tiles            25 tiles
    ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
 
-No engine's history spans more than two rows on this seed, and every shadow
-is in a row of its engine's history or the next one. Engines 1 and 2 have
-history-copy nets of 84 and 90 tiles, because their history RAMs spread
-along most of a row. The worst ``dec_clk`` path of each seed is in the
+On this seed the history of engines 0, 1 and 3 spans three rows, and every
+shadow is in a row of its engine's history. Engine 1 has the longest
+history-copy net, 94 tiles, because its history RAMs spread along most of
+the device's width. The worst ``dec_clk`` path of each seed is in the
 record of the release run (``runs/release-2.1.md``); nextpnr reports one
 worst path per clock, so a history-to-copy or shadow-to-copy path could
 still be among the next few. The eye report and the test patterns use no

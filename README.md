@@ -58,7 +58,7 @@ inputs changes.
 
 ## Status
 
-Release 2.1 is commit 927b8ad (tag `v2.1`). It adds link diagnostics to
+Release 2.1 is commit 38b74bf (tag `v2.1`). It adds link diagnostics to
 release 2.0: an ingress eye report (the map of 128 delay taps of each of the
 nine lanes from the last training sweep, with its first tap, run length and
 sweep count, copied into the register port and readable with the forwarded
@@ -72,31 +72,36 @@ their dictionary shadows, eight ingress lanes, sixteen egress lanes, both
 PLLs, every I/O cell, the register port and image control, on the frozen
 pin plan and clocks. Every figure below comes from the release run,
 `make release` in one command from a clean checkout of that commit
-(`runs/release-2.1.md`), unless its row names another run. Release 2.0 is
-commit b6e8c2f (tag `v2.0`, `runs/release-2.0.md`), release 1.0 commit
+(`runs/release-2.1.md`), unless its row names another run. Commit 38b74bf
+replaces the first cut of release 2.1 (commit 927b8ad) with a one-hot
+ingress training controller that is proven equal to the earlier one at
+every port. The commits after it change only records: `runs/`, this file
+and the floorplan table of `doc/specification.rst`. Release 2.0 is commit
+b6e8c2f (tag `v2.0`, `runs/release-2.0.md`), release 1.0 commit
 dccbaff (tag `v1.0`).
 
 | Item | Result | Run |
 |---|---|---|
-| Release run | 9 of 9 parts met in one command, 77 min 46 s, the Murphi models alone first | release run |
-| Size | 50,584 LUT4, 4,191 CCU2C, 309 TRELLIS_DPR16X4, 37,949 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 65,130 of 83,640 TRELLIS_COMB placed. Growth over release 2.0 by unit in `runs/release-2.1.md` | release run |
-| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.26, 1.74, 1.85 and 1.67 ns on seeds 1 to 4, `tx_clk` 1.17, 1.09, 0.95 and 1.17 ns, `rx_clk` 1.07, 1.17, 1.59 and 0.95 ns; no worst `tx_clk` path through the test-pattern logic | release run, `runs/pnr.md` (run 10) |
+| Release run | 9 of 9 parts met in one command, 66 min 56 s, the Murphi models alone first | release run |
+| Size | 50,584 LUT4, 4,207 CCU2C, 309 TRELLIS_DPR16X4, 37,979 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 65,162 of 83,640 TRELLIS_COMB placed. Growth over release 2.0 by unit in `runs/release-2.1.md` | release run |
+| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.32, 1.13, 1.94 and 1.50 ns on seeds 1 to 4, `tx_clk` 1.72, 1.16, 1.72 and 0.45 ns, `rx_clk` 1.44, 1.77, 1.47 and 1.36 ns; no worst `tx_clk` path through the test-pattern logic | release run, `runs/pnr.md` (run 11) |
 | Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed (128 rows) | release run, `make cdc` |
-| Out-of-context timing | egress 166.03 MHz on seed 1 against 167 (179.95, 179.69 and 184.20 on seeds 2 to 4); ingress 193.99 MHz on seed 1, 181.26 and 171.23 on seeds 2 and 5 against release 2.0's 185; eye report registers 190.62 MHz in `rx_clk`; one engine with its dictionary not run again, because its RTL did not change (116.73 MHz on seed 1 in release 2.0) | `runs/ooc.md` |
-| Top-level testbench | 70 passed, 0 failed (short set; the eye report, egress test-mode and EGRESS_STATUS tests among them) | CI on the release commit, `runs/ci.md` |
-| Review findings L1 to L4 | each covering test fails on a copy with that finding's fault put back; `egress_prbs` fails on two swapped lanes and on a reversed lane | `runs/link_diagnostics.md` |
-| Line coverage of the RTL | 97.3 percent over the short set (2,779 of 2,857 lines, constant functions left out); `lzd_tx_pattern.sv` and `lzd_regs_eye.sv` 100 percent | release run |
+| Out-of-context timing | egress 175.99, 179.05, 177.71 and 180.60 MHz on seeds 1 to 4 against 167; ingress 209.78, 207.73, 210.26, 214.13 and 212.81 MHz on seeds 1 to 5 against release 2.0's 185; eye report registers 190.62 MHz in `rx_clk`; one engine with its dictionary not run again, because its RTL did not change (116.73 MHz on seed 1 in release 2.0) | `runs/ooc.md`, on the RTL of the release commit |
+| Top-level testbench | 70 passed, 0 failed (short set; the eye report, egress test-mode and EGRESS_STATUS tests among them) | CI of the release commit, `runs/ci.md` |
+| Review findings L1 to L4 | each covering test fails on a copy with that finding's fault put back; `egress_prbs` fails on two swapped lanes and on a reversed lane | `runs/link_diagnostics.md`, on the RTL of the first cut |
+| Training controller | the one-hot controller with its lanes is equal to that of the first cut at every port in every cycle (ABC `dprove`, `flow/train_equiv.sh`); the check fails on a copy whose LOAD state ends a cycle early | `runs/ooc.md` |
+| Line coverage of the RTL | 97.8 percent over the short set (2,791 of 2,853 lines, constant functions left out); `lzd_tx_pattern.sv` and `lzd_regs_eye.sv` 100 percent | release run |
 | Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token mix, 953.8 on offsets 1 to 8, 774.9 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (floor 475.1) | release run, 32 blocks |
 | Rates, preset dictionary | 916.1 MB/s with 4 KB dictionaries, 939.2 when every dictionary block copies, 756.9 on 96-byte dictionary blocks (floor 750 each) | release run |
 | Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 953.3 with two (floor 600) | release run |
 | Rate per engine | 2.73 bytes a `dec_clk` cycle on 2:1 data with four streams, where the ingress is the limit (required 2.14); 5.90 with one stream loaded | release run |
 | Gate-level smoke test | `smoke`, `four_streams`, `dict_header_errors` and `egress_prbs` pass on the synthesized netlist | release run |
 | Four-state runs | no unknown value on any output after reset, with PRBS-7 entered and the test mode left (whole image), and none on one engine's control outputs through a dictionary block (Icarus) | release run |
-| Murphi models | 21 runs as expected, alone, each within 79 s; both models pass, the credit model with grants and a test mode, and every mutation gives a counterexample | release run, `runs/models.md` |
+| Murphi models | 21 runs as expected, alone, each within 75 s; both models pass, the credit model with grants and a test mode, and every mutation gives a counterexample | release run, `runs/models.md` |
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
 | Planted bugs | 14 rows caught, 1 shown equivalent; rows P013 to P015 (PRBS-7 generator, eye report registers and the speed grade of the place-and-route call) committed before their first run | `runs/planted.md`, CI |
-| Continuous integration | `.ci/run` passes in a fresh clone with an empty HOME in 16 min 56 s on 15 otherwise idle cores (70 short-set tests, 15 planted rows, synthesis and packing side by side) on commit 6640272, which runs the planted stage at a lower priority; on the release commit itself it took 20 min 49 s, 49 s over the 20-minute aim | `runs/ci.md`, commits 927b8ad and 6640272 |
+| Continuous integration | `.ci/run` passes in a fresh clone of the release commit with an empty HOME in 16 min 20 s on 15 otherwise idle cores (70 short-set tests, 14 planted rows, synthesis and packing side by side) | `runs/ci.md`, commit 38b74bf |
 
 ## Hand-off
 
@@ -137,12 +142,12 @@ floors with one and two streams and on incompressible data, 90 percent line
 coverage overall and of the new RTL, the gate-level run with `egress_prbs`,
 the four-state run with a test mode entered and left, the Murphi models,
 the bitstream and flash image, every pin with its I/O standard, the L1 to
-L4 faults each caught by its test, and the new planted rows caught. Not met
-or not shown: CI of the release commit took 20 min 49 s against the
-20-minute aim (16 min 56 s on the later commit 6640272); out of context the egress misses 167 MHz on seed 1 and the
-ingress stays below 185 MHz on two of five seeds; the frame lane's margin
-and the serializer bit order rest on assumed figures that a board must
-confirm with the new patterns; and nothing has been run on a board.
+L4 faults each caught by its test, the new planted rows caught, CI of the
+release commit within 20 minutes, and out of context the egress above
+167 MHz on seeds 1 to 4 and the ingress above 185 MHz on seeds 1 to 5. Not
+met or not shown: the frame lane's margin and the serializer bit order rest
+on assumed figures that a board must confirm with the new patterns, and
+nothing has been run on a board.
 
 ## Known issues
 
@@ -166,11 +171,11 @@ confirm with the new patterns; and nothing has been run on a board.
   and the procedure in `doc/timing_budgets.rst` are the means to measure
   it; it has not been measured.
 - Link diagnostics (release 2.1):
-  - Out of context the egress reaches 166.03 MHz on seed 1, below the
-    167 MHz aimed at, and 179.95, 179.69 and 184.20 MHz on seeds 2 to 4. The
-    ingress reaches 193.99 MHz on seed 1 but 181.26 and 171.23 MHz on seeds
-    2 and 5, against release 2.0's 185 MHz; its worst paths lie in the
-    training controller, not in the eye report (`runs/ooc.md`).
+  - Out of context the egress keeps 5.4 to 8.1 percent over its 167 MHz
+    goal (175.99 to 180.60 MHz on seeds 1 to 4). A working tree of nearly
+    the same logic gave 166.03 MHz on seed 1, so that margin is about the
+    spread between placements. Its worst paths run from the scheduler's
+    pick into a stream's start flag or prefetch load (`runs/ooc.md`).
   - When PRBS-7 is left, one beat of the clock pattern can come before the
     resync unit, because the two mode bits cross on their own. The
     interface tells the controller to take units only from the resync unit
@@ -183,10 +188,13 @@ confirm with the new patterns; and nothing has been run on a board.
     a rise. That rests on the supervisor keeping abort high until it has
     seen an egress reset end, about 40 ns later than the egress does; no
     timing run checks that margin.
-  - On seeds 2 to 4 of the release run the worst `rx_clk` path is the eye
-    report's word select (one of 45 words into a register), and the
-    `rx_clk` slack fell from 1.40 to 2.43 ns in release 2.0 to 0.95 to
-    1.59 ns (`runs/pnr.md`, run 10).
+  - On every seed of the release run the worst `rx_clk` path is the eye
+    report's word select (one of 45 words into a register), with 1.36 to
+    1.77 ns of slack against 1.40 to 2.43 ns in release 2.0
+    (`runs/pnr.md`, run 11).
+  - On seed 4 of the release run `tx_clk` keeps only 0.45 ns of slack, on
+    a scheduler path with two long nets; seeds 1 to 3 keep 1.16 to 1.72 ns
+    (`runs/pnr.md`, run 11).
   - Not checked by a test: that a change between the patterns takes effect
     at the very next beat (the tests allow 5 us), the clock pattern's start
     with a faulty frame lane, and a dictionary request during a test mode.
@@ -252,11 +260,6 @@ confirm with the new patterns; and nothing has been run on a board.
   board.
 - Two floorplan constraints (engine bands, block RAMs in rows) made timing
   worse in release 1.0, so placement is left to nextpnr (`runs/pnr.md`).
-- CI of the release commit took 20 min 49 s on 15 idle cores, 49 s over
-  the 20-minute aim. The testbench stage was the long pole, its tests
-  slowed by the other stages. Commit 6640272, after the release commit,
-  runs the planted stage at a lower priority, and CI then took 16 min 56 s;
-  the release run was not repeated for that change (`runs/ci.md`).
 - The rate tests run on seed 1 only. `rate_incompressible` clears its
   475.1 MB/s floor by about 0.1 MB/s, and the floor holds an assumed 1 us for
   the last frame's trip through the receiver and engine. With four streams

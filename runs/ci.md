@@ -372,3 +372,35 @@ The CPU time fell from 258 to 225 minutes as well, so less of it went to
 contention. The release commit itself stays at 20 min 49 s, and the release
 run was not repeated for this change, which touches only the CI priority
 of one stage.
+
+## Release 2.1 commit 38b74bf
+
+Release 2.1 was cut again at commit 38b74bf, which keeps the ingress
+training controller one-hot (`runs/ooc.md`) and holds the lower priority of
+the planted stage. `.ci/run` in a fresh clone of that commit with an empty
+HOME, on 15 otherwise idle cores:
+
+```
+unit: passed in 242 s
+plant_bugs: baseline: testbench built (210 s)
+planted: passed in 700 s
+synth: passed in 826 s
+pack: passed in 19 s
+run_tests: 70 tests in set short, 15 at a time, seed 1
+70 passed, 0 failed
+tb: passed in 978 s
+ci: passed in 978 s
+```
+
+The run took 980 s from start to end (16 min 20 s), within the 20-minute
+aim, with 70 of 70 short-set tests passed and 14 planted rows caught, P006
+in the new controller among them. The longest test, `image_update`, took
+574 s at 4.5 us/s.
+
+| Stage | 927b8ad | 6640272 | 38b74bf |
+|---|---|---|---|
+| planted | 882 s | 719 s | 700 s |
+| synth | 1,019 s | 826 s | 826 s |
+| tb | 1,247 s | 1,013 s | 978 s |
+| `image_update` | 678 s | 582 s | 574 s |
+| `.ci/run` | 20 min 49 s | 16 min 56 s | 16 min 20 s |

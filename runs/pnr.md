@@ -431,3 +431,40 @@ tb changes and this run's commits (same RTL otherwise) met every clock on
 all four seeds too, with `dec_clk` slack of 1.72, 1.67, 1.72 and 1.46 ns
 and `tx_clk` slack of 1.30, 0.63, 0.78 and 0.68 ns, which shows the spread
 between placements of nearly the same netlist.
+
+## Run 11: release 2.1 at commit 38b74bf
+
+Run 11 is the place and route of the release 2.1 run at commit 38b74bf
+(`runs/release-2.1.md`), whose only RTL change from run 10 is the one-hot
+training controller (`runs/ooc.md`). Synthesis gave 50,584 LUT4, 4,207
+CCU2C, 37,979 flops and 162 DP16KD, and seed 1 placed 65,162 of 83,640
+TRELLIS_COMB.
+
+| Seed | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| 1 | 98.92 MHz, 1.32 ns | 152.44 MHz, 1.44 ns | 159.26 MHz, 1.72 ns | 0 violations |
+| 2 | 97.11 MHz, 1.13 ns | 160.57 MHz, 1.77 ns | 146.18 MHz, 1.16 ns | 0 violations |
+| 3 | 105.34 MHz, 1.94 ns | 153.23 MHz, 1.47 ns | 159.34 MHz, 1.72 ns | 0 violations |
+| 4 | 100.70 MHz, 1.50 ns | 150.60 MHz, 1.36 ns | 132.47 MHz, 0.45 ns | 0 violations |
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+```
+
+The training controller no longer sets the `rx_clk` limit on any seed. The
+worst `rx_clk` path of all four seeds is the eye report's word select, and
+the `rx_clk` slack rose from 0.95 to 1.59 ns in run 10 to 1.36 to 1.77 ns.
+The `tx_clk` slack moved between 0.45 and 1.72 ns with the placement,
+although the egress netlist is that of run 10. On seed 4 the worst
+`tx_clk` path runs from the scheduler's `choose_credit` into `pick_next`
+with two long nets (2.55 ns and 1.40 ns), 5.89 ns of routing in 7.55 ns. No
+worst `tx_clk` path passes through the test-pattern logic:
+
+```
+seed 1 tx_clk: core.transmitter.abort_sync logic into the scheduler, 2.47 ns logic, 3.81 ns routing
+seed 2 tx_clk: core.transmitter.scheduler logic into pick_next, 2.41 ns logic, 4.43 ns routing
+seed 3 tx_clk: core.transmitter.read_sync.sync_out -> transmitter.words_read, 2.02 ns logic, 4.26 ns routing
+seed 4 tx_clk: core.transmitter.scheduler.choose_credit -> scheduler.pick_next, 1.65 ns logic, 5.89 ns routing
+seed 2 rx_clk: core.registers.eye.send_index -> eye.send_word, 1.65 ns logic, 4.57 ns routing
+```
