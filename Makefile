@@ -181,7 +181,7 @@ release:
 	-$(MAKE) --no-print-directory -k -j 8 release-parts
 	$(PYTHON) flow/release_summary.py --build $(BUILD) --seeds $(SEEDS) --usercode $(IMAGE_ID)
 
-release-parts: release-timing release-bit release-rate release-coverage release-gate release-xcheck
+release-parts: release-timing release-bit release-repeat release-rate release-coverage release-gate release-xcheck
 
 release-synth:
 	$(MAKE) --no-print-directory synth
@@ -192,6 +192,14 @@ release-timing: release-synth
 
 release-bit: release-timing
 	$(MAKE) --no-print-directory bit 2>&1 | tee $(RELEASE)/bit.log
+
+# Place and route the committed seed once more from the same netlist, beside
+# the seeds of make pnr. The summary requires the same configuration, so that
+# the committed figures can be had again from the release commit.
+release-repeat: release-synth
+	rm -rf $(BUILD)/pnr/repeat$(SEED)
+	sh flow/pnr.sh $(BUILD)/synth/hornbeam.json $(LPF) $(BUILD)/pnr/repeat$(SEED) $(SEED) 2>&1 \
+	  | tee $(RELEASE)/repeat.log
 
 release-rate:
 	$(MAKE) --no-print-directory rate RATE_BLOCKS=32 2>&1 | tee $(RELEASE)/rate.log

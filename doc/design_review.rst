@@ -7,7 +7,10 @@ that they could show with a failing case. A second review of the plan added
 six cases (R2-1 to R2-6), and the review of the second release, given the
 requirements and the plan with its preset dictionary, added five (D1 to D5).
 The review of release 2.1, given the plan with its eye report and egress
-test patterns and the specification, added five more (L1 to L5).
+test patterns and the specification, added five more (L1 to L5), and the
+review of release 3.0, given the plan with its unit check, output FIFO
+parity and recovery and the specification, interface and protocol-model
+documents, added five (E1 to E5).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A test named here is in the test
 plan (``doc/verification.rst``) or the run records in ``runs/``. A row whose
@@ -157,3 +160,28 @@ test does not exist yet says so.
      - medium
      - The models run alone as the first stage of ``make release``, and every run is cut to about 100 s alone. ``doc/protocol_models.rst`` says what each cut leaves out.
      - The release 2.1 run (``runs/release-2.1.md``) and the run times in ``runs/models.md``.
+   * - E1
+     - A data unit failed its check and the controller reset the egress. A second bit error, or the poison control written during the reset, failed the one resync unit. A second failure was to change nothing, so the controller waited for a resync that never came. After the 32.8 us window the egress held no grant, the controller granted only after a resync, and no data unit was ever sent again on any stream.
+     - high
+     - Failures in units that began before the controller released the reset are ignored. If no resync passes its check within 10 us of the release, the controller resets the egress again. The credit model gains a run in which the resync after the controller's own reset is lost.
+     - Testbench ``egress_lost_resync``. Murphi credit model, lost-resync run and its mutation without the second reset.
+   * - E2
+     - The plan let a unit say by its end that a trailer rides in it, outside the CRC-32 of its header and payload. One bit error in that indication turned the last data beat into a trailer, whose status field could read GOOD, or hid the real trailer.
+     - high
+     - The indication is bit 39 of the check beat, and the CRC-32 in bits 31 to 0 covers bits 63 to 32 of the check beat after the header and payload.
+     - Testbench ``egress_bit_error`` (bit 39 flipped in a data unit that carries a trailer). Reference model test of every single-bit flip.
+   * - E3
+     - The controller finds a check beat only as the last P beat before the next H or T beat, and both test patterns begin with P on the frame lane. The last end-of-epoch marker before a pattern therefore ran into the pattern and failed, the recovery reset the egress, and the same marker failed every time.
+     - medium
+     - At least one idle beat separates the last unit from the first pattern beat, and the controller takes units until that beat.
+     - Testbench ``egress_test_entry_markers`` (every marker passes its check before the first pattern beat).
+   * - E4
+     - An upset in an output FIFO poisoned a unit and set the sticky bit and the counts, and the egress reset of the recovery cleared them. After the recovery the register read as after a lane bit error, and a stuck RAM cell would start a recovery every thousand words with no record.
+     - medium
+     - The sticky bit, the first failing FIFO and both counts live in the ``mgmt_clk`` domain and are cleared only by a management reset or a write.
+     - Testbench ``output_fifo_parity`` (the register read after the recovery, then cleared by a write).
+   * - E5
+     - A 512-byte data unit grew to 66 beats and a credit unit to 3, so the egress carried about 927 MB/s against the 954 MB/s that four streams of 2:1 data get from the ingress. The stream FIFO depths had been derived at 239 MB/s a stream.
+     - medium
+     - The specification derives the long-block rate, the FIFO case and the smallest block again with the egress as the limit (section Rates and margins). The trailer rides in the data unit, so a 96-byte block keeps its 15 beats.
+     - The rate tests of the release run, with their floors derived again.

@@ -190,7 +190,7 @@ counters and status come from their own domains and may be up to 2 us old.
    Address  Name            Access  Reset       Fields
    =======  ==============  ======  ==========  =============================================
    0x0000   IMAGE_ID        RO      image       image identifier, equal to the USERCODE
-   0x0001   RELEASE         RO      0x00000421  3:0 minor release (1), 7:4 major release (2),
+   0x0001   RELEASE         RO      0x00000430  3:0 minor release (0), 7:4 major release (3),
                                                 15:8 engines (4)
    0x0002   SCRATCH         RW      0x00000000  31:0 free for software
    0x0003   CONTROL         RW      0x00000000  0 hold ``rx_clk`` domain in reset,
@@ -218,6 +218,16 @@ counters and status come from their own domains and may be up to 2 us old.
    0x0009   EGRESS_MODE     RW      0x00000000  0 test mode (the link drops while set),
                                                 1 PRBS-7 when bit 0 is set, else clock
                                                 pattern; read only: 8 pattern on the lanes
+   0x000A   EGRESS_INJECT   WO      --          0 poison the next unit's check beat, 1 flip
+                                                a bit of the next word written into output
+                                                FIFO 5:4, 14:8 the bit to flip (0 to 71;
+                                                72 to 127 flip nothing and cancel a pending
+                                                flip); reads 0
+   0x000B   EGRESS_ERRORS   RO      0x00000000  0 output FIFO parity error seen, 2:1 output
+                                                FIFO of the first parity error, 15:8 parity
+                                                errors (stops at 255), 31:16 poisoned units
+                                                sent (stops at 65,535); a write of any value
+                                                clears the register
    0x0010   LANE_0          RO      --          6:0 DELAYF tap, 9:8 rotation, 11:10 beat
    to                                           delay, 12 lane named by the training fault
    0x0018                                       (lanes 0 to 8 at 0x0010 to 0x0018, lane 8
@@ -317,7 +327,10 @@ patterns*. Bit 8 reads 1 while a pattern is on the lanes. It comes from the
 
 1. Stop sending blocks and wait until every stream shows no open block.
 2. Write EGRESS_MODE. The link drops, every open block ends LINK, and every
-   stream's end-of-epoch marker is sent before the first pattern beat.
+   stream's end-of-epoch marker is sent before the first pattern beat. At
+   least one idle beat follows the last marker, so take units until that
+   idle beat. If bit 8 does not read 1 within 20 us, write EGRESS_MODE with
+   0x0 and recover the egress as after a failed unit (next section).
 3. Ignore the frame lane's codes and all units while the mode is selected.
    Check each lane against the pattern, lane *k* of PRBS-7 at 8\ *k* steps
    ahead of lane 0.
@@ -330,6 +343,52 @@ patterns*. Bit 8 reads 1 while a pattern is on the lanes. It comes from the
 
 ``doc/timing_budgets.rst`` gives how to measure the frame lane's offset and
 the serializer bit order with these patterns.
+
+Egress errors and injection
+---------------------------
+
+Every egress unit ends with a check beat, and an output FIFO parity error
+poisons every unit that follows it until the egress is reset. The format,
+the receiver's rules and the recovery are in *hornbeam-lzd specification*,
+sections *Unit check*, *Receiving units* and *Recovery*. Compared with
+release 2.1, the controller's receiver must change in four ways:
+
+* It checks every unit's check beat and the framing rules, and takes
+  nothing from a unit before its check beat has passed. End-of-epoch and
+  resync units are 2 beats, trailer and credit units 3.
+* It accepts a trailer as the last payload beat of a data unit when bit 39
+  of the check beat says so.
+* It recovers from every failed unit by setting and clearing CONTROL bit 2,
+  ignoring failures in units that began before the clear, and resetting
+  again if no resync passes within 10 us. It then grants its free buffers
+  and sends again every block that the end-of-epoch records fail.
+* In a test mode it leaves the mode and recovers if EGRESS_MODE bit 8 does
+  not read 1 within 20 us.
+
+EGRESS_INJECT lets you show the whole recovery path on a board without a
+bit-error generator. Bit 0 poisons the check beat of the next unit that the
+egress starts after the request reaches ``tx_clk``. Bit 1 inverts bit
+14:8 of the next word that the engine of stream 5:4 writes into its output
+FIFO. Both can be set in one write. A second request of one kind before
+the first is served replaces it.
+
+EGRESS_ERRORS keeps the record in the ``mgmt_clk`` domain, so the egress
+reset of a recovery does not clear it. Bit 0 stays set, and bits 2:1 keep
+the first failing FIFO, until a management reset or a write. When two FIFOs
+fail within the same 2 us, bits 2:1 may name either of them.
+
+To show the recovery on a board:
+
+1. With traffic running on every stream, write EGRESS_INJECT with 0x1. One
+   unit fails its check, the controller recovers, and EGRESS_ERRORS bits
+   31:16 read 1 more than before.
+2. Write EGRESS_INJECT with 0x2 | (*s* << 4) | (*b* << 8) for stream *s* and
+   bit *b* of a data word (0 to 63). Every unit from the flipped word on is
+   poisoned until the controller's reset. EGRESS_ERRORS then reads bit 0
+   set, FIFO *s* in bits 2:1, at least one parity error and the poisoned
+   units counted.
+3. Write EGRESS_ERRORS to clear it, and check that every block sent was
+   taken GOOD exactly once.
 
 .. table:: Stream registers, stream *n* at 0x0020 + 8\ *n*
 
@@ -556,6 +615,34 @@ When requests meet
                                                        when the test mode ends
    management reset during a test mode                 EGRESS_MODE reads 0 and the test mode ends as if
                                                        0 had been written
+   poison request while the ``tx_clk`` domain is in    the request is dropped. One that is pending when the
+   reset, or a ``tx_clk`` reset while it is pending    reset starts is dropped as well
+   poison request during a test mode                   the request waits and poisons the resync unit that
+                                                       the egress sends when the test mode ends
+   flip request while the ``dec_clk`` domain is in     the request is dropped. One that is pending when the
+   reset, or a ``dec_clk`` reset while it is pending   reset starts is dropped as well
+   flip request while the output FIFO refuses words    the request waits for the next word that the FIFO
+   (a flush or a ``tx_clk`` reset)                     accepts, which can be an end-of-epoch marker
+   flip request during a test mode                     the request flips the next word written, which is an
+                                                       end-of-epoch marker of a later drop or a data word
+                                                       after the mode, since no block can open
+   management reset with a request pending             a pending flip is dropped, because every source of
+                                                       a management reset also resets the ``dec_clk``
+                                                       domain. A pending poison is dropped by a board
+                                                       reset and served after a loss of lock of the core
+                                                       PLL alone. The request registers have no reset, so
+                                                       a management reset never makes a request
+   parity error against a ``tx_clk`` reset             the poisoning ends with the reset. EGRESS_ERRORS
+                                                       keeps the error, because the record is kept in
+                                                       ``mgmt_clk``
+   EGRESS_ERRORS write against a new error             a write clears the register in the cycle it is
+                                                       served; an error counted in the same ``mgmt_clk``
+                                                       cycle is lost, and one counted after it sets the
+                                                       register again
+   parity error on an owed end-of-epoch marker during  the marker may not be sent, so the pattern never
+   a test-mode entry                                   starts. The 20 us time-out of the controller leaves
+                                                       the mode and resets the egress, which asks for the
+                                                       markers again
    dictionary request during a test mode               served as usual. No dictionary block can arrive,
                                                        because the ingress is held in reset
    end of a sweep while the eye report is frozen       the held report in ``rx_clk`` takes the sweep,

@@ -532,7 +532,7 @@ the last data word.
    65 to 64  kind: 0 data, 1 trailer, 2 end-of-epoch
    66        first data word of a block
    70 to 67  byte count of a data word, 1 to 8
-   71        zero
+   71        parity: the XOR of bits 70 to 0 (section Output FIFO parity)
    ========  ======================================================
 
 Each output FIFO holds 512 words (4 KB), two PDPW16KD written at
@@ -722,7 +722,7 @@ falls to 61,441 bytes in 18,432 cycles, which is 3.33 bytes a cycle. A
 96-byte dictionary block takes at most 36 cycles, which is 2.67 bytes a
 cycle. Both stay above the 2.14 bytes a cycle of the aggregate target, and
 the second also above the 2.22 that each engine must deliver to keep up with
-the egress on 96-byte blocks (776.9 MB/s over four engines). The 750 MB/s on
+the egress on 96-byte blocks (775.8 MB/s over four engines). The 750 MB/s on
 2:1 data therefore holds for dictionary blocks.
 
 Egress link
@@ -755,8 +755,9 @@ units. A serializer with reversed bit order swaps T and H and
 leaves P unchanged, and its idle beats then show 0xB and 0x2 on the data
 lanes at one bit phase.
 
-Everything on the egress is sent as a *unit*: one header beat followed by
-its payload beats. A unit ends at the next H or T beat.
+Everything on the egress is sent as a *unit*: one header beat, its payload
+beats and a check beat. The check beat is the unit's last P beat, so a unit
+ends at the next H or T beat, and the beat before that is its check beat.
 
 .. table:: Egress header beat (64 bits)
 
@@ -778,28 +779,47 @@ its payload beats. A unit ends at the next H or T beat.
 
 .. table:: Egress units
 
-   ============  =====================================================
-   Unit          Payload
-   ============  =====================================================
-   data          1 to 64 beats of block data, 8 bytes a beat; only the
-                 block's last beat can be partial, and the trailer's
-                 length says how much of it is valid
-   trailer       one beat: bits 15 to 0 tag, 23 to 16 status code,
-                 31 to 24 zero, 63 to 32 bytes written for the block
-   credit        one beat: bits ``16n + 15`` to ``16n`` are the words
-                 read from stream FIFO *n* in the current epoch
-   end-of-epoch  none
-   resync        none
-   ============  =====================================================
+   ============  ==========================================  ===========
+   Unit          Payload beats ahead of the check beat       Beats sent
+   ============  ==========================================  ===========
+   data          1 to 64 beats of block data, 8 bytes a      3 to 67
+                 beat, then the block's trailer beat when
+                 it rides in the unit; only the block's
+                 last data beat can be partial, and the
+                 trailer's length says how much of it is
+                 valid
+   trailer       one trailer beat                            3
+   credit        one beat: bits ``16n + 15`` to ``16n`` are  3
+                 the words read from stream FIFO *n* in the
+                 current epoch
+   end-of-epoch  none                                        2
+   resync        none                                        2
+   ============  ==========================================  ===========
+
+.. table:: Trailer beat (64 bits)
+
+   ==========  ====================================================
+   Bits        Content
+   ==========  ====================================================
+   15 to 0     tag
+   23 to 16    status code
+   31 to 24    zero
+   63 to 32    bytes written for the block
+   ==========  ====================================================
 
 The scheduler takes the four output FIFOs in round robin. A data unit for
 stream *n* is started only when the egress holds a grant and either 64 data
 words of the stream are in its FIFO or a trailer or end-of-epoch marker is
-there. It carries up to 64 words and stops before a trailer or end-of-epoch
-marker. The data units of a block are followed by its trailer. Trailer,
-credit, end-of-epoch and resync units need no grant. A credit unit is sent
-at the first unit boundary after 64 or more beats have passed since the
-previous one, so credit words are at most 130 beats apart.
+there. It carries up to 64 data words and stops at a trailer or
+end-of-epoch marker, at the first word of another block, when the prefetch
+runs dry or after 64 words. If the stream's next word is the block's trailer
+when the unit stops, the trailer rides in the unit as its last payload beat.
+A trailer therefore goes in a unit of its own only when the block's last
+data word had gone out and the trailer had not yet reached the egress.
+Trailer, credit, end-of-epoch and resync units need no grant. A credit unit
+is sent at the first unit boundary 64 or more beats after the previous
+credit header, and the longest unit is 67 beats, so credit words are at
+most 133 beats apart.
 
 After a data, trailer or end-of-epoch unit of stream *n*, the next unit of
 these three types goes to the first of streams *n* + 1, *n* + 2, *n* + 3 and
@@ -807,6 +827,125 @@ these three types goes to the first of streams *n* + 1, *n* + 2, *n* + 3 and
 where it is, and after a reset it starts at stream 0. A trailer or
 end-of-epoch marker takes part in every choice made 8 beats or more after it
 reached the head of its FIFO.
+
+Unit check
+~~~~~~~~~~
+
+Every unit's check beat lets the controller find a corrupt unit before it
+takes anything from it. The header's CRC-8 stays, so a unit can be routed as
+it arrives, but nothing in a unit is used until its check beat has passed.
+
+.. table:: Check beat (64 bits)
+
+   ==========  ====================================================
+   Bits        Content
+   ==========  ====================================================
+   31 to 0     CRC-32 of the header beat's 8 bytes, each payload beat's
+               8 bytes and then bytes 4 to 7 of this beat, in that order
+   38 to 32    payload beats ahead of the check beat (0 to 65)
+   39          trailer rides: the last payload beat is the block's trailer
+               (data units only)
+   63 to 40    zero
+   ==========  ====================================================
+
+Bits 63 to 32 are covered by the CRC in bits 31 to 0, so a single bit error
+can neither turn a data beat into a trailer nor hide a trailer that rides
+in a unit. A *poisoned* check beat carries the CRC in bits 31 to 0
+inverted, so the unit always fails its check. The egress poisons units on
+request (``EGRESS_INJECT``) and after an output FIFO parity error.
+
+The check is computed behind the framer and ahead of the test-pattern
+multiplexer and the output registers, so the path from the framer to the
+ODDRX2F inputs gains no logic level. It adds one beat of egress latency.
+
+A 96-byte block takes a header, 12 data beats, its trailer and the check
+beat, 15 beats as in release 2.1. A 512-byte data unit takes 66 beats and
+67 when the block's trailer rides in it.
+
+Output FIFO parity
+~~~~~~~~~~~~~~~~~~
+
+Bit 71 of every output FIFO word is its parity bit, the XOR of bits 70 to
+0. Every writer sets it: the packer for data words, the retire stage for
+trailers (after it has set their final status) and for the end-of-epoch
+markers of the abort path. The egress checks the parity of every word that
+it reads from an output FIFO, whether the word is then sent or discarded.
+
+A parity error can have changed the word's kind, its first-word flag or its
+byte count, so nothing that the egress reads afterwards can be trusted. From
+the error on, the egress poisons the check beat of every unit that it sends
+until the ``tx_clk`` domain is next reset. The unit that carries the bad word
+goes after the read, so it is poisoned too. The egress changes nothing else,
+and the engines, the drop sequence and the credit rules do not see the
+error. The controller recovers as it does from a link error, and its reset
+of the egress flushes the output FIFOs and ends the poisoning.
+
+``EGRESS_ERRORS`` records the first failing FIFO, the number of parity errors
+and the number of poisoned units. The record is kept in the ``mgmt_clk``
+domain and is cleared only by a management reset or a write to the
+register, so that the egress reset of the recovery keeps the record of what
+caused it.
+
+Receiving units
+~~~~~~~~~~~~~~~
+
+The controller's receiver must follow these rules. A unit *fails* when any
+of the following holds:
+
+* its check beat's CRC differs from the CRC of what was received,
+* its header's CRC-8 fails, or its type is not one of the five types,
+* its payload beat count differs from bits 38 to 32 of its check beat, or
+  lies outside the type's range (data 1 to 65, trailer and credit 1,
+  end-of-epoch and resync 0),
+* bit 39 of the check beat is set in a unit other than a data unit, or a
+  data unit carries 65 payload beats without it,
+* a P beat follows a T beat, or an H beat follows another H beat.
+
+A beat whose frame code reads 0x0 is the egress in reset and ends a unit
+like a T beat. The receiver takes the data, a trailer, the credit counts,
+the grant count, the link state and the epoch of a unit only once the
+unit's check beat has passed.
+
+Recovery
+~~~~~~~~
+
+A failed unit can be any unit: data, a trailer, a credit unit, an
+end-of-epoch marker or a resync, and the controller cannot trust the stream
+or the type that it claims. It therefore recovers in one way from every
+failure:
+
+1. From the beat at which the unit fails it takes no trailer as GOOD.
+2. It sets bit 2 of ``CONTROL`` and clears it again. The ``tx_clk`` reset
+   flushes the output FIFOs, drops the link, clears the poisoning, and makes
+   the egress send a resync unit and open the resync window.
+3. It ignores failures in units whose header arrived before it had cleared
+   the bit, because the reset cuts those units short.
+4. If no resync unit passes its check within 10 us of clearing the bit, it
+   sets and clears the bit again, since the resync itself can be lost or
+   poisoned.
+5. After the resync it grants its free buffers again, as after any resync.
+   The end-of-epoch records of the drop fail every block that has no
+   trailer taken before the failure, and the controller sends those blocks
+   again.
+
+A resync follows the end of the reset within well under 1 us: the write
+reaches the ``tx_clk`` reset within 4 ``mgmt_clk`` and 3 ``tx_clk`` cycles,
+the scheduler settles for 8 cycles, and the resync's two beats pass the
+framer, the check stage and the output registers in 5 more. The 10 us
+time-out is therefore over ten times the egress's own delay and leaves room
+for the controller's receive pipeline. While the egress PLL is unlocked the
+egress stays in reset and the time-out repeats the reset until lock
+returns, which is harmless. Grants stay equal to free buffers across a
+recovery because the resync makes the controller count them again, and the
+resync window drops the grants that were in flight.
+
+The same time-out guards a test mode. A parity error during the entry to a
+test mode can turn an owed end-of-epoch marker into data, and the pattern
+then never starts. If ``EGRESS_MODE`` bit 8 does not read 1 within 20 us
+of selecting a test mode, the controller writes ``EGRESS_MODE`` to 0 and
+then recovers as above. The 20 us cover the 10 us within which a drop
+ends (section Link drop and epochs), the up to 2 us age of the mode bit at
+the register port and the time of the register read itself.
 
 Egress flow control
 ~~~~~~~~~~~~~~~~~~~
@@ -872,6 +1011,13 @@ only then, at a unit boundary. It switches once all of these hold:
 * every stream has sent the end-of-epoch marker that the last rise of abort
   seen by the egress asks for. Abort seen in the first cycle after a
   ``tx_clk`` reset counts as a rise.
+
+At least one idle beat separates the last unit's check beat from the first
+pattern beat. The controller finds a check beat only at the next H or T
+beat, and both patterns begin with P codes on the frame lane, so without
+the idle beat the last end-of-epoch marker before a pattern could not be
+delimited and would fail. The controller therefore takes units until the
+first idle beat after the mode change.
 
 Abort and ``link_flush`` rise in the same ``osc_clk`` cycle and cross into
 ``tx_clk`` through synchronizers of equal depth, so after 8 cycles of
@@ -956,6 +1102,11 @@ its writer and empty to its reader.
                                                                     to the next SOB, credits and FIFOs unaffected
    =================  ============================================  ==============================================
 
+The board must hold ``board_reset_n`` low for at least 1 us. The
+egress error counters that ``EGRESS_ERRORS`` follows are cleared only by the
+board reset, and the register port needs the reset to last at least 80 ns to
+see them cleared while it is itself in reset (``doc/clock_crossings.rst``).
+
 A loss of lock of the core PLL holds the ``dec_clk`` and ``mgmt_clk``
 domains in reset, and a loss of lock of the egress PLL holds the ``tx_clk``
 domain in reset, until lock returns.
@@ -977,16 +1128,32 @@ Rates and margins
    Engine literal rate              8 bytes at 87.5 MHz                                700 MB/s
    Ingress payload                  500 MB/s raw, 8-byte header and 4-byte check on    477 MB/s
                                     256-byte frames
-   Egress payload, large blocks     64 data beats per 65-beat unit, a 2-beat credit    about 955 MB/s
-                                    unit per 66 beats
+   Egress payload, large blocks     64 data beats per 66-beat unit, the trailer in     948.0 MB/s
+                                    the last unit, a 3-beat credit unit behind every
+                                    second unit (``model/rates.py``)
    ===============================  =================================================  ===========================
 
 The smallest block at which 750 MB/s holds is set by the egress. A block of
-*B* bytes takes one header beat per 512 bytes, ``ceil(B / 8)`` data beats and
-a 2-beat trailer, and credit units add 2 beats in every 66. The egress then
-carries ``B * 125e6 / ((ceil(B / 8) + 3) * 68 / 66)`` bytes a second, which
-reaches 750 MB/s at 87 bytes (753.9 MB/s, against 745.3 MB/s at 86). The rate
-is claimed for blocks of 96 bytes or more (776.9 MB/s).
+*B* bytes up to 512 takes one unit of ``ceil(B / 8) + 3`` beats (header,
+data beats, the trailer that rides in the unit and the check beat), and
+credit units add 3 beats in every 96. The egress then carries
+``B * 125e6 / ((ceil(B / 8) + 3) * 99 / 96)`` bytes a second, which reaches
+750 MB/s at 87 bytes (753.2 MB/s, against 744.6 MB/s at 86). The rate is
+claimed for blocks of 96 bytes or more (775.8 MB/s).
+
+Credit units are 96 beats apart rather than the 64 of release 2.1. With 64,
+a credit unit would follow every 66-beat data unit and the egress would
+carry 927.4 MB/s on long blocks, and on 96-byte blocks 764.2 MB/s. The
+96-byte dictionary rate of section Copy cost, measured from empty FIFOs,
+would then fall to about 751 MB/s in the model, less than the testbench's
+measured 2 MB/s below the model in release 2.1 above the floor. With 96 the
+model gives 759.5 MB/s for it. A credit unit goes at the first unit boundary
+96 or more beats after the previous credit header, and the longest unit is
+67 beats, so credit words are at most 162 beats (1.30 us) apart. A stream
+alone fills its FIFO with at most 59.7 words a microsecond, so the longer
+spacing leaves at most 78 more words charged at the controller than the
+counts it has seen, against 1,024 credits. The ingress credits therefore
+never hold a stream back.
 
 Streams loaded
 ~~~~~~~~~~~~~~
@@ -997,7 +1164,7 @@ by its share of the ingress and by its share of the egress. An engine takes
 at most 8 bytes a ``dec_clk`` cycle (700 MB/s) and at least 3.43 bytes a cycle
 on 2:1 data (300 MB/s). The controller and the egress scheduler pass over
 streams that have nothing to send, so *k* loaded streams share the 477 MB/s
-of ingress payload and the 955 MB/s of egress between them. At 2:1 one
+of ingress payload and the 948 MB/s of egress between them. At 2:1 one
 stream's share of the ingress then carries ``2 * 477 / k`` MB/s of output.
 
 .. table:: Rate floor on 2:1 data by streams loaded
@@ -1012,8 +1179,10 @@ stream's share of the ingress then carries ``2 * 477 / k`` MB/s of output.
    ==============  ================  ===============  ====================  ============
 
 The floor of one or two streams is the engine floor times the streams
-loaded. With four streams the ingress share is below the engine floor, so
-the ingress sets the rate (about 955 MB/s), and the floor is the required
+loaded. With four streams the ingress share is below the engine floor. The
+egress share, 237.0 MB/s a stream, is just below the 238.8 MB/s of output
+that a stream's quarter of the ingress carries at 2:1, so the egress sets
+the rate on long 2:1 blocks (948 MB/s), and the floor is the required
 750 MB/s. Matches with offsets of 1 to 8 bytes take the same cycles as any
 other match, because the copy unit replicates them within the word, so the
 floor holds for them as well.
@@ -1044,14 +1213,17 @@ floor allows for what the testbench adds to that time:
    ==================================  ================================================  =========
    Forwarded clock of the testbench    up to 150 ppm offset and 50 ppm wander, slow      0.88
    First frame                         waits at most two beats (a training marker)       0.02
-   Egress tail                         each stream may hold 63 words for a 64-word unit  2.28
-                                       plus its last 2, so 4 times 69 beats with
-                                       headers and trailers, 284 with credit units
+   Egress tail                         each stream may hold a 64-word unit (66 beats)    2.41
+                                       with a credit unit behind it (3), a 1-word unit
+                                       (3) and its trailer alone (3), so 4 times 75
+                                       beats and one of check latency, 301 beats
    Last frame through the engine       receiver, stream FIFO, engine and output FIFO,    1.00
                                        assumed
    ==================================  ================================================  =========
 
-The floor is therefore 2,097,152 bytes in 4,414.03 us, 475.1 MB/s. A run
+The floor is therefore 2,097,152 bytes in 4,414.17 us, 475.0 MB/s. It is
+0.1 MB/s lower than in release 2.1 only because the tail of the new unit
+format is 17 beats longer in its worst case. A run
 that keeps up also never leaves the controller short of credit, because a
 stream's 1,024 credits are far more than its share of the link (about 15
 words a microsecond) fills during a credit unit's round trip. The test
@@ -1064,11 +1236,11 @@ Stream FIFO depth
 Averages hide one legal case. A 65,536-byte block of about 32,400 literals
 followed by one long match compresses to about 32,674 bytes, just better than
 2:1. With the four streams in phase, each stream gets a quarter of the ingress
-(119 MB/s) and of the egress (239 MB/s). While the match drains at the egress
-rate (about 137 us), the ingress can only prefetch the next block into the
+(119 MB/s) and of the egress (237 MB/s). While the match drains at the egress
+rate (about 140 us), the ingress can only prefetch the next block into the
 stream FIFO, and then idles. The literal phase then runs at the ingress rate
 for whatever was not prefetched. With 512-word (4 KB) FIFOs the four streams
-reach 726 MB/s. With 1,024 words (8 KB) they reach 802 MB/s. The figures come
+reach 724 MB/s. With 1,024 words (8 KB) they reach 800 MB/s. The figures come
 from ``model/rates.py``, a fluid model that ignores frame and credit
 granularity. The stream FIFOs therefore hold 1,024
 words, and the image uses 154 block RAMs in the first release (16 for the
@@ -1076,12 +1248,12 @@ stream FIFOs, 128 for the histories, 8 for the output FIFOs and 2 for the
 register port). The dictionary shadows of the second release add 8, for
 162 of the device's 208 (78 percent).
 
-The 802 MB/s is a steady-state figure, taken from the end of each stream's
+The 800 MB/s is a steady-state figure, taken from the end of each stream's
 second block to the end of its last. A run that starts with empty FIFOs is
 slower, because its first block has nothing prefetched and runs its whole
-literal phase at the ingress share (about 412 us against 327 us a block).
-Measured from the first frame, the same model gives 776.8 MB/s over 8 blocks
-a stream and 709 MB/s over 2 blocks a stream. These are the figures that a
+literal phase at the ingress share (about 414 us against 328 us a block).
+Measured from the first frame, the same model gives 774.7 MB/s over 8 blocks
+a stream and 707.4 MB/s over 2 blocks a stream. These are the figures that a
 rate test from empty FIFOs is compared with.
 
 Floorplan

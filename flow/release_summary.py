@@ -2,15 +2,17 @@
 """Release summary."""
 
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
 
 COVERAGE_TARGET = 90.0
 RATE_BLOCKS = 32
-GATE_TESTS = ("smoke", "four_streams", "dict_header_errors", "egress_prbs")
-# the RTL files of the current release, each held to the coverage target on its own
-NEW_RTL = ("lzd_tx_pattern.sv", "lzd_regs_eye.sv")
+GATE_TESTS = ("smoke", "four_streams", "dict_header_errors", "egress_prbs", "output_fifo_parity")
+# the RTL files that the current release changes, each held to the coverage target on its own
+NEW_RTL = ("lzd_tx.sv", "lzd_tx_check.sv", "lzd_tx_framer.sv", "lzd_tx_prefetch.sv",
+           "lzd_tx_scheduler.sv", "lzd_retire.sv", "lzd_core.sv", "lzd_regs.sv")
 XCHECK_TESTS = ("xcheck", "xcheck_inject", "xcheck_engine", "xcheck_engine_inject")
 SYNTH_CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "EHXPLLL")
 
@@ -208,6 +210,20 @@ def coverage(build):
     return f"{percent:.1f} percent ({hit:,} of {lines_total:,} lines); {', '.join(files)}"
 
 
+def repeat(build, seed):
+    first = build / "pnr" / f"seed{seed}" / "hornbeam.config"
+    again = build / "pnr" / f"repeat{seed}" / "hornbeam.config"
+    digests = []
+    for path in (first, again):
+        if not path.is_file():
+            raise Miss(f"{path} is missing")
+        digests.append(hashlib.sha256(path.read_bytes()).hexdigest())
+    if digests[0] != digests[1]:
+        raise Miss(f"seed {seed} placed and routed again gives another configuration "
+                   f"({digests[0][:12]} against {digests[1][:12]})")
+    return f"seed {seed} placed and routed twice, the same configuration (sha256 {digests[0][:12]})"
+
+
 def gate(build):
     path = build / "release" / "gate.log"
     lines = read(path)
@@ -284,6 +300,7 @@ def main():
         ("Synthesis", lambda: synth(args.build)),
         ("Timing, seeds " + " ".join(args.seeds), lambda: timing(args.build, args.seeds)),
         ("Bitstream and flash image", lambda: bit(args.build, args.usercode)),
+        ("Committed seed repeated", lambda: repeat(args.build, args.seeds[0])),
         ("Rates", lambda: rate(args.build)),
         ("Line coverage", lambda: coverage(args.build)),
         ("Gate-level smoke test", lambda: gate(args.build)),

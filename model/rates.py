@@ -25,7 +25,9 @@ INGRESS_BEAT_BYTES = 4
 INGRESS_MAX_PAYLOAD = 256
 EGRESS_BEAT_BYTES = 8
 UNIT_WORDS = 64
-CREDIT_SPACING = 64
+CREDIT_SPACING = 96
+CREDIT_BEATS = 3
+MAX_UNIT_BEATS = UNIT_WORDS + 3
 OUTPUT_FIFO_BYTES = 512 * WORD_BYTES
 
 
@@ -90,38 +92,65 @@ def ingress_payload_mbps(compressed=INGRESS_MAX_PAYLOAD * 1024):
 
 # egress
 
-def egress_run(block_bytes, blocks=64, credit_from_end=False):
+def egress_schedule(sizes, *, credit_from_end=False, trailer_rides=True, legacy=False):
     """Beat count of the scheduler serving four always-full streams.
 
-    Returns (payload bytes, beats). A credit unit goes at the first unit
-    boundary 64 beats after the previous credit unit's header, or after
-    its last beat with credit_from_end.
+    sizes gives each stream's block sizes in order. A data unit is a header,
+    up to 64 data beats and a check beat, and the block's trailer rides as
+    its last payload beat, or goes alone in a 3-beat unit without
+    trailer_rides. A 3-beat credit unit goes at the first unit boundary 64
+    or more beats after the previous credit header, or after its last beat
+    with credit_from_end. legacy counts the units of release 2.1 instead
+    (no check beat, 2-beat trailer and credit units). Returns (payload
+    bytes, beats, the most beats from one credit header to the next).
     """
-    words = math.ceil(block_bytes / WORD_BYTES)
-    remaining = [words] * ENGINES
+    check = 0 if legacy else 1
+    credit_beats = 2 if legacy else CREDIT_BEATS
+    sizes = [list(stream_sizes) for stream_sizes in sizes]
+    remaining = [math.ceil(stream_sizes[0] / WORD_BYTES) for stream_sizes in sizes]
     trailer_due = [False] * ENGINES
     finished = [0] * ENGINES
+    payload = 0
     beat = 0
     last_credit = -CREDIT_SPACING
+    credit_headers = []
     turn = 0
-    while min(finished) < blocks:
+    while min(finished[s] - len(sizes[s]) for s in range(ENGINES)) < 0:
         if beat - last_credit >= CREDIT_SPACING:
-            last_credit = beat + (2 if credit_from_end else 0)
-            beat += 2
+            credit_headers.append(beat)
+            last_credit = beat + (credit_beats if credit_from_end else 0)
+            beat += credit_beats
             continue
         stream = turn % ENGINES
         turn += 1
-        if trailer_due[stream]:
-            beat += 2
-            trailer_due[stream] = False
-            finished[stream] += 1
-            remaining[stream] = words
+        if finished[stream] >= len(sizes[stream]):
             continue
-        take = min(UNIT_WORDS, remaining[stream])
-        beat += 1 + take
-        remaining[stream] -= take
-        trailer_due[stream] = remaining[stream] == 0
-    return sum(finished) * block_bytes, beat
+        size = sizes[stream][finished[stream]]
+        if trailer_due[stream]:
+            beat += 2 + check
+            trailer_due[stream] = False
+        else:
+            take = min(UNIT_WORDS, remaining[stream])
+            remaining[stream] -= take
+            beat += 1 + take + check
+            if remaining[stream]:
+                continue
+            if legacy or not trailer_rides:
+                trailer_due[stream] = True
+                continue
+            beat += 1
+        payload += size
+        finished[stream] += 1
+        if finished[stream] < len(sizes[stream]):
+            remaining[stream] = math.ceil(sizes[stream][finished[stream]] / WORD_BYTES)
+    gaps = [b - a for a, b in zip(credit_headers, credit_headers[1:])]
+    return payload, beat, max(gaps, default=0)
+
+
+def egress_run(block_bytes, blocks=64, **options):
+    """(payload bytes, beats) of four streams of equal blocks."""
+    payload, beats, _ = egress_schedule([[block_bytes] * blocks] * ENGINES, **options)
+    return payload, beats
 
 
 def egress_mbps(block_bytes, **options):
@@ -129,9 +158,43 @@ def egress_mbps(block_bytes, **options):
     return payload / beats * LINK_MHZ
 
 
+def block_beats(block_bytes):
+    """Egress beats of one block: a header and a check beat per 512 bytes, the data, the trailer."""
+    return 2 * math.ceil(block_bytes / 512) + math.ceil(block_bytes / WORD_BYTES) + 1
+
+
 def spec_small_block_mbps(block_bytes):
-    beats = math.ceil(block_bytes / 512) + math.ceil(block_bytes / 8) + 2
-    return block_bytes * LINK_MHZ / (beats * 68 / 66)
+    """The specification's formula: credit units add 3 beats to every 64."""
+    beats = block_beats(block_bytes)
+    return block_bytes * LINK_MHZ / (beats * (CREDIT_SPACING + CREDIT_BEATS) / CREDIT_SPACING)
+
+
+def credit_period_mbps(block_bytes):
+    """Exact rate of blocks of one unit each: a credit unit after every k units.
+
+    k is the fewest units of L beats that reach 64 beats past the credit
+    header, so the period is 3 + kL beats.
+    """
+    length = block_beats(block_bytes)
+    units = math.ceil((CREDIT_SPACING - CREDIT_BEATS) / length)
+    return units * block_bytes * LINK_MHZ / (CREDIT_BEATS + units * length)
+
+
+def bound_small_block_mbps(block_bytes):
+    """Lower bound for any credit phase: a credit unit in every 64 beats."""
+    beats = block_beats(block_bytes)
+    return block_bytes * LINK_MHZ / beats * (CREDIT_SPACING - CREDIT_BEATS) / CREDIT_SPACING
+
+
+def credit_gap_search(count=400, seed=7):
+    """Widest credit header spacing over random block sizes of 1 to 1,024 bytes."""
+    rng = random.Random(seed)
+    widest = 0
+    for _ in range(20):
+        sizes = [[rng.choice((rng.randint(1, 1024), 504, 512)) for _ in range(count)]
+                 for _ in range(ENGINES)]
+        widest = max(widest, egress_schedule(sizes)[2])
+    return widest
 
 
 def smallest_block(rate, start=8, stop=1024):
@@ -145,6 +208,39 @@ def ingress_small_block_mbps(block_bytes):
     """Output rate that the ingress carries for blocks compressed exactly 2:1."""
     beats = ingress_beats(block_bytes // 2)
     return block_bytes / beats * LINK_MHZ
+
+
+# incompressible floor
+
+INCOMPRESSIBLE_BLOCK = MAX_BLOCK + HEADER_BYTES + 1 + 257
+RATE_BLOCKS = 32
+CLOCK_ALLOWANCE_US = 0.88
+FIRST_FRAME_US = 0.02
+ENGINE_PATH_US = 1.00
+
+
+def incompressible_tail_beats(trailer_rides=False):
+    """Egress beats after the last frame: each stream holds 63 words for a
+    64-word unit and then gets its last 2 words and its trailer.
+
+    A credit unit follows each 64-word unit, because every such unit is 64
+    beats or more, and the check generator adds one beat of latency.
+    """
+    full = 1 + UNIT_WORDS + 1
+    last = 3 + (1 if trailer_rides else 0)
+    alone = 0 if trailer_rides else 3
+    return ENGINES * (full + CREDIT_BEATS + last + alone) + 1
+
+
+def incompressible_floor(tail_beats=None):
+    """(link time, egress tail, floor in MB/s rounded down) of rate_incompressible."""
+    if tail_beats is None:
+        tail_beats = incompressible_tail_beats()
+    link_us = RATE_BLOCKS * ingress_beats(INCOMPRESSIBLE_BLOCK) / LINK_MHZ
+    tail_us = math.ceil(tail_beats / LINK_MHZ * 100) / 100
+    total_us = link_us + CLOCK_ALLOWANCE_US + FIRST_FRAME_US + tail_us + ENGINE_PATH_US
+    rate = RATE_BLOCKS * MAX_BLOCK / total_us
+    return link_us, tail_us, total_us, math.floor(rate * 10) / 10
 
 
 # stream FIFO depth
@@ -390,7 +486,8 @@ def shadow_rows(row):
 
 # report
 
-def main():
+def main(argv=None):
+    global CREDIT_SPACING
     parser = argparse.ArgumentParser(description="Compute the rate and margin figures.")
     parser.add_argument("--quick", action="store_true",
                         help="skip the FIFO and dictionary simulations")
@@ -398,7 +495,13 @@ def main():
                         help="blocks of the dictionary rate kinds, as RATE_BLOCKS")
     parser.add_argument("--small-blocks", type=int, default=2000,
                         help="blocks of rate_dictionary_small")
-    args = parser.parse_args()
+    parser.add_argument("--credit-spacing", type=int, default=CREDIT_SPACING,
+                        help="beats from a credit header to the first unit boundary that "
+                             "takes the next credit unit")
+    args = parser.parse_args(argv)
+
+    # try another credit spacing in every figure
+    CREDIT_SPACING = args.credit_spacing
 
     rows = []
 
@@ -432,19 +535,39 @@ def main():
 
     large = egress_mbps(MAX_BLOCK)
     late = egress_mbps(MAX_BLOCK, credit_from_end=True)
-    row("Egress payload, 65,536-byte blocks", "about 955 MB/s", f"{large:.1f} MB/s",
-        f"{late:.1f} MB/s when credit spacing counts from the unit's end")
+    alone = egress_mbps(MAX_BLOCK, trailer_rides=False)
+    legacy = egress_mbps(MAX_BLOCK, legacy=True)
+    row("Egress payload, 65,536-byte blocks", "about 927 MB/s", f"{large:.1f} MB/s",
+        f"{late:.1f} when credit spacing counts from the unit's end, {alone:.1f} with "
+        f"every trailer alone, {legacy:.1f} in release 2.1")
+    row("Egress share a stream, four streams", "231.9 MB/s", f"{large / ENGINES:.1f} MB/s",
+        f"against {2 * ingress / ENGINES:.1f} MB/s of 2:1 output from the ingress share")
 
     spec_floor = smallest_block(spec_small_block_mbps)
+    period_floor = smallest_block(credit_period_mbps)
     sim_floor = smallest_block(egress_mbps)
+    bound_floor = smallest_block(bound_small_block_mbps)
     row("Smallest block, formula", "88 bytes", f"{spec_floor} bytes",
         f"{spec_small_block_mbps(spec_floor):.1f} MB/s at {spec_floor}, "
-        f"{spec_small_block_mbps(spec_floor - 1):.1f} at {spec_floor - 1}")
+        f"{spec_small_block_mbps(spec_floor - 1):.1f} at {spec_floor - 1}, "
+        f"{spec_small_block_mbps(96):.1f} at 96")
+    row("Smallest block, credit period", "", f"{period_floor} bytes",
+        f"{credit_period_mbps(period_floor):.1f} MB/s at {period_floor}, "
+        f"{credit_period_mbps(period_floor - 1):.1f} at {period_floor - 1}, "
+        f"{credit_period_mbps(96):.1f} at 96")
     row("Smallest block, scheduler model", "", f"{sim_floor} bytes",
-        f"{egress_mbps(sim_floor):.1f} MB/s; 96 bytes gives {egress_mbps(96):.1f}")
+        f"{egress_mbps(sim_floor):.1f} MB/s; 96 bytes gives {egress_mbps(96):.1f}, "
+        f"{egress_mbps(96, legacy=True):.1f} in release 2.1")
+    row("Smallest block, any credit phase", "", f"{bound_floor} bytes",
+        f"{bound_small_block_mbps(bound_floor):.1f} MB/s; 96 bytes gives "
+        f"{bound_small_block_mbps(96):.1f}")
     ingress_floor = smallest_block(ingress_small_block_mbps)
     row("Smallest 2:1 block, ingress", "", f"{ingress_floor} bytes",
         f"{ingress_small_block_mbps(96):.1f} MB/s at 96 bytes")
+    widest = credit_gap_search()
+    bound = CREDIT_SPACING - 1 + MAX_UNIT_BEATS
+    row("Credit header spacing", "133 beats", f"{widest} beats",
+        f"widest over random block sizes, bound {bound} beats ({bound / LINK_MHZ:.2f} us)")
 
     engine_floor = floor * DEC_MHZ
     for streams, specified in ((1, "300 MB/s"), (2, "600 MB/s"), (4, "750 MB/s")):
@@ -461,15 +584,24 @@ def main():
             row(f"FIFO case, {depth} words", claimed, f"{rate:.0f} MB/s",
                 f"{period:.0f} us per block, egress {large:.0f} MB/s; "
                 f"{from_start:.1f} MB/s from empty FIFOs over 8 blocks a stream")
-            rate, period, _ = fifo_case(depth, egress_total=968.0)
-            row(f"FIFO case, {depth} words, 968 MB/s egress", "", f"{rate:.0f} MB/s",
-                f"{period:.0f} us per block")
+            rate, period, _ = fifo_case(depth, egress_total=legacy)
+            row(f"FIFO case, {depth} words, release 2.1 egress", "", f"{rate:.0f} MB/s",
+                f"{period:.0f} us per block at {legacy:.1f} MB/s")
             rate, period, _ = fifo_case(depth, credit_delay_us=2.0)
             row(f"FIFO case, {depth} words, 2 us credit delay", "", f"{rate:.0f} MB/s",
                 f"{period:.0f} us per block")
         _, _, from_start = fifo_case(1024, blocks=2)
         row("FIFO case, 1024 words, 2 blocks a stream", "", f"{from_start:.1f} MB/s",
             "from empty FIFOs, as RATE_BLOCKS=8 runs it")
+
+    link_us, tail_us, total_us, rate = incompressible_floor()
+    riding = incompressible_floor(incompressible_tail_beats(trailer_rides=True))
+    row("Incompressible egress tail", "", f"{tail_us:.2f} us",
+        f"{incompressible_tail_beats()} beats, {incompressible_tail_beats(True)} when the "
+        f"trailers ride")
+    row("Incompressible floor", "475.0 MB/s", f"{rate:.1f} MB/s",
+        f"{RATE_BLOCKS * MAX_BLOCK:,} bytes in {total_us:.2f} us, link {link_us:.2f} us; "
+        f"{riding[3]:.1f} MB/s when the trailers ride")
 
     shadow_rows(row)
     if not args.quick:

@@ -59,17 +59,26 @@ GOOD = {
                         "PASS rate_2to1 (128 s, 2288 us simulated, 17.9 us/s)\n"
                         "1 passed, 0 failed\n",
     "release/coverage.log": "PASS smoke (8 s, 146 us simulated, 18.5 us/s)\n1 passed, 0 failed\n"
-                            "coverage: lzd_regs_eye.sv               70 of    72 lines,  97.2%\n"
-                            "coverage: lzd_tx_pattern.sv             25 of    25 lines, 100.0%\n"
+                            "coverage: lzd_core.sv                  190 of   200 lines,  95.0%\n"
+                            "coverage: lzd_regs.sv                  300 of   310 lines,  96.8%\n"
+                            "coverage: lzd_retire.sv                 60 of    60 lines, 100.0%\n"
+                            "coverage: lzd_tx.sv                     25 of    25 lines, 100.0%\n"
+                            "coverage: lzd_tx_check.sv               70 of    72 lines,  97.2%\n"
+                            "coverage: lzd_tx_framer.sv              40 of    40 lines, 100.0%\n"
+                            "coverage: lzd_tx_prefetch.sv            50 of    50 lines, 100.0%\n"
+                            "coverage: lzd_tx_scheduler.sv          200 of   210 lines,  95.2%\n"
                             "coverage: RTL total 2003 of 2205 lines, 90.8% (target 90%), 41 of them\n"
                             "coverage: PASS\n",
     "release/gate.log": "PASS smoke (25 s, 146 us simulated, 5.7 us/s)\n"
                         "PASS four_streams (36 s, 214 us simulated, 5.9 us/s)\n"
                         "PASS dict_header_errors (60 s, 244 us simulated, 4.1 us/s)\n"
                         "PASS egress_prbs (90 s, 325 us simulated, 3.6 us/s)\n"
-                        "4 passed, 0 failed\ngate: PASS\n",
+                        "PASS output_fifo_parity (120 s, 400 us simulated, 3.3 us/s)\n"
+                        "5 passed, 0 failed\ngate: PASS\n",
     "release/xcheck.log": "PASS xcheck (102 s)\nPASS xcheck_inject (58 s)\nPASS xcheck_engine (3 s)\n"
                           "PASS xcheck_engine_inject (23 s)\n4 passed, 0 failed\n",
+    "pnr/seed1/hornbeam.config": ".device LFE5U-85F\n.tile R2C2:PLC2\n",
+    "pnr/repeat1/hornbeam.config": ".device LFE5U-85F\n.tile R2C2:PLC2\n",
     "release/model.log": "== credit_epoch: credit_epoch.m  (expect pass)\n"
                          "credit_epoch: ok in 12.0 s (log p/credit_epoch.log)\n"
                          "== copy_pipeline: copy_pipeline.m  (expect pass)\n"
@@ -98,10 +107,11 @@ def summary(tmp_path, changes=None, removed=()):
 def test_every_part_met(tmp_path):
     result, table = summary(tmp_path)
     assert result.returncode == 0
-    assert "release: 9 of 9 parts met, PASS" in table
+    assert "release: 10 of 10 parts met, PASS" in table
     assert "seed 1 +0.11 ns, seed 2 +0.43 ns, seed 3 +0.58 ns, seed 4 +0.27 ns (missed)" in table
     assert "90.8 percent" in table
-    assert "lzd_tx_pattern.sv 100.0, lzd_regs_eye.sv 97.2" in table
+    assert "lzd_tx.sv 100.0, lzd_tx_check.sv 97.2" in table
+    assert "seed 1 placed and routed twice, the same configuration" in table
     assert "2 model runs as expected, longest 95 s (copy_pipeline)" in table
 
 
@@ -132,9 +142,9 @@ def test_each_model_run_counted_once(tmp_path):
     ({"release/coverage.log": GOOD["release/coverage.log"].replace("90.8%", "89.9%")},
      (), "89.9 percent of RTL lines, below 90"),
     ({"release/coverage.log": GOOD["release/coverage.log"].replace("70 of    72", "64 of    72")},
-     (), "lzd_regs_eye.sv: 88.9 percent of its lines, below 90"),
-    ({"release/coverage.log": GOOD["release/coverage.log"].replace("coverage: lzd_tx_pattern.sv ", "coverage: x ")},
-     (), "no coverage line for lzd_tx_pattern.sv"),
+     (), "lzd_tx_check.sv: 88.9 percent of its lines, below 90"),
+    ({"release/coverage.log": GOOD["release/coverage.log"].replace("coverage: lzd_retire.sv ", "coverage: x ")},
+     (), "no coverage line for lzd_retire.sv"),
     ({"release/gate.log": GOOD["release/gate.log"].replace("PASS egress_prbs (90 s, 325 us simulated, 3.6 us/s)\n", "")},
      (), "no result for egress_prbs"),
     ({"release/coverage.log": GOOD["release/coverage.log"].replace("PASS smoke", "FAIL smoke")
@@ -163,9 +173,12 @@ def test_each_model_run_counted_once(tmp_path):
     ({"release/model.log": GOOD["release/model.log"].replace("all runs as expected\n", "")},
      (), "no 'all runs as expected' line"),
     ({"synth/stat.txt": STAT.replace("LUT4", "LUT")}, (), "no count of LUT4"),
+    ({"pnr/repeat1/hornbeam.config": ".device LFE5U-85F\n.tile R2C3:PLC2\n"}, (),
+     "seed 1 placed and routed again gives another configuration"),
+    ({}, ("pnr/repeat1/hornbeam.config",), "repeat1/hornbeam.config is missing"),
 ])
 def test_a_miss_fails(tmp_path, changes, removed, reason):
     result, table = summary(tmp_path, changes, removed)
     assert result.returncode == 1
-    assert "release: 8 of 9 parts met, FAIL" in table
+    assert "release: 9 of 10 parts met, FAIL" in table
     assert reason in table
