@@ -1288,8 +1288,11 @@ placement of release 2.1 (seed 1 of its release run at commit 38b74bf) is:
    3       22, 46, 70    X15 to X89       row 70, X40 to X46   row 22, X100 to X102  row 46, X64 to X80   72 tiles            25 tiles
    ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
 
-On this seed the history of engines 0, 1 and 3 spans three rows, and every
-shadow is in a row of its engine's history. Engine 1 has the longest
+This placement did not come out again when seed 1 was rerun from the same
+netlist, and ``runs/release-2.1.md`` gives the floorplan of the reruns,
+which differs in detail but not in the points below. On this seed the
+history of engines 0, 1 and 3 spans three rows, and every shadow is in a
+row of its engine's history. Engine 1 has the longest
 history-copy net, 94 tiles, because its history RAMs spread along most of
 the device's width. The worst ``dec_clk`` path of each seed is in the
 record of the release run (``runs/release-2.1.md``); nextpnr reports one

@@ -58,7 +58,7 @@ inputs changes.
 
 ## Status
 
-Release 2.1 is commit 38b74bf (tag `v2.1`). It adds link diagnostics to
+Release 2.1 is commit 38b74bf. It adds link diagnostics to
 release 2.0: an ingress eye report (the map of 128 delay taps of each of the
 nine lanes from the last training sweep, with its first tap, run length and
 sweep count, copied into the register port and readable with the forwarded
@@ -77,14 +77,15 @@ replaces the first cut of release 2.1 (commit 927b8ad) with a one-hot
 ingress training controller that is proven equal to the earlier one at
 every port. The commits after it change only records: `runs/`, this file
 and the floorplan table of `doc/specification.rst`. Release 2.0 is commit
-b6e8c2f (tag `v2.0`, `runs/release-2.0.md`), release 1.0 commit
-dccbaff (tag `v1.0`).
+b6e8c2f (`runs/release-2.0.md`), release 1.0 commit dccbaff
+(`runs/release-1.0.md`). The repository holds no release tags, so each
+release is named by its commit.
 
 | Item | Result | Run |
 |---|---|---|
 | Release run | 9 of 9 parts met in one command, 66 min 56 s, the Murphi models alone first | release run |
 | Size | 50,584 LUT4, 4,207 CCU2C, 309 TRELLIS_DPR16X4, 37,979 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 65,162 of 83,640 TRELLIS_COMB placed. Growth over release 2.0 by unit in `runs/release-2.1.md` | release run |
-| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.32, 1.13, 1.94 and 1.50 ns on seeds 1 to 4, `tx_clk` 1.72, 1.16, 1.72 and 0.45 ns, `rx_clk` 1.44, 1.77, 1.47 and 1.36 ns; no worst `tx_clk` path through the test-pattern logic | release run, `runs/pnr.md` (run 11) |
+| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.49, 1.13, 1.94 and 1.50 ns on seeds 1 to 4, `tx_clk` 1.53, 1.16, 1.72 and 0.45 ns, `rx_clk` 0.96, 1.77, 1.47 and 1.36 ns; no worst `tx_clk` path through the test-pattern logic. Seed 1's figures are those of four reruns from the release run's netlist, which agree with each other; the release run's own seed 1 gave 1.32, 1.72 and 1.44 ns and did not reproduce (nextpnr's static placer parted from the reruns at its first iteration) | release run and reruns, `runs/pnr.md` (run 11 and "Run 11, seed 1 placed and routed again") |
 | Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed (128 rows) | release run, `make cdc` |
 | Out-of-context timing | egress 175.99, 179.05, 177.71 and 180.60 MHz on seeds 1 to 4 against 167; ingress 209.78, 207.73, 210.26, 214.13 and 212.81 MHz on seeds 1 to 5 against release 2.0's 185; eye report registers 190.62 MHz in `rx_clk`; one engine with its dictionary not run again, because its RTL did not change (116.73 MHz on seed 1 in release 2.0) | `runs/ooc.md`, on the RTL of the release commit |
 | Top-level testbench | 70 passed, 0 failed (short set; the eye report, egress test-mode and EGRESS_STATUS tests among them) | CI of the release commit, `runs/ci.md` |

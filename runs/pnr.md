@@ -468,3 +468,47 @@ seed 3 tx_clk: core.transmitter.read_sync.sync_out -> transmitter.words_read, 2.
 seed 4 tx_clk: core.transmitter.scheduler.choose_credit -> scheduler.pick_next, 1.65 ns logic, 5.89 ns routing
 seed 2 rx_clk: core.registers.eye.send_index -> eye.send_word, 1.65 ns logic, 4.57 ns routing
 ```
+
+## Run 11, seed 1 placed and routed again
+
+The committed seed of run 11 did not reproduce. Seed 1 was placed and
+routed four more times, from the synthesized netlist of the release run
+itself, with `flow/pnr.sh` and the constraints of commit 38b74bf. The stage
+stamp that the release run wrote for seed 1 matches the digest of that
+netlist, constraints file and script, so the release run's seed 1 was
+made from exactly these inputs. Two reruns ran side by side with seed 2 on
+a lightly loaded machine, one on a machine loaded with about 20 processes,
+and one with `--threads 1`. All four gave the same configuration (sha256
+b24249851cd0...), and seed 2 gave the figures of run 11 again. The release
+run's seed 1 configuration (sha256 5361641bad41...) differs from them.
+
+The logs of the release run and of every rerun agree for their first 173
+lines (packing, clock constraints, placer set-up) and part at the static
+placer's first iteration, in the last digits of a floating-point sum:
+
+```
+release run, seed 1:  Info:    system potential: 53133408.000000 hpwl: 88599.007812
+each rerun, seed 1:   Info:    system potential: 53133408.000000 hpwl: 88598.992188
+```
+
+So the recorded figures did come from seed 1 of the release run, but
+nextpnr 0.11.1's static placer did not give the same result again from the
+same inputs. What made that one run differ inside nextpnr was not found.
+
+| Seed 1 | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| release run (recorded) | 98.92 MHz, 1.32 ns | 152.44 MHz, 1.44 ns | 159.26 MHz, 1.72 ns | 0 violations |
+| each of four reruns | 100.57 MHz, 1.49 ns | 142.13 MHz, 0.96 ns | 154.66 MHz, 1.53 ns | 0 violations |
+
+Every clock and hold is met on the reruns too, and every routed crossing is
+within its bound, so release 2.1 still meets timing on all four seeds. Its
+reproducible committed-seed figures are those of the reruns. The floorplan
+table of release 2.1 and its placement picture had been made from the
+release run's seed 1 (`flow/floorplan_report.py` and
+`flow/placement_plot.py` on that routed design give them again exactly).
+`runs/placement-release2.1-seed1.png` now shows the reruns' placement, and
+`runs/release-2.1.md` gives both tables.
+
+From release 3.0 on, `make release` places and routes the committed seed a
+second time from the same netlist (`release-repeat`), and the summary misses
+the release unless the two configurations are the same.

@@ -1,6 +1,6 @@
 # Release 2.0
 
-Release 2.0 is commit b6e8c2f (tag `v2.0`). `make release JOBS=8` ran from
+Release 2.0 is commit b6e8c2f. `make release JOBS=8` ran from
 a fresh clone of that commit, with an empty `build/`, on 21 December 2026,
 in 75 min 44 s. Every part ran in that one command. The Murphi part was run
 a second time in the same checkout (`make release-model`), because two of

@@ -1,6 +1,6 @@
 # Release 2.1
 
-Release 2.1 is commit 38b74bf (tag `v2.1`). `make release JOBS=8` ran in
+Release 2.1 is commit 38b74bf. `make release JOBS=8` ran in
 one command from a fresh clone of that commit, with an empty `build/`, on
 21 December 2026, in 66 min 56 s, and met 9 of 9 parts. The Murphi models
 ran first and alone, as the first stage of `make release`, and the other
@@ -11,8 +11,7 @@ run is at the end of this record. Its only RTL change is the ingress
 training controller, which now keeps its state one-hot and is proven equal
 to the earlier one at every port in every cycle (`runs/ooc.md`). The
 commits between the two cuts also run the planted stage of CI at a lower
-priority and add records. RELEASE still reads 0x421, and the tag `v2.1`
-was moved from 927b8ad to 38b74bf. The commit that records this run
+priority and add records. RELEASE still reads 0x421. The commit that records this run
 changes only `runs/`, `README.md` and the floorplan table of
 `doc/specification.rst`, none of which any part of `make release` reads.
 
@@ -73,8 +72,40 @@ seed 4 fell to 0.45 ns, on scheduler logic that the release 2.1 RTL did
 not change, with two long nets on the path; seeds 1 to 3 keep 1.16 to
 1.72 ns. `runs/pnr.md` run 11 has the table per seed.
 
-The floorplan table is in the specification's Floorplan section, and
-`runs/placement-release2.1-seed1.png` shows the placement of seed 1.
+The committed seed's figures above do not reproduce. Four later runs of
+seed 1 from this run's own netlist, constraints and script all gave one
+other configuration, with every clock and hold met: `dec_clk` 100.57 MHz
+(1.49 ns), `rx_clk` 142.13 MHz (0.96 ns), `tx_clk` 154.66 MHz (1.53 ns).
+The two differ from the static placer's first iteration on, in the last
+digits of a floating-point sum, while seeds 2 to 4 give the same figures
+again (`runs/pnr.md`, "Run 11, seed 1 placed and routed again"). The
+reproducible figures of the committed seed are therefore 1.49, 0.96 and
+1.53 ns. Release 2.1 meets timing on all four seeds with either.
+
+The floorplan table that the specification gave for release 2.1 came from
+this run's seed 1. `flow/floorplan_report.py` on the reruns' routed design
+gives:
+
+| Engine | History rows | History columns | Stream FIFO | Output FIFO | Dictionary shadow | Longest history-copy net | Longest shadow-copy net |
+|---|---|---|---|---|---|---|---|
+| 0 | 22, 46, 70 | X4 to X31 | row 22, X33 to X40 | row 22, X91 to X93 | row 46, X49 to X69 | 51 tiles | 45 tiles |
+| 1 | 22, 46, 70 | X28 to X120 | rows 22, 46, 70, X31 to X71 | row 22, X111 to X120 | row 46, X62 to X64 | 95 tiles | 42 tiles |
+| 2 | 70, 82 | X55 to X120 | row 70, X31 to X37 | row 22, X109 to X114 | row 70, X91 to X93 | 63 tiles | 12 tiles |
+| 3 | 22, 46, 70 | X22 to X87 | row 70, X42 to X49 | row 22, X100 to X105 | rows 46, 70, X64 to X82 | 78 tiles | 41 tiles |
+
+against this run's seed 1:
+
+| Engine | History rows | History columns | Stream FIFO | Output FIFO | Dictionary shadow | Longest history-copy net | Longest shadow-copy net |
+|---|---|---|---|---|---|---|---|
+| 0 | 22, 46, 70 | X4 to X71 | row 22, X35 to X42 | row 22, X91 to X93 | rows 22, 46, X44 | 68 tiles | 17 tiles |
+| 1 | 22, 46, 70 | X28 to X120 | rows 46, 70, X35 to X69 | row 22, X118 to X120 | row 46, X96 to X98 | 94 tiles | 9 tiles |
+| 2 | 70, 82 | X53 to X120 | row 70, X28 to X35 | row 22, X109 to X116 | row 70, X93 to X96 | 61 tiles | 8 tiles |
+| 3 | 22, 46, 70 | X15 to X89 | row 70, X40 to X46 | row 22, X100 to X102 | row 46, X64 to X80 | 72 tiles | 25 tiles |
+
+On both, the history of engines 0, 1 and 3 spans three rows and every
+shadow is in a row of its engine's history. `runs/placement-release2.1-seed1.png`
+shows the reruns' placement. The worst paths per seed above are those of
+this run; the reruns' worst paths were not read.
 
 ## Growth over release 2.0
 
