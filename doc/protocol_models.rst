@@ -4,7 +4,8 @@ hornbeam-lzd protocol models
 Two Murphi models check the protocols of the image that carry state across
 clock domains and resets. ``protocol/credit_epoch.m`` models the ingress
 credits and the link epochs, from the controller through the receiver, one
-stream FIFO and its engine to the egress and back. ``protocol/copy_pipeline.m``
+stream FIFO and its engine to the egress and back, and the controller's
+recovery from an egress unit that fails its check. ``protocol/copy_pipeline.m``
 models the copy pipeline of one engine cycle by cycle, with its history RAM,
 bypass window, dictionary shadow and history flag. Both are checked with
 rumur, which turns a model into a C verifier that searches every reachable
@@ -30,35 +31,52 @@ parts start, because a run beside them can take more than twice as long.
 
 .. table:: Runs of ``run_models.sh``
 
-   ===================================  =======================================  ==============
-   Run                                  Settings                                 Expected
-   ===================================  =======================================  ==============
-   ``credit_epoch``                     as committed, no liveness search         no error
-   ``credit_epoch_progress``            one block, with the liveness search      no error
-   ``credit_epoch_two_streams``         two streams, one block each, one fault   no error
-   ``credit_epoch_grants``              one egress buffer, one fault             no error
-   ``credit_epoch_test_exit``           one egress buffer, one test mode, no     no error
-                                        fault, with the liveness search
-   ``credit_epoch_test_faults``         one test mode, one block, one fault,     no error
-                                        with the liveness search
-   ``credit_epoch_stale_accepted``      ``MUTATION=1``                           counterexample
-   ``credit_epoch_last_word_not_held``  ``MUTATION=2``                           counterexample
-   ``credit_epoch_early_flush``         ``MUTATION=3``                           counterexample
-   ``credit_epoch_grant_count_kept``    ``MUTATION=4``, as the test exit run     counterexample
-   ``credit_epoch_pattern_early``       ``MUTATION=5``, as the test exit run     counterexample
-   ``copy_pipeline_first_byte``         first block of 1 byte                    no error
-   ``copy_pipeline_first_word``         first block of 2 bytes                   no error
-   ``copy_pipeline_short_window``       ``MUTATION=1``, first block of 1 byte    counterexample
-   ``copy_pipeline_early_ram_data``     ``MUTATION=2``, first block of 1 byte    counterexample
-   ``copy_pipeline_lanes_in_c5``        ``MUTATION=3``                           counterexample
-   ``copy_pipeline_dictionary``         ``DICTIONARY=1``                         no error
-   ``copy_pipeline_dict_flag``          ``DICTIONARY=1 MUTATION=4``              counterexample
-   ``copy_pipeline_dict_flag_bytes``    ``DICTIONARY=1 MUTATION=4``, without     counterexample
-                                        the region check
-   ``copy_pipeline_dict_layout``        ``DICTIONARY=1 MUTATION=5``              counterexample
-   ``copy_pipeline_dict_layout_bytes``  ``DICTIONARY=1 MUTATION=5``, without     counterexample
-                                        the region check
-   ===================================  =======================================  ==============
+   ======================================  ========================================  ==============
+   Run                                     Settings                                  Expected
+   ======================================  ========================================  ==============
+   ``credit_epoch``                        as committed, no liveness search          no error
+   ``credit_epoch_progress``               one block, with the liveness search       no error
+   ``credit_epoch_two_streams``            two streams, one block each, one fault    no error
+   ``credit_epoch_grants``                 one egress buffer, one fault              no error
+   ``credit_epoch_test_exit``              one egress buffer, one test mode, no      no error
+                                           fault, with the liveness search
+   ``credit_epoch_test_faults``            one test mode, one block, one fault,      no error
+                                           with the liveness search
+   ``credit_epoch_stale_accepted``         ``MUTATION=1``                            counterexample
+   ``credit_epoch_last_word_not_held``     ``MUTATION=2``                            counterexample
+   ``credit_epoch_early_flush``            ``MUTATION=3``                            counterexample
+   ``credit_epoch_grant_count_kept``       ``MUTATION=4``, as the test exit run      counterexample
+   ``credit_epoch_pattern_early``          ``MUTATION=5``, as the test exit run      counterexample
+   ``credit_epoch_unit_fault``             unit check, one egress buffer, one unit   no error
+                                           lost or poisoned
+   ``credit_epoch_unit_fault_progress``    as the unit fault run with one block,     no error
+                                           with the liveness search
+   ``credit_epoch_unit_fault_drop``        unit check, one short block, one unit     no error
+                                           fault and one other fault, no buffer,
+                                           with the liveness search
+   ``credit_epoch_lost_resync``            unit check, one buffer, one short block,  no error
+                                           one unit fault, then the resync of the
+                                           recovery lost, with the liveness search
+   ``credit_epoch_parity``                 unit check, one short block, one output   no error
+                                           FIFO word upset and one other fault,
+                                           with the liveness search
+   ``credit_epoch_trailer_after_failure``  ``MUTATION=6``, as the unit fault run     counterexample
+                                           with one block
+   ``credit_epoch_one_unit_poisoned``      ``MUTATION=7``, as the parity run         counterexample
+   ``credit_epoch_no_second_reset``        ``MUTATION=8``, as the lost resync run    counterexample
+   ``copy_pipeline_first_byte``            first block of 1 byte                     no error
+   ``copy_pipeline_first_word``            first block of 2 bytes                    no error
+   ``copy_pipeline_short_window``          ``MUTATION=1``, first block of 1 byte     counterexample
+   ``copy_pipeline_early_ram_data``        ``MUTATION=2``, first block of 1 byte     counterexample
+   ``copy_pipeline_lanes_in_c5``           ``MUTATION=3``                            counterexample
+   ``copy_pipeline_dictionary``            ``DICTIONARY=1``                          no error
+   ``copy_pipeline_dict_flag``             ``DICTIONARY=1 MUTATION=4``               counterexample
+   ``copy_pipeline_dict_flag_bytes``       ``DICTIONARY=1 MUTATION=4``, without the  counterexample
+                                           region check
+   ``copy_pipeline_dict_layout``           ``DICTIONARY=1 MUTATION=5``               counterexample
+   ``copy_pipeline_dict_layout_bytes``     ``DICTIONARY=1 MUTATION=5``, without the  counterexample
+                                           region check
+   ======================================  ========================================  ==============
 
 The script exits with a non-zero status when a tool is missing, a constant
 it sets does not exist, rumur or gcc fails, a run times out, a run prints no
@@ -104,8 +122,11 @@ in a step of their own.
                      blocks on trailers and end-of-epoch records, grants each
                      empty egress buffer once, stops granting when a resync
                      unit arrives and grants every empty buffer again after
-                     its wait
+                     its wait, and with the unit check recovers from a unit
+                     that fails its check
    credit line       the transitions on their way to the egress
+   egress link       an ordered channel of up to 2 units, in which one unit
+                     can be lost or poisoned with the unit check
    ingress wire      an ordered channel of frames and training beats, in which a
                      bit error can corrupt any header field and the data of a
                      frame
@@ -124,7 +145,9 @@ in a step of their own.
                      state and epoch from its synchronized copies of
                      ``locked``, ``link_flush`` and ``epoch``, counts the
                      grants outside reset, the resync window and the pattern,
-                     switches to the test pattern and back
+                     switches to the test pattern and back, and with the unit
+                     check lets a trailer ride in its block's data unit and
+                     poisons every unit after a parity error until its reset
    supervisor        runs the link-drop sequence on a framing error, a loss of
                      the forwarded clock, a reset of the ``dec_clk`` or
                      ``tx_clk`` domain and a test mode, which holds the drop
@@ -164,11 +187,16 @@ data could ask of the controller's buffers.
                                                  resync or a test mode
    test modes          1          unbounded      a test mode that meets
                                                  traffic, grants or a fault
+   egress unit faults  1          unbounded      one failure, and a recovery
+                                                 that the failure starts
+   lost resyncs        1          unbounded      the resync of that recovery
+   output FIFO upsets  1          unbounded      one bad word, after which
+                                                 every unit is poisoned
    ==================  =========  =============  ============================
 
-The sizes above are the largest that any run has. Every run checks the
-safety properties at the sizes below, and three of them also search for
-deadlock. Sizes were cut, and the search was split into runs, until every
+The sizes above are the largest that any run has. Every run without the
+unit check checks the safety properties at the sizes below, and three of
+them also search for deadlock. Sizes were cut, and the search was split into runs, until every
 run finished in about 100 s.
 
 .. table:: Sizes of the runs of ``credit_epoch.m``
@@ -212,20 +240,30 @@ the streams.
                                                epoch whose end-of-epoch record has arrived, are errors
    no buffer overrun                           every data unit reaches the controller while it has a
                                                buffer that it granted and that is still empty
+   grants within the free buffers              the grants that the egress holds, with the data units on
+                                               the link, never exceed the controller's empty buffers
+   no GOOD block with a lost unit              a block taken GOOD never had a data unit, a data unit
+                                               with its trailer, or a trailer unit lost or poisoned
+                                               (unit check runs)
    markers before the pattern                  when the egress starts a test pattern, every block that
                                                the controller still holds has its trailer or an
                                                end-of-epoch unit that covers it on the link
    no deadlock                                 from every reachable state every block can still be
                                                resolved (rumur ``liveness``), in the runs with the
                                                liveness search
+   every stream returns to traffic             from every reachable state the controller can still
+                                               leave every recovery and grant every buffer to the
+                                               egress again (rumur ``liveness``), in the unit check
+                                               runs with the liveness search
    ==========================================  ========================================================
 
 The data of a block is represented by a block number and a word index in each
 FIFO word, so the engine can tell a word of its own block from a lost, stale
-or corrupt one. The data units of the egress carry no data, because the
-order and loss of trailers and end-of-epoch markers is what the controller
-acts on. A flush of the output FIFO while a block has output in it is
-recorded against the block instead.
+or corrupt one. Without the unit check the data units of the egress carry no
+data, because the order and loss of trailers and end-of-epoch markers is what
+the controller acts on, and the egress sends one whenever it holds a grant.
+A flush of the output FIFO while a block has output in it is recorded
+against the block instead.
 
 The model makes these timing assumptions. Each one is a guard on a step, and
 each one holds in the image by a wide margin.
@@ -251,6 +289,132 @@ each one holds in the image by a wide margin.
   ahead of a marker within a few microseconds of the drop, and lock takes
   68 us.
 
+Unit check and recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CHECK=1`` the model follows the egress unit format of release 3.0 and
+the controller's recovery from a unit that fails its check. The runs with
+``CHECK=0`` explore the same states as before the unit check was added.
+
+Each trailer in the output FIFO stands for its block's output words followed
+by the trailer. With a buffer, the egress sends all of a block's output in
+one data unit on a grant, and the trailer either rides in that unit or
+follows in a trailer unit of its own, as it does when the prefetch is dry
+while the data unit stops. A trailer with output still ahead of it waits
+for its data unit, and the abort discard drops that output and turns the
+trailer into LINK. Without a buffer the units carry no data, as in the runs
+without the unit check.
+
+Three kinds of fault are added, each with its own budget:
+
+* ``UNIT_FAULTS``: one unit on the egress link, of any type (data, data with
+  its trailer, trailer, credit, end-of-epoch or resync), fails its check at
+  the controller. A unit whose header is lost can also merge into the unit
+  ahead of it, which then fails and takes the lost unit with it.
+* ``RESYNC_LOSS``: the resync unit sent after the controller's own reset
+  fails its check, or vanishes without any failure at the controller.
+* ``PARITY``: a word in an output FIFO is upset. The egress finds the upset
+  when it reads the word, and from then on poisons every unit that it sends
+  until its next reset. Because an upset can change a word's kind, the word
+  goes out in a poisoned unit as its own kind, or, while its stream discards
+  after an abort, it reads as a data word and is dropped without a unit.
+
+The controller takes nothing from a unit that fails. Its recovery has these
+steps, which are the states of ``recovery``:
+
+1. On a failure it takes no trailer as GOOD from then on. Every block sent in
+   the epoch of its view or earlier will fail, whatever trailer it gets.
+2. It sets CONTROL bit 2. This resets the ``tx_clk`` domain exactly as a
+   reset fault does, so the output FIFOs are flushed, the link drops, and
+   after the release the egress sends a resync unit and opens the resync
+   window.
+3. It clears bit 2. Until then it ignores every failure, because each one is
+   in a unit that began before the release.
+4. It waits for a resync unit that passes its check, then stops toggling,
+   waits and grants its free buffers again as after any resync, and the
+   recovery ends. A failure after the release starts a new recovery. So does
+   the time-out, which the model takes once the resync has been sent and has
+   gone.
+
+The end-of-epoch records of the drop then fail every block that had no
+trailer taken before the failure.
+
+The unit check adds three timing assumptions to those listed above.
+
+* CONTROL bit 2 stays set for a whole SPI write (about 2.3 us), so every unit
+  that the egress sent before its reset has reached the controller when the
+  bit is cleared. The controller clears it only with no unit on the link.
+* The resync time-out (10 us) is far longer than the egress takes to send
+  its resync after the release, so the time-out expires only once the resync
+  has been sent and has gone.
+* The link locks at least 68 us after the release of the egress reset, so it
+  never locks while the controller still waits for the resync of that
+  reset.
+
+.. table:: Sizes of the unit check runs
+
+   ====================================  =======  ======  =====  ======  ======  =======  ========
+   Run                                   Blocks   Faults  Unit   Resync  Upsets  Buffers  Liveness
+                                                          fault  lost
+   ====================================  =======  ======  =====  ======  ======  =======  ========
+   ``credit_epoch_unit_fault``           2        0       1      0       0       1        no
+   ``credit_epoch_unit_fault_progress``  1        0       1      0       0       1        yes
+   ``credit_epoch_unit_fault_drop``      1 short  1       1      0       0       0        yes
+   ``credit_epoch_lost_resync``          1 short  0       1      1       0       1        yes
+   ``credit_epoch_parity``               1 short  1       0      0       1       0        yes
+   ====================================  =======  ======  =====  ======  ======  =======  ========
+
+Every unit check run has one stream. A run with one block has block 1, the
+long block of two frames, unless it is marked short, where ``LONG_BLOCK=0``
+makes it one frame of one word. The faults column counts the faults of the
+runs without the unit check (a bit error on a frame, a loss of the forwarded
+clock, or a reset of the ``dec_clk`` or ``tx_clk`` domain). Such a fault
+drops the link, so it is also what gives the unit fault an end-of-epoch unit
+to hit. Each cut leaves out the following.
+
+* ``credit_epoch_unit_fault`` searches both blocks for the safety properties
+  only. With the liveness search it took 89.5 s on the loaded machine, too
+  close to the limit. Without another fault, the only end-of-epoch units are
+  those of the recovery's own drop, so the fault never hits one.
+* ``credit_epoch_unit_fault_progress`` searches for deadlock with the long
+  block alone, so a block that follows another on the same stream is
+  checked for safety only.
+* ``credit_epoch_unit_fault_drop`` has no buffer, so no grant, data unit or
+  riding trailer meets the other fault, and it has the short block only.
+* ``credit_epoch_lost_resync`` has the short block and no other fault. An
+  earlier version with the long block explored 8.7 million states in 213 s.
+* ``credit_epoch_parity`` has no buffer and no unit fault, so a bad trailer
+  never rides in a data unit. With a buffer and another fault it explored
+  3.7 million states in 79 s, and with a buffer and a unit fault 3.5 million
+  states in 105 s, both on the loaded machine.
+
+No run found a counterexample with the recovery as specified, and each of
+the three mutations below gives one. With the epoch rule of step 1 left
+out, so that only the trailers taken during the recovery fail, the unit
+fault run still passed. The rule is therefore a margin at model size, and
+it is what the specification asks of the end-of-epoch records.
+
+What the unit check leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* A block whose output is split over several data units, and output sent
+  before the block's trailer is written. The controller acts on a failure,
+  not on the unit that failed, so a lost first data unit of two is the same
+  case as a lost data unit followed by the trailer in a unit of its own.
+* Errors that no check finds. Every unit hit by a fault is taken to fail its
+  check (the CRC-32 of the unit and the frame-lane rules), except the
+  resync that vanishes in ``credit_epoch_lost_resync``. This holds only if
+  the controller counts a P beat after a 0x0 beat as a failure (see the
+  decisions below).
+* Two streams, the long block beside a lost resync, and grants beside a
+  parity error, for the run times given above.
+* A unit fault during a test mode, and the test-mode time-out.
+* A time-out that expires while the resync is still on its way. It would
+  cost one more reset, and it would let the model reset without bound.
+* Kinds that an upset word can take other than its own and a discarded data
+  word. Any such word goes out in a unit that the egress poisons.
+* Resubmission of failed blocks. A block ends at its first result.
+
 What ``credit_epoch.m`` leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -259,7 +423,8 @@ What ``credit_epoch.m`` leaves out
 * Grants and a test mode with a fault in the same run. The test exit run has
   grants and no fault, the test faults run has faults and no grants, and the
   grants run has a fault and no test mode. A run with all three explored
-  23 million states in 179 s.
+  23 million states in 179 s, and with the short block it had explored
+  9.8 million states and was still going when it was stopped at 76 s.
 * More than one egress buffer, the stream and length of a data unit, the
   order of data units between streams, and the egress discard of data words,
   which the model represents by turning a GOOD trailer into LINK.
@@ -267,7 +432,7 @@ What ``credit_epoch.m`` leaves out
   the two patterns and a management reset during a test mode. The model has
   one test bit and no pattern content.
 * The packer, CRC and error codes of the engine other than LINK and LENGTH.
-* The epoch's wrap from 255 to 1. The model has at most two drops, so epochs
+* The epoch's wrap from 255 to 1. The model has at most three drops, so epochs
   never wrap, and the comparison in the end-of-epoch rule is a plain one.
 * A garbled read count. A reset of the ``dec_clk`` domain clears the read
   count at once, while the egress can still report the link up for a few
@@ -789,6 +954,16 @@ here, and the specification should state it.
                                              cycles before the last copy words are written,
                                              which is safe because no history read reaches the
                                              five words in C1 to C5
+   P beat after a 0x0 beat                   a failure, as a P beat after T is, because one bit
+                                             error turns the H code into 0x0 and the unit would
+                                             otherwise be lost without a failure
+   GOOD trailer after a failure              the block fails, and so does every block sent in
+                                             the epoch of the controller's view at the failure
+                                             or earlier, whatever trailer it gets later
+   failure after the release, before a       a new recovery at once, without waiting for the
+   resync has passed                         time-out
+   resync that passes before the release     taken for the grants, but it does not end the
+                                             recovery
    ========================================  ==================================================
 
 Mutations
@@ -809,11 +984,18 @@ that has stopped checking anything is caught.
    ``credit_epoch.m``   3        the stream FIFOs and their read      credit unit with link up and a   ``decode_reset_credit_unit``
                                  counts are flushed with the drop,    count from after the flush
                                  before the egress has seen it
-   ``credit_epoch.m``   4        the grant count is kept through a    data unit without a granted      ``egress_test_grants_held``
-                                 test mode                            buffer
+   ``credit_epoch.m``   4        the grant count is kept through a    egress grants beyond the free    ``egress_test_grants_held``
+                                 test mode                            buffers
    ``credit_epoch.m``   5        the pattern starts once              pattern started before a block   ``egress_test_in_flight``
                                  ``link_flush`` is seen, without      was resolved
                                  waiting for the markers
+   ``credit_epoch.m``   6        the controller takes a GOOD trailer  GOOD trailer for a block with a  ``recovery_trailer_after_failure``
+                                 after a failure                      lost or poisoned unit
+   ``credit_epoch.m``   7        after a parity error only the unit   every block resolved (liveness)  ``parity_marker_discarded``
+                                 that carries the bad word is
+                                 poisoned
+   ``credit_epoch.m``   8        no second reset after a lost resync  every stream returns to traffic  ``recovery_resync_lost``
+                                                                      (liveness)
    ``copy_pipeline.m``  1        the bypass window is one word short  source byte not in the bypass    ``copy_hazards``,
                                                                       window                           ``window_edge_offsets_57_to_63``
    ``copy_pipeline.m``  2        C4 takes the RAM data of the word    history byte read before it was  ``copy_hazards``,
@@ -843,6 +1025,59 @@ resync the controller grants its one buffer, and the egress holds the grant
 when a test mode starts. The egress sends the end-of-epoch marker, starts
 the pattern with the grant still counted, and leaves it with a resync unit.
 The controller takes the resync, waits out the window and grants its empty
-buffer again, so the egress holds two grants and sends two data units into
-one buffer. ``egress_test_grants_held`` runs the same sequence with four
-buffers at the top level.
+buffer again, so the egress holds two grants for one buffer. The invariant
+on the free buffers reports this as the second grant is counted. Before the
+invariant was added the run stopped one step later, at the second data unit
+sent into the one buffer. ``egress_test_grants_held`` runs the same
+sequence with four buffers at the top level.
+
+The three mutations of the unit check give the cases below. Their top-level
+tests are written separately and were not run here. Each case states what
+the controller model of the testbench must see.
+
+**Trailer taken after a failure (mutation 6).** The long block is sent, and
+the engine writes its output and a GOOD trailer. The egress sends the
+block's data unit without the trailer, as it does when the prefetch is dry,
+and then the trailer in a unit of its own. The data unit fails its check,
+and the controller with the mutation takes the trailer that follows as
+GOOD. In the image the same case is a block of 600 bytes, whose first data
+unit carries 64 words and whose second carries the rest with the trailer.
+Test ``recovery_trailer_after_failure``: with the controller model granting
+no buffer, let stream 0's 600-byte block reach its output FIFO, write the
+poison bit of EGRESS_INJECT, and grant two buffers. If the poisoned unit is
+the first data unit, expect the trailer that rides in the second data unit
+to be taken as failed although it reads GOOD, a CONTROL bit 2 reset, a
+resync, and an end-of-epoch record that leaves the block failed. The test
+must check which unit the poison hit, because a credit unit sent first takes
+it instead, and repeat until it hits the data unit.
+
+**One unit poisoned (mutation 7).** The block is sent and its GOOD trailer
+waits in the output FIFO. A reset of the ``tx_clk`` domain flushes the
+trailer and drops the link, and the engine writes its end-of-epoch marker at
+the abort. The marker is upset, reads as a data word, and is dropped by the
+abort discard, so no unit carries it. With the mutation no unit fails, no
+end-of-epoch record ever arrives, and the block is never resolved. As
+specified, every unit after the parity error is poisoned, so the next credit
+unit fails and the controller's reset brings a new drop and its marker.
+Test ``parity_marker_discarded``: with the controller model granting no
+buffer and stream 0 idle, send one block and let its trailer reach the
+output FIFO. Request a flip of output FIFO 0 in the bit that tells a marker
+from a data word, then reset the egress through CONTROL bit 2. The flip
+waits through the reset and hits the end-of-epoch marker. Expect a poisoned
+credit unit, a second reset by the controller, the block failed by the
+end-of-epoch record that follows it, and EGRESS_ERRORS with the parity bit
+set for FIFO 0 and at least one poisoned unit.
+
+**No second reset (mutation 8).** After the first resync the controller
+grants its buffer. A credit unit fails its check, the controller resets the
+egress, and the resync sent after the release vanishes. The controller with
+the mutation waits for it forever, never grants again, and the egress holds
+no grant. Test ``recovery_resync_lost``: with four buffers granted, poison a
+credit unit through EGRESS_INJECT. After the controller has cleared CONTROL
+bit 2, make the testbench's egress lanes lose the resync unit, once by a bit
+error in its check beat and once by turning its header beat into a 0x0
+frame-lane code. Expect a second reset within 10 us of the release in both
+cases (at once after the failure in the first), then a resync that passes,
+the four buffers granted again and traffic on every stream. The poison bit
+cannot be used for the resync, because a request that reaches the egress in
+reset is dropped.

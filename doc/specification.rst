@@ -899,10 +899,12 @@ of the following holds:
   end-of-epoch and resync 0),
 * bit 39 of the check beat is set in a unit other than a data unit, or a
   data unit carries 65 payload beats without it,
-* a P beat follows a T beat, or an H beat follows another H beat.
+* a P beat follows a T beat or a 0x0 beat, or an H beat follows another H
+  beat.
 
 A beat whose frame code reads 0x0 is the egress in reset and ends a unit
-like a T beat. The receiver takes the data, a trailer, the credit counts,
+like a T beat. One bit error on the frame lane turns H into 0x0, which is
+why a P beat after 0x0 is a failure. The receiver takes the data, a trailer, the credit counts,
 the grant count, the link state and the epoch of a unit only once the
 unit's check beat has passed.
 
@@ -914,15 +916,18 @@ end-of-epoch marker or a resync, and the controller cannot trust the stream
 or the type that it claims. It therefore recovers in one way from every
 failure:
 
-1. From the beat at which the unit fails it takes no trailer as GOOD.
+1. From the beat at which the unit fails it takes no trailer as GOOD. Every
+   block that it has sent and whose trailer it has not taken by then is
+   failed, and a trailer of such a block that arrives later is not taken.
 2. It sets bit 2 of ``CONTROL`` and clears it again. The ``tx_clk`` reset
    flushes the output FIFOs, drops the link, clears the poisoning, and makes
    the egress send a resync unit and open the resync window.
 3. It ignores failures in units whose header arrived before it had cleared
-   the bit, because the reset cuts those units short.
-4. If no resync unit passes its check within 10 us of clearing the bit, it
-   sets and clears the bit again, since the resync itself can be lost or
-   poisoned.
+   the bit, because the reset cuts those units short. A failure in a later
+   unit starts a new recovery at once.
+4. If no resync unit whose header arrived after the clear passes its check
+   within 10 us of clearing the bit, it sets and clears the bit again, since
+   the resync itself can be lost or poisoned.
 5. After the resync it grants its free buffers again, as after any resync.
    The end-of-epoch records of the drop fail every block that has no
    trailer taken before the failure, and the controller sends those blocks

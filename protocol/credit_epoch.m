@@ -5,6 +5,8 @@ const
   DEPTH: 2;
   COUNT_MOD: 4;
   BLOCKS: 2;
+  -- the block sent as two frames, 0 for none
+  LONG_BLOCK: 1;
   FAULTS: 2;
   WIRE: 2;
   OUT_DEPTH: 2;
@@ -24,13 +26,25 @@ const
   FLUSH_LINK: 1;
   PATTERN_START: 1;
 
+  -- 1 adds the unit check: data units carry their block's data and can
+  -- carry its trailer, units can fail, and the controller recovers
+  CHECK: 0;
+  -- egress units lost or poisoned, resyncs lost after the controller's own
+  -- reset, and output FIFO words upset
+  UNIT_FAULTS: 0;
+  RESYNC_LOSS: 0;
+  PARITY: 0;
+
   -- 0 none, 1 stale frames accepted, 2 last word not held, 3 read counts
   -- restart at a decode reset and at the drop, before the egress sees flush,
   -- 4 grant count kept through a test mode, 5 pattern started without
-  -- waiting for the end-of-epoch markers
+  -- waiting for the end-of-epoch markers, 6 trailer taken after a failure,
+  -- 7 only the unit that carries a bad word poisoned, 8 no second reset
+  -- after a lost resync
   MUTATION: 0;
 
-  DROPS: FAULTS + TESTS;
+  -- every failure can start one recovery, and every recovery is a drop
+  DROPS: FAULTS + TESTS + UNIT_FAULTS + RESYNC_LOSS + PARITY;
   GRANT_LIMIT: BUFFERS * (DROPS + 2);
 
 type
@@ -70,6 +84,8 @@ type
     block: block_t;
     status: status_t;
     epoch: epoch_t;
+    data: boolean;
+    bad: boolean;
   end;
 
   unit_kind_t: enum { U_TRAILER, U_EOE, U_CREDIT, U_RESYNC, U_DATA };
@@ -84,6 +100,8 @@ type
     epoch: epoch_t;
     count: array [stream_t] of count_t;
     sound: boolean;
+    rides: boolean;
+    failed: boolean;
   end;
 
   rx_state_t: enum { RX_RESET, RX_TRAIN, RX_UP, RX_FAILED };
@@ -91,6 +109,7 @@ type
   sup_state_t: enum { S_UP, S_DROP, S_REPEAT, S_RELEASE };
   block_state_t: enum { B_WAIT, B_SENDING, B_SENT, B_GOOD, B_FAILED };
   grant_state_t: enum { G_START, G_GRANT, G_WAIT };
+  recovery_t: enum { R_NONE, R_FAILED, R_RESET, R_WAIT };
 
 var
   -- controller
@@ -106,6 +125,8 @@ var
   buffer_granted: 0..BUFFERS;
   buffer_full: 0..BUFFERS;
   credit_line: 0..GRANT_LIMIT;
+  recovery: recovery_t;
+  doom_epoch: epoch_t;
 
   -- ingress wire
   wire: array [0..WIRE-1] of frame_t;
@@ -153,6 +174,7 @@ var
   tx_test: boolean;
   pattern: boolean;
   eoe_owed: array [stream_t] of boolean;
+  poison: boolean;
 
   -- management
   test_mode: boolean;
@@ -168,30 +190,34 @@ var
   repeat_abort: boolean;
   faults: fault_t;
   drops: drops_t;
+  unit_faults: 0..UNIT_FAULTS;
+  resync_losses: 0..RESYNC_LOSS;
+  upsets: 0..PARITY;
 
   -- ghosts
   delivered_good: array [stream_t] of array [1..BLOCKS] of boolean;
   corrupt_read: boolean;
   closed_epoch: array [stream_t] of epoch_t;
+  lost: array [stream_t] of array [1..BLOCKS] of boolean;
 
 -- block shapes
 function frames_of(block: block_t): 1..2;
 begin
-  if block = 1 then return 2; endif;
+  if block = LONG_BLOCK then return 2; endif;
   return 1;
 end;
 
 function frame_words(block: block_t; frame: 0..1): words_t;
 begin
-  if block = 1 & frame = 0 then return 2; endif;
+  if block = LONG_BLOCK & frame = 0 then return 2; endif;
   return 1;
 end;
 
 -- block 0 stands for corrupt data
 function declared_words(block: block_t): 0..3;
 begin
-  if block = 2 then return 1; endif;
-  return 3;
+  if block = 0 | block = LONG_BLOCK then return 3; endif;
+  return 1;
 end;
 
 function previous_epoch(e: epoch_t): epoch_t;
@@ -274,19 +300,47 @@ begin
   out_count[s] := out_count[s] - 1;
 end;
 
+-- mark the blocks whose data or trailer a failed unit carried
+procedure taint(u: unit_t);
+begin
+  if u.kind = U_TRAILER | u.kind = U_DATA then
+    if !isundefined(u.block) then
+      if u.block > 0 then
+        lost[u.stream][u.block] := true;
+      endif;
+    endif;
+  endif;
+end;
+
+-- after a parity error every unit sent fails its check until the egress
+-- is reset; the mutation fails only the unit that carries the bad word
 procedure push_link(u: unit_t);
 begin
   link[link_count] := u;
+  link[link_count].failed := poison;
+  if poison then
+    taint(u);
+  endif;
   link_count := link_count + 1;
+  if MUTATION = 7 then
+    poison := false;
+  endif;
+end;
+
+procedure remove_link(position: 0..UNITS-1);
+begin
+  for i: 0..UNITS-2 do
+    if i >= position then
+      link[i] := link[i+1];
+    endif;
+  endfor;
+  undefine link[UNITS-1];
+  link_count := link_count - 1;
 end;
 
 procedure pop_link();
 begin
-  for i: 0..UNITS-2 do
-    link[i] := link[i+1];
-  endfor;
-  undefine link[UNITS-1];
-  link_count := link_count - 1;
+  remove_link(0);
 end;
 
 procedure clear_fifos();
@@ -399,6 +453,8 @@ begin
   m.block := engine_block[s];
   m.status := status;
   undefine m.epoch;
+  m.data := CHECK = 1 & BUFFERS > 0;
+  m.bad := false;
   push_out(s, m);
   undefine engine_block[s];
   engine_got[s] := 0;
@@ -439,7 +495,8 @@ function resolution_sent(s: stream_t; b: 1..BLOCKS): boolean;
 begin
   return exists i: 0..UNITS-1 do
     i < link_count
-    & ((link[i].kind = U_TRAILER & link[i].stream = s & link[i].block = b)
+    & (((link[i].kind = U_TRAILER | (CHECK = 1 & link[i].kind = U_DATA & link[i].rides))
+        & link[i].stream = s & link[i].block = b)
        | (link[i].kind = U_EOE & link[i].stream = s & link[i].ended >= block_epoch[s][b]))
   endexists;
 end;
@@ -448,6 +505,29 @@ procedure send_header(var u: unit_t);
 begin
   u.up := tx_up & !tx_flush;
   u.epoch := tx_epoch;
+end;
+
+procedure reset_egress();
+begin
+  tx_reset := true;
+  if REPEAT_ABORT = 1 & sup_state = S_DROP then
+    repeat_abort := true;
+  endif;
+  -- the egress settles for seven cycles after its reset, and by then it
+  -- sees the flush that the reset causes
+  resync_pending := true;
+  tx_up := false;
+  tx_flush := true;
+  undefine tx_epoch;
+  for s: stream_t do
+    tx_discard[s] := false;
+    eoe_owed[s] := false;
+  endfor;
+  grant_count := 0;
+  resync_window := false;
+  pattern := false;
+  poison := false;
+  clear_outputs();
 end;
 
 startstate "power-up"
@@ -459,6 +539,8 @@ begin
   buffer_granted := 0;
   buffer_full := 0;
   credit_line := 0;
+  recovery := R_NONE;
+  doom_epoch := 0;
   for s: stream_t do
     next_block[s] := 1;
     next_frame[s] := 0;
@@ -466,6 +548,7 @@ begin
       block_state[s][b] := B_WAIT;
       undefine block_epoch[s][b];
       delivered_good[s][b] := false;
+      lost[s][b] := false;
     endfor;
     closed_epoch[s] := 0;
   endfor;
@@ -501,6 +584,7 @@ begin
   for s: stream_t do
     eoe_owed[s] := false;
   endfor;
+  poison := false;
 
   test_mode := false;
   tests := 0;
@@ -514,6 +598,9 @@ begin
   repeat_abort := false;
   faults := 0;
   drops := 0;
+  unit_faults := 0;
+  resync_losses := 0;
+  upsets := 0;
 end;
 
 -- controller
@@ -585,75 +672,140 @@ begin
   push_wire(f);
 end;
 
+-- A trailer taken after a failure, or of a block that was outstanding at a
+-- failure, fails its block whatever its status, because one of the block's
+-- units may have been lost.
+procedure take_trailer(s: stream_t; b: block_t; status: status_t);
+begin
+  if b = 0 then
+    -- a corrupt SOB opened a block the controller never sent
+    assert status = LINK "trailer of an unknown block that is not LINK";
+  else
+    assert block_state[s][b] = B_SENDING | block_state[s][b] = B_SENT
+      "trailer of a block that is not outstanding";
+    if status = GOOD
+       & (MUTATION = 6 | (recovery = R_NONE & block_epoch[s][b] > doom_epoch)) then
+      assert delivered_good[s][b] "GOOD trailer for undelivered data";
+      assert !lost[s][b] "GOOD trailer for a block with a lost or poisoned unit";
+      block_state[s][b] := B_GOOD;
+    else
+      block_state[s][b] := B_FAILED;
+    endif;
+  endif;
+end;
+
+-- Failures in units that began before the release of the controller's
+-- reset are ignored. After the release a failure starts a new recovery.
+procedure take_failure();
+begin
+  if recovery = R_NONE | (recovery = R_WAIT & MUTATION != 8) then
+    recovery := R_FAILED;
+    if view_epoch > doom_epoch then
+      doom_epoch := view_epoch;
+    endif;
+  endif;
+end;
+
 rule "controller receives a unit"
   link_count > 0
 ==>
 var u: unit_t;
-    b: block_t;
 begin
   u := link[0];
   pop_link();
 
-  if HEADER_VIEW = 1 & u.kind != U_CREDIT & u.kind != U_RESYNC then
-    take_header(u.up, u.epoch);
+  -- nothing is taken from a unit that fails its check
+  if u.failed then
+    take_failure();
+  else
+    if HEADER_VIEW = 1 & u.kind != U_CREDIT & u.kind != U_RESYNC then
+      take_header(u.up, u.epoch);
+    endif;
+
+    switch u.kind
+    case U_CREDIT:
+      -- within an epoch a count moves forward, and never past the words sent;
+      -- a corrupt frame that reached another stream's FIFO is left to the
+      -- drop that its check causes
+      if u.up & u.sound & view_up & u.epoch = view_epoch then
+        for s: stream_t do
+          assert (u.count[s] + COUNT_MOD - read[s]) % COUNT_MOD <= outstanding(s)
+            "credit count moved back or past the words sent";
+        endfor;
+      endif;
+      take_header(u.up, u.epoch);
+      if u.up then
+        for s: stream_t do
+          read[s] := u.count[s];
+        endfor;
+      endif;
+
+    case U_TRAILER:
+      take_trailer(u.stream, u.block, u.status);
+
+    case U_EOE:
+      if u.ended > closed_epoch[u.stream] then
+        closed_epoch[u.stream] := u.ended;
+      endif;
+      for older: 1..BLOCKS do
+        if (block_state[u.stream][older] = B_SENDING | block_state[u.stream][older] = B_SENT)
+           & (EOE_SCOPE = 0 | block_epoch[u.stream][older] <= u.ended) then
+          block_state[u.stream][older] := B_FAILED;
+        endif;
+      endfor;
+
+    case U_DATA:
+      assert buffer_granted > 0 "data unit without a granted buffer";
+      buffer_granted := buffer_granted - 1;
+      buffer_full := buffer_full + 1;
+      if CHECK = 1 then
+        if u.rides then
+          take_trailer(u.stream, u.block, u.status);
+        endif;
+      endif;
+
+    -- the controller stops toggling and waits 40 us before it grants again
+    case U_RESYNC:
+      if BUFFERS > 0 then
+        grant_state := G_WAIT;
+      endif;
+      if recovery = R_WAIT then
+        recovery := R_NONE;
+      endif;
+    endswitch;
   endif;
+end;
 
-  switch u.kind
-  case U_CREDIT:
-    -- within an epoch a count moves forward, and never past the words sent;
-    -- a corrupt frame that reached another stream's FIFO is left to the
-    -- drop that its check causes
-    if u.up & u.sound & view_up & u.epoch = view_epoch then
-      for s: stream_t do
-        assert (u.count[s] + COUNT_MOD - read[s]) % COUNT_MOD <= outstanding(s)
-          "credit count moved back or past the words sent";
-      endfor;
-    endif;
-    take_header(u.up, u.epoch);
-    if u.up then
-      for s: stream_t do
-        read[s] := u.count[s];
-      endfor;
-    endif;
+-- recovery
 
-  case U_TRAILER:
-    b := u.block;
-    if b = 0 then
-      -- a corrupt SOB opened a block the controller never sent
-      assert u.status = LINK "trailer of an unknown block that is not LINK";
-    else
-      assert block_state[u.stream][b] = B_SENDING | block_state[u.stream][b] = B_SENT
-        "trailer of a block that is not outstanding";
-      if u.status = GOOD then
-        assert delivered_good[u.stream][b] "GOOD trailer for undelivered data";
-        block_state[u.stream][b] := B_GOOD;
-      else
-        block_state[u.stream][b] := B_FAILED;
-      endif;
-    endif;
+rule "controller resets the egress"
+  recovery = R_FAILED
+==>
+begin
+  reset_egress();
+  recovery := R_RESET;
+end;
 
-  case U_EOE:
-    if u.ended > closed_epoch[u.stream] then
-      closed_epoch[u.stream] := u.ended;
-    endif;
-    for older: 1..BLOCKS do
-      if (block_state[u.stream][older] = B_SENDING | block_state[u.stream][older] = B_SENT)
-         & (EOE_SCOPE = 0 | block_epoch[u.stream][older] <= u.ended) then
-        block_state[u.stream][older] := B_FAILED;
-      endif;
-    endfor;
+-- CONTROL bit 2 stays set for a whole SPI write, far longer than any unit
+-- already sent takes to arrive, so every unit that began before the
+-- release has arrived by then
+rule "controller releases the egress reset"
+  recovery = R_RESET & link_count = 0 & (sup_state = S_DROP | sup_state = S_REPEAT)
+==>
+begin
+  recovery := R_WAIT;
+end;
 
-  case U_DATA:
-    assert buffer_granted > 0 "data unit without a granted buffer";
-    buffer_granted := buffer_granted - 1;
-    buffer_full := buffer_full + 1;
-
-  -- the controller stops toggling and waits 40 us before it grants again
-  case U_RESYNC:
-    if BUFFERS > 0 then
-      grant_state := G_WAIT;
-    endif;
-  endswitch;
+-- The time-out (10 us) is far longer than the egress takes to send its
+-- resync after the release, so it is taken only once that resync is gone.
+rule "controller times out waiting for the resync"
+  recovery = R_WAIT & MUTATION != 8 & !tx_reset & !resync_pending & !resync_on_link()
+==>
+begin
+  recovery := R_FAILED;
+  if view_epoch > doom_epoch then
+    doom_epoch := view_epoch;
+  endif;
 end;
 
 -- controller buffers and the credit line
@@ -775,8 +927,10 @@ rule "receiver trains"
 ==>
 begin
   -- lock takes thousands of beats of training sent after the drop, so every
-  -- synchronizer has settled and every frame sent before it has arrived
-  if wire[0].train & wire[0].drops = drops & settled() then
+  -- synchronizer has settled and every frame sent before it has arrived;
+  -- it takes 68 us after the release of a reset of the egress, longer than
+  -- the controller waits for the resync of that reset
+  if wire[0].train & wire[0].drops = drops & settled() & recovery != R_WAIT then
     rx_state := RX_UP;
   endif;
   pop_wire();
@@ -935,6 +1089,8 @@ ruleset s: stream_t do
       undefine m.block;
       undefine m.status;
       m.epoch := previous_epoch(epoch);
+      m.data := false;
+      m.bad := false;
       push_out(s, m);
       abort_ack[s] := true;
       engine_state[s] := E_WAIT;
@@ -993,29 +1149,12 @@ rule "egress domain reset"
 ==>
 begin
   faults := faults + 1;
-  tx_reset := true;
-  if REPEAT_ABORT = 1 & sup_state = S_DROP then
-    repeat_abort := true;
-  endif;
-  -- the egress settles for seven cycles after its reset, and by then it
-  -- sees the flush that the reset causes
-  resync_pending := true;
-  tx_up := false;
-  tx_flush := true;
-  undefine tx_epoch;
-  for s: stream_t do
-    tx_discard[s] := false;
-    eoe_owed[s] := false;
-  endfor;
-  grant_count := 0;
-  resync_window := false;
-  pattern := false;
-  clear_outputs();
+  reset_egress();
 end;
 
 -- abort already high in the first cycle after the reset counts as a rise
 rule "egress domain leaves reset"
-  tx_reset & sup_state = S_DROP
+  tx_reset & recovery != R_RESET & (sup_state = S_DROP | sup_state = S_REPEAT)
 ==>
 begin
   tx_reset := false;
@@ -1095,10 +1234,25 @@ end;
 -- words, and a trailer whose block lost some goes out as LINK
 ruleset s: stream_t do
   rule "egress drops the data of a trailer's block"
-    !tx_reset & !pattern & tx_discard[s] & out_count[s] > 0 & !out[s][0].eoe & out[s][0].status != LINK
+    !tx_reset & !pattern & tx_discard[s] & out_count[s] > 0 & !out[s][0].eoe
+    & ((CHECK = 0 | BUFFERS = 0) -> out[s][0].status != LINK)
+    & ((CHECK = 1 & BUFFERS > 0) -> out[s][0].data)
   ==>
   begin
     out[s][0].status := LINK;
+    out[s][0].data := false;
+  end;
+
+  -- An upset can change a word's kind, so a bad trailer or marker can read
+  -- as a data word, which the discard drops without sending it.
+  rule "egress drops a bad word as data"
+    !tx_reset & !pattern & tx_discard[s] & out_count[s] > 0 & out[s][0].bad
+  ==>
+  begin
+    if MUTATION != 7 then
+      poison := true;
+    endif;
+    pop_out(s);
   end;
 endruleset;
 
@@ -1114,9 +1268,10 @@ begin
   resync_window := BUFFERS > 0;
 end;
 
--- any data waiting is sent on a grant; the stream and the data are left out
+-- without the unit check any data waiting is sent on a grant, and the
+-- stream and the data are left out
 rule "egress sends a data unit"
-  !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & grant_count > 0
+  CHECK = 0 & !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & grant_count > 0
   & link_count < UNITS
 ==>
 var u: unit_t;
@@ -1127,6 +1282,37 @@ begin
   grant_count := grant_count - 1;
   push_link(u);
 end;
+
+-- A data unit carries the whole of a block's output that waits ahead of the
+-- trailer. The trailer rides in it, or follows in a unit of its own when the
+-- prefetch was dry as the data unit stopped.
+ruleset s: stream_t; ride: boolean do
+  rule "egress sends a block's data unit"
+    CHECK = 1 & !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch)
+    & grant_count > 0 & link_count < UNITS
+    & out_count[s] > 0 & !out[s][0].eoe & out[s][0].data
+  ==>
+  var u: unit_t;
+  begin
+    undefine u;
+    u.kind := U_DATA;
+    u.stream := s;
+    u.block := out[s][0].block;
+    send_header(u);
+    u.rides := ride;
+    grant_count := grant_count - 1;
+    if ride then
+      u.status := out[s][0].status;
+      if out[s][0].bad then
+        poison := true;
+      endif;
+      pop_out(s);
+    else
+      out[s][0].data := false;
+    endif;
+    push_link(u);
+  end;
+endruleset;
 
 rule "egress sends a credit unit"
   !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & link_count < UNITS
@@ -1152,11 +1338,14 @@ end;
 ruleset s: stream_t do
   rule "egress sends a marker"
     !tx_reset & !pattern & !resync_pending & !isundefined(tx_epoch) & out_count[s] > 0
-    & link_count < UNITS
+    & link_count < UNITS & (out[s][0].eoe | !out[s][0].data)
   ==>
   var u: unit_t;
   begin
     undefine u;
+    if out[s][0].bad then
+      poison := true;
+    endif;
     u.stream := s;
     u.up := tx_up & !tx_flush;
     u.epoch := tx_epoch;
@@ -1172,6 +1361,52 @@ ruleset s: stream_t do
     endif;
     pop_out(s);
     push_link(u);
+  end;
+endruleset;
+
+-- egress link faults
+
+-- A unit hit by a bit error fails its check at the controller. One whose
+-- header is lost can merge with the unit ahead of it, which then fails and
+-- takes the lost unit with it.
+ruleset i: 0..UNITS-1; merge: boolean do
+  rule "egress unit lost or poisoned"
+    unit_faults < UNIT_FAULTS & i < link_count & !link[i].failed
+    & (merge -> i + 1 < link_count)
+  ==>
+  begin
+    unit_faults := unit_faults + 1;
+    link[i].failed := true;
+    taint(link[i]);
+    if merge then
+      taint(link[i+1]);
+      remove_link(i + 1);
+    endif;
+  end;
+endruleset;
+
+ruleset i: 0..UNITS-1; unseen: boolean do
+  rule "resync after the controller's reset lost"
+    resync_losses < RESYNC_LOSS & recovery = R_WAIT & i < link_count
+    & link[i].kind = U_RESYNC & !link[i].failed
+  ==>
+  begin
+    resync_losses := resync_losses + 1;
+    if unseen then
+      remove_link(i);
+    else
+      link[i].failed := true;
+    endif;
+  end;
+endruleset;
+
+ruleset s: stream_t; i: 0..OUT_DEPTH-1 do
+  rule "output FIFO word upset"
+    upsets < PARITY & i < out_count[s] & !out[s][i].bad
+  ==>
+  begin
+    upsets := upsets + 1;
+    out[s][i].bad := true;
   end;
 endruleset;
 
@@ -1291,6 +1526,33 @@ invariant "outstanding credits within the FIFO"
     (healthy() & view_up & view_epoch = epoch) -> outstanding(s) <= DEPTH
   endforall;
 
+function data_on_link(): 0..UNITS;
+var count: 0..UNITS;
+begin
+  count := 0;
+  for i: 0..UNITS-1 do
+    if i < link_count then
+      if link[i].kind = U_DATA then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+invariant "egress grants within the free buffers"
+  BUFFERS = 0 | grant_count + data_on_link() <= BUFFERS - buffer_full;
+
+-- traffic: no recovery open, and every buffer granted to the egress again
+function traffic_returns(): boolean;
+begin
+  return recovery = R_NONE
+    & (BUFFERS = 0 | (grant_state = G_GRANT & buffer_full = 0 & grant_count = BUFFERS));
+end;
+
 -- PROGRESS is 0 only for runs too large for the liveness search
 liveness "every block resolved"
   PROGRESS = 0 | all_resolved();
+
+liveness "every stream returns to traffic"
+  PROGRESS = 0 | CHECK = 0 | traffic_returns();

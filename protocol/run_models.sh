@@ -132,6 +132,21 @@ if [ "$mode" != findings ]; then
   run credit_epoch_early_flush credit_epoch fail MUTATION=3
   run credit_epoch_grant_count_kept credit_epoch fail BUFFERS=1 TESTS=1 FAULTS=0 MUTATION=4
   run credit_epoch_pattern_early credit_epoch fail BUFFERS=1 TESTS=1 FAULTS=0 MUTATION=5
+  run credit_epoch_unit_fault credit_epoch pass CHECK=1 UNIT_FAULTS=1 BUFFERS=1 FAULTS=0
+  run credit_epoch_unit_fault_progress credit_epoch pass CHECK=1 UNIT_FAULTS=1 BUFFERS=1 FAULTS=0 \
+    BLOCKS=1 PROGRESS=1
+  run credit_epoch_unit_fault_drop credit_epoch pass CHECK=1 UNIT_FAULTS=1 FAULTS=1 BLOCKS=1 \
+    LONG_BLOCK=0 PROGRESS=1
+  run credit_epoch_lost_resync credit_epoch pass CHECK=1 UNIT_FAULTS=1 RESYNC_LOSS=1 BUFFERS=1 \
+    FAULTS=0 BLOCKS=1 LONG_BLOCK=0 PROGRESS=1
+  run credit_epoch_parity credit_epoch pass CHECK=1 PARITY=1 FAULTS=1 BLOCKS=1 LONG_BLOCK=0 \
+    PROGRESS=1
+  run credit_epoch_trailer_after_failure credit_epoch fail CHECK=1 UNIT_FAULTS=1 BUFFERS=1 \
+    FAULTS=0 BLOCKS=1 MUTATION=6
+  run credit_epoch_one_unit_poisoned credit_epoch fail CHECK=1 PARITY=1 FAULTS=1 BLOCKS=1 \
+    LONG_BLOCK=0 PROGRESS=1 MUTATION=7
+  run credit_epoch_no_second_reset credit_epoch fail CHECK=1 UNIT_FAULTS=1 RESYNC_LOSS=1 \
+    BUFFERS=1 FAULTS=0 BLOCKS=1 LONG_BLOCK=0 PROGRESS=1 MUTATION=8
   run copy_pipeline_first_byte copy_pipeline pass FIRST_LIMIT=1
   run copy_pipeline_first_word copy_pipeline pass FIRST_SHORTEST=2
   run copy_pipeline_short_window copy_pipeline fail FIRST_LIMIT=1 MUTATION=1

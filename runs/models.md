@@ -384,3 +384,170 @@ started before a block was resolved", so the egress reset keeps its order.
 all as expected, under a load average of about 15 (the slowest,
 `credit_epoch_two_streams`, in 78.8 s). The run times of the release record
 were measured alone.
+
+## Release 3.0: unit check and recovery
+
+The credit model now has the egress unit check of release 3.0 and the
+controller's recovery (`CHECK=1`), with five new runs and three mutations.
+Data units carry their block's output, a trailer rides in its data unit or
+follows alone, any one egress unit can be lost or poisoned, the resync of
+the controller's own reset can be lost as well, and an output FIFO word can
+be upset. The figures below come from one
+`protocol/run_models.sh all <folder>` on the changed models, with rumur
+v2025.02.02-1, two threads, `gcc -O2 -mcx16` and the limit of 300 s. The
+verifiers ran one at a time, but the machine was not idle: other work kept
+its load average at 13.9 to 22.2 (mean 17.9) on 15 cores through the whole
+run. The times are therefore upper figures for a run alone. Two comments of
+`credit_epoch.m` were reworded after this run, and nothing else changed.
+
+| Run | Expected | Result | States | Time |
+|---|---|---|---|---|
+| credit_epoch | no error | no error | 9,209,389 | 67.9 s |
+| credit_epoch_progress | no error | no error | 3,041,108 | 45.6 s |
+| credit_epoch_two_streams | no error | no error | 7,179,733 | 75.1 s |
+| credit_epoch_grants | no error | no error | 3,430,559 | 30.2 s |
+| credit_epoch_test_exit | no error | no error | 1,416,119 | 29.5 s |
+| credit_epoch_test_faults | no error | no error | 2,886,329 | 38.9 s |
+| credit_epoch_stale_accepted | counterexample | invariant "outstanding credits within the FIFO" failed | 554,646 | 2.9 s |
+| credit_epoch_last_word_not_held | counterexample | GOOD trailer after lost, stale or corrupt data | 172,735 | 1.1 s |
+| credit_epoch_early_flush | counterexample | credit count moved back or past the words sent | 54,923 | 0.4 s |
+| credit_epoch_grant_count_kept | counterexample | invariant "egress grants within the free buffers" failed | 19,451 | 0.2 s |
+| credit_epoch_pattern_early | counterexample | pattern started before a block was resolved | 1,571 | 0.0 s |
+| credit_epoch_unit_fault | no error | no error | 3,702,172 | 29.4 s |
+| credit_epoch_unit_fault_progress | no error | no error | 915,419 | 19.4 s |
+| credit_epoch_unit_fault_drop | no error | no error | 2,615,796 | 44.3 s |
+| credit_epoch_lost_resync | no error | no error | 4,616,948 | 92.2 s |
+| credit_epoch_parity | no error | no error | 450,647 | 6.9 s |
+| credit_epoch_trailer_after_failure | counterexample | GOOD trailer for a block with a lost or poisoned unit | 99,678 | 0.7 s |
+| credit_epoch_one_unit_poisoned | counterexample | liveness property "every block resolved" violated | 502,287 | 8.6 s |
+| credit_epoch_no_second_reset | counterexample | liveness property "every stream returns to traffic" violated | 851,310 | 50.2 s |
+| copy_pipeline_first_byte | no error | no error | 833,021 | 57.6 s |
+| copy_pipeline_first_word | no error | no error | 846,771 | 59.8 s |
+| copy_pipeline_short_window | counterexample | source byte not in the bypass window | 811,130 | 51.8 s |
+| copy_pipeline_early_ram_data | counterexample | history byte read before it was written | 826,000 | 45.0 s |
+| copy_pipeline_lanes_in_c5 | counterexample | source byte never assembled | 22,702 | 0.3 s |
+| copy_pipeline_dictionary | no error | no error | 952,276 | 38.8 s |
+| copy_pipeline_dict_flag | counterexample | invariant "history flag set only over the dictionary" failed | 2,664 | 0.1 s |
+| copy_pipeline_dict_flag_bytes | counterexample | dictionary byte missing from the history | 615,366 | 11.9 s |
+| copy_pipeline_dict_layout | counterexample | invariant "history flag set only over the dictionary" failed | 711 | 0.0 s |
+| copy_pipeline_dict_layout_bytes | counterexample | source byte never assembled | 187,790 | 2.4 s |
+| spec_eoe_scope | counterexample | trailer of a block that is not outstanding | 9,301 | 0.1 s |
+| spec_header_view | counterexample | block sent in an epoch already ended | 45,239 | 0.2 s |
+| spec_epoch_order | counterexample | block sent in an epoch already ended | 6,683 | 0.0 s |
+| spec_repeat_abort | counterexample | liveness property "every block resolved" violated | 2,736,208 | 48.0 s |
+| spec_flush_link | counterexample | GOOD trailer after flushed output data | 311,689 | 1.8 s |
+| spec_pattern_start | counterexample | pattern started before a block was resolved | 2,156 | 0.0 s |
+| window_six_words_first_byte | no error | no error | 652,116 | 38.7 s |
+| window_six_words_first_word | no error | no error | 665,866 | 36.2 s |
+| window_under_six_words | counterexample | history byte read before it was written | 330,338 | 11.9 s |
+
+```
+credit_epoch_lost_resync ok 92.2 s; 4616948 states, 22410021 rules fired in 92s.
+credit_epoch_trailer_after_failure ok 0.7 s; 99678 states, 411428 rules fired in 1s.
+credit_epoch_one_unit_poisoned ok 8.6 s; 502287 states, 2020803 rules fired in 9s.
+credit_epoch_no_second_reset ok 50.2 s; 851310 states, 4114235 rules fired in 50s.
+all runs as expected
+```
+
+The six passing runs without the unit check explore exactly the states of
+the model before the change. Each was run on that model, from the previous
+commit, with one thread beside the run above.
+
+| Run | States before | Time before (one thread) | States after | Time after |
+|---|---|---|---|---|
+| credit_epoch | 9,209,389 | 97.4 s | 9,209,389 | 67.9 s |
+| credit_epoch_progress | 3,041,108 | 52.0 s | 3,041,108 | 45.6 s |
+| credit_epoch_two_streams | 7,179,733 | 131.6 s | 7,179,733 | 75.1 s |
+| credit_epoch_grants | 3,430,559 | 42.4 s | 3,430,559 | 30.2 s |
+| credit_epoch_test_exit | 1,416,119 | 30.7 s | 1,416,119 | 29.5 s |
+| credit_epoch_test_faults | 2,886,329 | 47.9 s | 2,886,329 | 38.9 s |
+
+Mutation 4 now stops at the new invariant "egress grants within the free
+buffers", as the egress counts the second grant for one buffer, one step
+before the assertion "data unit without a granted buffer" that it reached
+before. That is how the invariant was seen to fail. The new assertion was
+seen to fail in `credit_epoch_trailer_after_failure`, and each new liveness
+property in one of the other two mutation runs.
+
+With each of the three new mutations switched off (`MUTATION=0` in the
+mutation runs' settings), a copy of the script reported all three as
+failures, and a setting of a constant that does not exist failed as well:
+
+```
+credit_epoch_no_second_reset FAIL no counterexample (exit 0)
+credit_epoch_trailer_after_failure FAIL no counterexample (exit 0)
+credit_epoch_one_unit_poisoned FAIL no counterexample (exit 0)
+credit_epoch_missing FAIL constant NO_SUCH_CONSTANT
+4 run(s) failed
+```
+
+`make model BUILD=<folder>` then ran its 29 runs as expected on the
+committed text, at a load average of 12.0 to 22.3 (mean 16.2). Its
+longest runs:
+
+```
+credit_epoch ok 68.2 s; 9209389 states, 39366772 rules fired in 68s.
+credit_epoch_two_streams ok 88.8 s; 7179733 states, 34069842 rules fired in 89s.
+credit_epoch_lost_resync ok 101.7 s; 4616948 states, 22410021 rules fired in 102s.
+copy_pipeline_first_byte ok 57.8 s; 833021 states, 9111630 rules fired in 58s.
+copy_pipeline_first_word ok 57.8 s; 846771 states, 9189455 rules fired in 57s.
+all runs as expected
+```
+
+`credit_epoch_lost_resync` is the longest run of the set, at 92 s and
+102 s on the loaded machine. Its two threads used 133 s of processor time in
+one try of nearly the same text (without the merged loss), and more than
+half of its time is the liveness search.
+
+### Cut-downs on the way
+
+The tries below ran with copies of the model on the same loaded machine
+(load average 8 to 33), two or three at a time. Times with one thread are
+marked.
+
+| Configuration tried | States | Time | Result |
+|---|---|---|---|
+| lost resync, long block, liveness of "traffic" with the link up in the controller's view | 8,695,614 | 229 s | no error, too slow |
+| the same, traffic without the link state | 8,695,614 | 213 s | no error, too slow |
+| lost resync, short block | 4,870,522 | 140 s (one thread) | no error |
+| the same, time-out only while the link is not up | 4,870,522 | 115 s | liveness "every stream returns to traffic" violated |
+| the same, link not locking while the controller waits for the resync (committed) | 4,616,948 | 101 s | no error |
+| the same, without the merged loss | 4,616,906 | 99 s | no error |
+| unit fault, both blocks, liveness | 3,702,172 | 89.5 s | no error, too close to the limit |
+| unit fault, both blocks, safety (committed) | 3,702,172 | 30.5 s | no error |
+| unit fault, long block, liveness, on the first version of the model | 937,259 | 23 s | no error |
+| parity, one buffer, one other fault, liveness | 3,658,115 | 79 s | no error |
+| parity, one buffer, one unit fault, liveness | 3,548,731 | 105 s (one thread) | no error |
+| parity, no buffer, one other fault, liveness (committed) | 450,647 | 9.5 s (one thread) | no error |
+| one buffer, one test mode, one other fault, short block, liveness | over 9.8 million | stopped at 76 s | not finished |
+
+More than half of the time of the lost resync run is its liveness search,
+which rumur runs after the exploration (36 s of exploration in the run
+above). The first traffic property asked for the link to be up in the
+controller's view as well, and the search then needed the whole retrain on
+every path. The violation with the time-out guarded by the link state was
+a fault of that version of the model: the resync vanished, the link locked
+before the time-out, and the guard then held the time-out off for good. The
+image cannot reach that state, because the link locks at least 68 us after
+the release and the time-out is 10 us, so the committed model keeps the
+link from locking while the controller waits for the resync instead.
+
+The first version also let the egress leave a reset only while the
+supervisor was in its drop state. A controller reset that met the
+supervisor while it repeated an abort then held the egress in reset for
+good, so the egress now also leaves its reset in that state. The runs
+without the unit check never reach it (a probe invariant on the previous
+model, 9,209,389 states, no error).
+
+With the epoch rule of the controller left out, so that only trailers taken
+during a recovery fail, the unit fault run passed with 3,722,014 states.
+
+### Not checked
+
+Two streams with the unit check, a block split over two data units, a unit
+fault during a test mode, the test-mode time-out, a time-out that expires
+while the resync is on its way, grants beside a parity error, and errors
+that no check finds. The document on the protocol models gives the reasons.
+The three top-level tests that the mutations call for are written
+separately and were not run here, and none of the three faults was planted
+in the RTL.
