@@ -39,8 +39,8 @@ first of them carries ``async_reg`` and feeds nothing but the second.
                                                            stage directly, with no logic in between
    Gray-coded pointer     ``lzd_sync`` in ``lzd_dcfifo``   the pointer is Gray-coded in a register, so one bit
                                                            changes per source cycle
-   Gray-coded count       ``lzd_sync`` in ``lzd_tx``       as above, for the stream FIFO read counts and the
-                                                           engines' marker counts
+   Gray-coded count       ``lzd_sync`` in ``lzd_tx``       as above, for the stream FIFO read counts, the
+                          and ``lzd_regs``                 engines' marker counts and the egress error counts
    static by protocol     ``lzd_sync``, several bits       the bus changes only while its reader ignores it
    independent levels     ``lzd_sync``, several bits       each bit is a level or toggle that acts alone, so
                                                            a skew between bits only delays one of them
@@ -51,7 +51,9 @@ first of them carries ``async_reg`` and feeds nothing but the second.
                           ``lzd_snapshot``, the SPI        destination copies it
                           request and answer registers,
                           the dictionary request
-                          payloads and the commit CRC
+                          payloads, the commit CRC and
+                          the flip fields of
+                          EGRESS_INJECT
    reset synchronizer     ``lzd_reset_sync``               asserted asynchronously, released through two
                                                            flops of the destination clock
    asynchronous clear     SPI shift register               ``spi_cs_n`` clears it between transfers
@@ -136,6 +138,7 @@ or one for a reset.
    async     rx_clk    ``core.rx_reset_sync``                                   board_reset_n                                                                                          1        reset synchronizer     8.00
    async     spi_sck   ``core.registers.spi``                                   spi_cs_n                                                                                               1        asynchronous clear     40.00
    async     tx_clk    ``core.transmitter.credit.line_sync``                    credit                                                                                                 1        two-flop synchronizer  8.00
+   async     tx_clk    ``core.tx_board_reset_sync``                             board_reset_n                                                                                          1        reset synchronizer     8.00
    async     tx_clk    ``core.tx_reset_sync``                                   board_reset_n                                                                                          1        reset synchronizer     8.00
    dec_clk   mgmt_clk  ``core.registers.engine_snapshot``                       core.registers.engine_snapshot.holding                                                                 632      toggle handshake       11.43
    dec_clk   mgmt_clk  ``core.registers.engine_snapshot.acknowledge_sync``      core.registers.engine_snapshot.acknowledge                                                             1        two-flop synchronizer  11.43
@@ -151,8 +154,10 @@ or one for a reset.
    dec_clk   tx_clk    ``core.g_stream[n].output_fifo.write_pointer_sync``      core.g_stream[n].output_fifo.write_pointer_gray                                                        4 x 10   Gray-coded pointer     8.00
    dec_clk   tx_clk    ``core.transmitter.marker_sync``                         core.g_stream[n].engine.back.retire.marker_count_gray                                                  64       Gray-coded count       8.00
    dec_clk   tx_clk    ``core.transmitter.read_sync``                           core.g_stream[n].read_total_gray                                                                       64       Gray-coded count       8.00
+   mgmt_clk  dec_clk   ``core``                                                 core.registers.inject_flip_bit, core.registers.inject_flip_fifo                                        9        toggle handshake       11.43
    mgmt_clk  dec_clk   ``core.dec_control_sync``                                core.registers.control                                                                                 8        independent levels     11.43
    mgmt_clk  dec_clk   ``core.dec_reset_sync``                                  core.registers.control                                                                                 1        reset synchronizer     11.43
+   mgmt_clk  dec_clk   ``core.flip_sync``                                       core.registers.inject_flip_toggle                                                                      1        two-flop synchronizer  11.43
    mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict``                         core.g_stream[n].engine.dict.high_memory, core.g_stream[n].engine.dict.low_memory                      4 x 72   dual-clock RAM read    11.43
    mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict``                         core.registers.g_dict[n].dict.commit_payload, core.registers.g_dict[n].dict.open_payload               4 x 21   toggle handshake       11.43
    mgmt_clk  dec_clk   ``core.g_stream[n].engine.dict.commit_sync``             core.registers.g_dict[n].dict.commit_request                                                           4 x 1    two-flop synchronizer  11.43
@@ -167,6 +172,7 @@ or one for a reset.
    mgmt_clk  spi_sck   ``core.registers.spi.flag_stage``                        core.registers.reset_flag                                                                              1        two-flop synchronizer  20.00
    mgmt_clk  spi_sck   ``core.registers.spi.sync_stage``                        core.registers.alive, core.registers.level_sync.sync_out, core.registers.request_done                  3        independent levels     20.00
    mgmt_clk  tx_clk    ``core.registers.egress_snapshot.request_sync``          core.registers.egress_snapshot.request                                                                 1        two-flop synchronizer  8.00
+   mgmt_clk  tx_clk    ``core.transmitter.inject_sync``                         core.registers.inject_poison_toggle                                                                    1        two-flop synchronizer  8.00
    mgmt_clk  tx_clk    ``core.transmitter.prbs_sync``                           core.registers.egress_mode                                                                             1        two-flop synchronizer  8.00
    mgmt_clk  tx_clk    ``core.transmitter.test_sync``                           core.registers.egress_mode                                                                             1        two-flop synchronizer  8.00
    mgmt_clk  tx_clk    ``core.tx_reset_sync``                                   core.registers.control                                                                                 1        reset synchronizer     8.00
@@ -199,7 +205,7 @@ or one for a reset.
    rx_clk    osc_clk   ``core.supervisor.input_sync``                           core.receiver.deframer.error_toggle, core.rx_activity_count, core.rx_reset_sync.reset                  3        independent levels     8.00
    rx_clk    osc_clk   ``rx_activity_sync``                                     rx_activity                                                                                            1        two-flop synchronizer  8.00
    rx_clk    tx_clk    ``core.transmitter.link_sync``                           core.receiver.locked                                                                                   1        two-flop synchronizer  8.00
-   spi_sck   mgmt_clk  ``core.registers``                                       core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  87       toggle handshake       20.00
+   spi_sck   mgmt_clk  ``core.registers``                                       core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  125      toggle handshake       20.00
    spi_sck   mgmt_clk  ``core.registers.eye``                                   core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  1        toggle handshake       20.00
    spi_sck   mgmt_clk  ``core.registers.flash``                                 core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  148      toggle handshake       20.00
    spi_sck   mgmt_clk  ``core.registers.g_dict[n].dict``                        core.registers.spi.request_address, core.registers.spi.request_data, core.registers.spi.request_write  4 x 117  toggle handshake       20.00
@@ -207,6 +213,7 @@ or one for a reset.
    spi_sck   mgmt_clk  ``core.registers.reset_clear_sync``                      core.registers.spi.clear_toggle                                                                        1        two-flop synchronizer  20.00
    tx_clk    dec_clk   ``core.g_stream[n].output_fifo.read_pointer_sync``       core.g_stream[n].output_fifo.read_pointer_gray                                                         4 x 10   Gray-coded pointer     8.00
    tx_clk    dec_clk   ``core.g_stream[n].output_fifo.write_reset_sync``        core.tx_reset_sync.reset                                                                               4 x 1    reset synchronizer     8.00
+   tx_clk    mgmt_clk  ``core.registers.egress_error_sync``                     core.transmitter.parity_errors_gray[n], core.transmitter.poisoned_units_gray                           48       Gray-coded count       8.00
    tx_clk    mgmt_clk  ``core.registers.egress_snapshot``                       core.registers.egress_snapshot.holding                                                                 33       toggle handshake       8.00
    tx_clk    mgmt_clk  ``core.registers.egress_snapshot.acknowledge_sync``      core.registers.egress_snapshot.acknowledge                                                             1        two-flop synchronizer  8.00
    tx_clk    osc_clk   ``core.flush_cause_sync``                                core.tx_reset_sync.reset                                                                               1        two-flop synchronizer  8.00
@@ -331,6 +338,28 @@ keep them.
                                        the payload registers or the CRC. A request that meets a
                                        reset on either side is therefore served once, and the
                                        engine serves it only while ``dec_clk`` is out of reset.
+   injection requests into ``tx_clk``  The register file flips one toggle for each poison or flip
+   and ``dec_clk``                     request and resets neither, so a management reset makes no
+                                       edge. On the receiving side the last-seen flop follows the
+                                       synchronized toggle in every cycle, and a change is taken
+                                       only out of reset, so a request that arrives during a
+                                       reset is dropped.
+   flip fields into ``dec_clk``        The register file writes the FIFO and bit fields only in
+                                       the cycle that flips the flip toggle, and the next write
+                                       ends at least 56 ``spi_sck`` periods (2.2 us) later. The
+                                       core samples the fields when the toggle has passed two
+                                       ``dec_clk`` flops, within four ``dec_clk`` cycles (46 ns)
+                                       of the write.
+   egress error counts into            The egress changes each count by at most one a ``tx_clk``
+   ``mgmt_clk``                        cycle, from a register, and clears the counts only with
+                                       the board reset. The register file adds the difference
+                                       between the converted count and its value one cycle
+                                       earlier, and that copy follows in reset too, so nothing
+                                       from before a management reset is added. The zero that a
+                                       board reset loads reaches the copy within five
+                                       ``mgmt_clk`` cycles of the reset, and the board reset
+                                       holds ``mgmt_clk`` in reset for longer than that as long
+                                       as ``board_reset_n`` stays low for at least 80 ns.
    ==================================  ============================================================
 
 What the check leaves out

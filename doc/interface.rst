@@ -329,8 +329,10 @@ patterns*. Bit 8 reads 1 while a pattern is on the lanes. It comes from the
 2. Write EGRESS_MODE. The link drops, every open block ends LINK, and every
    stream's end-of-epoch marker is sent before the first pattern beat. At
    least one idle beat follows the last marker, so take units until that
-   idle beat. If bit 8 does not read 1 within 20 us, write EGRESS_MODE with
-   0x0 and recover the egress as after a failed unit (next section).
+   idle beat. If bit 8 does not read 1 within 20 us, counted again from the
+   end of each reset of the egress that you make meanwhile, write
+   EGRESS_MODE with 0x0 and recover the egress as after a failed unit (next
+   section).
 3. Ignore the frame lane's codes and all units while the mode is selected.
    Check each lane against the pattern, lane *k* of PRBS-7 at 8\ *k* steps
    ahead of lane 0.

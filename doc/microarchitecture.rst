@@ -375,7 +375,54 @@ static levels.
    ``grant_count[15:0]``                out  grants received
    ``data_unit_count[15:0]``            out  data units sent since the egress left reset
    ``pattern_active``                   out  a test pattern is on the lanes
+   ``board_reset``                      in   board reset alone, synchronized to ``tx_clk``
+   ``inject_poison``                    in   async toggle from EGRESS_INJECT bit 0
+   ``parity_errors_gray[3:0][7:0]``     out  parity errors per output FIFO, Gray code
+   ``poisoned_units_gray[15:0]``        out  poisoned check beats sent, Gray code
    ===================================  ===  =============================================
+
+Unit check
+~~~~~~~~~~
+
+The scheduler ends every unit with a check cycle and can start the next
+unit in the cycle after it, so units still follow each other back to back.
+A data unit stops after 64 words or when its stream's head does not continue
+the block, and in that cycle it either sends the check beat or pops the
+trailer at the head as one more payload beat. The framer counts payload
+beats and sends the check beat with its end word filled in and bits 31 to
+0 zero. The pop enables of the streams are registered, and the prefetch
+decodes its head flags before the pop arrives, because the pop path was the
+longest out of context once the check cycle was added.
+
+``lzd_tx_check`` sits between the framer's register and the pattern
+multiplexer. For each beat it registers four shares of the next CRC state,
+the low and high words advanced by two and by three words, so that no XOR
+tree of the state loop has more than 30 inputs. The state is loaded with
+0xFFFFFFFF as a header leaves the framer. On a check beat the stage adds the
+end word's byte 4 (bits 39 to 32, the only bits of the end word that can be
+set) and writes the CRC into bits 31 to 0, leaving out the final XOR when
+the unit is poisoned. The stage is reset only by the ``tx_clk`` reset, so a
+poison request and a parity error outlive a test mode. Every beat leaves one
+cycle later than in release 2.1, and the pattern generator starts a cycle
+after ``pattern_active``, so at least one idle beat comes between the last
+check beat and the first pattern beat.
+
+The prefetch registers the XOR of every word that it reads from its output
+FIFO and flags a parity error two cycles after the read. Any error sets a
+flag in the check stage that poisons every check beat until the ``tx_clk``
+reset. A poison request crosses as a toggle (``lzd_sync``, two flops), and
+the check stage poisons the unit whose header passes next. The error
+counters are binary counters reset only by ``board_reset``, copied out
+through a registered binary-to-Gray stage. A poisoned unit is counted when
+its check beat enters the output register.
+
+In ``dec_clk`` the retire stage registers the block CRC unit's result
+before its queue and makes the parity there, keeping the status byte's own
+parity in the queue entry. A LINK rewrite at the queue head then corrects
+bit 71 with one gate. The flip of EGRESS_INJECT bit 1 is an XOR of a one-hot
+mask into the output FIFO's write data in ``lzd_core``. The mask is loaded
+from the bundled FIFO and bit fields when the toggle arrives and cleared by
+the first word that the FIFO accepts.
 
 Test patterns
 ~~~~~~~~~~~~~
@@ -385,7 +432,8 @@ the beat of ``lzd_tx_pattern``. Both inputs of that multiplexer are
 registers, and its select (``pattern_shown``) is ``pattern_active`` one cycle
 late, to line up with the generator's own register. The path from the
 framer to the ODDRX2F cells therefore gains one register and no logic level,
-and every beat leaves one cycle later than in release 2.0.
+and every beat leaves one cycle later than in release 2.0 (two with the
+check stage of release 3.0).
 
 ``test_mode`` and ``test_prbs`` cross through one ``lzd_sync`` each, with no
 reset. The entry logic beside them has three parts:

@@ -817,9 +817,9 @@ when the unit stops, the trailer rides in the unit as its last payload beat.
 A trailer therefore goes in a unit of its own only when the block's last
 data word had gone out and the trailer had not yet reached the egress.
 Trailer, credit, end-of-epoch and resync units need no grant. A credit unit
-is sent at the first unit boundary 64 or more beats after the previous
+is sent at the first unit boundary 96 or more beats after the previous
 credit header, and the longest unit is 67 beats, so credit words are at
-most 133 beats apart.
+most 162 beats apart (section Rates and margins gives the reason for 96).
 
 After a data, trailer or end-of-epoch unit of stream *n*, the next unit of
 these three types goes to the first of streams *n* + 1, *n* + 2, *n* + 3 and
@@ -947,10 +947,13 @@ resync window drops the grants that were in flight.
 The same time-out guards a test mode. A parity error during the entry to a
 test mode can turn an owed end-of-epoch marker into data, and the pattern
 then never starts. If ``EGRESS_MODE`` bit 8 does not read 1 within 20 us
-of selecting a test mode, the controller writes ``EGRESS_MODE`` to 0 and
-then recovers as above. The 20 us cover the 10 us within which a drop
-ends (section Link drop and epochs), the up to 2 us age of the mode bit at
-the register port and the time of the register read itself.
+of selecting a test mode, or of the end of the controller's last reset of
+the egress after that, the controller writes ``EGRESS_MODE`` to 0 and then
+recovers as above. The 20 us cover the 10 us within which a drop ends
+(section Link drop and epochs), the up to 2 us age of the mode bit at the
+register port and the time of the register read itself. A recovery during
+the entry resets the egress, which asks for the markers again, so the time
+is counted again from the end of that reset.
 
 Egress flow control
 ~~~~~~~~~~~~~~~~~~~

@@ -129,9 +129,34 @@ The receiver samples the sixteen data lanes and the frame lane on both
 edges of the forwarded clock. It aligns on eight consecutive idle beats and
 then splits the beats into units. It aligns again after the forwarded clock
 has stopped for more than 20 ns, as in a board reset, because the clock can
-restart with one pulse short or missing. Every header must pass its CRC-8, have
-its reserved bits zero and have the payload length of its type. A frame-lane
-code other than T, H or P is an error outside a reset window. The receiver
+restart with one pulse short or missing. A unit opens at an H beat and
+closes at the next H, T or 0x0 beat, and its last P beat is its check beat.
+In every test the receiver applies the rules of the specification's
+section Receiving units to every unit: the header's CRC-8, the CRC-32 of
+the check beat over header, payload and end word (computed in the
+testbench, and checked against 0xCBF43926 for ``123456789``), the payload
+beat count, the type's length and bit 39. It takes the data, trailers
+(riding or alone), credit counts, grant count, link state, epoch,
+end-of-epoch records and resyncs of a unit only once its check has passed.
+A failure in a test that declares no fault is an error, so the whole short
+set shows that a clean link never fails a unit.
+
+On a failure the receiver follows the specification's recovery. It takes
+no trailer as GOOD until a resync passes, sets and clears CONTROL bit 2
+over SPI (the SPI tasks of the test and of the recovery take turns),
+ignores failures in units whose header arrived before the clear, and
+resets again if no resync passes within 10 us. In a test mode it leaves
+the mode and recovers if EGRESS_MODE bit 8 does not show within 20 us. The
+controller sends every failed block again exactly once, and a block taken
+GOOD twice is an error. A test that runs to completion fails if any block
+whose reference outcome is GOOD was never taken GOOD.
+
+The fault hooks of ``sim/tb/tb_egress.svh`` flip one bit on the lanes as
+the controller sees them, chosen by unit type (data, data with its
+trailer, trailer alone, credit, end-of-epoch, resync), beat (header, a
+payload beat, the riding trailer or the check beat) and bit (a data-lane
+bit or the frame lane at one bit time). A test that uses them or
+EGRESS_INJECT declares its faults first. The receiver
 also measures how close any data edge comes to a forwarded-clock edge, and
 the test fails below 400 ps (the ideal is 1,000 ps).
 
@@ -525,6 +550,70 @@ edge is within one tap, and a map shifted by one tap fails.
                                 reset and a frame after the ``rx_clk`` reset
    ===========================  ========================================================  ===============
 
+.. table:: Short set, egress unit check, parity and recovery
+
+   ===============================  ======================================================  ===============
+   Test                             Checks                                                  Covers
+   ===============================  ======================================================  ===============
+   ``egress_bit_error``             four streams running, one data-lane bit flipped in      review row E2,
+                                    each of a data unit, bit 39 of a data unit that         recovery
+                                    carries its trailer, a trailer alone, a credit count,
+                                    an end-of-epoch marker's ended epoch and a resync's
+                                    check beat. Each failure is seen, no trailer is taken
+                                    GOOD between it and the resync, no buffer overflows,
+                                    and every block ends GOOD exactly once
+   ``egress_bit_error_frame``       the same six unit kinds with frame-lane flips (P read   recovery
+                                    as H, a riding trailer or check beat read as T, a
+                                    header read as P or as 0x0)
+   ``egress_lost_resync``           a data-lane flip, then the resync after the             review row E1
+                                    controller's reset fails (a check bit, then its
+                                    header's frame bit). Each lost resync costs one more
+                                    reset through the 10 us time-out, and traffic returns.
+                                    A poison request written while the recovery holds the
+                                    egress in reset is dropped
+   ``egress_poison_inject``         EGRESS_INJECT bit 0 mid-traffic: one poisoned unit,     poison control
+                                    the recovery, EGRESS_ERRORS bits 31:16 at 1, then 0
+                                    after a write, EGRESS_INJECT reading 0
+   ``output_fifo_parity``           EGRESS_INJECT bit 1 flips a data word (FIFO 2), a       review row E4,
+                                    trailer (FIFO 1) and an end-of-epoch marker (FIFO 3)    parity
+                                    with four streams running. No unit passes from the
+                                    first poisoned one to the resync, no block with the
+                                    flipped word is taken GOOD, and after the recovery
+                                    EGRESS_ERRORS shows the sticky bit, the FIFO and
+                                    counts equal to the poisoned units seen; a write
+                                    clears it. Pins and registers only, so it also runs
+                                    on the netlist
+   ``egress_test_entry_markers``    clock pattern selected with four streams mid-block:     review row E3
+                                    every end-of-epoch marker passes its check before the
+                                    first pattern beat, with an idle beat between. Then
+                                    FIFO 2's owed marker is flipped to data before a
+                                    PRBS-7 entry, and the link returns through the
+                                    recovery or the test-mode time-out (the run prints
+                                    which)
+   ``egress_reset_in_recovery``     ``rx_clk``, ``dec_clk`` and ``mgmt_clk`` resets while   domain reset,
+                                    a recovery holds the egress in reset, a ``tx_clk``      first cycle
+                                    reset right after its release, and an EGRESS_MODE read
+                                    in the first cycle after each reset ends; every block
+                                    GOOD exactly once
+   ===============================  ======================================================  ===============
+
+The three counterexamples of the credit model map onto these tests. A
+trailer taken after a failure is caught by the watcher of
+``egress_bit_error``, a single poisoned unit after a parity error by the
+check of ``output_fifo_parity`` that no unit passes until the resync, and
+a missing second reset by ``egress_lost_resync``. Trailers go alone only
+when they reach the egress after their block's last data unit, which the
+engine's timing never gives, so the bit-error tests hold stream 0's
+trailers at the output FIFO for 2 us to make such units.
+
+The unit benches ``sim/unit/check`` and ``sim/unit/parity`` test the check
+generator and the parity logic alone. The first feeds ``lzd_tx`` random
+blocks, trailers, markers, grants and drops and checks every captured beat
+with ``model/check_units.py``. The second checks bit 71 of every word that
+``lzd_retire`` writes, including CRC and LINK rewrites, and that a bad word
+read by the egress poisons every later check beat until reset while the
+error counters survive the ``tx_clk`` reset.
+
 .. table:: Short set, preset dictionary
 
    ===========================  =======================================================  ================
@@ -692,7 +781,13 @@ output pin, the DELAYF controls and the flash clock into USRMCLK on every
 rx_clk, tx_clk and oscillator edge. Checking starts 10 us after both PLLs
 lock, when every domain reset has ended. The probes name only cells and
 nets of ``hornbeam_top``, because the net names inside the flattened core
-are not stable.
+are not stable. Between the register reads it reads EGRESS_ERRORS after
+reset (it must read 0), asks EGRESS_INJECT to flip bit 5 of the next word
+into output FIFO 1, which the test mode's drop then writes as an
+end-of-epoch marker, enters and leaves the test modes, poisons one more
+unit, and reads EGRESS_ERRORS again. The record must show the parity error
+in FIFO 1 and both counts above zero, with no unknown bit. A copy of the
+testbench that expects FIFO 2 fails.
 
 ``sim/tb/tb_xcheck_engine.sv`` does the same for one engine with its
 dictionary, elaborated alone from ``lzd_engine``. It resets the engine with
@@ -759,8 +854,11 @@ The smoke tests also run on the synthesized netlist, with the same
 testbench. ``sim/gate/run.sh`` synthesizes the design with the ``synth``
 target into ``build/gate/synth``, writes the netlist with
 ``write_verilog -noattr``, builds the top-level testbench on it with
-Verilator and runs ``smoke`` and ``four_streams`` through
-``sim/tb/run_tests.py``. It exits non-zero unless every named test passed.
+Verilator and runs ``smoke``, ``four_streams``, ``dict_header_errors``,
+``egress_prbs`` and ``output_fifo_parity`` through
+``sim/tb/run_tests.py``. ``output_fifo_parity`` uses only the pins and the
+registers, so the poisoning and the error record are seen on the netlist
+too. It exits non-zero unless every named test passed.
 You run it from the top of the checkout::
 
     make gate

@@ -88,6 +88,9 @@ MULTI_BIT = [
     (r"(^|\.)transmitter\.marker_sync$", "dec_clk", "Gray-coded count",
      "trailer and end-of-epoch words written per engine, Gray-coded in a "
      "register"),
+    (r"(^|\.)registers\.egress_error_sync$", "tx_clk", "Gray-coded count",
+     "parity errors per output FIFO and poisoned units, each Gray-coded in "
+     "a register of the egress that only the board reset clears"),
     (r"(^|\.)transmitter\.link_sync$", "osc_clk", "static by protocol",
      "the epoch changes only while link_flush is high, and the egress takes "
      "it only from two equal samples"),
@@ -123,12 +126,17 @@ STABLE = [
     ("lzd_snapshot", r"dest_data", ("{instance}.holding",), "toggle handshake",
      "holding is loaded before acknowledge toggles and copied only after the "
      "toggle has passed two dest_clk flops"),
-    ("lzd_regs", r"scratch|control|led_register|egress_mode|answer_data",
+    ("lzd_regs", r"scratch|control|led_register|egress_mode|answer_data|inject_.*|errors_.*",
      ("{instance}.spi.request_write", "{instance}.spi.request_address", "{instance}.spi.request_data"),
      "toggle handshake",
      "the SPI port changes a request only after the previous one was "
      "answered, and the register file reads it two mgmt_clk flops after its "
      "toggle"),
+    ("lzd_core", r"flip_fifo|flip_bit", (r"{instance}\.registers\.inject_flip_(fifo|bit)",),
+     "toggle handshake",
+     "the register file writes the flip fields with the flip toggle, one SPI "
+     "write apart, and the core samples them when the toggle has passed two "
+     "dec_clk flops"),
     ("lzd_regs_flash", r".*",
      ("{parent}.spi.request_write", "{parent}.spi.request_address", "{parent}.spi.request_data"),
      "toggle handshake",

@@ -21,6 +21,8 @@ run engine sh sim/unit/engine_back/run_engine.sh
 run ingress sh sim/unit/ingress/run.sh verilator
 run supervisor sh sim/unit/supervisor/run.sh verilator
 run egress sh sim/unit/egress/run.sh
+run check sh sim/unit/check/run.sh
+run parity sh sim/unit/parity/run.sh
 run regs sh sim/unit/regs/run.sh
 run dict sh sim/unit/dict/run.sh
 wait

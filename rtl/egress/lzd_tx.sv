@@ -3,6 +3,7 @@
 module lzd_tx (
   input  logic             clk,
   input  logic             reset,
+  input  logic             board_reset,
 
   input  logic [3:0]       out_valid,
   input  logic [3:0][71:0] out_data,
@@ -19,6 +20,7 @@ module lzd_tx (
   input  logic             credit_in,
   input  logic             test_mode,
   input  logic             test_prbs,
+  input  logic             inject_poison,
 
   output logic             flush_seen,
 
@@ -26,7 +28,9 @@ module lzd_tx (
   output logic [3:0]       frame,
   output logic [15:0]      grant_count,
   output logic [15:0]      data_unit_count,
-  output logic             pattern_active
+  output logic             pattern_active,
+  output logic [3:0][7:0]  parity_errors_gray,
+  output logic [15:0]      poisoned_units_gray
 );
 
   // synchronize the counts and link state
@@ -77,6 +81,22 @@ module lzd_tx (
   lzd_sync prbs_sync (
     .clk(clk), .reset(1'b0), .async_in(test_prbs), .sync_out(prbs_seen)
   );
+
+  // detect poison requests
+  // The last-seen flop follows the synchronized toggle in reset, so a
+  // request that arrives during a reset is dropped.
+  logic inject_seen;
+  logic inject_before;
+  logic inject_request;
+
+  lzd_sync inject_sync (
+    .clk(clk), .reset(1'b0), .async_in(inject_poison), .sync_out(inject_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    inject_before  <= inject_seen;
+    inject_request <= !reset && (inject_seen != inject_before);
+  end
 
   // convert the counts in one stage
   logic [3:0][15:0] markers_written;
@@ -136,6 +156,7 @@ module lzd_tx (
   logic [3:0]       head_trailer;
   logic [3:0]       head_eoe;
   logic [3:0]       head_continues;
+  logic [3:0]       parity_error;
 
   for (genvar n = 0; n < 4; n++) begin : stream
     lzd_tx_prefetch prefetch (
@@ -143,7 +164,7 @@ module lzd_tx (
       .fifo_valid(out_valid[n]), .fifo_data(out_data[n]), .fifo_read(out_read[n]),
       .pop(pop[n]), .head(head[n]), .held(held[n]),
       .head_data(head_data[n]), .head_trailer(head_trailer[n]), .head_eoe(head_eoe[n]),
-      .head_continues(head_continues[n])
+      .head_continues(head_continues[n]), .parity_error(parity_error[n])
     );
   end
 
@@ -159,6 +180,8 @@ module lzd_tx (
   // schedule the units
   logic        send_header;
   logic        send_payload;
+  logic        send_check;
+  logic        check_ride;
   logic [3:0]  unit_type;
   logic [1:0]  unit_stream;
   logic        unit_first;
@@ -178,7 +201,8 @@ module lzd_tx (
     .drop_abort(abort_seen), .marker_rebase(output_flush_seen),
     .grant(grant), .grant_count(grant_count),
     .send_header(send_header), .send_payload(send_payload),
-    .unit_type(unit_type), .unit_stream(unit_stream), .unit_first(unit_first),
+    .send_check(send_check), .check_ride(check_ride), .unit_type(unit_type),
+    .unit_stream(unit_stream), .unit_first(unit_first),
     .unit_link_up(unit_link_up), .unit_epoch(unit_epoch),
     .unit_ended_epoch(unit_ended_epoch), .unit_payload(unit_payload),
     .data_unit_count(data_unit_count), .marker_sent(marker_sent), .unit_idle(unit_idle)
@@ -187,15 +211,60 @@ module lzd_tx (
   // frame the beats
   logic [63:0] framer_beat;
   logic [3:0]  framer_frame;
+  logic        framer_check;
 
   lzd_tx_framer framer (
     .clk(clk), .reset(unit_reset),
     .send_header(send_header), .send_payload(send_payload),
-    .unit_type(unit_type), .stream(unit_stream), .first(unit_first),
+    .send_check(send_check), .check_ride(check_ride), .unit_type(unit_type),
+    .stream(unit_stream), .first(unit_first),
     .link_up(unit_link_up), .epoch(unit_epoch), .ended_epoch(unit_ended_epoch),
     .payload(unit_payload), .grant_count(grant_count),
-    .beat(framer_beat), .frame(framer_frame), .resync_sent(resync_sent)
+    .beat(framer_beat), .frame(framer_frame), .check_beat(framer_check),
+    .resync_sent(resync_sent)
   );
+
+  // fill in the check beats
+  // The stage runs on the domain reset alone, so the last check beat ahead
+  // of a test pattern still leaves, and a poison request or a parity error
+  // outlives the test mode.
+  logic [63:0] checked_beat;
+  logic [3:0]  checked_frame;
+  logic        poisoned;
+
+  lzd_tx_check check (
+    .clk(clk), .reset(reset),
+    .in_beat(framer_beat), .in_frame(framer_frame), .in_check(framer_check),
+    .inject(inject_request), .parity_error(parity_error != 4'd0),
+    .beat(checked_beat), .frame(checked_frame), .poisoned(poisoned)
+  );
+
+  // count parity errors and poisoned units
+  // The counters keep their values through a tx_clk reset, so that the
+  // register file still sees the errors that caused it. Each advances by at
+  // most one a cycle and is copied out in Gray code from a register. A
+  // poisoned unit counts once its check beat is on the lanes.
+  logic [3:0][7:0] parity_errors;
+  logic [15:0]     poisoned_units;
+  logic            poison_shown;
+
+  always_ff @(posedge clk or posedge board_reset) begin
+    if (board_reset) begin
+      parity_errors       <= '0;
+      poisoned_units      <= '0;
+      parity_errors_gray  <= '0;
+      poisoned_units_gray <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (parity_error[n])
+          parity_errors[n] <= parity_errors[n] + 1'b1;
+        parity_errors_gray[n] <= 8'(lzd_pkg::binary_to_gray(16'(parity_errors[n])));
+      end
+      if (poison_shown)
+        poisoned_units <= poisoned_units + 1'b1;
+      poisoned_units_gray <= lzd_pkg::binary_to_gray(poisoned_units);
+    end
+  end
 
   // track the end-of-epoch markers owed
   // A tx_clk reset clears the previous abort level, so an abort that is
@@ -240,16 +309,27 @@ module lzd_tx (
                             || (flush_cycles[3] && marker_owed == 4'd0 && unit_idle));
 
   // generate the patterns
+  // The generator starts a cycle after pattern_active, because the check
+  // stage delays the beats by one, so the idle beat that pattern_active
+  // follows still reaches the lanes ahead of the pattern.
+  logic        pattern_run;
   logic [63:0] pattern_beat;
   logic [3:0]  pattern_frame;
 
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      pattern_run <= 1'b0;
+    else
+      pattern_run <= pattern_active;
+  end
+
   lzd_tx_pattern pattern (
-    .clk(clk), .reset(reset), .run(pattern_active), .prbs(prbs_seen),
+    .clk(clk), .reset(reset), .run(pattern_run), .prbs(prbs_seen),
     .beat(pattern_beat), .frame(pattern_frame)
   );
 
   // register the lanes
-  // The select lags pattern_active by a cycle to match the generator's
+  // The select lags pattern_run by a cycle to match the generator's
   // register, and both inputs of the multiplexer come from registers.
   localparam logic [63:0] IDLE_BEAT = 64'hFFFF_FFFF_0000_FFFF;
 
@@ -258,12 +338,14 @@ module lzd_tx (
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       pattern_shown <= 1'b0;
+      poison_shown  <= 1'b0;
       beat          <= IDLE_BEAT;
       frame         <= lzd_pkg::EGRESS_LANE_T;
     end else begin
-      pattern_shown <= pattern_active;
-      beat          <= pattern_shown ? pattern_beat : framer_beat;
-      frame         <= pattern_shown ? pattern_frame : framer_frame;
+      pattern_shown <= pattern_run;
+      poison_shown  <= poisoned && !pattern_shown;
+      beat          <= pattern_shown ? pattern_beat : checked_beat;
+      frame         <= pattern_shown ? pattern_frame : checked_frame;
     end
   end
 

@@ -6,6 +6,8 @@ module lzd_tx_framer (
 
   input  logic        send_header,
   input  logic        send_payload,
+  input  logic        send_check,
+  input  logic        check_ride,
   input  logic [3:0]  unit_type,
   input  logic [1:0]  stream,
   input  logic        first,
@@ -17,6 +19,7 @@ module lzd_tx_framer (
 
   output logic [63:0] beat,
   output logic [3:0]  frame,
+  output logic        check_beat,
   output logic        resync_sent
 );
 
@@ -59,22 +62,32 @@ module lzd_tx_framer (
   // register the beat
   // The frame lane leaves through an emulated LVDS25E driver, later than the
   // data lanes. Every code holds over bit times 0 and 1 and over 2 and 3, so
-  // the controller samples it on bits 1 and 3 only.
-  logic idle_second;
+  // the controller samples it on bits 1 and 3 only. A check beat leaves
+  // here with its end word and a zero CRC field, which the check stage fills.
+  logic       idle_second;
+  logic [6:0] payload_beats;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      beat        <= IDLE_FIRST;
-      frame       <= lzd_pkg::EGRESS_LANE_T;
-      resync_sent <= 1'b0;
-      idle_second <= 1'b1;
+      beat          <= IDLE_FIRST;
+      frame         <= lzd_pkg::EGRESS_LANE_T;
+      check_beat    <= 1'b0;
+      resync_sent   <= 1'b0;
+      idle_second   <= 1'b1;
+      payload_beats <= '0;
     end else begin
       resync_sent <= send_header && (unit_type == lzd_pkg::UNIT_RESYNC);
+      check_beat  <= send_check;
       if (send_header) begin
-        beat  <= header;
-        frame <= lzd_pkg::EGRESS_LANE_H;
+        beat          <= header;
+        frame         <= lzd_pkg::EGRESS_LANE_H;
+        payload_beats <= '0;
       end else if (send_payload) begin
-        beat  <= payload;
+        beat          <= payload;
+        frame         <= lzd_pkg::EGRESS_LANE_P;
+        payload_beats <= payload_beats + 1'b1;
+      end else if (send_check) begin
+        beat  <= {24'd0, check_ride, payload_beats, 32'd0};
         frame <= lzd_pkg::EGRESS_LANE_P;
       end else begin
         beat        <= idle_second ? IDLE_SECOND : IDLE_FIRST;

@@ -25,6 +25,8 @@ module lzd_tx_scheduler (
 
   output logic             send_header,
   output logic             send_payload,
+  output logic             send_check,
+  output logic             check_ride,
   output logic [3:0]       unit_type,
   output logic [1:0]       unit_stream,
   output logic             unit_first,
@@ -38,17 +40,23 @@ module lzd_tx_scheduler (
 );
 
   localparam int UNIT_WORDS = 64;
-  localparam int CREDIT_INTERVAL = 64;
+  localparam int CREDIT_INTERVAL = 96;
 
   logic        mode_data;
   logic        mode_trailer;
   logic        mode_credit;
-  logic        mode_single;
-  logic        mode_marker;
+  logic        mode_eoe;
+  logic        mode_check;
+  logic        boundary;
+  logic        trailer_rode;
   logic [3:0]  current;
   logic [1:0]  current_index;
   logic [5:0]  words_sent;
-  logic        midunit;
+  logic [3:0]  take_first;
+  logic [3:0]  take_more;
+  logic [3:0]  take_ride;
+  logic [3:0]  take_marker;
+  logic [3:0]  discard_open;
   logic        resync_pending;
   logic [2:0]  settle;
   logic [6:0]  credit_age;
@@ -69,30 +77,36 @@ module lzd_tx_scheduler (
 
   // continue the open unit
   // A data unit stops at a marker, at the first word of another block, when
-  // the prefetch runs dry or after 64 words. The cycle it stops in is a unit
-  // boundary, so the next unit starts without an idle beat. The first word
-  // of a unit is always there, because its head was seen when it started.
-  // The end-of-epoch word is popped in the cycle after its header, which
-  // sends an idle beat, so a unit chosen in one cycle never meets a boundary
-  // in the next.
+  // the prefetch runs dry or after 64 words. The first word of a unit is
+  // always there, because its head was seen when it started. When the head
+  // is the block's trailer as the unit stops, the trailer rides as the last
+  // payload beat. Every unit ends with its check beat, which an
+  // end-of-epoch unit sends in the cycle its word is popped. The cycle after
+  // a check beat is a unit boundary, so the next header follows without an
+  // idle beat.
   logic [3:0] pop_data;
+  logic [3:0] pop_ride;
   logic       continue_data;
-  logic       boundary;
+  logic       ride;
+  logic       data_stop;
 
-  // A stream that discards drops a data word only while the egress holds no
-  // grant and no unit of the stream is picked or open.
+  // Each stream's pop enables are registered, so a pop depends on them, the
+  // stream's own head flags, the pick and the grant. A stream that discards
+  // drops a data word only while the egress holds no grant and no unit of
+  // the stream is picked or open.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      pop_data[n]    = current[n] && mode_data && (!midunit || head_continues[n]);
-      pop_marker[n]  = current[n] && mode_marker;
-      pop_discard[n] = discard[n] && head_data[n] && !have_grant && !pick[n]
-                       && !(current[n] && (mode_data || mode_marker));
+      pop_data[n]    = take_first[n] || (take_more[n] && head_continues[n]);
+      pop_ride[n]    = take_ride[n] && head_trailer[n];
+      pop_marker[n]  = take_marker[n] || pop_ride[n];
+      pop_discard[n] = discard_open[n] && head_data[n] && !have_grant && !pick[n];
       pop[n]         = pop_data[n] || pop_marker[n] || pop_discard[n];
     end
   end
 
   assign continue_data = (pop_data != 4'd0);
-  assign boundary      = !mode_single && !continue_data;
+  assign ride          = (pop_ride != 4'd0);
+  assign data_stop     = mode_data && !continue_data;
 
   // pick round robin after the current stream, a cycle ahead
   // Every flag the pick reads can only rise by the next cycle, except those
@@ -164,9 +178,11 @@ module lzd_tx_scheduler (
   // beats the framer takes next
   logic header_next;
   logic payload_next;
+  logic check_next;
 
   assign header_next  = choose_resync || choose_credit || choose_stream;
-  assign payload_next = mode_trailer || mode_credit || continue_data;
+  assign payload_next = mode_trailer || mode_credit || continue_data || ride;
+  assign check_next   = mode_check || mode_eoe || (data_stop && !ride);
 
   // step the unit state
   logic       resync_next;
@@ -182,12 +198,17 @@ module lzd_tx_scheduler (
       mode_data      <= 1'b0;
       mode_trailer   <= 1'b0;
       mode_credit    <= 1'b0;
-      mode_single    <= 1'b0;
-      mode_marker    <= 1'b0;
+      mode_eoe       <= 1'b0;
+      mode_check     <= 1'b0;
+      boundary       <= 1'b1;
+      trailer_rode   <= 1'b0;
       current        <= 4'b1000;
       current_index  <= 2'd3;
       words_sent     <= '0;
-      midunit        <= 1'b0;
+      take_first     <= '0;
+      take_more      <= '0;
+      take_ride      <= '0;
+      take_marker    <= '0;
       resync_pending <= 1'b1;
       settle         <= 3'd7;
       credit_age     <= '0;
@@ -227,21 +248,34 @@ module lzd_tx_scheduler (
         current       <= pick;
         current_index <= pick_index;
         words_sent    <= '0;
-        midunit       <= 1'b0;
       end else if (continue_data) begin
         words_sent <= words_sent + 1'b1;
-        midunit    <= 1'b1;
       end
 
-      mode_data    <= start_data || (continue_data && words_sent != 6'(UNIT_WORDS - 1));
+      // A unit's first word is taken unseen, every later one only if it
+      // continues the block, and after any data word a trailer may ride.
+      for (int n = 0; n < 4; n++) begin
+        take_first[n]  <= start_data && pick[n];
+        take_more[n]   <= pop_data[n] && words_sent != 6'(UNIT_WORDS - 1);
+        take_ride[n]   <= pop_data[n];
+        take_marker[n] <= choose_stream && (pick_trailer || pick_eoe) && pick[n];
+      end
+
+      mode_data    <= start_data || continue_data;
       mode_trailer <= choose_stream && pick_trailer;
       mode_credit  <= choose_credit;
-      mode_single  <= (choose_stream && (pick_trailer || pick_eoe)) || choose_credit;
-      mode_marker  <= choose_stream && (pick_trailer || pick_eoe);
+      mode_eoe     <= choose_stream && pick_eoe;
+      mode_check   <= choose_resync || mode_trailer || mode_credit || ride;
+      boundary     <= check_next || (boundary && !header_next);
+
+      if (header_next)
+        trailer_rode <= 1'b0;
+      else if (ride)
+        trailer_rode <= 1'b1;
 
       // Flag a cycle that gives the framer no beat and pops no word, once
       // the resync unit has been chosen. A test pattern may start in it.
-      unit_idle <= !header_next && !payload_next && !resync_pending;
+      unit_idle <= !header_next && !payload_next && !check_next && !resync_pending;
     end
   end
 
@@ -256,7 +290,7 @@ module lzd_tx_scheduler (
     for (int n = 0; n < 4; n++) begin
       if (current[n]) begin
         current_word = current_word | 64'(head[n]);
-        if (mode_trailer && data_lost[n])
+        if (head_trailer[n] && data_lost[n])
           current_word[23:16] = 8'(lzd_pkg::ST_LINK);
       end
       if (pick[n])
@@ -268,6 +302,8 @@ module lzd_tx_scheduler (
     if (reset) begin
       send_header      <= 1'b0;
       send_payload     <= 1'b0;
+      send_check       <= 1'b0;
+      check_ride       <= 1'b0;
       unit_type        <= '0;
       unit_stream      <= '0;
       unit_first       <= 1'b0;
@@ -278,6 +314,8 @@ module lzd_tx_scheduler (
     end else begin
       send_header  <= header_next;
       send_payload <= payload_next;
+      send_check   <= check_next;
+      check_ride   <= trailer_rode;
       unit_link_up <= link_up;
       unit_epoch   <= epoch;
       unit_payload <= mode_credit ? credit_payload : current_word;
@@ -317,17 +355,32 @@ module lzd_tx_scheduler (
 
   assign marker_sent = pop_marker & head_eoe;
 
+  // The discard is registered once more together with whether a unit of the
+  // stream is open in the next cycle, so the pop sees one flag.
+  logic [3:0] discard_next;
+  logic [3:0] busy_next;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      if (drop_abort && !abort_previous)
+        discard_next[n] = 1'b1;
+      else if (pop_marker[n] && head_eoe[n])
+        discard_next[n] = 1'b0;
+      else
+        discard_next[n] = discard[n];
+      busy_next[n] = (choose_stream && pick[n]) || pop_data[n];
+    end
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      discard   <= '0;
-      data_lost <= '0;
+      discard      <= '0;
+      discard_open <= '0;
+      data_lost    <= '0;
     end else begin
+      discard      <= discard_next;
+      discard_open <= discard_next & ~busy_next;
       for (int n = 0; n < 4; n++) begin
-        if (drop_abort && !abort_previous)
-          discard[n] <= 1'b1;
-        else if (pop_marker[n] && head_eoe[n])
-          discard[n] <= 1'b0;
-
         if (pop_discard[n])
           data_lost[n] <= 1'b1;
         else if (pop_marker[n])
@@ -384,34 +437,62 @@ module lzd_tx_scheduler (
   // may have restarted. The flush ends two decode-side synchronizers before
   // the first marker can be counted here. The reload when the count runs
   // ahead covers the few cycles between an engine reset and the flush.
-  logic [3:0][9:0]  level_seen;
-  logic [3:0]       read_seen;
+  //
+  // The FIFO level less the word being read is compared a cycle early with
+  // the four thresholds that the held words and the pop can select. The
+  // level is compared with constants and the read strobe only selects a
+  // result, which keeps carry chains off the read strobe.
+  logic [3:0][3:0]  level_above;
+  logic [3:0]       enough;
+  logic [3:0]       marker_pending;
+  logic [3:0]       marker_gap;
   logic [3:0][15:0] markers_read;
   logic [3:0][15:0] markers_read_next;
   logic [3:0]       markers_ahead;
 
+  // Compare bit by bit from the top, so that a constant bound leaves plain
+  // logic rather than a subtractor.
+  function automatic logic at_least(input logic [9:0] value, input logic [9:0] limit);
+    logic above;
+    logic equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 9; i >= 0; i--) begin
+      above = above || (equal && value[i] && !limit[i]);
+      equal = equal && (value[i] == limit[i]);
+    end
+    return above || equal;
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      case ({pop[n], held[n]})
+        3'b000:  enough[n] = level_above[n][2];
+        3'b001:  enough[n] = level_above[n][1];
+        3'b100:  enough[n] = level_above[n][3];
+        3'b101:  enough[n] = level_above[n][2];
+        3'b110:  enough[n] = level_above[n][1];
+        default: enough[n] = level_above[n][0];
+      endcase
+      marker_pending[n] = pop_marker[n] ? (markers_written[n] != markers_read_next[n])
+                                        : (markers_written[n] != markers_read[n]);
+      marker_gap[n] = (6'((markers_written[n] - markers_read[n]) >> 10) != 6'd0);
+    end
+  end
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      level_seen     <= '0;
-      read_seen      <= '0;
-      startable      <= '0;
-      markers_ahead  <= '0;
+      level_above   <= '0;
+      startable     <= '0;
+      markers_ahead <= '0;
     end else begin
-      level_seen <= fifo_level;
-      read_seen  <= fifo_read;
       for (int n = 0; n < 4; n++) begin
-        logic [10:0] words;
-        logic [5:0]  ahead;
-        logic        enough;
-        logic        marker_pending;
-        words = 11'(level_seen[n]) - 11'(read_seen[n]) + 11'(held[n]);
-        enough         = pop[n] ? (words >= 11'(UNIT_WORDS + 1)) : (words >= 11'(UNIT_WORDS));
-        marker_pending = pop_marker[n] ? (markers_written[n] != markers_read_next[n])
-                                       : (markers_written[n] != markers_read[n]);
-        startable[n] <= enough || marker_pending;
-        ahead = 6'((markers_written[n] - markers_read[n]) >> 10);
-        markers_ahead[n] <= (ahead != 6'd0);
+        for (int k = 0; k < 4; k++)
+          level_above[n][k] <= fifo_read[n] ? at_least(fifo_level[n], 10'(UNIT_WORDS - 1 + k))
+                                            : at_least(fifo_level[n], 10'(UNIT_WORDS - 2 + k));
+        startable[n] <= enough[n] || marker_pending[n];
       end
+      markers_ahead <= marker_gap;
     end
   end
 

@@ -30,22 +30,61 @@ module lzd_retire
 );
 
   typedef struct packed {
+    logic        parity;
+    logic        status_parity;
     logic [3:0]  count;
     logic        first;
     logic [1:0]  kind;
     logic [63:0] data;
   } entry_t;
 
-  // mark a CRC mismatch
+  // register the result beside the queue
+  // The block CRC unit can sit far from the output FIFO, so its nets end in
+  // flops here and the parity tree below stays local to the queue.
+  logic        taken_valid;
+  logic [1:0]  taken_kind;
+  logic [63:0] taken_data;
+  logic [3:0]  taken_count;
+  logic        taken_first;
+  logic        taken_crc_bad;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      taken_valid <= 1'b0;
+    else
+      taken_valid <= result_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    taken_kind    <= result_kind;
+    taken_data    <= result_data;
+    taken_count   <= result_count;
+    taken_first   <= result_first;
+    taken_crc_bad <= result_crc_bad;
+  end
+
+  // mark a CRC mismatch and make the parity
+  // Bit 71 of the word is the even parity of bits 70:0. The status byte's
+  // own parity is kept apart so that a later status change can correct
+  // bit 71 with one gate.
   entry_t entry;
+  logic   rest_parity;
+  logic   status_parity;
+
+  assign rest_parity   = ^{taken_count, taken_first, taken_kind, taken_data[63:24], taken_data[15:0]};
+  assign status_parity = ^taken_data[23:16];
 
   always_comb begin
-    entry.count = result_count;
-    entry.first = result_first;
-    entry.kind  = result_kind;
-    entry.data  = result_data;
-    if (result_crc_bad)
-      entry.data[23:16] = 8'(ST_CRC);
+    entry.count         = taken_count;
+    entry.first         = taken_first;
+    entry.kind          = taken_kind;
+    entry.data          = taken_data;
+    entry.status_parity = status_parity;
+    if (taken_crc_bad) begin
+      entry.data[23:16]   = 8'(ST_CRC);
+      entry.status_parity = ^8'(ST_CRC);
+    end
+    entry.parity = rest_parity ^ entry.status_parity;
   end
 
   // queue ahead of the output FIFO
@@ -56,7 +95,7 @@ module lzd_retire
   entry_t                head;
 
   always_ff @(posedge clk) begin
-    if (result_valid)
+    if (taken_valid)
       queue[write_pointer] <= entry;
   end
 
@@ -69,11 +108,11 @@ module lzd_retire
       read_pointer  <= '0;
       level         <= '0;
     end else begin
-      if (result_valid)
+      if (taken_valid)
         write_pointer <= write_pointer + 1'b1;
       if (out_write)
         read_pointer <= read_pointer + 1'b1;
-      level <= level + (QUEUE_BITS+1)'(result_valid) - (QUEUE_BITS+1)'(out_write);
+      level <= level + (QUEUE_BITS+1)'(taken_valid) - (QUEUE_BITS+1)'(out_write);
     end
   end
 
@@ -90,8 +129,15 @@ module lzd_retire
       head_status = status_t'(head.data[19:16]);
   end
 
+  // LINK replaces the status byte, so bit 71 flips when the two bytes differ
+  // in parity.
+  logic link_rewrite;
+
+  assign link_rewrite = is_trailer && abort;
+
   always_comb begin
-    out_data = {1'b0, head.count, head.first, head.kind, head.data};
+    out_data = {head.parity ^ (link_rewrite && head.status_parity != ^8'(ST_LINK)),
+                head.count, head.first, head.kind, head.data};
     if (is_trailer)
       out_data[23:16] = 8'(head_status);
   end

@@ -23,6 +23,10 @@ module lzd_regs #(
   output logic [3:0]                    control_parity_inject,
   output logic                          egress_test,
   output logic                          egress_prbs,
+  output logic                          inject_poison,
+  output logic                          inject_flip,
+  output logic [1:0]                    inject_fifo,
+  output logic [6:0]                    inject_bit,
 
   input  logic                          core_pll_lock,
   input  logic                          tx_pll_lock,
@@ -69,6 +73,8 @@ module lzd_regs #(
   input  logic [15:0]                   grant_count,
   input  logic [15:0]                   data_unit_count,
   input  logic                          pattern_active,
+  input  logic [3:0][7:0]               parity_errors_gray,
+  input  logic [15:0]                   poisoned_units_gray,
 
   output logic [7:0]                    led,
 
@@ -78,7 +84,7 @@ module lzd_regs #(
   input  logic                          flash_miso
 );
 
-  localparam logic [31:0] RELEASE = 32'h0000_0421;
+  localparam logic [31:0] RELEASE = 32'h0000_0430;
 
   localparam logic [15:0] ADDRESS_IMAGE_ID      = 16'h0000;
   localparam logic [15:0] ADDRESS_RELEASE       = 16'h0001;
@@ -90,6 +96,8 @@ module lzd_regs #(
   localparam logic [15:0] ADDRESS_EGRESS_STATUS = 16'h0007;
   localparam logic [15:0] ADDRESS_LED           = 16'h0008;
   localparam logic [15:0] ADDRESS_EGRESS_MODE   = 16'h0009;
+  localparam logic [15:0] ADDRESS_EGRESS_INJECT = 16'h000A;
+  localparam logic [15:0] ADDRESS_EGRESS_ERRORS = 16'h000B;
   localparam logic [15:0] ADDRESS_LANE_FIRST    = 16'h0010;
   localparam logic [15:0] ADDRESS_STREAM_FIRST  = 16'h0020;
   localparam logic [15:0] ADDRESS_DICT_FIRST    = 16'h0100;
@@ -291,6 +299,110 @@ module lzd_regs #(
   assign egress_test = egress_mode[0];
   assign egress_prbs = egress_mode[1];
 
+  // send the injection requests
+  // The toggles and the flip fields have no reset, so a management reset
+  // makes no edge on the way to tx_clk or dec_clk. The fields change only
+  // with their toggle, one SPI write apart.
+  /* verilator lint_off PROCASSINIT */
+  logic       inject_poison_toggle = 1'b0;
+  logic       inject_flip_toggle = 1'b0;
+  logic [1:0] inject_flip_fifo = '0;
+  logic [6:0] inject_flip_bit = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (write && request_address == ADDRESS_EGRESS_INJECT) begin
+      if (request_data[0])
+        inject_poison_toggle <= !inject_poison_toggle;
+      if (request_data[1]) begin
+        inject_flip_toggle <= !inject_flip_toggle;
+        inject_flip_fifo   <= request_data[5:4];
+        inject_flip_bit    <= request_data[14:8];
+      end
+    end
+  end
+
+  assign inject_poison = inject_poison_toggle;
+  assign inject_flip   = inject_flip_toggle;
+  assign inject_fifo   = inject_flip_fifo;
+  assign inject_bit    = inject_flip_bit;
+
+  // follow the egress error counts
+  // The egress keeps them in Gray code and resets them only with the board.
+  // The last-seen copies follow in every cycle, a management reset
+  // included, so the register adds only what changed since the cycle before
+  // and counts nothing from before the reset.
+  logic [3:0][7:0] parity_errors_sync;
+  logic [15:0]     poisoned_units_sync;
+  logic [3:0][7:0] parity_errors_now;
+  logic [3:0][7:0] parity_errors_last;
+  logic [15:0]     poisoned_units_now;
+  logic [15:0]     poisoned_units_last;
+
+  lzd_sync #(.WIDTH(48)) egress_error_sync (
+    .clk(clk), .reset(1'b0),
+    .async_in({poisoned_units_gray, parity_errors_gray}),
+    .sync_out({poisoned_units_sync, parity_errors_sync})
+  );
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++)
+      parity_errors_now[n] <= 8'(lzd_pkg::gray_to_binary({8'd0, parity_errors_sync[n]}));
+    poisoned_units_now  <= lzd_pkg::gray_to_binary(poisoned_units_sync);
+    parity_errors_last  <= parity_errors_now;
+    poisoned_units_last <= poisoned_units_now;
+  end
+
+  // add the new events, saturating
+  logic [3:0][7:0] parity_errors_new;
+  logic [15:0]     poisoned_units_new;
+  logic [10:0]     parity_errors_sum;
+  logic [16:0]     poisoned_units_sum;
+  logic [1:0]      failing_fifo;
+  logic            errors_clear;
+
+  // EGRESS_ERRORS fields
+  logic        errors_parity_seen;
+  logic [1:0]  errors_first_fifo;
+  logic [7:0]  errors_parity;
+  logic [15:0] errors_poisoned;
+
+  always_comb begin
+    parity_errors_sum = 11'(errors_parity);
+    failing_fifo      = 2'd0;
+    for (int n = 3; n >= 0; n--) begin
+      parity_errors_new[n] = parity_errors_now[n] - parity_errors_last[n];
+      parity_errors_sum    = parity_errors_sum + 11'(parity_errors_new[n]);
+      if (parity_errors_new[n] != 8'd0)
+        failing_fifo = 2'(n);
+    end
+    poisoned_units_new = poisoned_units_now - poisoned_units_last;
+    poisoned_units_sum = 17'(errors_poisoned) + 17'(poisoned_units_new);
+  end
+
+  assign errors_clear = write && request_address == ADDRESS_EGRESS_ERRORS;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      errors_parity_seen <= 1'b0;
+      errors_first_fifo  <= '0;
+      errors_parity      <= '0;
+      errors_poisoned    <= '0;
+    end else if (errors_clear) begin
+      errors_parity_seen <= 1'b0;
+      errors_first_fifo  <= '0;
+      errors_parity      <= '0;
+      errors_poisoned    <= '0;
+    end else begin
+      if (!errors_parity_seen && parity_errors_new != '0) begin
+        errors_parity_seen <= 1'b1;
+        errors_first_fifo  <= failing_fifo;
+      end
+      errors_parity   <= parity_errors_sum > 11'd255 ? 8'hFF : 8'(parity_errors_sum);
+      errors_poisoned <= poisoned_units_sum[16] ? 16'hFFFF : 16'(poisoned_units_sum);
+    end
+  end
+
   // run image control
   logic        flash_hit;
   logic [31:0] flash_value;
@@ -375,6 +487,9 @@ module lzd_regs #(
       ADDRESS_EGRESS_STATUS: read_value = {units_seen, grants_seen};
       ADDRESS_LED:           read_value = {23'd0, led_register};
       ADDRESS_EGRESS_MODE:   read_value = {23'd0, pattern_seen, 6'd0, egress_mode};
+      ADDRESS_EGRESS_INJECT: read_value = '0;
+      ADDRESS_EGRESS_ERRORS: read_value = {errors_poisoned, errors_parity, 5'd0, errors_first_fifo,
+                                           errors_parity_seen};
       default: ;
     endcase
 

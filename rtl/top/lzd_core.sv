@@ -45,6 +45,10 @@ module lzd_core #(
   logic [3:0] control_parity_inject;
   logic       egress_test;
   logic       egress_prbs;
+  logic       inject_poison;
+  logic       inject_flip;
+  logic [1:0] inject_fifo;
+  logic [6:0] inject_bit;
 
   // domain resets
   logic board_reset;
@@ -53,6 +57,7 @@ module lzd_core #(
   logic dec_reset;
   logic mgmt_reset;
   logic tx_reset;
+  logic tx_board_reset;
   logic link_flush;
   logic fifo_flush;
   logic rx_reset;
@@ -83,6 +88,11 @@ module lzd_core #(
   lzd_reset_sync tx_reset_sync (
     .clk(tx_clk), .async_reset(board_reset || !tx_pll_lock || control_tx_reset),
     .reset(tx_reset)
+  );
+
+  // The egress error counts outlive every egress reset but the board's.
+  lzd_reset_sync tx_board_reset_sync (
+    .clk(tx_clk), .async_reset(board_reset), .reset(tx_board_reset)
   );
 
   // forwarded clock activity
@@ -248,6 +258,41 @@ module lzd_core #(
     .sync_out({dec_epoch, dec_soft_reset, dec_parity_inject})
   );
 
+  // take flip requests in dec_clk
+  // The compare flop follows the synchronized toggle in every cycle, so a
+  // request that arrives during a reset is dropped. The FIFO and bit fields
+  // have been still for a whole SPI write when the toggle gets here, so they
+  // are sampled directly.
+  logic       flip_seen;
+  logic       flip_taken;
+  logic       flip_request;
+  logic       flip_armed;
+  logic [1:0] flip_fifo;
+  logic [6:0] flip_bit;
+
+  lzd_sync flip_sync (
+    .clk(dec_clk), .reset(1'b0), .async_in(inject_flip), .sync_out(flip_seen)
+  );
+
+  always_ff @(posedge dec_clk)
+    flip_taken <= flip_seen;
+
+  assign flip_request = !dec_reset && flip_seen != flip_taken;
+
+  always_ff @(posedge dec_clk or posedge dec_reset) begin
+    if (dec_reset)
+      flip_armed <= 1'b0;
+    else
+      flip_armed <= flip_request;
+  end
+
+  always_ff @(posedge dec_clk) begin
+    if (flip_request) begin
+      flip_fifo <= inject_fifo;
+      flip_bit  <= inject_bit;
+    end
+  end
+
   // streams: FIFO, engine, output FIFO
   logic [3:0][15:0] read_count_gray;
   logic [3:0][15:0] marker_count_gray;
@@ -384,11 +429,29 @@ module lzd_core #(
 
     assign abort_ack[stream] = abort_ack_registered;
 
+    // flip one bit of the next word the output FIFO accepts
+    // The mask is one-hot, or zero for a bit index above 71, so each data
+    // bit passes one XOR gate. A new request replaces a pending one.
+    logic [71:0] flip_mask;
+    logic        out_accepted;
+
+    assign out_accepted = out_write && !out_full;
+
+    always_ff @(posedge dec_clk or posedge engine_reset) begin
+      if (engine_reset)
+        flip_mask <= '0;
+      else if (flip_armed) begin
+        for (int position = 0; position < 72; position++)
+          flip_mask[position] <= flip_fifo == 2'(stream) && flip_bit == 7'(position);
+      end else if (out_accepted)
+        flip_mask <= '0;
+    end
+
     lzd_dcfifo #(.WIDTH(72), .ADDR_BITS(9)) output_fifo (
       .write_clk(dec_clk),
       .write_reset(engine_reset || output_flush),
       .write(out_write),
-      .write_data(out_write_data),
+      .write_data(out_write_data ^ flip_mask),
       .full(out_full),
       .write_level(),
       .read_clk(tx_clk),
@@ -403,13 +466,16 @@ module lzd_core #(
   end
 
   // egress
-  logic [15:0] grant_count;
-  logic [15:0] data_units_sent;
-  logic        pattern_active;
+  logic [15:0]     grant_count;
+  logic [15:0]     data_units_sent;
+  logic            pattern_active;
+  logic [3:0][7:0] parity_errors_gray;
+  logic [15:0]     poisoned_units_gray;
 
   lzd_tx transmitter (
     .clk(tx_clk),
     .reset(tx_reset),
+    .board_reset(tx_board_reset),
     .out_valid(out_valid),
     .out_data(out_data),
     .out_read(out_read),
@@ -424,12 +490,15 @@ module lzd_core #(
     .credit_in(credit_in),
     .test_mode(egress_test),
     .test_prbs(egress_prbs),
+    .inject_poison(inject_poison),
     .flush_seen(egress_flushed),
     .beat(tx_beat),
     .frame(tx_frame),
     .grant_count(grant_count),
     .data_unit_count(data_units_sent),
-    .pattern_active(pattern_active)
+    .pattern_active(pattern_active),
+    .parity_errors_gray(parity_errors_gray),
+    .poisoned_units_gray(poisoned_units_gray)
   );
 
   // register port
@@ -448,6 +517,10 @@ module lzd_core #(
     .control_parity_inject(control_parity_inject),
     .egress_test(egress_test),
     .egress_prbs(egress_prbs),
+    .inject_poison(inject_poison),
+    .inject_flip(inject_flip),
+    .inject_fifo(inject_fifo),
+    .inject_bit(inject_bit),
     .core_pll_lock(core_pll_lock),
     .tx_pll_lock(tx_pll_lock),
     .link_up(rx_locked),
@@ -488,6 +561,8 @@ module lzd_core #(
     .grant_count(grant_count),
     .data_unit_count(data_units_sent),
     .pattern_active(pattern_active),
+    .parity_errors_gray(parity_errors_gray),
+    .poisoned_units_gray(poisoned_units_gray),
     .led(led),
     .flash_sck(flash_sck),
     .flash_cs_n(flash_cs_n),

@@ -9,7 +9,7 @@ mkdir -p "$BUILD"
 GATE=$(cd "$BUILD" && pwd)/gate
 JOBS=${JOBS:-4}
 SEED=${SEED:-1}
-TESTS=${TESTS:-smoke four_streams dict_header_errors egress_prbs}
+TESTS=${TESTS:-smoke four_streams dict_header_errors egress_prbs output_fifo_parity}
 CELLS=${CELLS:-/usr/local/share/yosys/ecp5}
 start=$(date +%s)
 

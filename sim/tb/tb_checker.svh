@@ -36,6 +36,15 @@ int           result_of_serial[int];
 
 bit           expected_errors;
 
+// every submission of a block traces back to its first, which must be taken
+// GOOD exactly once in a test that runs to completion
+int           origin_of[int];
+Block         first_submission[int];
+int           good_taken[int];
+bit           resubmitted[int];
+bit           completion_expected = 1;
+int           trailers_past_lost;
+
 // scenario overrides and per-block outcomes
 int           expected_status_of[int];
 int           alternative_status_of[int];
@@ -87,13 +96,32 @@ function automatic Block make_block(input VectorCase source, input int stream);
   return block;
 endfunction
 
+function automatic int origin_serial(input Block block);
+  return origin_of.exists(block.serial) ? origin_of[block.serial] : block.serial;
+endfunction
+
+// note a block as it goes out for the first time
+function automatic void track_submission(input Block block);
+  if (!origin_of.exists(block.serial) && !first_submission.exists(block.serial))
+    first_submission[block.serial] = block;
+endfunction
+
 function automatic Block copy_block(input Block old);
   Block block;
   block = make_block(old.source, old.stream);
   block.frame_size = old.frame_size;
   block.retried = 1;
+  origin_of[block.serial] = origin_serial(old);
+  resubmitted[old.serial] = 1;
   blocks_retried++;
   return block;
+endfunction
+
+// resubmit a failed block once, however many records fail it
+function automatic void resubmit_block(input Block block);
+  if (!retry_failed || resubmitted.exists(block.serial))
+    return;
+  send_queue[block.stream].push_back(copy_block(block));
 endfunction
 
 function automatic void queue_block(input VectorCase source, input int stream);
@@ -106,20 +134,54 @@ function automatic bit block_disturbed(input Block block);
 endfunction
 
 function automatic void end_block(input Block block, input int status);
-  Block copy;
+  int origin;
   result_of_serial[block.serial] = status;
-  if (status == ST_GOOD)
+  if (status == ST_GOOD) begin
     blocks_good++;
-  else
+    origin = origin_serial(block);
+    good_taken[origin] = good_taken.exists(origin) ? good_taken[origin] + 1 : 1;
+    if (good_taken[origin] > 1)
+      report_error($sformatf("stream %0d: block first sent as tag %0d taken GOOD %0d times, now as tag %0d",
+                             block.stream, first_submission.exists(origin) ? first_submission[origin].tag : -1,
+                             good_taken[origin], block.tag));
+  end else
     blocks_failed++;
-  if (retry_failed && (status == ST_LINK || status == ST_ABORT || status == ST_PARITY) &&
-      block.source.status != status) begin
-    copy = copy_block(block);
-    send_queue[block.stream].push_back(copy);
-  end
+  if ((status == ST_LINK || status == ST_ABORT || status == ST_PARITY) && block.source.status != status)
+    resubmit_block(block);
 endfunction
 
-function automatic void check_data_unit(input int stream, input bit first, input logic [63:0] beats[$]);
+// every block whose reference outcome is GOOD was taken GOOD exactly once
+function automatic void check_completion();
+  int   missing;
+  int   origin;
+  int   expected;
+  Block block;
+  missing = 0;
+  if (!completion_expected || !retry_failed)
+    return;
+  foreach (first_submission[origin]) begin
+    block = first_submission[origin];
+    expected = block.source.status;
+    if (expected_status_of.exists(block.serial))
+      expected = expected_status_of[block.serial];
+    if (expected != ST_GOOD || alternative_status_of.exists(block.serial))
+      continue;
+    if (!good_taken.exists(origin)) begin
+      missing++;
+      if (missing <= 8)
+        report_error($sformatf("stream %0d: block first sent as tag %0d (%s) never taken GOOD",
+                               block.stream, block.tag, block.source.name));
+    end
+  end
+  for (int stream = 0; stream < STREAMS; stream++)
+    if (send_queue[stream].size() != 0)
+      report_error($sformatf("stream %0d: %0d blocks never sent", stream, send_queue[stream].size()));
+  $display("[%0t] summary: %0d blocks submitted, %0d taken GOOD once, %0d never taken GOOD", $time,
+           first_submission.size(), good_taken.size(), missing);
+endfunction
+
+function automatic void check_data_unit(input int stream, input bit first, input logic [63:0] beats[$],
+                                        input bit rides = 0);
   if (first) begin
     if (block_in_egress[stream] && received[stream].size() != 0 && disturb_count == 0)
       report_error($sformatf("stream %0d: a block starts before the previous one has its trailer",
@@ -145,7 +207,8 @@ function automatic void check_data_unit(input int stream, input bit first, input
       received[stream].push_back(beats[index][8 * byte_index +: 8]);
     received_beats[stream]++;
   end
-  note_trailer_behind(stream, beats.size());
+  if (!rides)
+    note_trailer_behind(stream, beats.size());
 endfunction
 
 function automatic void check_trailer(input int stream, input int tag, input int status, input int written);
@@ -153,6 +216,7 @@ function automatic void check_trailer(input int stream, input int tag, input int
   int         expected_status;
   bit         disturbed;
   bit         data_ok;
+  int         found;
   VectorCase  source;
 
   last_trailer_time[stream] = $realtime;
@@ -172,7 +236,20 @@ function automatic void check_trailer(input int stream, input int tag, input int
                            stream, tag, status));
     return;
   end
-  block = expect_queue[stream].pop_front();
+  // Blocks ahead whose trailers were lost in a flush, or not taken after a
+  // failed unit, are left to their end-of-epoch record.
+  found = 0;
+  while (found < expect_queue[stream].size() && expect_queue[stream][found].tag != tag &&
+         block_disturbed(expect_queue[stream][found]))
+    found++;
+  if (found > 0 && found < expect_queue[stream].size() && expect_queue[stream][found].tag == tag) begin
+    block = expect_queue[stream][found];
+    expect_queue[stream].delete(found);
+    trailers_past_lost++;
+    $display("[%0t] checker: stream %0d trailer tag %0d passes %0d blocks left to their end-of-epoch record",
+             $time, stream, tag, found);
+  end else
+    block = expect_queue[stream].pop_front();
   source = block.source;
   if (block.tag != tag) begin
     report_error($sformatf("stream %0d: trailer tag %0d, expected tag %0d (%s)",
@@ -260,8 +337,7 @@ function automatic void check_end_of_epoch(input int stream, input int ended);
     if (!block_disturbed(block))
       report_error($sformatf("stream %0d: end-of-epoch %0d covers undisturbed block tag %0d",
                              stream, ended, block.tag));
-    if (retry_failed)
-      send_queue[stream].push_back(copy_block(block));
+    resubmit_block(block);
   end
   received[stream] = {};
   received_beats[stream] = 0;
@@ -312,12 +388,13 @@ function automatic void note_trailer_behind(input int stream, input int beats);
       received_beats[stream] != (block.source.declared + 7) / 8)
     return;
   trailer_waiting[stream] = 1;
-  trailer_waiting_since[stream] = $realtime;
+  trailer_waiting_since[stream] = beat_time;
 endfunction
 
-// Called at every header beat. A marker that has waited ORDER_SETTLE_PS
-// must not be passed over by a stream later in the rotation.
-function automatic void check_unit_order(input logic [63:0] header);
+// Called for every unit that passed its check, with the time of its header
+// beat. A marker that has waited ORDER_SETTLE_PS must not be passed over by
+// a stream later in the rotation.
+function automatic void check_unit_order(input logic [63:0] header, input realtime header_time);
   int kind;
   int stream;
   int skipped;
@@ -343,13 +420,13 @@ function automatic void check_unit_order(input logic [63:0] header);
         break;
       if (!trailer_waiting[skipped])
         continue;
-      if ($realtime - trailer_waiting_since[skipped] < ORDER_SETTLE_PS) begin
-        if ($realtime - trailer_waiting_since[skipped] > order_longest_pass)
-          order_longest_pass = $realtime - trailer_waiting_since[skipped];
+      if (header_time - trailer_waiting_since[skipped] < ORDER_SETTLE_PS) begin
+        if (header_time - trailer_waiting_since[skipped] > order_longest_pass)
+          order_longest_pass = header_time - trailer_waiting_since[skipped];
       end else begin
         report_error($sformatf("egress order: stream %0d unit after stream %0d, while the trailer of stream %0d has waited %0.0f ns",
                                stream, order_previous, skipped,
-                               ($realtime - trailer_waiting_since[skipped]) / 1000.0));
+                               (header_time - trailer_waiting_since[skipped]) / 1000.0));
       end
     end
   if (order_previous >= 0 && !disturb_open) begin
@@ -379,7 +456,7 @@ function automatic bit epoch_newer(input int epoch, input int than);
   return distance >= 1 && distance <= 127;
 endfunction
 
-function automatic void check_epoch_view(input logic [63:0] header);
+function automatic void check_epoch_view(input logic [63:0] header, input bit locked);
   int kind;
   int epoch;
   int ended;
@@ -399,17 +476,10 @@ function automatic void check_epoch_view(input logic [63:0] header);
   if (kind == int'(UNIT_EOE) && !epoch_newer(epoch, ended))
     report_error($sformatf("end-of-epoch unit for epoch %0d says the link is up in epoch %0d",
                            ended, epoch));
-  if (epoch != last_up_epoch && probe_locked !== 1'b1)
+  if (epoch != last_up_epoch && !locked)
     report_error($sformatf("egress header says the link is up in epoch %0d with the receiver unlocked",
                            epoch));
   last_up_epoch = epoch;
-endfunction
-
-function automatic void check_unit_header(input logic [63:0] header);
-  if (crc8_bytes(header[55:0]) != header[63:56])
-    return;
-  check_epoch_view(header);
-  check_unit_order(header);
 endfunction
 
 final

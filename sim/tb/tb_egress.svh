@@ -39,6 +39,55 @@ localparam realtime CLOCK_STOP_PS = 20_000.0;
 real         worst_margin;
 int          margin_samples;
 
+// unit check and recovery
+localparam int UNIT_BEATS_MAX = 66;
+localparam realtime RESYNC_WAIT_PS = 10_000_000.0;
+localparam realtime TEST_ENTRY_WAIT_PS = 20_000_000.0;
+realtime     unit_header_time;
+bit          unit_header_locked;
+bit          unit_too_long;
+bit          stray_payload;
+bit          skip_to_header;
+realtime     beat_time;
+bit          egress_faults_injected;
+bit          integrity_lost;
+realtime     integrity_lost_time;
+bit          recovery_requested;
+bit          recovery_active;
+bit          recovery_quiet;
+bit          recovery_disabled;
+string       recovery_cause;
+realtime     last_resync_header_time;
+bit          hide_pattern_bit;
+int          check_failures;
+int          check_failures_ignored;
+int          recoveries_started;
+int          recovery_resets;
+int          resync_timeouts;
+int          test_mode_timeouts;
+int          failed_unit_bytes;
+int          poisoned_units_seen;
+int          trailers_riding;
+int          trailers_alone;
+int          trailers_withheld;
+int          data_units_discarded;
+
+// lane beats held back for an armed flip, {flipped, frame lane, data lanes}
+logic [68:0] delayed_beats[$];
+realtime     delayed_times[$];
+int          delayed_base;
+int          raw_header_position;
+logic [63:0] raw_header;
+logic [63:0] raw_payload[$];
+bit          lane_flip_armed;
+int          lane_flip_unit;
+int          lane_flip_beat;
+int          lane_flip_bit;
+int          lane_flip_stream;
+int          lane_flips;
+logic [63:0] lane_flip_header;
+realtime     lane_flip_time;
+
 // credit line state
 int          egress_buffers;
 int          buffers_reserved;
@@ -120,29 +169,166 @@ function automatic logic [7:0] crc8_bytes(input logic [55:0] data);
   return value;
 endfunction
 
-// check a unit when its last beat is known, then hand it on
-function automatic void close_unit();
-  logic [3:0] kind;
-  int         stream;
-  int         beats;
-  int         grants;
+// CRC-32 of the block format, one byte at a time
+logic [31:0] crc_table[256];
+bit          crc_table_ready;
 
+function automatic logic [31:0] crc32_step(input logic [31:0] value, input logic [7:0] data);
+  logic [31:0] entry;
+  if (!crc_table_ready) begin
+    for (int index = 0; index < 256; index++) begin
+      entry = 32'(index);
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        entry = entry[0] ? (entry >> 1) ^ 32'hEDB8_8320 : (entry >> 1);
+      crc_table[index] = entry;
+    end
+    crc_table_ready = 1;
+  end
+  return (value >> 8) ^ crc_table[value[7:0] ^ data];
+endfunction
+
+// check field of a unit: header, payload beats, then the end word of the check beat
+function automatic logic [31:0] unit_crc(input logic [63:0] header, input logic [63:0] payload[$],
+                                         input logic [31:0] end_word);
+  logic [31:0] value;
+  value = 32'hFFFF_FFFF;
+  for (int index = 0; index < 8; index++)
+    value = crc32_step(value, header[8 * index +: 8]);
+  foreach (payload[beat])
+    for (int index = 0; index < 8; index++)
+      value = crc32_step(value, payload[beat][8 * index +: 8]);
+  for (int index = 0; index < 4; index++)
+    value = crc32_step(value, end_word[8 * index +: 8]);
+  return ~value;
+endfunction
+
+// the check beat that the egress sends behind these payload beats
+function automatic logic [63:0] check_beat_for(input logic [63:0] header, input logic [63:0] payload[$],
+                                               input bit rides);
+  logic [31:0] end_word;
+  end_word = {24'h0, rides, 7'(payload.size())};
+  return {end_word, unit_crc(header, payload, end_word)};
+endfunction
+
+// Judge a unit as the controller does, with its check beat as the last
+// payload beat. The result is empty when the unit passes.
+function automatic string unit_failure(input logic [63:0] header, input logic [63:0] beats[$],
+                                       output bit poisoned);
+  logic [63:0] payload[$];
+  logic [63:0] check;
+  logic [31:0] expected;
+  logic [3:0]  kind;
+  int          count;
+  poisoned = 0;
+  if (crc8_bytes(header[55:0]) != header[63:56])
+    return "header CRC-8";
+  if (beats.size() == 0)
+    return "no payload beat";
+  payload = beats;
+  check = payload.pop_back();
+  count = payload.size();
+  expected = unit_crc(header, payload, check[63:32]);
+  if (check[31:0] != expected) begin
+    poisoned = check[31:0] == ~expected;
+    return poisoned ? "poisoned check beat" : "check CRC-32";
+  end
+  if (int'(check[38:32]) != count)
+    return $sformatf("end word counts %0d payload beats, %0d arrived", check[38:32], count);
+  kind = header[3:0];
+  case (kind)
+    UNIT_DATA:
+      if (check[39] ? (count < 2 || count > 65) : (count < 1 || count > 64))
+        return $sformatf("data unit of %0d payload beats, trailer bit %0d", count, check[39]);
+    UNIT_TRAILER, UNIT_CREDIT:
+      if (count != 1 || check[39])
+        return $sformatf("type %0d unit of %0d payload beats, trailer bit %0d", kind, count, check[39]);
+    UNIT_EOE, UNIT_RESYNC:
+      if (count != 0 || check[39])
+        return $sformatf("type %0d unit of %0d payload beats, trailer bit %0d", kind, count, check[39]);
+    default:
+      return $sformatf("unit type %0d", kind);
+  endcase
+  return "";
+endfunction
+
+// a unit ends at the next header, idle or reset beat
+function automatic void close_unit();
+  string reason;
+  bit    poisoned;
   unit_open = 0;
-  kind = unit_header[3:0];
-  stream = int'(unit_header[5:4]);
-  beats = unit_payload.size();
-  if (crc8_bytes(unit_header[55:0]) != unit_header[63:56]) begin
-    report_error($sformatf("egress header %h fails its CRC-8", unit_header));
+  if (unit_too_long)
+    reason = $sformatf("unit of more than %0d payload beats", UNIT_BEATS_MAX);
+  else
+    reason = unit_failure(unit_header, unit_payload, poisoned);
+  if (reason != "") begin
+    unit_failed(reason, unit_header_time, unit_payload.size(), poisoned);
     return;
   end
+  take_unit();
+endfunction
+
+// A failure in a unit whose header arrived before the controller's own
+// reset of the egress was released is the reset cutting the unit short.
+function automatic void unit_failed(input string reason, input realtime header_time, input int beats,
+                                    input bit poisoned);
+  check_failures++;
+  if (beats > 1)
+    failed_unit_bytes += 8 * (beats - 1);
+  if (poisoned)
+    poisoned_units_seen++;
+  if (egress_reset_pending || header_time < egress_release_time) begin
+    check_failures_ignored++;
+    if (trace_units)
+      $display("[%0t] controller: unit from %0.0f ns fails (%s) across the egress reset, ignored",
+               $time, header_time / 1000.0, reason);
+    return;
+  end
+  if (egress_faults_injected)
+    $display("[%0t] controller: unit from %0.0f ns fails its check (%s)", $time, header_time / 1000.0,
+             reason);
+  else
+    report_error($sformatf("egress unit from %0.0f ns fails its check (%s) with no fault injected",
+                           header_time / 1000.0, reason));
+  start_recovery(reason);
+endfunction
+
+// from the failed beat on no trailer is taken, and the egress is reset
+function automatic void start_recovery(input string cause);
+  if (!integrity_lost) begin
+    integrity_lost = 1;
+    integrity_lost_time = beat_time;
+    note_disturbance($sformatf("controller recovers from a failed unit (%s)", cause));
+  end
+  recovery_cause = cause;
+  recoveries_started++;
+  if (!recovery_disabled)
+    recovery_requested = 1;
+endfunction
+
+// everything the controller takes from a unit that passed its check
+function automatic void take_unit();
+  logic [3:0]  kind;
+  int          stream;
+  int          grants;
+  logic [63:0] body[$];
+  logic [63:0] check;
+  logic [63:0] trailer;
+  bit          rides;
+
+  kind = unit_header[3:0];
+  stream = int'(unit_header[5:4]);
+  body = unit_payload;
+  check = body.pop_back();
+  rides = check[39];
+  trailer = 64'h0;
+  if (rides)
+    trailer = body.pop_back();
   if (unit_header[55:40] != 0)
     report_error($sformatf("egress header %h has reserved bits set", unit_header));
   if (kind != UNIT_EOE && unit_header[39:32] != 0)
     report_error($sformatf("egress header %h carries an ended epoch", unit_header));
-  if (kind < UNIT_DATA || kind > UNIT_RESYNC) begin
-    report_error($sformatf("egress unit type %0d", kind));
-    return;
-  end
+  if (check[63:40] != 0)
+    report_error($sformatf("egress check beat %h has reserved bits set", check));
   units_received[kind]++;
   if (awaiting_unit_after_pattern) begin
     unit_after_pattern = kind;
@@ -151,10 +337,13 @@ function automatic void close_unit();
   if (trace_units)
     $display("[%0t] unit: type %0d stream %0d first %b up %b epoch %0d grants %0d ended %0d beats %0d%s",
              $time, kind, stream, unit_header[6], unit_header[7], unit_header[15:8],
-             unit_header[31:16], unit_header[39:32], beats,
-             kind == UNIT_TRAILER && beats == 1 ?
-               $sformatf(" tag %0d status %0d bytes %0d", unit_payload[0][15:0],
-                         unit_payload[0][23:16], unit_payload[0][63:32]) : "");
+             unit_header[31:16], unit_header[39:32], body.size(),
+             (kind == UNIT_TRAILER || rides) ?
+               $sformatf(" %s tag %0d status %0d bytes %0d", rides ? "riding" : "alone",
+                         rides ? trailer[15:0] : body[0][15:0], rides ? trailer[23:16] : body[0][23:16],
+                         rides ? trailer[63:32] : body[0][63:32]) : "");
+  check_epoch_view(unit_header, unit_header_locked);
+  check_unit_order(unit_header, unit_header_time);
 
   // the absolute grant count never runs ahead of the grants sent
   grants = int'(unit_header[31:16]);
@@ -166,57 +355,71 @@ function automatic void close_unit();
 
   case (kind)
     UNIT_DATA: begin
-      // An egress reset can cut the unit on the wire right after its header.
-      if ((beats < 1 && !egress_quiet_ok) || beats > 64)
-        report_error($sformatf("data unit of %0d beats", beats));
       data_unit_arrived();
-      check_data_unit(stream, unit_header[6], unit_payload);
-    end
-    UNIT_TRAILER: begin
-      if (beats != 1)
-        report_error($sformatf("trailer unit of %0d beats", beats));
-      else if (unit_payload[0][31:24] != 0)
-        report_error($sformatf("trailer %h has reserved bits set", unit_payload[0]));
+      if (integrity_lost)
+        data_units_discarded++;
       else
-        check_trailer(stream, int'(unit_payload[0][15:0]), int'(unit_payload[0][23:16]),
-                      int'(unit_payload[0][63:32]));
+        check_data_unit(stream, unit_header[6], body, rides);
+      if (rides)
+        take_trailer_beat(stream, trailer, 1);
     end
+    UNIT_TRAILER:
+      take_trailer_beat(stream, body[0], 0);
     UNIT_CREDIT: begin
-      if (beats != 1)
-        report_error($sformatf("credit unit of %0d beats", beats));
-      else begin
-        check_credit_counts(unit_header[7], int'(unit_header[15:8]), unit_payload[0]);
-        take_credit_unit(unit_header[7], int'(unit_header[15:8]), unit_payload[0]);
-      end
+      check_credit_counts(unit_header[7], int'(unit_header[15:8]), body[0]);
+      take_credit_unit(unit_header[7], int'(unit_header[15:8]), body[0]);
     end
-    UNIT_EOE: begin
-      if (beats != 0)
-        report_error($sformatf("end-of-epoch unit of %0d beats", beats));
+    UNIT_EOE:
       check_end_of_epoch(stream, int'(unit_header[39:32]));
-    end
-    UNIT_RESYNC: begin
-      if (beats != 0)
-        report_error($sformatf("resync unit of %0d beats", beats));
+    UNIT_RESYNC:
       take_resync();
-    end
     default: ;
   endcase
 endfunction
 
+// After a failure a trailer cannot be trusted: the data unit ahead of it may
+// be the one that was lost. The end-of-epoch record decides the block.
+function automatic void take_trailer_beat(input int stream, input logic [63:0] beat, input bit riding);
+  if (riding)
+    trailers_riding++;
+  else
+    trailers_alone++;
+  if (beat[31:24] != 0) begin
+    report_error($sformatf("trailer %h has reserved bits set", beat));
+    return;
+  end
+  if (integrity_lost) begin
+    trailers_withheld++;
+    $display("[%0t] controller: stream %0d trailer tag %0d %s not taken after a failed unit", $time,
+             stream, beat[15:0], status_text(int'(beat[23:16])));
+    return;
+  end
+  check_trailer(stream, int'(beat[15:0]), int'(beat[23:16]), int'(beat[63:32]));
+endfunction
+
 function automatic void take_beat(input logic [3:0] code, input logic [63:0] beat);
   if (code == EGRESS_P) begin
-    if (!unit_open)
-      report_error("egress payload beat outside a unit");
-    else
-      unit_payload.push_back(beat);
+    if (unit_open) begin
+      if (unit_payload.size() < UNIT_BEATS_MAX)
+        unit_payload.push_back(beat);
+      else
+        unit_too_long = 1;
+    end else if (!skip_to_header && !stray_payload) begin
+      stray_payload = 1;
+      unit_failed("payload beat with no header", beat_time, 0, 0);
+    end
     return;
   end
   if (unit_open)
     close_unit();
+  stray_payload = 0;
   if (code == EGRESS_H) begin
-    check_unit_header(beat);
+    skip_to_header = 0;
     unit_open = 1;
+    unit_too_long = 0;
     unit_header = beat;
+    unit_header_time = beat_time;
+    unit_header_locked = probe_locked === 1'b1;
     unit_payload = {};
   end
 endfunction
@@ -477,6 +680,10 @@ function automatic void end_pattern_run();
   pattern_kind = PATTERN_NONE;
   unit_after_pattern = 0;
   awaiting_unit_after_pattern = 1;
+
+  // A beat of the clock pattern can follow PRBS-7 and reads as payload, so
+  // units are taken again from the next header.
+  skip_to_header = 1;
 endfunction
 
 function automatic void start_pattern_run(input int kind, input int step);
@@ -486,8 +693,11 @@ function automatic void start_pattern_run(input int kind, input int step);
     end_pattern_run();
     pattern_switches++;
   end else if (unit_open) begin
-    // A pattern starts at a unit boundary, so it ends the open unit.
-    close_unit();
+    // The last unit before a pattern must end at an idle beat, or its check
+    // beat cannot be told from the first pattern beat.
+    report_error("a test pattern starts with no idle beat after the last unit");
+    unit_open = 0;
+    unit_failed("no idle beat before the test pattern", unit_header_time, unit_payload.size() + 1, 0);
   end
   if (pattern_selected != PATTERN_NONE && kind != pattern_selected)
     report_error($sformatf("%s on the lanes while %s is selected", pattern_name[kind],
@@ -568,9 +778,161 @@ function automatic bit take_test_beat(input logic [67:0] sampled);
   return 0;
 endfunction
 
+// the nibble that every data lane carries in a beat, or -1 when the lanes differ
+function automatic int beat_nibble(input logic [63:0] beat);
+  int nibble;
+  nibble = 0;
+  for (int t = 0; t < 4; t++) begin
+    if (beat[16 * t +: 16] == 16'hFFFF)
+      nibble = nibble | (1 << t);
+    else if (beat[16 * t +: 16] != 16'h0000)
+      return -1;
+  end
+  return nibble;
+endfunction
+
+function automatic bit lanes_quiet();
+  return egress_quiet_ok || recovery_quiet;
+endfunction
+
+// one aligned beat, as the controller's unit decoder sees it
+function automatic void process_lane_beat(input logic [67:0] sampled, input realtime at, input bit flipped);
+  logic [63:0] beat;
+  logic [3:0]  code;
+  logic [3:0]  frame;
+  int          nibble;
+  bit          idle;
+  beat_time = at;
+  beat = sampled[63:0];
+  frame = sampled[67:64];
+  code = frame_code(frame);
+
+  // hand pattern beats to the test-mode receiver
+  if ((pattern_selected != PATTERN_NONE || pattern_kind != PATTERN_NONE) && take_test_beat(sampled))
+    return;
+
+  nibble = beat_nibble(beat);
+  idle = code == EGRESS_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND);
+  if (code == EGRESS_T && !idle && !lanes_quiet() && !flipped)
+    report_error($sformatf("egress idle beat carries nibble %0d, not 0xD or 0x4 on every lane",
+                           nibble));
+
+  // check the two-bit rule on a lane in time
+  if (!frame_lane_late && !lanes_quiet() && !flipped && (frame[0] != frame[1] || frame[2] != frame[3]))
+    report_error($sformatf("egress frame-lane nibble %h changes between bit times 0 and 1 or 2 and 3",
+                           frame));
+
+  // A reset beat ends the open unit like an idle beat.
+  if (code != EGRESS_T && code != EGRESS_H && code != EGRESS_P) begin
+    bad_beats++;
+    if (!lanes_quiet() && !flipped)
+      report_error($sformatf("egress frame-lane code %h", code));
+  end
+  take_beat(code, beat);
+endfunction
+
+// Follow the units on the pins ahead of the decoder, so that an armed flip
+// can pick its unit by type and by its trailer bit, which only the check beat
+// shows, and pick a beat counted from either end.
+function automatic void try_lane_flip();
+  logic [68:0] entry;
+  logic [63:0] check;
+  logic [3:0]  kind;
+  bit          poisoned;
+  bit          rides;
+  bit          match;
+  int          payload_beats;
+  int          offset;
+  int          index;
+  if (unit_failure(raw_header, raw_payload, poisoned) != "")
+    return;
+  kind = raw_header[3:0];
+  check = raw_payload[raw_payload.size() - 1];
+  rides = check[39];
+  if (lane_flip_stream >= 0 && kind != UNIT_CREDIT && kind != UNIT_RESYNC &&
+      int'(raw_header[5:4]) != lane_flip_stream)
+    return;
+  case (lane_flip_unit)
+    FLIP_DATA:         match = kind == UNIT_DATA && !rides;
+    FLIP_DATA_TRAILER: match = kind == UNIT_DATA && rides;
+    FLIP_TRAILER:      match = kind == UNIT_TRAILER;
+    FLIP_CREDIT:       match = kind == UNIT_CREDIT;
+    FLIP_EOE:          match = kind == UNIT_EOE;
+    FLIP_RESYNC:       match = kind == UNIT_RESYNC;
+    default:           match = 0;
+  endcase
+  if (!match)
+    return;
+  payload_beats = raw_payload.size() - 1;
+  if (lane_flip_beat == FLIP_HEADER)
+    offset = 0;
+  else if (lane_flip_beat == FLIP_CHECK)
+    offset = payload_beats + 1;
+  else if (lane_flip_beat == FLIP_LAST_PAYLOAD && payload_beats > 0)
+    offset = payload_beats;
+  else if (lane_flip_beat >= 0 && lane_flip_beat < payload_beats)
+    offset = lane_flip_beat + 1;
+  else
+    return;
+  index = raw_header_position + offset - delayed_base;
+  if (raw_header_position - delayed_base < 0 || index >= delayed_beats.size())
+    return;
+  entry = delayed_beats[index];
+  entry[lane_flip_bit] = !entry[lane_flip_bit];
+  entry[68] = 1'b1;
+  delayed_beats[index] = entry;
+  lane_flip_armed = 0;
+  lane_flips++;
+  lane_flip_header = raw_header;
+  lane_flip_time = delayed_times[index];
+  $display("[%0t] fault: bit %0d of beat %0d flipped in the type %0d unit of stream %0d from %0.0f ns, %0d payload beats%s",
+           $time, lane_flip_bit, offset, kind, raw_header[5:4], delayed_times[raw_header_position - delayed_base] / 1000.0,
+           payload_beats, rides ? ", trailer riding" : "");
+endfunction
+
+function automatic void track_raw_unit(input logic [67:0] sampled, input int position);
+  logic [3:0] code;
+  code = {sampled[67], sampled[67], sampled[65], sampled[65]};
+  if (code == EGRESS_P) begin
+    if (raw_header_position >= 0 && raw_payload.size() <= UNIT_BEATS_MAX)
+      raw_payload.push_back(sampled[63:0]);
+    return;
+  end
+  if (raw_header_position >= 0 && lane_flip_armed && raw_payload.size() <= UNIT_BEATS_MAX)
+    try_lane_flip();
+  raw_header_position = -1;
+  if (code == EGRESS_H) begin
+    raw_header_position = position;
+    raw_header = sampled[63:0];
+    raw_payload = {};
+  end
+endfunction
+
+function automatic void hand_on_lane_beat();
+  logic [68:0] entry;
+  realtime     at;
+  entry = delayed_beats.pop_front();
+  at = delayed_times.pop_front();
+  delayed_base++;
+  process_lane_beat(entry[67:0], at, entry[68]);
+endfunction
+
+function automatic void queue_lane_beat(input logic [67:0] sampled);
+  delayed_beats.push_back({1'b0, sampled});
+  delayed_times.push_back($realtime);
+  track_raw_unit(sampled, delayed_base + delayed_beats.size() - 1);
+  while (delayed_beats.size() > (lane_flip_armed ? FLIP_LOOKAHEAD : 0))
+    hand_on_lane_beat();
+endfunction
+
+function automatic void flush_lane_beats();
+  while (delayed_beats.size() > 0)
+    hand_on_lane_beat();
+  raw_header_position = -1;
+endfunction
+
 // sample the lanes on both forwarded-clock edges, align on the idle pattern
 initial begin : egress_receiver
-  logic [63:0] beat;
   logic [3:0]  code;
   logic        frame_sample;
   bit          idle;
@@ -578,19 +940,23 @@ initial begin : egress_receiver
   int          nibble;
   int          phase;
   last_clock_edge = 0;
+  raw_header_position = -1;
   forever begin
     @(tx_clk_out);
 
     // The egress edge clocks stop during a board reset or an egress PLL
     // unlock, and tx_clk_out can restart with a pulse short or missing, so
-    // a controller aligns again after any stop of its clock.
+    // a controller aligns again after any stop of its clock. A unit that the
+    // stop cut short fails its check.
     if (egress_trained && last_clock_edge != 0 && $realtime - last_clock_edge > CLOCK_STOP_PS) begin
       $display("[%0t] receiver: tx_clk_out stopped for %0.0f ns, aligning on the idle beats again",
                $time, ($realtime - last_clock_edge) / 1000.0);
+      flush_lane_beats();
+      if (unit_open)
+        close_unit();
       egress_trained = 0;
       idle_run = '{default: 0};
       mirror_run = '{default: 0};
-      unit_open = 0;
     end
     last_clock_edge = $realtime;
     for (int index = 0; index < 3; index++)
@@ -606,14 +972,14 @@ initial begin : egress_receiver
     frame_bits = {frame_sample, frame_bits[3:1]};
 
     egress_edges++;
-    nibble = common_nibble();
-    code = frame_code(frame_bits);
-    idle = code == EGRESS_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND);
-    mirrored = nibble == MIRRORED_FIRST || nibble == MIRRORED_SECOND;
 
     // Train on eight idle beats that alternate at one bit phase, and report
     // the same run of bit-reversed nibbles as a reversed serializer.
     if (!egress_trained) begin
+      nibble = common_nibble();
+      code = frame_code(frame_bits);
+      idle = code == EGRESS_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND);
+      mirrored = nibble == MIRRORED_FIRST || nibble == MIRRORED_SECOND;
       phase = egress_edges % 4;
       idle_run[phase] = (idle && idle_run[phase] > 0 && nibble != idle_last[phase])
                         ? idle_run[phase] + 1 : int'(idle);
@@ -639,34 +1005,7 @@ initial begin : egress_receiver
 
     if (egress_edges % 4 != egress_phase)
       continue;
-
-    // hand pattern beats to the test-mode receiver
-    if ((pattern_selected != PATTERN_NONE || pattern_kind != PATTERN_NONE) &&
-        take_test_beat({frame_bits, lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]}))
-      continue;
-
-    if (code == EGRESS_T && !idle && !egress_quiet_ok)
-      report_error($sformatf("egress idle beat carries nibble %0d, not 0xD or 0x4 on every lane",
-                             nibble));
-
-    // check the two-bit rule on a lane in time
-    if (!frame_lane_late && !egress_quiet_ok &&
-        (frame_bits[0] != frame_bits[1] || frame_bits[2] != frame_bits[3]))
-      report_error($sformatf("egress frame-lane nibble %h changes between bit times 0 and 1 or 2 and 3",
-                             frame_bits));
-
-    beat = {lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]};
-    if (code != EGRESS_T && code != EGRESS_H && code != EGRESS_P) begin
-      bad_beats++;
-      if (!egress_quiet_ok)
-        report_error($sformatf("egress frame-lane code %h", code));
-      egress_trained = 0;
-      idle_run = '{default: 0};
-      mirror_run = '{default: 0};
-      unit_open = 0;
-      continue;
-    end
-    take_beat(code, beat);
+    queue_lane_beat({frame_bits, lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]});
   end
 end
 
@@ -676,7 +1015,7 @@ initial begin : egress_margin
   worst_margin = 1000.0;
   forever begin
     @(tx_data or tx_frame);
-    if (egress_trained && !egress_quiet_ok && $realtime - last_clock_edge < 2000.0) begin
+    if (egress_trained && !lanes_quiet() && $realtime - last_clock_edge < 2000.0) begin
       distance = $realtime - last_clock_edge;
       if (2000.0 - distance < distance)
         distance = 2000.0 - distance;
@@ -700,8 +1039,20 @@ function automatic void data_unit_arrived();
   buffer_release.push_back($realtime + 1000.0 * $urandom_range(drain_min_ns, drain_max_ns));
 endfunction
 
+// A resync sent after the controller's reset that followed a failure ends
+// the failure: the reset flushed every output FIFO, and what follows is new.
 function automatic void take_resync();
   resync_units++;
+  last_resync_header_time = unit_header_time;
+  if (integrity_lost && egress_hold_time > integrity_lost_time && unit_header_time > egress_hold_time) begin
+    integrity_lost = 0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      received[stream] = {};
+      received_beats[stream] = 0;
+      block_in_egress[stream] = 0;
+    end
+    $display("[%0t] controller: resync after the recovery reset, taking trailers again", $time);
+  end
   data_units_at_resync = units_received[UNIT_DATA];
   resync_hold = 1;
   first_resync_seen = 1;
@@ -737,3 +1088,153 @@ initial begin : credit_line
     end
   end
 end
+
+// controller recovery
+// After a failure the controller resets the egress through CONTROL bit 2 and
+// waits for a resync unit that passes its check. A resync lost or failed
+// after the release leaves every stream without grants, so the egress is
+// reset again when none passes within the wait.
+task automatic reset_egress_from_controller();
+  control_recovery_hold = 1;
+  write_control();
+  #1_000_000;
+  control_recovery_hold = 0;
+  write_control();
+  recovery_resets++;
+  $display("[%0t] controller: egress reset through CONTROL bit 2, released at %0.0f ns", $time,
+           egress_release_time / 1000.0);
+endtask
+
+initial begin : controller_recovery
+  realtime hold;
+  realtime released;
+  forever begin
+    wait (recovery_requested);
+    recovery_active = 1;
+    recovery_quiet = 1;
+    while (recovery_requested) begin
+      recovery_requested = 0;
+      reset_egress_from_controller();
+      hold = egress_hold_time;
+      released = egress_release_time;
+      while (last_resync_header_time <= hold && !recovery_requested &&
+             $realtime - released < RESYNC_WAIT_PS)
+        #8_000;
+      if (last_resync_header_time <= hold && !recovery_requested) begin
+        resync_timeouts++;
+        $display("[%0t] controller: no resync passed within %0.0f us of the release, resetting the egress again",
+                 $time, RESYNC_WAIT_PS / 1.0e6);
+        recovery_requested = 1;
+      end
+    end
+    recovery_active = 0;
+    recovery_quiet = 0;
+    $display("[%0t] controller: recovery done, resync at %0.0f ns", $time,
+             last_resync_header_time / 1000.0);
+  end
+end
+
+// test-mode entry: the pattern must show in EGRESS_MODE bit 8 in time
+// A parity error during the entry can turn an owed end-of-epoch marker into
+// data, so that the pattern never starts. The controller then leaves the
+// mode and resets the egress.
+task automatic await_test_pattern(input realtime selected_at);
+  logic [31:0] data;
+  bit          seen;
+  bit          hidden;
+  hidden = hide_pattern_bit;
+  hide_pattern_bit = 0;
+  seen = 0;
+  while (!seen && $realtime - selected_at < TEST_ENTRY_WAIT_PS) begin
+    read_register(REG_EGRESS_MODE, data);
+    seen = data[8] && !hidden;
+    if (!seen)
+      #1_000_000;
+  end
+  if (seen)
+    return;
+  test_mode_timeouts++;
+  if (egress_faults_injected || hidden)
+    $display("[%0t] controller: EGRESS_MODE bit 8 not seen %0.0f us after the selection, leaving the test mode",
+             $time, TEST_ENTRY_WAIT_PS / 1.0e6);
+  else
+    report_error($sformatf("EGRESS_MODE bit 8 not seen %0.0f us after the selection, with no fault injected",
+                           TEST_ENTRY_WAIT_PS / 1.0e6));
+  pattern_selected = PATTERN_NONE;
+  write_register(REG_EGRESS_MODE, 32'h0);
+  start_recovery("test mode time-out");
+endtask
+
+// Fault hooks for the integrity tests
+//
+// arm_lane_flip(unit, beat, lane_bit, stream) inverts one bit of one beat as
+// the controller samples it, in the next unit of that kind that would pass
+// its check. The unit is FLIP_DATA (a data unit without a trailer),
+// FLIP_DATA_TRAILER (a data unit that carries its block's trailer),
+// FLIP_TRAILER (a trailer unit), FLIP_CREDIT, FLIP_EOE or FLIP_RESYNC. The
+// beat is FLIP_HEADER, FLIP_CHECK, FLIP_LAST_PAYLOAD (the beat before the
+// check, which is the riding trailer) or a payload index from 0. The bit is
+// 0 to 63 for a data-lane bit of the beat, or FLIP_FRAME + t for the frame
+// lane at bit time t (the controller decodes bits 1 and 3). A stream of -1
+// takes any stream, and credit and resync units match any stream. While a
+// flip is armed the decoder runs FLIP_LOOKAHEAD beats behind the pins.
+// lane_flip_armed falls once the flip is placed, and lane_flips,
+// lane_flip_header and lane_flip_time record it.
+//
+// Arming a flip declares faults. A test that injects through EGRESS_INJECT
+// calls declare_egress_faults() first, otherwise every unit that fails its
+// check is an error. Setting hide_pattern_bit makes the controller read
+// EGRESS_MODE bit 8 as 0 after the next selection of a test mode, so that
+// the test-mode time-out runs (EGRESS_MODE 0 and an egress reset).
+//
+// Counters:
+//   check_failures          units that failed their check or the unit rules
+//   check_failures_ignored  of those, units cut by the controller's own reset
+//   recoveries_started      failures that started or restarted a recovery
+//   recovery_resets         egress resets issued by the recovery
+//   resync_timeouts         resets repeated because no resync passed in time
+//   test_mode_timeouts      test-mode entries given up
+//   resync_units            resync units that passed their check
+//   blocks_retried          blocks resubmitted
+//   blocks_good             GOOD trailers taken
+//   trailers_withheld       trailers not taken after a failure
+//   failed_unit_bytes       8 bytes per beat ahead of the check beat of failed units
+//   poisoned_units_seen     failed units whose check field was inverted
+//   units_without_grant     data units with no buffer granted (overruns)
+// recovery_active is set from the first reset of a recovery until a resync
+// passes, and integrity_lost from the failure until that resync.
+localparam int FLIP_DATA = 0;
+localparam int FLIP_DATA_TRAILER = 1;
+localparam int FLIP_TRAILER = 2;
+localparam int FLIP_CREDIT = 3;
+localparam int FLIP_EOE = 4;
+localparam int FLIP_RESYNC = 5;
+localparam int FLIP_HEADER = -1;
+localparam int FLIP_CHECK = -2;
+localparam int FLIP_LAST_PAYLOAD = -3;
+localparam int FLIP_FRAME = 64;
+localparam int FLIP_LOOKAHEAD = 72;
+
+function automatic void declare_egress_faults();
+  if (!egress_faults_injected)
+    $display("[%0t] fault: this test injects egress faults", $time);
+  egress_faults_injected = 1;
+endfunction
+
+function automatic void arm_lane_flip(input int unit, input int beat, input int lane_bit,
+                                      input int stream = -1);
+  if (unit < FLIP_DATA || unit > FLIP_RESYNC || beat < FLIP_LAST_PAYLOAD || beat > 64 ||
+      lane_bit < 0 || lane_bit > FLIP_FRAME + 3) begin
+    report_error($sformatf("arm_lane_flip: unit %0d, beat %0d, bit %0d is no flip", unit, beat,
+                           lane_bit));
+    return;
+  end
+  declare_egress_faults();
+  lane_flip_unit = unit;
+  lane_flip_beat = beat;
+  lane_flip_bit = lane_bit;
+  lane_flip_stream = stream;
+  lane_flip_armed = 1;
+  $display("[%0t] fault: flip armed for unit kind %0d, beat %0d, bit %0d, stream %0d", $time, unit,
+           beat, lane_bit, stream);
+endfunction

@@ -187,8 +187,10 @@ function automatic bit start_frame();
       block.disturb_mark = disturb_open ? -1 : disturb_count;
       block.soft_mark = soft_count[stream];
       block.parity_mark = parity_on[stream] ? -1 : parity_count[stream];
-      if (!block.stale)
+      if (!block.stale) begin
         expect_queue[stream].push_back(block);
+        track_submission(block);
+      end
     end
     if (!block.stale)
       sent_words[stream] = (sent_words[stream] + words) & 16'hFFFF;
@@ -264,7 +266,9 @@ function automatic void abandon_blocks();
     if (send_queue[stream].size() != 0 && send_queue[stream][0].offset != 0) begin
       block = send_queue[stream][0];
       void'(send_queue[stream].pop_front());
-      if (retry_failed && !block.stale) begin
+      // Its LINK trailer can arrive before the link-down header, and then
+      // the block has been sent again already.
+      if (retry_failed && !block.stale && !resubmitted.exists(block.serial)) begin
         copy = copy_block(block);
         send_queue[stream].push_front(copy);
       end

@@ -67,7 +67,7 @@ endtask
 // one block of a few small cases on every stream
 task automatic test_smoke();
   start_link();
-  expect_register(REG_RELEASE, 32'hFFFF, 32'h0421, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF, RELEASE_VALUE, "RELEASE");
   check_link_status(0);
   queue_cases("basic/literals_3_", 0, 1);
   queue_cases("basic/match_18", 1, 2);
@@ -87,7 +87,7 @@ task automatic test_register_identity();
   $display("[%0t] registers: IMAGE_ID %h", $time, identity);
   if (identity == 0 || identity == 32'hFFFF_FFFF)
     report_error($sformatf("IMAGE_ID reads %h", identity));
-  expect_register(REG_RELEASE, 32'hFFFF_FFFF, 32'h0000_0421, "RELEASE");
+  expect_register(REG_RELEASE, 32'hFFFF_FFFF, RELEASE_VALUE, "RELEASE");
   expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
   write_register(REG_SCRATCH, 32'hA5C3_0F96);
   expect_register(REG_SCRATCH, 32'hFFFF_FFFF, 32'hA5C3_0F96, "SCRATCH");
@@ -496,11 +496,16 @@ task automatic test_reset_core_pll();
 endtask
 
 task automatic test_reset_egress_pll();
+  int failures_before;
   start_link();
   traffic_on_every_stream("sizes/size_4096");
   `WAIT_FOR(units_received[1] > 2, 200, "traffic")
   note_disturbance("egress PLL loses lock");
   egress_quiet_ok = 1;
+
+  // The clock stop cuts the unit on the wire, and the controller recovers.
+  declare_egress_faults();
+  failures_before = check_failures - check_failures_ignored;
   egress_pll_unlock(1);
   #3_000_000;
   fork
@@ -511,6 +516,11 @@ task automatic test_reset_egress_pll();
   egress_quiet_ok = 0;
   traffic_on_every_stream("basic/match_529");
   wait_idle(600);
+  $display("[%0t] scenario: %0d units failed at the loss of lock, %0d recoveries", $time,
+           check_failures - check_failures_ignored - failures_before, recoveries_started);
+  if (check_failures - check_failures_ignored - failures_before > 1)
+    report_error($sformatf("%0d units failed at one loss of lock, at most the one cut expected",
+                           check_failures - check_failures_ignored - failures_before));
 endtask
 
 // a read or write that meets the management reset must not be served stale
@@ -520,7 +530,7 @@ task automatic first_cycle_spi();
   spi_read(REG_RELEASE, status, data);
   $display("[%0t] scenario: read in the first mgmt_clk cycle after reset, status %h data %h",
            $time, status, data);
-  if (status[7] && data != 32'h0421)
+  if (status[7] && data != RELEASE_VALUE)
     report_error($sformatf("first read after reset: READY with data %h", data));
 endtask
 
@@ -655,12 +665,60 @@ task automatic expect_caught(input string rule, input int errors_before);
   errors = errors_before;
 endtask
 
+task automatic expect_clean(input string rule, input int errors_before);
+  if (errors == errors_before)
+    $display("[%0t] selftest: passed %s", $time, rule);
+  else begin
+    $display("[%0t] selftest: FALSE ALARM on %s", $time, rule);
+    caught_misses++;
+  end
+  errors = errors_before;
+endtask
+
+function automatic logic [63:0] selftest_header(input logic [3:0] kind, input int stream);
+  logic [63:0] header;
+  header = {8'h00, 16'h0, 16'h0, 16'h0, 8'h01, 2'b10, 2'(stream), kind};
+  header[63:56] = crc8_bytes(header[55:0]);
+  return header;
+endfunction
+
+// one unit through the controller's check, its check beat spoilt on request
+function automatic void selftest_unit(input logic [3:0] kind, input int stream, input logic [63:0] beats[$],
+                                      input bit rides, input logic [31:0] spoil, input int extra_count = 0);
+  logic [31:0] end_word;
+  unit_header = selftest_header(kind, stream);
+  unit_payload = beats;
+  end_word = {24'h0, rides, 7'(beats.size() + extra_count)};
+  unit_payload.push_back({end_word, unit_crc(unit_header, beats, end_word) ^ spoil});
+  unit_header_time = $realtime;
+  unit_header_locked = 1;
+  unit_too_long = 0;
+  close_unit();
+endfunction
+
 task automatic test_checker_selftest();
   Block         block;
   logic [63:0]  beats[$];
+  logic [63:0]  credit_beat[$];
+  logic [63:0]  long_beats[$];
+  logic [63:0]  data_beats[$];
+  byte unsigned digits[$];
+  logic [31:0]  value;
   VectorCase    good_case;
   VectorCase    bad_case;
   int           errors_before;
+  int           poisoned_before;
+  int           withheld_before;
+
+  // the unit check's CRC against the check value of the block format
+  digits = {"1", "2", "3", "4", "5", "6", "7", "8", "9"};
+  value = 32'hFFFF_FFFF;
+  foreach (digits[index])
+    value = crc32_step(value, digits[index]);
+  if (~value != 32'hCBF4_3926 || crc32_bytes(digits) != 32'hCBF4_3926)
+    report_error($sformatf("CRC-32 of 123456789 is %h, not cbf43926", ~value));
+  recovery_disabled = 1;
+  completion_expected = 0;
 
   good_case = find_case("basic/literals_9_compressed_mod8_6");
   bad_case = find_case("malformed/crc_field");
@@ -749,6 +807,68 @@ task automatic test_checker_selftest();
   close_unit();
   expect_caught("egress header with a bad CRC-8", errors_before);
 
+  // unit check and unit rules
+  credit_beat = {64'h0};
+  errors_before = errors;
+  selftest_unit(UNIT_CREDIT, 0, credit_beat, 0, 0);
+  expect_clean("credit unit with a good check beat", errors_before);
+  errors_before = errors;
+  selftest_unit(UNIT_CREDIT, 0, credit_beat, 0, 32'h1);
+  expect_caught("check beat with a CRC-32 bit flipped", errors_before);
+  errors_before = errors;
+  poisoned_before = poisoned_units_seen;
+  selftest_unit(UNIT_CREDIT, 0, credit_beat, 0, 32'hFFFF_FFFF);
+  if (poisoned_units_seen == poisoned_before)
+    errors = errors_before;
+  expect_caught("poisoned check beat", errors_before);
+  errors_before = errors;
+  selftest_unit(UNIT_CREDIT, 0, credit_beat, 0, 0, 1);
+  expect_caught("end word with a wrong beat count", errors_before);
+  errors_before = errors;
+  selftest_unit(4'd6, 0, credit_beat, 0, 0);
+  expect_caught("unit of unknown type", errors_before);
+  errors_before = errors;
+  selftest_unit(UNIT_CREDIT, 0, credit_beat, 1, 0);
+  expect_caught("trailer bit in a credit unit", errors_before);
+  errors_before = errors;
+  selftest_unit(UNIT_EOE, 0, credit_beat, 0, 0);
+  expect_caught("end-of-epoch unit with a payload beat", errors_before);
+  long_beats = {};
+  for (int index = 0; index < 65; index++)
+    long_beats.push_back(64'(index));
+  errors_before = errors;
+  selftest_unit(UNIT_DATA, 0, long_beats, 0, 0);
+  expect_caught("data unit of 65 beats without its trailer", errors_before);
+  long_beats = {};
+  errors_before = errors;
+  selftest_unit(UNIT_DATA, 0, long_beats, 0, 0);
+  expect_caught("data unit with no payload beat", errors_before);
+  errors_before = errors;
+  unit_open = 0;
+  stray_payload = 0;
+  skip_to_header = 0;
+  take_beat(EGRESS_P, 64'h0);
+  expect_caught("payload beat with no header", errors_before);
+  errors_before = errors;
+  take_beat(EGRESS_H, selftest_header(UNIT_RESYNC, 0));
+  take_beat(EGRESS_T, 64'h0);
+  expect_caught("unit with no payload beat", errors_before);
+
+  // trailer riding in a data unit that fails, then one after the failure
+  block = make_block(good_case, 1);
+  expect_queue[1].push_back(block);
+  buffers_reserved = 2;
+  data_beats = {64'h0, 64'h0, {32'(good_case.declared), 16'h0, 16'(block.tag)}};
+  errors_before = errors;
+  selftest_unit(UNIT_DATA, 1, data_beats, 1, 32'h10);
+  withheld_before = trailers_withheld;
+  selftest_unit(UNIT_DATA, 1, data_beats, 1, 0);
+  if (!integrity_lost || trailers_withheld != withheld_before + 1 || expect_queue[1].size() != 1)
+    errors = errors_before;
+  expect_caught("data unit with its trailer failing, the next trailer withheld", errors_before);
+  integrity_lost = 0;
+  expect_queue[1] = {};
+
   // data unit without a grant
   errors_before = errors;
   buffers_reserved = 0;
@@ -763,6 +883,8 @@ task automatic test_checker_selftest();
   unit_header = {8'h00, 16'h0, 16'h0, 16'd3, 8'h01, 8'h83};
   unit_header[63:56] = crc8_bytes(unit_header[55:0]);
   unit_payload = {64'h0};
+  unit_payload.push_back(check_beat_for(unit_header, unit_payload, 0));
+  unit_header_locked = 1;
   close_unit();
   expect_caught("grant count ahead of the grants sent", errors_before);
   grant_check_armed = 0;
@@ -788,6 +910,7 @@ endtask
 `include "tb_tests_frame.svh"
 `include "tb_tests_eye.svh"
 `include "tb_tests_pattern.svh"
+`include "tb_tests_integrity.svh"
 
 // run each area's tests in a process of its own
 // Every task is inlined into the process that calls it, so one process for
@@ -896,6 +1019,9 @@ task automatic run_scenario(input string name);
     "rate_fifo_stress": test_rate("rate_fifo_stress/", 1, 750.0);
     "rate_small_blocks": test_rate("rate_small/", 1, 750.0);
     "checker_selftest": test_checker_selftest();
+    "egress_bit_error", "egress_bit_error_frame", "egress_lost_resync", "egress_poison_inject",
+    "output_fifo_parity", "egress_test_entry_markers", "egress_reset_in_recovery":
+      start_integrity_test(name);
     default: begin
       bit found;
       found = 0;

@@ -9,8 +9,13 @@ localparam int REG_FRAME_ERRORS = 16'h0005;
 localparam int REG_STALE_FRAMES = 16'h0006;
 localparam int REG_EGRESS_STATUS = 16'h0007;
 localparam int REG_LED = 16'h0008;
+localparam int REG_EGRESS_MODE = 16'h0009;
+localparam int REG_EGRESS_INJECT = 16'h000A;
+localparam int REG_EGRESS_ERRORS = 16'h000B;
 localparam int REG_LANE_0 = 16'h0010;
 localparam int REG_STREAM_0 = 16'h0020;
+
+localparam logic [31:0] RELEASE_VALUE = 32'h0000_0430;
 
 localparam logic [7:0] STATUS_READY = 8'h80;
 localparam logic [7:0] STATUS_LINK_UP = 8'h40;
@@ -19,6 +24,41 @@ localparam logic [7:0] STATUS_RESET_SEEN = 8'h10;
 
 int spi_half_ns = 20;
 int spi_transfers;
+
+// one master on the port at a time
+// The controller's recovery writes CONTROL from a process of its own, so each
+// transfer waits for the wire, and a register access keeps the port from its
+// transfer to the status byte that confirms it. The turn is polled, because
+// every task is inlined into each caller and a wait on the ticket would add
+// one trigger per call site to every evaluation.
+int spi_wire_next;
+int spi_wire_serving;
+int spi_access_next;
+int spi_access_serving;
+
+task automatic claim_spi_wire();
+  int ticket;
+  ticket = spi_wire_next;
+  spi_wire_next++;
+  while (spi_wire_serving != ticket)
+    #20_000;
+endtask
+
+task automatic release_spi_wire();
+  spi_wire_serving++;
+endtask
+
+task automatic claim_spi_access();
+  int ticket;
+  ticket = spi_access_next;
+  spi_access_next++;
+  while (spi_access_serving != ticket)
+    #20_000;
+endtask
+
+task automatic release_spi_access();
+  spi_access_serving++;
+endtask
 
 // one transfer, mode 0, most significant bit first
 task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address,
@@ -30,6 +70,7 @@ task automatic spi_transfer(input logic [7:0] command, input logic [15:0] addres
   clocks = (command == 8'h03) ? 64 : 56;
   out_bits = (command == 8'h03) ? {command, address, 8'h00, 32'h0} : {command, address, write_data, 8'h00};
   in_bits = '0;
+  claim_spi_wire();
   spi_mosi = out_bits[63];
   spi_cs_n = 1'b0;
   #(spi_half_ns * 1000);
@@ -45,6 +86,7 @@ task automatic spi_transfer(input logic [7:0] command, input logic [15:0] addres
   spi_cs_n = 1'b1;
   spi_mosi = 1'b0;
   #(2 * spi_half_ns * 1000);
+  release_spi_wire();
   status = in_bits[clocks - 9 -: 8];
   read_data = in_bits[31:0];
   spi_transfers++;
@@ -61,6 +103,7 @@ task automatic spi_poll_status(output logic [7:0] status);
   logic [15:0] in_bits;
   out_bits = 16'h0300;
   in_bits = '0;
+  claim_spi_wire();
   spi_mosi = out_bits[15];
   spi_cs_n = 1'b0;
   #(spi_half_ns * 1000);
@@ -76,6 +119,7 @@ task automatic spi_poll_status(output logic [7:0] status);
   spi_cs_n = 1'b1;
   spi_mosi = 1'b0;
   #(2 * spi_half_ns * 1000);
+  release_spi_wire();
   status = in_bits[7:0];
   spi_transfers++;
   if (status[3:0] != 4'b0101)
@@ -100,41 +144,94 @@ endtask
 task automatic read_register(input int address, output logic [31:0] data);
   logic [7:0] status;
   logic [7:0] next_status;
-  for (int attempt = 0; attempt < 20; attempt++) begin
+  bit         taken;
+  taken = 0;
+  claim_spi_access();
+  for (int attempt = 0; attempt < 20 && !taken; attempt++) begin
     spi_read(address, status, data);
     if (status[7]) begin
       spi_poll_status(next_status);
       if (!next_status[4])
-        return;
-      $display("[%0t] SPI: read of %h met a management reset, repeating", $time, address);
+        taken = 1;
+      else
+        $display("[%0t] SPI: read of %h met a management reset, repeating", $time, address);
     end else begin
       #1000000;
     end
   end
-  report_error($sformatf("SPI: register %h never READY", address));
+  release_spi_access();
+  if (!taken)
+    report_error($sformatf("SPI: register %h never READY", address));
 endtask
 
-task automatic write_register(input int address, input logic [31:0] data);
+// The time returned is the end of the write transfer that was taken.
+task automatic write_register_at(input int address, input logic [31:0] data, output realtime taken_at);
   logic [7:0] status;
   logic [7:0] next_status;
-  for (int attempt = 0; attempt < 20; attempt++) begin
+  bit         taken;
+  realtime    written;
+  taken = 0;
+  taken_at = $realtime;
+  claim_spi_access();
+  for (int attempt = 0; attempt < 20 && !taken; attempt++) begin
     spi_write(address, data, status);
+    written = $realtime;
     spi_poll_status(next_status);
-    if (status[7] && !next_status[5] && !next_status[4])
-      return;
-    if (status[7] && next_status[4])
+    if (status[7] && !next_status[5] && !next_status[4]) begin
+      taken = 1;
+      taken_at = written;
+    end else if (status[7] && next_status[4])
       $display("[%0t] SPI: write to %h met a management reset, repeating", $time, address);
     else
       #1000000;
   end
-  report_error($sformatf("SPI: write of %h to %h never taken", data, address));
+  release_spi_access();
+  if (!taken)
+    report_error($sformatf("SPI: write of %h to %h never taken", data, address));
 endtask
 
+task automatic write_register(input int address, input logic [31:0] data);
+  realtime taken_at;
+  write_register_at(address, data, taken_at);
+endtask
+
+// CONTROL: the test's bits, with bit 2 also held while the controller recovers
+// The egress is taken as held in reset from the start of a write that sets
+// bit 2 until a write that clears it has been taken. Units whose header
+// arrived before that release may be cut short by the reset.
 logic [31:0] control_value;
+bit          control_recovery_hold;
+bit          egress_reset_pending;
+realtime     egress_hold_time;
+realtime     egress_release_time;
+
+task automatic write_control();
+  logic [31:0] value;
+  realtime     taken_at;
+  value = control_value | (control_recovery_hold ? 32'h4 : 32'h0);
+  if (value[2])
+    egress_reset_pending = 1;
+  write_register_at(REG_CONTROL, value, taken_at);
+  note_control_taken(value, taken_at);
+endtask
+
+// The egress counts grants from zero after its reset, and the controller
+// counts them again only from the resync, which can be lost. The grant check
+// therefore waits for the next resync.
+function automatic void note_control_taken(input logic [31:0] value, input realtime taken_at);
+  if (value[2]) begin
+    egress_reset_pending = 1;
+    egress_hold_time = taken_at;
+    grant_check_armed = 0;
+  end else if (egress_reset_pending) begin
+    egress_reset_pending = 0;
+    egress_release_time = taken_at;
+  end
+endfunction
 
 task automatic set_control(input logic [31:0] value);
   control_value = value;
-  write_register(REG_CONTROL, value);
+  write_control();
 endtask
 
 // dictionary registers, stream n at REG_DICT_0 + 8n
@@ -165,6 +262,7 @@ task automatic spi_burst_write(input int address, input logic [31:0] words[$],
   logic [23:0] in_bits;
   head = {8'h02, 16'(address)};
   in_bits = '0;
+  claim_spi_wire();
   spi_mosi = head[23];
   spi_cs_n = 1'b0;
   #(spi_half_ns * 1000);
@@ -197,6 +295,7 @@ task automatic spi_burst_write(input int address, input logic [31:0] words[$],
   spi_cs_n = 1'b1;
   spi_mosi = 1'b0;
   #(2 * spi_half_ns * 1000);
+  release_spi_wire();
   status = in_bits[15:8];
   spi_transfers++;
   if (in_bits[7:0] != 8'h00)
@@ -210,8 +309,10 @@ endtask
 task automatic write_burst(input int address, input logic [31:0] words[$]);
   logic [7:0] status;
   logic [7:0] next_status;
+  claim_spi_access();
   spi_burst_write(address, words, status);
   spi_poll_status(next_status);
+  release_spi_access();
   if (!status[7] || next_status[5] || next_status[4])
     report_error($sformatf("SPI: burst of %0d words to %h not taken, status %h then %h",
                            words.size(), address, status, next_status));

@@ -231,7 +231,7 @@ task automatic test_dict_basic(input int first_stream, input int last_stream);
   Dictionary dictionary;
   int        count;
   start_link();
-  expect_register(REG_RELEASE, 32'hFFFF_FFF0, 32'h0000_0420, "RELEASE of a 2.x image with four engines");
+  expect_register(REG_RELEASE, 32'hFFFF_FFFF, RELEASE_VALUE, "RELEASE");
   for (int stream = first_stream; stream <= last_stream; stream++) begin
     install_dictionary(stream, $sformatf("basic_s%0d", stream));
     queue_dict_cases($sformatf("dict_basic/s%0d_", stream), stream, count);

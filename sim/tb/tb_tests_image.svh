@@ -140,9 +140,13 @@ endtask
 task automatic image_management_reset(input string why, input bit board, input bit wait_link);
   note_disturbance(why);
   if (board) begin
+    // The controller resets the card here, so it takes the egress unit that
+    // the reset cuts short for a unit of its own egress reset.
+    note_control_taken(32'h4, $realtime);
     board_reset_n = 1'b0;
     #1_000_000;
     board_reset_n = 1'b1;
+    note_control_taken(32'h0, $realtime);
     `WAIT_FOR(probe_mgmt_reset === 1'b0, 5, "the end of the management reset")
   end else begin
     core_pll_unlock(1);

@@ -113,6 +113,9 @@ task automatic test_lane_skew_out_of_range();
   $display("[%0t] setup: lane %0d sent %0d beats late", $time, lane, lane_lag[lane]);
   queue_cases("basic/literals_3_", 0, 1);
   queue_cases("basic/match_18", 1, 2);
+
+  // The link never comes up, so the blocks stay queued.
+  completion_expected = 0;
   power_up();
   expect_training_fault(FAULT_SKEW, lane);
   expect_no_good_block();
@@ -132,6 +135,7 @@ task automatic test_reversed_lane();
   $display("[%0t] setup: lane %0d captured in reverse bit order", $time, lane);
   queue_cases("basic/literals_3_", 0, 1);
   queue_cases("basic/match_18", 1, 2);
+  completion_expected = 0;
   power_up();
   expect_training_fault(FAULT_REVERSED, lane);
   expect_no_good_block();

@@ -163,8 +163,8 @@ task automatic test_mgmt_reset_sweep();
   // take RELEASE as the value that a served read must return
   read_register(REG_RELEASE, sweep_release);
   $display("[%0t] mgmt_reset_sweep: RELEASE %h", $time, sweep_release);
-  if (sweep_release[15:4] != 12'h042)
-    report_error($sformatf("RELEASE %h is not a 2.x image with four engines", sweep_release));
+  if (sweep_release != RELEASE_VALUE)
+    report_error($sformatf("RELEASE %h, expected %h", sweep_release, RELEASE_VALUE));
 
   $display("[%0t] mgmt_reset_sweep: board reset pulses", $time);
   sweep_read(131, 1, 0);

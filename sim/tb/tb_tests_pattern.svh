@@ -1,6 +1,5 @@
 // tests of the egress test patterns
 
-localparam int REG_EGRESS_MODE = 16'h0009;
 localparam logic [31:0] MODE_NORMAL = 32'h0;
 localparam logic [31:0] MODE_CLOCK = 32'h1;
 localparam logic [31:0] MODE_PRBS = 32'h3;
@@ -18,9 +17,12 @@ endfunction
 
 // write EGRESS_MODE and tell the receiver what to expect
 task automatic select_egress_mode(input logic [31:0] mode);
-  int kind;
+  int      kind;
+  bit      entry;
+  realtime taken_at;
   kind = kind_of_mode(mode);
-  if (kind != PATTERN_NONE && pattern_selected == PATTERN_NONE) begin
+  entry = kind != PATTERN_NONE && pattern_selected == PATTERN_NONE;
+  if (entry) begin
     pattern_first_beat = 0;
     eoe_at_selection = eoe_count;
     selection_time = $realtime;
@@ -29,7 +31,9 @@ task automatic select_egress_mode(input logic [31:0] mode);
     $display("[%0t] scenario: EGRESS_MODE %0h selects the %s", $time, mode, pattern_name[kind]);
   end
   pattern_selected = kind;
-  write_register(REG_EGRESS_MODE, mode);
+  write_register_at(REG_EGRESS_MODE, mode, taken_at);
+  if (entry)
+    await_test_pattern(taken_at);
 endtask
 
 task automatic wait_pattern(input int kind, input int limit_us);
@@ -182,6 +186,8 @@ endtask
 // hold a domain reset through its control net, so that the SPI port is free at its end
 `ifndef NO_INCLUDES
 task automatic pulse_control_reset(input int which, input int hold_ns);
+  if (which == RESET_TX)
+    note_control_taken(32'h4, $realtime);
   case (which)
     RESET_RX: force dut.core.control_rx_reset = 1'b1;
     RESET_DEC: force dut.core.control_dec_reset = 1'b1;
@@ -193,6 +199,8 @@ task automatic pulse_control_reset(input int which, input int hold_ns);
     RESET_DEC: release dut.core.control_dec_reset;
     default: release dut.core.control_tx_reset;
   endcase
+  if (which == RESET_TX)
+    note_control_taken(32'h0, $realtime);
 endtask
 `else
 task automatic pulse_control_reset(input int which, input int hold_ns);

@@ -341,7 +341,10 @@ endtask
 task automatic control_write_now(input logic [31:0] value);
   logic [7:0] status;
   control_value = value;
+  if (value[2])
+    egress_reset_pending = 1;
   spi_write(REG_CONTROL, value, status);
+  note_control_taken(value, $realtime);
 endtask
 
 // credit model 7: an egress reset between the last word of a block and its

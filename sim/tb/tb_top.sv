@@ -173,6 +173,11 @@ module tb;
     $display("[%0t] summary: units data %0d trailer %0d credit %0d end-of-epoch %0d resync %0d",
              $time, units_received[1], units_received[2], units_received[3], units_received[4],
              units_received[5]);
+    $display("[%0t] summary: trailers riding %0d alone %0d withheld %0d, units failed %0d (%0d across a reset, %0d poisoned), recoveries %0d, resets %0d, resync time-outs %0d, test-mode time-outs %0d",
+             $time, trailers_riding, trailers_alone, trailers_withheld, check_failures,
+             check_failures_ignored, poisoned_units_seen, recoveries_started, recovery_resets,
+             resync_timeouts, test_mode_timeouts);
+    check_completion();
     if (margin_samples > 0)
       $display("[%0t] summary: egress data edges at least %0.0f ps from a clock edge", $time,
                worst_margin);

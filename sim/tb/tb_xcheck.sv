@@ -187,6 +187,20 @@ module tb_xcheck;
     spi_transfer(8'h03, 16'h0001, 32'h0);
     $display("xcheck: SPI read done at %0t ps", $time);
 
+    // read the egress error record, which must be clear after reset
+    if (!inject) begin
+      spi_transfer(8'h03, 16'h000B, 32'h0);
+      $display("xcheck: EGRESS_ERRORS %h after reset at %0t ps", spi_answer, $time);
+      if (spi_answer !== 32'h0) begin
+        errors = errors + 1;
+        $display("ERROR %0t ps: EGRESS_ERRORS not clear after reset", $time);
+      end
+
+      // Ask for a flip of bit 5 of the next word into output FIFO 1. The
+      // drop of the test mode below writes an end-of-epoch marker there.
+      spi_transfer(8'h02, 16'h000A, 32'h0000_0512);
+    end
+
     // enter PRBS-7, change to the clock pattern, and leave the test mode
     if (!inject) begin
       spi_transfer(8'h02, 16'h0009, 32'h3);
@@ -206,6 +220,18 @@ module tb_xcheck;
       if (spi_answer[8] !== 1'b0) begin
         errors = errors + 1;
         $display("ERROR %0t ps: the pattern did not end with the test mode", $time);
+      end
+
+      // poison the next unit, then read the record of both injections
+      spi_transfer(8'h02, 16'h000A, 32'h0000_0001);
+      #5_000_000;
+      spi_transfer(8'h03, 16'h000B, 32'h0);
+      $display("xcheck: EGRESS_ERRORS %h after both injections at %0t ps", spi_answer, $time);
+      if (spi_answer[0] !== 1'b1 || spi_answer[2:1] !== 2'd1 || spi_answer[15:8] === 8'd0
+          || spi_answer[31:16] === 16'd0 || ^spi_answer === 1'bx) begin
+        errors = errors + 1;
+        $display("ERROR %0t ps: EGRESS_ERRORS does not show the flip in FIFO 1 and the poisoned units",
+                 $time);
       end
     end
     while ($time < check_start + (run_us - 10) * 64'd1_000_000)

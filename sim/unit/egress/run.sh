@@ -12,7 +12,8 @@ sources="$root/rtl/common/lzd_pkg.sv $root/rtl/common/lzd_sync.sv
   $root/rtl/common/lzd_reset_sync.sv $root/rtl/common/lzd_dcfifo.sv
   $root/rtl/egress/lzd_tx_credit.sv $root/rtl/egress/lzd_tx_prefetch.sv
   $root/rtl/egress/lzd_tx_scheduler.sv $root/rtl/egress/lzd_tx_framer.sv
-  $root/rtl/egress/lzd_tx_pattern.sv $root/rtl/egress/lzd_tx.sv"
+  $root/rtl/egress/lzd_tx_check.sv $root/rtl/egress/lzd_tx_pattern.sv
+  $root/rtl/egress/lzd_tx.sv"
 
 if [ "${LINT:-1}" != 0 ]; then
   echo "egress: linting lzd_tx"

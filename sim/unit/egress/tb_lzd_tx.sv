@@ -14,12 +14,14 @@ module tb_lzd_tx;
   localparam int WINDOW_CYCLES = 4096;
   localparam logic [63:0] CLOCK_BEAT = 64'hFFFF_0000_FFFF_0000;
   localparam logic [3:0]  CLOCK_FRAME = 4'hA;
+  localparam int CREDIT_GAP_MAX = 162;
 
   // clocks and resets
   logic tx_clk = 1'b0;
   logic dec_clk = 1'b0;
   logic tx_reset = 1'b1;
   logic dec_reset = 1'b1;
+  logic board_reset = 1'b1;
 
   always #4.0 tx_clk = !tx_clk;
   always #5.714 dec_clk = !dec_clk;
@@ -35,6 +37,7 @@ module tb_lzd_tx;
   logic       test_mode = 1'b0;
   logic       test_prbs = 1'b0;
   logic       pattern_active;
+  logic       inject_poison = 1'b0;
 
   // output FIFOs
   logic [3:0]       fifo_write = '0;
@@ -63,16 +66,19 @@ module tb_lzd_tx;
   logic [3:0]       frame;
   logic [15:0]      grant_count;
   logic [15:0]      data_unit_count;
+  logic [3:0][7:0]  parity_errors_gray;
+  logic [15:0]      poisoned_units_gray;
 
   lzd_tx dut (
-    .clk(tx_clk), .reset(tx_reset),
+    .clk(tx_clk), .reset(tx_reset), .board_reset(board_reset),
     .out_valid(out_valid), .out_data(out_data), .out_read(out_read), .out_level(out_level),
     .marker_count_gray(marker_count_gray), .read_count_gray(read_count_gray),
     .link_up(link_up), .link_flush(link_flush), .epoch(epoch), .link_abort(abort),
     .output_flush(output_flush), .credit_in(credit_in), .test_mode(test_mode),
-    .test_prbs(test_prbs), .flush_seen(flush_seen),
+    .test_prbs(test_prbs), .inject_poison(inject_poison), .flush_seen(flush_seen),
     .beat(beat), .frame(frame), .grant_count(grant_count), .data_unit_count(data_unit_count),
-    .pattern_active(pattern_active)
+    .pattern_active(pattern_active), .parity_errors_gray(parity_errors_gray),
+    .poisoned_units_gray(poisoned_units_gray)
   );
 
   // error accounting
@@ -124,23 +130,50 @@ module tb_lzd_tx;
     return crc8_bytes(bytes, 7);
   endfunction
 
+  // reference CRC-32, bit serial, reflected polynomial 0xEDB88320
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] value);
+    crc = crc ^ {24'd0, value};
+    for (int i = 0; i < 8; i++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : (crc >> 1);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_bytes(input logic [31:0] crc, input logic [63:0] value,
+                                              input int count);
+    for (int b = 0; b < count; b++)
+      crc = crc32_byte(crc, value[8*b +: 8]);
+    return crc;
+  endfunction
+
   function automatic logic [15:0] to_gray(input logic [15:0] value);
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [15:0] from_gray(input logic [15:0] value);
+    logic [15:0] result = '0;
+    for (int i = 15; i >= 0; i--)
+      result[i] = value[i] ^ ((i == 15) ? 1'b0 : result[i+1]);
+    return result;
+  endfunction
+
   // word builders
+  // Bit 71 is the parity of bits 70 to 0, so every word has even parity.
+  function automatic logic [71:0] with_parity(input logic [70:0] word);
+    return {^word, word};
+  endfunction
+
   function automatic logic [71:0] data_word(input logic first, input logic [63:0] value,
                                             input int count);
-    return {1'b0, 4'(count), first, 2'd0, value};
+    return with_parity({4'(count), first, 2'd0, value});
   endfunction
 
   function automatic logic [71:0] trailer_word(input logic [15:0] tag, input logic [7:0] status,
                                                input logic [31:0] length);
-    return {5'd0, 1'b0, 2'd1, length, 8'd0, status, tag};
+    return with_parity({4'd0, 1'b0, 2'd1, length, 8'd0, status, tag});
   endfunction
 
   function automatic logic [71:0] eoe_word(input logic [7:0] ended);
-    return {5'd0, 1'b0, 2'd2, 56'd0, ended};
+    return with_parity({4'd0, 1'b0, 2'd2, 56'd0, ended});
   endfunction
 
   // engine model: writes queued words into the output FIFOs
@@ -149,6 +182,8 @@ module tb_lzd_tx;
   logic [15:0] markers_written [4];
   int          write_stall_percent = 20;
   int          block_serial = 0;
+  logic [3:0]  bad_written = '0;
+  int          bad_words [4];
 
   task automatic queue_block(input int stream, input int words);
     logic [15:0] tag = 16'(block_serial);
@@ -172,6 +207,10 @@ module tb_lzd_tx;
           logic [71:0] word;
           word = to_write[n].pop_front();
           expected[n].push_back(word);
+          if (^word) begin
+            bad_written[n] = 1'b1;
+            bad_words[n]++;
+          end
           if (word[65:64] != 2'd0) begin
             markers_written[n] = markers_written[n] + 1'b1;
             marker_count_gray[n] <= to_gray(markers_written[n]);
@@ -282,26 +321,117 @@ module tb_lzd_tx;
   int      credit_units = 0;
   int      credit_units_up = 0;
   longint  last_credit_cycle = -1;
+  longint  credit_gap_max = 0;
   int      data_unit_log [$];
   int      unit_counts [6];
   logic [3:0] engine_flushed = '0;
   logic [3:0] discarding = '0;
+  logic [3:0] block_lost = '0;
   int         words_discarded = 0;
   logic [15:0] last_header_grants = '0;
 
+  // unit check state
+  // A P beat is held until the next beat shows whether it was the unit's
+  // check beat.
+  logic [31:0] unit_crc = '0;
+  logic        held_valid = 1'b0;
+  logic [63:0] held_value = '0;
+  logic        unit_rode = 1'b0;
+  logic        unit_bad = 1'b0;
+  longint      unit_header_cycle = 0;
+  int          trailers_rode = 0;
+  int          trailers_alone = 0;
+  int          trailers_after_dry = 0;
+  int          checks_passed = 0;
+
+  // poison expectations
+  // A request poisons the first unit whose header reaches the lanes at
+  // least INJECT_LATENCY cycles after the toggle, or one that comes a cycle
+  // earlier.
+  localparam int INJECT_LATENCY = 7;
+  logic   inject_pending = 1'b0;
+  longint inject_cycle = 0;
+  int     injected_hits = 0;
+  logic   parity_poisoning = 1'b0;
+  int     poisoned_seen = 0;
+  int     parity_poisoned_seen = 0;
+  int     last_poisoned_type = 0;
+  int     inject_delay_min = 1000;
+  int     inject_delay_max = 0;
+
+  task automatic check_beat(input logic [63:0] value);
+    logic [31:0] crc;
+    logic        poisoned;
+    crc = crc32_bytes(unit_crc, {32'd0, value[63:32]}, 4) ^ 32'hFFFF_FFFF;
+    if (value[63:40] != 24'd0)
+      fail($sformatf("check beat %h of unit type %0d has bits 63 to 40 set", value, unit_type));
+    if (int'(value[38:32]) != unit_beats)
+      fail($sformatf("check beat %h of unit type %0d counts %0d payload beats, %0d sent", value,
+                     unit_type, value[38:32], unit_beats));
+    if (value[39] != unit_rode)
+      fail($sformatf("check beat %h of unit type %0d says trailer rides %0d, sent %0d", value,
+                     unit_type, value[39], unit_rode));
+    poisoned = 1'b0;
+    if (value[31:0] == ~crc)
+      poisoned = 1'b1;
+    else if (value[31:0] != crc)
+      fail($sformatf("check beat %h of unit type %0d carries CRC %h, expected %h", value,
+                     unit_type, value[31:0], crc));
+    else
+      checks_passed++;
+
+    if (poisoned) begin
+      poisoned_seen++;
+      last_poisoned_type = unit_type;
+      if (parity_poisoning || bad_written != 4'd0) begin
+        parity_poisoning = 1'b1;
+        parity_poisoned_seen++;
+      end else if (inject_pending) begin
+        if (unit_header_cycle < inject_cycle + INJECT_LATENCY - 1)
+          fail($sformatf("unit with header %0d cycles after the poison request is poisoned",
+                         unit_header_cycle - inject_cycle));
+        inject_pending = 1'b0;
+        injected_hits++;
+        if (unit_header_cycle - inject_cycle < inject_delay_min)
+          inject_delay_min = int'(unit_header_cycle - inject_cycle);
+        if (unit_header_cycle - inject_cycle > inject_delay_max)
+          inject_delay_max = int'(unit_header_cycle - inject_cycle);
+      end else
+        fail($sformatf("unit type %0d poisoned with no request and no parity error", unit_type));
+    end else begin
+      if (parity_poisoning)
+        fail($sformatf("unit type %0d not poisoned after a parity error", unit_type));
+      if (unit_bad)
+        fail($sformatf("unit type %0d carries a word with a parity error and is not poisoned",
+                       unit_type));
+      if (inject_pending && unit_header_cycle >= inject_cycle + INJECT_LATENCY)
+        fail($sformatf("unit with header %0d cycles after the poison request is not poisoned",
+                       unit_header_cycle - inject_cycle));
+    end
+  endtask
+
   task automatic finish_unit();
+    int data_beats;
     if (!in_unit)
       return;
     in_unit = 1'b0;
+    if (!held_valid)
+      fail($sformatf("unit type %0d of stream %0d has no check beat", unit_type, unit_stream));
+    else
+      check_beat(held_value);
+    held_valid = 1'b0;
+    data_beats = unit_beats - int'(unit_rode);
     case (unit_type)
       UNIT_DATA: begin
-        if (unit_beats == 0)
-          fail($sformatf("data unit of stream %0d without payload", unit_stream));
-        if (unit_beats < 64 && !engine_flushed[unit_stream]) begin
+        if (data_beats == 0)
+          fail($sformatf("data unit of stream %0d without data", unit_stream));
+        if (data_beats < 64 && !unit_rode && !engine_flushed[unit_stream]) begin
           if (expected[unit_stream].size() == 0
               || expected[unit_stream][0][65:64] == 2'd0)
             fail($sformatf("data unit of stream %0d stopped at %0d beats before a data word",
-                           unit_stream, unit_beats));
+                           unit_stream, data_beats));
+          else if (expected[unit_stream][0][65:64] == 2'd1)
+            trailers_after_dry++;
         end
         data_unit_log.push_back(unit_stream);
       end
@@ -325,6 +455,11 @@ module tb_lzd_tx;
     unit_beats  = 0;
     unit_type   = type_code;
     in_unit     = 1'b1;
+    unit_crc    = crc32_bytes(32'hFFFF_FFFF, header, 8);
+    held_valid  = 1'b0;
+    unit_rode   = 1'b0;
+    unit_bad    = 1'b0;
+    unit_header_cycle = cycle;
 
     check = header_crc(header);
     if (check != header[63:56])
@@ -396,7 +531,9 @@ module tb_lzd_tx;
       UNIT_CREDIT: begin
         if (last_credit_cycle >= 0) begin
           longint gap = cycle - last_credit_cycle;
-          if (gap > 130 || gap < 64)
+          if (gap > credit_gap_max)
+            credit_gap_max = gap;
+          if (gap > CREDIT_GAP_MAX || gap < 96)
             fail($sformatf("credit units %0d beats apart", gap));
         end
         last_credit_cycle = cycle;
@@ -421,11 +558,14 @@ module tb_lzd_tx;
           end
           discarding[unit_stream] = 1'b0;
         end
+        block_lost[unit_stream] = 1'b0;
         if (expected[unit_stream].size() == 0)
           fail($sformatf("end-of-epoch unit on stream %0d with nothing written", unit_stream));
         else begin
           logic [71:0] word = expected[unit_stream].pop_front();
           observed[unit_stream]++;
+          if (^word)
+            unit_bad = 1'b1;
           if (word[65:64] != 2'd2)
             fail($sformatf("end-of-epoch unit on stream %0d, expected word %h", unit_stream, word));
           else if (header[39:32] != word[7:0])
@@ -438,17 +578,63 @@ module tb_lzd_tx;
     endcase
   endtask
 
+  // drop the words that the egress discarded ahead of a beat
+  task automatic skip_discarded(input int stream, input logic [63:0] value, input bit trailer);
+    while (discarding[stream] && expected[stream].size() != 0
+           && expected[stream][0][65:64] == 2'd0
+           && (trailer || expected[stream][0][63:0] != value)) begin
+      void'(expected[stream].pop_front());
+      observed[stream]++;
+      words_discarded++;
+      block_lost[stream] = 1'b1;
+    end
+  endtask
+
+  task automatic take_trailer(input logic [63:0] value);
+    skip_discarded(unit_stream, value, 1'b1);
+    if (expected[unit_stream].size() == 0)
+      fail($sformatf("trailer on stream %0d with nothing written", unit_stream));
+    else begin
+      if (block_lost[unit_stream] && value[23:16] == 8'd1)
+        value[23:16] = expected[unit_stream][0][23:16];
+      else if (block_lost[unit_stream])
+        fail($sformatf("trailer %h on stream %0d after discarded data is not LINK", value,
+                       unit_stream));
+      begin
+        logic [71:0] word = expected[unit_stream].pop_front();
+        observed[unit_stream]++;
+        if (^word)
+          unit_bad = 1'b1;
+        if (word[65:64] != 2'd1 || word[63:0] != value)
+          fail($sformatf("trailer %h on stream %0d, expected word %h", value, unit_stream, word));
+      end
+      engine_flushed[unit_stream] = 1'b0;
+      block_lost[unit_stream] = 1'b0;
+    end
+  endtask
+
   task automatic payload_beat(input logic [63:0] value);
     unit_beats++;
+    unit_crc = crc32_bytes(unit_crc, value, 8);
     case (unit_type)
       UNIT_DATA: begin
-        if (unit_beats > 64)
-          fail($sformatf("data unit of stream %0d longer than 64 beats", unit_stream));
+        if (unit_rode)
+          fail($sformatf("data unit of stream %0d goes on after its trailer", unit_stream));
+        else if (unit_beats > 64 && (expected[unit_stream].size() == 0
+                                      || expected[unit_stream][0][65:64] != 2'd1))
+          fail($sformatf("data unit of stream %0d longer than 64 data beats", unit_stream));
+        skip_discarded(unit_stream, value, 1'b0);
         if (expected[unit_stream].size() == 0)
           fail($sformatf("data beat %h on stream %0d with nothing written", value, unit_stream));
-        else begin
+        else if (expected[unit_stream][0][65:64] == 2'd1 && unit_beats > 1) begin
+          unit_rode = 1'b1;
+          trailers_rode++;
+          take_trailer(value);
+        end else begin
           logic [71:0] word = expected[unit_stream].pop_front();
           observed[unit_stream]++;
+          if (^word)
+            unit_bad = 1'b1;
           if (word[65:64] != 2'd0)
             fail($sformatf("data beat on stream %0d, expected marker %h", unit_stream, word));
           else if (word[63:0] != value)
@@ -462,28 +648,8 @@ module tb_lzd_tx;
         end
       end
       UNIT_TRAILER: begin
-        bit lost = 1'b0;
-        while (discarding[unit_stream] && expected[unit_stream].size() != 0
-               && expected[unit_stream][0][65:64] == 2'd0) begin
-          void'(expected[unit_stream].pop_front());
-          observed[unit_stream]++;
-          words_discarded++;
-          lost = 1'b1;
-        end
-        if (lost && value[23:16] == 8'd1)
-          value[23:16] = expected[unit_stream][0][23:16];
-        else if (lost)
-          fail($sformatf("trailer %h on stream %0d after discarded data is not LINK", value,
-                         unit_stream));
-        if (expected[unit_stream].size() == 0)
-          fail($sformatf("trailer on stream %0d with nothing written", unit_stream));
-        else begin
-          logic [71:0] word = expected[unit_stream].pop_front();
-          observed[unit_stream]++;
-          if (word[65:64] != 2'd1 || word[63:0] != value)
-            fail($sformatf("trailer %h on stream %0d, expected word %h", value, unit_stream, word));
-          engine_flushed[unit_stream] = 1'b0;
-        end
+        trailers_alone++;
+        take_trailer(value);
       end
       UNIT_CREDIT: begin
         for (int n = 0; n < 4; n++) begin
@@ -515,10 +681,11 @@ module tb_lzd_tx;
   endfunction
 
   // pattern monitor
-  // A beat is a pattern beat when pattern_active was set three cycles
+  // A beat is a pattern beat when pattern_active was set four cycles
   // before the monitor sees it. Clock beats and PRBS-7 beats may follow each
   // other, and PRBS-7 must start from m = 0 after every clock beat.
-  logic [1:0] active_history = '0;
+  logic [2:0] active_history = '0;
+  logic [3:0] last_frame = lzd_pkg::EGRESS_LANE_T;
   logic       pattern_on = 1'b0;
   int         pattern_starts = 0;
   int         pattern_ends = 0;
@@ -545,7 +712,10 @@ module tb_lzd_tx;
       if (in_unit)
         fail($sformatf("pattern started inside a unit of type %0d after %0d payload beats",
                        unit_type, unit_beats));
+      if (last_frame != lzd_pkg::EGRESS_LANE_T)
+        fail($sformatf("pattern follows frame code %h, not an idle beat", last_frame));
       in_unit = 1'b0;
+      held_valid = 1'b0;
       expect_resync = 1'b1;
       last_credit_cycle = -1;
     end
@@ -580,6 +750,10 @@ module tb_lzd_tx;
   always @(posedge tx_clk) begin
     if (tx_reset) begin
       in_unit = 1'b0;
+      held_valid = 1'b0;
+      parity_poisoning = 1'b0;
+      bad_written = '0;
+      last_frame = lzd_pkg::EGRESS_LANE_T;
       expect_resync = 1'b1;
       last_credit_cycle = -1;
       if (pattern_on)
@@ -588,9 +762,9 @@ module tb_lzd_tx;
       pattern_on = 1'b0;
       prbs_index = -1;
       last_kind = -1;
-    end else if (active_history[1]) begin
+    end else if (active_history[2]) begin
       pattern_beat(beat, frame);
-      active_history = {active_history[0], pattern_active};
+      active_history = {active_history[1:0], pattern_active};
     end else begin
       if (pattern_on) begin
         pattern_on = 1'b0;
@@ -598,7 +772,8 @@ module tb_lzd_tx;
         prbs_index = -1;
         last_kind = -1;
       end
-      active_history = {active_history[0], pattern_active};
+      active_history = {active_history[1:0], pattern_active};
+      last_frame = frame;
       if (frame[0] != frame[1] || frame[2] != frame[3])
         fail($sformatf("frame lane %h changes inside a bit pair", frame));
       case (frame)
@@ -614,14 +789,64 @@ module tb_lzd_tx;
         lzd_pkg::EGRESS_LANE_P: begin
           if (!in_unit)
             fail("payload beat outside a unit");
-          else
-            payload_beat(beat);
+          else begin
+            if (held_valid)
+              payload_beat(held_value);
+            held_value = beat;
+            held_valid = 1'b1;
+          end
         end
         default:
           fail($sformatf("frame lane carries %h", frame));
       endcase
     end
   end
+
+  // error counters
+  // Every counter must move by at most one step of its Gray code a cycle.
+  logic [3:0][7:0] parity_gray_previous = '0;
+  logic [15:0]     poisoned_gray_previous = '0;
+
+  function automatic int bits_set(input logic [15:0] value);
+    int count = 0;
+    for (int i = 0; i < 16; i++)
+      count += int'(value[i]);
+    return count;
+  endfunction
+
+  always @(posedge tx_clk) begin
+    if (!board_reset) begin
+      for (int n = 0; n < 4; n++) begin
+        logic [15:0] step;
+        step = from_gray(16'(parity_errors_gray[n])) - from_gray(16'(parity_gray_previous[n]));
+        if (bits_set(16'(parity_errors_gray[n] ^ parity_gray_previous[n])) > 1 || step[15:8] != 0
+            || step[7:0] > 1)
+          fail($sformatf("parity error count of FIFO %0d went from Gray %h to %h", n,
+                         parity_gray_previous[n], parity_errors_gray[n]));
+      end
+      if (bits_set(poisoned_units_gray ^ poisoned_gray_previous) > 1
+          || from_gray(poisoned_units_gray) - from_gray(poisoned_gray_previous) > 1)
+        fail($sformatf("poisoned unit count went from Gray %h to %h", poisoned_gray_previous,
+                       poisoned_units_gray));
+    end
+    parity_gray_previous   = parity_errors_gray;
+    poisoned_gray_previous = poisoned_units_gray;
+  end
+
+  function automatic int parity_count(input int n);
+    return int'(from_gray(16'(parity_errors_gray[n])));
+  endfunction
+
+  function automatic int poisoned_count();
+    return int'(from_gray(poisoned_units_gray));
+  endfunction
+
+  task automatic request_poison();
+    @(posedge tx_clk);
+    inject_poison = !inject_poison;
+    inject_pending = 1'b1;
+    inject_cycle = cycle;
+  endtask
 
   // wait and count
   task automatic wait_cycles(input int count);
@@ -723,6 +948,14 @@ module tb_lzd_tx;
       end
     end
 
+    $display("[tx] checking the reference CRC-32");
+    if ((crc32_bytes(crc32_bytes(32'hFFFF_FFFF, 64'h3837_3635_3433_3231, 8), 64'h39, 1)
+         ^ 32'hFFFF_FFFF) != 32'hCBF4_3926) begin
+      $display("[tx] reference CRC-32 is wrong");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+
     $display("[tx] checking the reference PRBS-7");
     make_sequence();
     begin
@@ -771,6 +1004,7 @@ module tb_lzd_tx;
 
     wait_cycles(20);
     dec_reset = 1'b0;
+    board_reset <= 1'b0;
     wait_cycles(4);
     tx_reset <= 1'b0;
 
@@ -804,6 +1038,28 @@ module tb_lzd_tx;
     queue_block(2, 2);
     queue_block(3, 130);
     wait_drained(20000);
+    end_test();
+
+    begin_test("trailers ride in the unit with the block's last data");
+    reset_egress(10);
+    wait_resync();
+    begin
+      int rode_before;
+      int alone_before;
+      int sizes [8] = '{1, 5, 12, 63, 64, 65, 128, 130};
+      rode_before = trailers_rode;
+      alone_before = trailers_alone;
+      for (int n = 0; n < 4; n++) begin
+        queue_block(n, sizes[n]);
+        queue_block(n, sizes[7 - n]);
+      end
+      wait_drained(40000 / 8 + 20000);
+      $display("[tx] %0d trailers rode, %0d went alone", trailers_rode - rode_before,
+               trailers_alone - alone_before);
+      if (trailers_rode - rode_before != 8 || trailers_alone != alone_before)
+        fail($sformatf("%0d of 8 trailers rode with the blocks' data in the FIFOs",
+                       trailers_rode - rode_before));
+    end
     end_test();
 
     begin_test("round robin over four backlogged streams");
@@ -1038,7 +1294,8 @@ module tb_lzd_tx;
     link_flush <= 1'b1;
     link_up    <= 1'b0;
     begin
-      int waited = 0;
+      int waited;
+      waited = 0;
       while (!pattern_active && waited < 200) begin
         @(posedge tx_clk);
         waited++;
@@ -1227,6 +1484,228 @@ module tb_lzd_tx;
     link_restore();
     end_test();
 
+    begin_test("trailer rides as LINK after the drop discarded part of its block");
+    controller_auto = 1'b0;
+    reset_egress(10);
+    wait_resync();
+    wait_cycles(WINDOW_CYCLES + 20);
+    begin
+      int rode_before;
+      int discarded_before;
+      rode_before = trailers_rode;
+      discarded_before = words_discarded;
+      queue_block(2, 300);
+      to_write[2][to_write[2].size() - 1] = trailer_word(16'(block_serial - 1), 8'd0,
+                                                         32'(300 * 8 - 3));
+      wait_cycles(1000);
+      @(posedge tx_clk);
+      abort = 1'b1;
+      discarding = 4'hF;
+      link_drop();
+      wait_cycles(100);
+      for (int i = 0; i < 6; i++) begin
+        toggle_credit();
+        wait_cycles(10);
+      end
+      wait_drained(4000);
+      $display("[tx] %0d words discarded, %0d trailers rode", words_discarded - discarded_before,
+               trailers_rode - rode_before);
+      if (words_discarded == discarded_before || trailers_rode != rode_before + 1)
+        fail($sformatf("%0d words discarded and %0d trailers rode",
+                       words_discarded - discarded_before, trailers_rode - rode_before));
+    end
+    abort = 1'b0;
+    discarding = 4'h0;
+    link_restore();
+    end_test();
+
+    begin_test("poison request marks the check beat of the next unit");
+    begin
+      int hits_before;
+      int count_before;
+      int seen_before;
+      hits_before = injected_hits;
+      count_before = poisoned_count();
+      seen_before = poisoned_seen;
+      for (int i = 0; i < 12; i++) begin
+        wait_cycles($urandom_range(70));
+        request_poison();
+        wait_cycles(300);
+        if (inject_pending)
+          fail("poison request never reached a unit");
+        inject_pending = 1'b0;
+      end
+      $display("[tx] %0d units poisoned, headers %0d to %0d cycles after the request",
+               injected_hits - hits_before, inject_delay_min, inject_delay_max);
+      if (injected_hits != hits_before + 12)
+        fail($sformatf("%0d poisoned units for 12 requests", injected_hits - hits_before));
+      if (poisoned_count() - count_before != poisoned_seen - seen_before)
+        fail($sformatf("poisoned unit count rose by %0d, %0d seen",
+                       poisoned_count() - count_before, poisoned_seen - seen_before));
+    end
+    end_test();
+
+    begin_test("poison request waits through a test mode and hits the resync");
+    link_flush = 1'b1;
+    link_up = 1'b0;
+    select_mode(1'b1, 1'b1);
+    wait_pattern(400);
+    wait_cycles(50);
+    begin
+      int hits_before;
+      hits_before = injected_hits;
+      request_poison();
+      wait_cycles(3);
+      request_poison();
+      wait_cycles(100);
+      select_mode(1'b0, 1'b0);
+      wait_resync();
+      wait_cycles(400);
+      if (injected_hits != hits_before + 1 || last_poisoned_type != UNIT_RESYNC)
+        fail($sformatf("%0d poisoned units after two requests in the test mode, last type %0d",
+                       injected_hits - hits_before, last_poisoned_type));
+    end
+    end_test();
+
+    begin_test("a tx_clk reset drops a pending poison request and one seen in reset");
+    select_mode(1'b1, 1'b0);
+    wait_pattern(400);
+    begin
+      int seen_before;
+      seen_before = poisoned_seen;
+      request_poison();
+      wait_cycles(20);
+      inject_pending = 1'b0;
+      reset_egress(10);
+      wait_resync();
+      wait_pattern(400);
+      // The toggle reaches the synchronized level a cycle before the release.
+      @(posedge tx_clk);
+      tx_reset <= 1'b1;
+      wait_cycles(10);
+      inject_poison = !inject_poison;
+      wait_cycles(3);
+      tx_reset <= 1'b0;
+      wait_resync();
+      wait_pattern(400);
+      if (poisoned_seen != seen_before)
+        fail($sformatf("%0d units poisoned after dropped requests", poisoned_seen - seen_before));
+
+      // A toggle made as the reset ends reaches the resync.
+      @(posedge tx_clk);
+      tx_reset <= 1'b1;
+      wait_cycles(10);
+      tx_reset <= 1'b0;
+      inject_poison = !inject_poison;
+      inject_pending = 1'b1;
+      inject_cycle = cycle;
+      wait_resync();
+      wait_pattern(400);
+      if (inject_pending || last_poisoned_type != UNIT_RESYNC)
+        fail("toggle made as the reset ended did not poison the resync");
+      inject_pending = 1'b0;
+    end
+    select_mode(1'b0, 1'b0);
+    wait_resync();
+    link_restore();
+    end_test();
+
+    begin_test("parity error poisons every later unit until a tx_clk reset");
+    controller_auto = 1'b1;
+    reset_egress(10);
+    wait_resync();
+    begin
+      int parity_before [4];
+      int count_before;
+      int seen_before;
+      int parity_seen_before;
+      for (int n = 0; n < 4; n++)
+        parity_before[n] = parity_count(n);
+      count_before = poisoned_count();
+      seen_before = poisoned_seen;
+      parity_seen_before = parity_poisoned_seen;
+      for (int n = 0; n < 4; n++)
+        queue_block(n, 40);
+      to_write[1][20][71] = !to_write[1][20][71];
+      wait_drained(40000 / 8 + 4000);
+      wait_cycles(300);
+      if (!parity_poisoning)
+        fail("no unit poisoned after the parity error");
+      for (int n = 0; n < 4; n++)
+        if (parity_count(n) != parity_before[n] + ((n == 1) ? 1 : 0))
+          fail($sformatf("parity error count of FIFO %0d rose by %0d", n,
+                         parity_count(n) - parity_before[n]));
+      if (poisoned_count() - count_before != poisoned_seen - seen_before)
+        fail($sformatf("poisoned unit count rose by %0d, %0d seen",
+                       poisoned_count() - count_before, poisoned_seen - seen_before));
+      $display("[tx] %0d units poisoned after the parity error",
+               parity_poisoned_seen - parity_seen_before);
+
+      // the tx_clk reset ends the poisoning and keeps the counts
+      for (int n = 0; n < 4; n++)
+        parity_before[n] = parity_count(n);
+      count_before = poisoned_count();
+      reset_egress(10);
+      wait_resync();
+      for (int n = 0; n < 4; n++)
+        queue_block(n, 20);
+      wait_drained(40000 / 8 + 4000);
+      wait_cycles(300);
+      for (int n = 0; n < 4; n++)
+        if (parity_count(n) != parity_before[n])
+          fail($sformatf("parity error count of FIFO %0d changed across the tx_clk reset", n));
+      if (poisoned_count() != count_before)
+        fail("poisoned unit count changed across the tx_clk reset");
+
+      // a discarded word is checked too
+      parity_before[3] = parity_count(3);
+      controller_auto = 1'b0;
+      reset_egress(10);
+      wait_resync();
+      queue_block(3, 30);
+      to_write[3][10][3] = !to_write[3][10][3];
+      wait_cycles(500);
+      @(posedge tx_clk);
+      abort = 1'b1;
+      discarding = 4'hF;
+      link_drop();
+      wait_drained(3000);
+      wait_cycles(300);
+      if (parity_count(3) != parity_before[3] + 1)
+        fail($sformatf("parity error count of FIFO 3 rose by %0d for a discarded word",
+                       parity_count(3) - parity_before[3]));
+      abort = 1'b0;
+      discarding = 4'h0;
+      link_restore();
+    end
+    end_test();
+
+    begin_test("board reset clears the error counters");
+    @(posedge tx_clk);
+    board_reset <= 1'b1;
+    tx_reset <= 1'b1;
+    wait_cycles(10);
+    for (int n = 0; n < 4; n++)
+      if (parity_errors_gray[n] != 8'd0)
+        fail($sformatf("parity error count of FIFO %0d is %0d in board reset", n, parity_count(n)));
+    if (poisoned_units_gray != 16'd0)
+      fail($sformatf("poisoned unit count is %0d in board reset", poisoned_count()));
+    for (int n = 0; n < 4; n++) begin
+      expected[n].delete();
+      observed[n] = 0;
+      reads_seen[n] = 0;
+    end
+    board_reset <= 1'b0;
+    tx_reset <= 1'b0;
+    wait_resync();
+    wait_cycles(300);
+    if (poisoned_count() != 0)
+      fail($sformatf("poisoned unit count %0d after the board reset", poisoned_count()));
+    end_test();
+
+    $display("[tx] %0d checks passed, %0d units poisoned, %0d trailers rode, %0d alone, %0d after a dry prefetch",
+             checks_passed, poisoned_seen, trailers_rode, trailers_alone, trailers_after_dry);
+    $display("[tx] credit units at most %0d beats apart", credit_gap_max);
     $display("[tx] units seen: %0d data, %0d trailer, %0d credit, %0d end-of-epoch, %0d resync",
              unit_counts[UNIT_DATA], unit_counts[UNIT_TRAILER], unit_counts[UNIT_CREDIT],
              unit_counts[UNIT_EOE], unit_counts[UNIT_RESYNC]);
@@ -1235,7 +1714,7 @@ module tb_lzd_tx;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("[tx] time-out");
     $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
     $finish;

@@ -46,6 +46,10 @@ plant status_order lzd_packer.sv "else if (block_failed)
     else if (block_failed)
       status = ST_PARITY;"
 plant link_override lzd_retire.sv "if (is_trailer && abort)" "if (is_trailer && abort && 1'b0)"
+plant parity_zero lzd_retire.sv "out_data = {head.parity ^" "out_data = {1'b0 & head.parity ^"
+plant parity_crc_status lzd_retire.sv "entry.status_parity = ^8'(ST_CRC);" "entry.status_parity = status_parity;"
+plant parity_link_status lzd_retire.sv "(link_rewrite && head.status_parity != ^8'(ST_LINK))," \
+  "(link_rewrite && head.status_parity != ^8'(ST_LINK) && 1'b0),"
 plant shadow_address lzd_copy.sv "c0_position    <= op.shadow ? {4'd0, op.shadow_row, 3'b000} : position;" \
   "c0_position    <= position;"
 plant shadow_check_mask lzd_copy.sv "c2_shadow_error <= (c1_flip & c1_check) != 8'd0;" \

@@ -286,7 +286,8 @@ module tb_engine;
     end
 
     // A failing case carries no output bytes, so its trailer is queued with
-    // bit 71 set and the monitor only counts the data words ahead of it.
+    // bit 71 set and the monitor only counts the data words ahead of it. Bit
+    // 71 of the output is the parity, which the monitor checks on its own.
     if (source.status != ST_GOOD) begin
       expected.push_back({1'b1, 4'd0, 1'b0, KIND_TRAILER, 32'd0, 8'd0, 8'(source.status),
                           16'(source.tag)});
@@ -308,7 +309,7 @@ module tb_engine;
   function automatic void check_loose_trailer(logic [71:0] word, logic [71:0] reference);
     int written;
     written = int'(word[63:32]);
-    if (word[OUT_KIND_LSB +: 2] != KIND_TRAILER || word[71:64] !== {1'b0, reference[70:64]})
+    if (word[OUT_KIND_LSB +: 2] != KIND_TRAILER || word[70:64] !== reference[70:64])
       fail($sformatf("word %0d is %h, expected a trailer", word_index, word));
     else if (word[31:0] !== reference[31:0])
       fail($sformatf("trailer tag %0d status %0d, expected tag %0d status %0d",
@@ -328,8 +329,10 @@ module tb_engine;
         loose_beats++;
       else if (expected[0][71])
         check_loose_trailer(out_data, expected[0]);
-      else if (out_data !== expected[0])
+      else if (out_data[70:0] !== expected[0][70:0])
         fail($sformatf("word %0d is %h, expected %h", word_index, out_data, expected[0]));
+      if (out_data[71] !== ^out_data[70:0])
+        fail($sformatf("word %0d is %h, parity bit wrong", word_index, out_data));
 
       if (expected.size() > 0 && !(expected[0][71] && out_data[OUT_KIND_LSB +: 2] == KIND_DATA))
         void'(expected.pop_front());

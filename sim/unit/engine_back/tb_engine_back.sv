@@ -227,7 +227,7 @@ module tb_engine_back;
   // expected output
   function automatic void expect_word(logic [71:0] word, bit check_data);
     expect_t e;
-    e.word       = word;
+    e.word       = {^word[70:0], word[70:0]};
     e.check_data = check_data;
     expected.push_back(e);
   endfunction
@@ -434,8 +434,10 @@ module tb_engine_back;
       end else begin
         expect_t e;
         e = expected.pop_front();
-        if (e.check_data ? (out_data !== e.word) : (out_data[71:64] !== e.word[71:64]))
+        if (e.check_data ? (out_data !== e.word) : (out_data[70:64] !== e.word[70:64]))
           fail($sformatf("word %h, expected %h", out_data, e.word));
+        if (out_data[71] !== ^out_data[70:0])
+          fail($sformatf("word %h has bad parity", out_data));
       end
     end
   end

@@ -82,6 +82,19 @@ plant eye_freeze_reset lzd_regs_eye.sv 's/      freeze <= 1'"'"'b0;/      freeze
 plant eye_running_reset lzd_regs_eye.sv 's/      silence <= '"'"'1;/      silence <= '"'"'0;/'
 plant egress_prbs_bit  lzd_regs.sv     's/assign egress_prbs = egress_mode\[1\];/assign egress_prbs = egress_mode[0];/'
 plant pattern_bit      lzd_regs.sv     's/{23'"'"'d0, pattern_seen, 6'"'"'d0, egress_mode}/{24'"'"'d0, pattern_seen, 5'"'"'d0, egress_mode}/'
+plant release_old      lzd_regs.sv     's/RELEASE = 32'"'"'h0000_0430/RELEASE = 32'"'"'h0000_0421/'
+plant poison_bit       lzd_regs.sv     's/      if (request_data\[0\])$/      if (request_data[1])/'
+plant inject_read      lzd_regs.sv     's/ADDRESS_EGRESS_INJECT: read_value = '"'"'0;/ADDRESS_EGRESS_INJECT: read_value = {17'"'"'d0, inject_flip_bit, 8'"'"'d0};/'
+plant inject_reset     lzd_regs.sv     's/    if (write \&\& request_address == ADDRESS_EGRESS_INJECT) begin/    if (reset) begin\n      inject_poison_toggle <= 1'"'"'b0;\n      inject_flip_toggle <= 1'"'"'b0;\n    end else if (write \&\& request_address == ADDRESS_EGRESS_INJECT) begin/'
+plant gray_undecoded   lzd_regs.sv     's/8'"'"'(lzd_pkg::gray_to_binary({8'"'"'d0, parity_errors_sync\[n\]}))/parity_errors_sync[n]/'
+plant first_highest    lzd_regs.sv     's/for (int n = 3; n >= 0; n--) begin/for (int n = 0; n < 4; n++) begin/'
+plant first_replaced   lzd_regs.sv     's/if (!errors_parity_seen \&\& parity_errors_new/if (parity_errors_new/'
+plant no_clear         lzd_regs.sv     's/assign errors_clear = write/assign errors_clear = 1'"'"'b0 \&\& write/'
+plant tx_reset_clears  lzd_regs.sv     's/assign errors_clear = write/assign errors_clear = tx_reset || write/'
+plant sync_tx_reset    lzd_regs.sv     '/egress_error_sync (/{n;s/.reset(1'"'"'b0)/.reset(tx_reset)/}'
+plant last_held        lzd_regs.sv     's/    parity_errors_last  <= parity_errors_now;/    if (!reset) parity_errors_last <= parity_errors_now;/'
+plant parity_wraps     lzd_regs.sv     's/parity_errors_sum > 11'"'"'d255 ? 8'"'"'hFF : 8'"'"'(parity_errors_sum)/8'"'"'(parity_errors_sum)/'
+plant poisoned_wraps   lzd_regs.sv     's/poisoned_units_sum\[16\] ? 16'"'"'hFFFF : 16'"'"'(poisoned_units_sum)/16'"'"'(poisoned_units_sum)/'
 
 echo "mutants: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

@@ -68,6 +68,12 @@ module tb_lzd_regs;
   logic [8:0][7:0]               eye_length = '0;
   logic [15:0]                   eye_sweeps = '0;
 
+  // egress error counters, Gray-coded in tx_clk as the egress keeps them
+  int                            parity_errors_total [4] = '{0, 0, 0, 0};
+  int                            poisoned_units_total = 0;
+  logic [3:0][7:0]               parity_errors_gray = '0;
+  logic [15:0]                   poisoned_units_gray = '0;
+
   // dictionary handshakes, acknowledged by a loopback in dec_clk
   logic [3:0]       dict_open_toggle;
   logic [3:0][12:0] dict_open_length;
@@ -104,6 +110,10 @@ module tb_lzd_regs;
   logic [3:0] control_parity_inject;
   logic       egress_test;
   logic       egress_prbs;
+  logic       inject_poison;
+  logic       inject_flip;
+  logic [1:0] inject_fifo;
+  logic [6:0] inject_bit;
   logic [7:0] led;
   logic       flash_sck;
   logic       flash_cs_n;
@@ -120,6 +130,8 @@ module tb_lzd_regs;
     .control_tx_reset(control_tx_reset), .control_retrain(control_retrain),
     .control_soft_reset(control_soft_reset), .control_parity_inject(control_parity_inject),
     .egress_test(egress_test), .egress_prbs(egress_prbs),
+    .inject_poison(inject_poison), .inject_flip(inject_flip), .inject_fifo(inject_fifo),
+    .inject_bit(inject_bit),
     .core_pll_lock(core_pll_lock), .tx_pll_lock(tx_pll_lock), .link_up(link_up),
     .rx_clock_present(rx_clock_present),
     .osc_clk(osc_clk), .osc_reset(osc_reset), .epoch(epoch), .drop_count(drop_count),
@@ -136,6 +148,7 @@ module tb_lzd_regs;
     .shadow_write_data(shadow_write_data),
     .tx_clk(tx_clk), .tx_reset(tx_reset), .grant_count(grant_count),
     .data_unit_count(data_unit_count), .pattern_active(pattern_active),
+    .parity_errors_gray(parity_errors_gray), .poisoned_units_gray(poisoned_units_gray),
     .led(led),
     .flash_sck(flash_sck), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi),
     .flash_miso(flash_miso)
@@ -624,6 +637,49 @@ module tb_lzd_regs;
     end
   endtask
 
+  // count egress errors in tx_clk, at most one a counter a cycle
+  task automatic count_egress_errors(input logic [3:0] fifos, input int cycles, input bit poison);
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge tx_clk);
+      #0.5;
+      for (int n = 0; n < 4; n++)
+        if (fifos[n]) begin
+          parity_errors_total[n]++;
+          parity_errors_gray[n] = 8'(lzd_pkg::binary_to_gray(16'(parity_errors_total[n] % 256)));
+        end
+      if (poison) begin
+        poisoned_units_total++;
+        poisoned_units_gray = lzd_pkg::binary_to_gray(16'(poisoned_units_total % 65536));
+      end
+    end
+  endtask
+
+  // clear the egress counters, as the board reset does
+  task automatic clear_egress_errors();
+    @(posedge tx_clk);
+    #0.5;
+    parity_errors_total  = '{0, 0, 0, 0};
+    poisoned_units_total = 0;
+    parity_errors_gray   = '0;
+    poisoned_units_gray  = '0;
+  endtask
+
+  function automatic logic [31:0] egress_errors(input int parity, input int poisoned,
+                                                input int first_fifo);
+    return {16'(poisoned), 8'(parity), 5'd0, first_fifo < 0 ? 2'd0 : 2'(first_fifo), first_fifo >= 0};
+  endfunction
+
+  // check the injection outputs against the toggles expected
+  task automatic expect_inject(input logic poison, input logic flip, input logic [1:0] fifo,
+                               input logic [6:0] bit_index, input string what);
+    if (inject_poison !== poison || inject_flip !== flip)
+      fail($sformatf("%s: poison toggle %b, flip toggle %b, expected %b and %b", what,
+                     inject_poison, inject_flip, poison, flip));
+    if (inject_fifo !== fifo || inject_bit !== bit_index)
+      fail($sformatf("%s: flip FIFO %0d bit %0d, expected FIFO %0d bit %0d", what, inject_fifo,
+                     inject_bit, fifo, bit_index));
+  endtask
+
   // tests
   initial begin
     logic [31:0] value;
@@ -648,7 +704,7 @@ module tb_lzd_regs;
     expect_register(16'h0000, IMAGE_ID, "IMAGE_ID again");
     if (last_status[4] != 1'b0)
       fail("RESET_SEEN still set after it was reported");
-    expect_register(16'h0001, 32'h0000_0421, "RELEASE");
+    expect_register(16'h0001, 32'h0000_0430, "RELEASE");
     expect_register(16'h0002, 32'h0, "SCRATCH after reset");
     expect_register(16'h0005, 32'h0, "FRAME_ERRORS after reset");
     expect_register(16'h00FF, 32'h0, "unmapped address");
@@ -695,7 +751,7 @@ module tb_lzd_regs;
     expect_register(16'h0002, 32'h1234_5678, "SCRATCH after an aborted write");
     random_phase();
     spi_transfer(READ, 16'h0002, 32'h0, 12);
-    expect_register(16'h0001, 32'h0000_0421, "read after an aborted read");
+    expect_register(16'h0001, 32'h0000_0430, "read after an aborted read");
     end_test();
 
     begin_test("status from every domain");
@@ -871,7 +927,7 @@ module tb_lzd_regs;
     spi_transfer(WRITE, 16'h0002, 32'hBAD0_0003);
     mgmt_clock_running = 1'b1;
     #500;
-    expect_register(16'h0001, 32'h0000_0421, "RELEASE once the clock runs");
+    expect_register(16'h0001, 32'h0000_0430, "RELEASE once the clock runs");
     expect_status(1'b1, 1'b1, "after the clock runs again");
     expect_register(16'h0002, 32'h5EED_0001, "SCRATCH after a write behind an unanswered request");
     write_register(16'h0002, 32'h5EED_0002);
@@ -1082,6 +1138,100 @@ module tb_lzd_regs;
     expect_register(16'h0009, 32'h0, "EGRESS_MODE after a management reset");
     if (egress_test || egress_prbs)
       fail("egress test outputs set after a management reset");
+    end_test();
+
+    begin_test("EGRESS_INJECT toggles its requests and holds the flip fields");
+    expect_inject(1'b0, 1'b0, 2'd0, 7'd0, "at power-up");
+    write_register(16'h000A, 32'h0000_0001);
+    expect_inject(1'b1, 1'b0, 2'd0, 7'd0, "after a poison request");
+    expect_register(16'h000A, 32'h0, "EGRESS_INJECT reads 0");
+    write_register(16'h000A, 32'h0000_4732);
+    expect_inject(1'b1, 1'b1, 2'd3, 7'd71, "after a flip of bit 71 in FIFO 3");
+    write_register(16'h000A, 32'h0000_1C11);
+    expect_inject(1'b0, 1'b1, 2'd3, 7'd71, "after a poison request with flip fields but no flip");
+    write_register(16'h000A, 32'h0000_7F23);
+    expect_inject(1'b1, 1'b0, 2'd2, 7'd127, "after both requests in one write");
+    write_register(16'h000A, 32'hFFFF_80CC);
+    expect_inject(1'b1, 1'b0, 2'd2, 7'd127, "after a write that asks for nothing");
+    expect_register(16'h000A, 32'h0, "EGRESS_INJECT after writes");
+    mgmt_reset = 1'b1;
+    #200;
+    expect_inject(1'b1, 1'b0, 2'd2, 7'd127, "in a management reset");
+    random_phase();
+    spi_transfer(WRITE, 16'h000A, 32'h0000_0003);
+    release_mgmt_reset();
+    #200;
+    expect_inject(1'b1, 1'b0, 2'd2, 7'd127, "after a request written in reset");
+    expect_register(16'h0002, 32'h0, "SCRATCH after the reset");
+    end_test();
+
+    begin_test("EGRESS_ERRORS counts parity errors and poisoned units");
+    expect_register(16'h000B, 32'h0, "EGRESS_ERRORS at reset");
+    count_egress_errors(4'b0100, 3, 1'b0);
+    #400;
+    expect_register(16'h000B, egress_errors(3, 0, 2), "after 3 parity errors in FIFO 2");
+    count_egress_errors(4'b0010, 2, 1'b1);
+    count_egress_errors(4'b0000, 3, 1'b1);
+    #400;
+    expect_register(16'h000B, egress_errors(5, 5, 2), "first FIFO kept after errors in FIFO 1");
+    write_register(16'h000B, 32'h0);
+    expect_register(16'h000B, 32'h0, "after a write of 0");
+    count_egress_errors(4'b1010, 1, 1'b0);
+    #400;
+    expect_register(16'h000B, egress_errors(2, 0, 1), "FIFO 1 and 3 in one sample name FIFO 1");
+    write_register(16'h000B, 32'hFFFF_FFFF);
+    expect_register(16'h000B, 32'h0, "after a write of all ones");
+    count_egress_errors(4'b0001, 1, 1'b1);
+    #400;
+    expect_register(16'h000B, egress_errors(1, 1, 0), "FIFO 0 after the clear");
+    end_test();
+
+    begin_test("EGRESS_ERRORS survives an egress reset");
+    tx_reset = 1'b1;
+    #500;
+    count_egress_errors(4'b1000, 1, 1'b1);
+    #500;
+    @(posedge tx_clk);
+    #0.5 tx_reset = 1'b0;
+    #400;
+    expect_register(16'h000B, egress_errors(2, 2, 0), "after a tx_clk reset");
+    end_test();
+
+    begin_test("a management reset clears EGRESS_ERRORS and counts nothing from before it");
+    count_egress_errors(4'b0100, 4, 1'b1);
+    mgmt_reset = 1'b1;
+    count_egress_errors(4'b0011, 6, 1'b1);
+    #300;
+    release_mgmt_reset();
+    #400;
+    expect_register(16'h000B, 32'h0, "after a management reset");
+    count_egress_errors(4'b1000, 2, 1'b0);
+    #400;
+    expect_register(16'h000B, egress_errors(2, 0, 3), "errors after the management reset");
+    // a board reset clears the egress counters together with the register
+    mgmt_reset = 1'b1;
+    clear_egress_errors();
+    #300;
+    release_mgmt_reset();
+    #400;
+    expect_register(16'h000B, 32'h0, "after a board reset");
+    count_egress_errors(4'b0010, 1, 1'b1);
+    #400;
+    expect_register(16'h000B, egress_errors(1, 1, 1), "errors after the board reset");
+    end_test();
+
+    begin_test("EGRESS_ERRORS counts saturate");
+    write_register(16'h000B, 32'h0);
+    count_egress_errors(4'b1111, 80, 1'b0);
+    #400;
+    expect_register(16'h000B, egress_errors(255, 0, 0), "parity errors past 255");
+    count_egress_errors(4'b0000, 65_540, 1'b1);
+    #400;
+    expect_register(16'h000B, egress_errors(255, 65_535, 0), "poisoned units past 65,535");
+    write_register(16'h000B, 32'h0);
+    count_egress_errors(4'b0000, 7, 1'b1);
+    #400;
+    expect_register(16'h000B, egress_errors(0, 7, -1), "after the clear, with counters wrapped");
     end_test();
 
     begin_test("eye report over SPI, then with rx_clk stopped");

@@ -49,14 +49,26 @@ Runs outside CI:
 | `make ooc` | out-of-context timing of each unit |
 | `make rate` | full-length rate runs in Verilator |
 | `make coverage` | line coverage of the RTL over the short set |
-| `make gate` | `smoke`, `four_streams`, `dict_header_errors` and `egress_prbs` on the synthesized netlist; `GATE_FAULT=P005` plants that row of the planted-bug table first, and the run must then fail |
-| `make release` | from a clean checkout: the Murphi models alone first, then every other release run above side by side (timing on seeds 1 to 4, bitstream, the rate runs at 32 blocks, coverage, the gate-level and four-state runs), then one summary table in `build/release/summary.txt` that fails on any miss |
+| `make gate` | `smoke`, `four_streams`, `dict_header_errors`, `egress_prbs` and `output_fifo_parity` on the synthesized netlist; `GATE_FAULT=P005` plants that row of the planted-bug table first, and the run must then fail |
+| `make release` | from a clean checkout: the Murphi models alone first, then every other release run above side by side (timing on seeds 1 to 4, the committed seed placed and routed a second time and compared, bitstream, the rate runs at 32 blocks, coverage, the gate-level and four-state runs), then one summary table in `build/release/summary.txt` that fails on any miss |
 
 Point `build/` at a folder outside the checkout if you want results to
 survive a fresh checkout. Every stage is redone when the content of its
 inputs changes.
 
 ## Status
+
+Release 3.0 is being closed. Its RTL has landed: every egress unit ends
+with a check beat (a CRC-32 over the unit, with the trailer riding in the
+data unit), every output FIFO word carries a parity bit that the egress
+checks and answers by poisoning every later unit until the egress is reset,
+two injection controls (EGRESS_INJECT) and an error record (EGRESS_ERRORS)
+serve bring-up, and RELEASE reads 0x430. The controller's receiver must
+change with it (`doc/interface.rst`, section Egress errors and injection).
+Until the release run of release 3.0 is recorded, the figures below are
+those of release 2.1; the release 3.0 figures so far are in `runs/pnr.md`
+(run 12, every clock and hold met on seeds 1 to 4 before the commit),
+`runs/ooc.md` (release 3.0 egress and engine) and `runs/models.md`.
 
 Release 2.1 is commit 38b74bf. It adds link diagnostics to
 release 2.0: an ingress eye report (the map of 128 delay taps of each of the
@@ -151,6 +163,30 @@ on assumed figures that a board must confirm with the new patterns, and
 nothing has been run on a board.
 
 ## Known issues
+
+- Release 3.0:
+  - Out of context one engine with its dictionary reaches 116 MHz on one
+    seed of four (119.76 MHz on seed 4; 116.00, 106.73 and 110.80 MHz on
+    seeds 1 to 3, the first reported as a miss), against 116 MHz aimed at
+    for a third of margin. Release 2.1's engine RTL gives 115.17, 115.81 and
+    113.52 MHz on seeds 1 to 3 in the same flow today. The worst path on
+    every seed is the parser's token-boundary chain, not the new parity
+    stage (`runs/ooc.md`).
+  - The egress keeps 168.01 MHz on seed 4 out of context, 0.6 percent over
+    its 167 MHz goal (174.49 to 181.62 MHz on seeds 1 to 3).
+  - Trailers go alone at the top level only when a test holds them back,
+    because the engine always writes a trailer before its block's last
+    data unit ends. The testbench forces stream 0's output FIFO full for
+    that, so the bit-error tests use a probe that the netlist lacks.
+  - The test-mode time-out and a recovery during the same entry are close
+    in time (the pattern showed 19.00 us after the selection in
+    `egress_test_entry_markers`), so that test accepts either path.
+  - The credit model leaves out two streams, a block split over two data
+    units, a unit fault during a test mode and the test-mode time-out
+    (`doc/protocol_models.rst`).
+  - The retire stage writes a trailer's status byte from its low four bits,
+    while its parity covers the byte as the engine made it. Status codes
+    are 0 to 7, so the two never differ.
 
 - Out of context one engine with its dictionary reaches 116.73 MHz on seed 1,
   117.15 on seed 2 and 117.67 on seed 4, against 116 MHz aimed at for a third

@@ -619,3 +619,48 @@ MHz, because cell names follow source lines and move the placement.
 The ingress unit bench passes in Verilator and in Icarus (38 passed each);
 one of its probes now reads the one-hot state. Planted row P006 still
 applies to the controller's outcome, and the unit bench catches it.
+
+## Release 3.0 egress and engine
+
+Release 3.0 adds the check stage, the check cycle in the scheduler, the
+parity check at the prefetch and the error counters to the egress, and the
+parity stage to the engine's retire stage. `flow/ooc.sh lzd_tx 167 DIR SEED`
+on the release 3.0 egress (credit spacing 96):
+
+| Seed | Release 2.1 (MHz) | First version (MHz) | Release 3.0 (MHz) |
+|---|---|---|---|
+| 1 | 175.99 | 171 | 174.49 |
+| 2 | 179.05 | 168 | 181.62 |
+| 3 | 177.71 | 173 | 176.49 |
+| 4 | 180.60 | 165 | 168.01 |
+
+The first version missed 167 MHz on seed 4. Three causes were read from its
+critical paths and fixed: the CRC trees were six LUT levels deep and now
+register two partial results a beat (at most 30 inputs a tree), the pop
+enables took four LUT levels and are now registered with the head flags
+decoded ahead of the pop, and a subtractor chained into a compare on the
+FIFO read strobe became a compare with constants a cycle early. The
+figures above come from the final files. The worst path of seed 4 (168.01
+MHz) runs from a prefetch's pop-side carry chain into its head register,
+5.95 ns with 4.15 ns of routing, and only one endpoint is within 0.3 ns of
+the limit. The egress grew from 1,987 to 2,956 LUT4 and from 1,773 to 2,124
+flops (seed 1), with no block RAM.
+
+`flow/ooc.sh lzd_engine 116 DIR SEED`, one engine with its dictionary:
+
+| Seed | Release 2.1 RTL, run again (MHz) | Release 3.0 (MHz) |
+|---|---|---|
+| 1 | 115.17 | 116.00 (reported as a miss) |
+| 2 | 115.81 | 106.73 |
+| 3 | 113.52 | 110.80 |
+| 4 | placer stopped, no result | 119.76 |
+
+Release 2.0 recorded 116.73 MHz on seed 1 for the same engine RTL, which
+today's run of that RTL does not give again. On every seed, before and
+after the change, the worst path is in the parser's token-boundary chain
+(`at` and `tail_full` into `tail_short`), not in the retire stage, which
+now registers the block CRC unit's result before its queue. Release 3.0
+grows the engine from 10,410 to 10,454 LUT4 and from 6,340 to 6,413 flops.
+The engine reaches 116 MHz on one seed of four, and the margin a third
+above `dec_clk` is not held on seeds 2 and 3; the full device meets
+`dec_clk` on all four seeds (`runs/pnr.md`, run 12).

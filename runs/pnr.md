@@ -512,3 +512,41 @@ release run's seed 1 (`flow/floorplan_report.py` and
 From release 3.0 on, `make release` places and routes the committed seed a
 second time from the same netlist (`release-repeat`), and the summary misses
 the release unless the two configurations are the same.
+
+## Run 12: release 3.0 RTL, every clock met on all four seeds
+
+Run 12 is `make pnr` on the release 3.0 RTL before its commit (the working
+tree that was committed unchanged as far as `rtl/` goes), to see whether the
+unit check and the parity logic close on the full device. Synthesis gave
+52,319 LUT4, 4,244 CCU2C, 39,255 flops and 162 DP16KD, and seed 1 placed
+67,047 of 83,640 TRELLIS_COMB.
+
+| Seed | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| 1 | 102.49 MHz, 1.67 ns | 136.26 MHz, 0.66 ns | 145.52 MHz, 1.13 ns | 0 violations |
+| 2 | 104.32 MHz, 1.84 ns | 149.03 MHz, 1.29 ns | 149.03 MHz, 1.29 ns | 0 violations |
+| 3 | 96.78 MHz, 1.10 ns | 156.35 MHz, 1.60 ns | 141.18 MHz, 0.92 ns | 0 violations |
+| 4 | 90.81 MHz, 0.42 ns | 147.17 MHz, 1.21 ns | 142.17 MHz, 0.97 ns | 0 violations |
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+```
+
+Every routed crossing is within its bound (128 rows). The lowest `tx_clk`
+slack is 0.92 ns, above the 0.45 ns of release 2.1, and no worst `tx_clk`
+path passes through the check generator, the parity checker or the
+poisoning logic:
+
+```
+seed 1 tx_clk: output FIFO 2 block RAM DOB into its read-side staging register, 4.26 ns logic, 2.61 ns routing
+seed 2 tx_clk: scheduler check_next logic into prefetch 1's load, 1.84 ns logic, 4.88 ns routing
+seed 3 tx_clk: read_sync.sync_out -> transmitter.words_read, 2.19 ns logic, 4.89 ns routing
+seed 4 tx_clk: read_sync.sync_out -> transmitter.words_read, 2.19 ns logic, 4.84 ns routing
+```
+
+The worst `rx_clk` path is the eye report's word select on every seed, as
+in release 2.1, and the worst `dec_clk` paths are in the parser, the
+sequencer and a stream FIFO's queue enable. Seed 4's `dec_clk` slack of
+0.42 ns is the lowest of the run, on the aligner's `held` into the
+sequencer queue (2.60 ns logic, 8.42 ns routing).
