@@ -989,12 +989,12 @@ that has stopped checking anything is caught.
    ``credit_epoch.m``   5        the pattern starts once              pattern started before a block   ``egress_test_in_flight``
                                  ``link_flush`` is seen, without      was resolved
                                  waiting for the markers
-   ``credit_epoch.m``   6        the controller takes a GOOD trailer  GOOD trailer for a block with a  ``recovery_trailer_after_failure``
+   ``credit_epoch.m``   6        the controller takes a GOOD trailer  GOOD trailer for a block with a  ``egress_bit_error``
                                  after a failure                      lost or poisoned unit
-   ``credit_epoch.m``   7        after a parity error only the unit   every block resolved (liveness)  ``parity_marker_discarded``
+   ``credit_epoch.m``   7        after a parity error only the unit   every block resolved (liveness)  ``output_fifo_parity``
                                  that carries the bad word is
                                  poisoned
-   ``credit_epoch.m``   8        no second reset after a lost resync  every stream returns to traffic  ``recovery_resync_lost``
+   ``credit_epoch.m``   8        no second reset after a lost resync  every stream returns to traffic  ``egress_lost_resync``
                                                                       (liveness)
    ``copy_pipeline.m``  1        the bypass window is one word short  source byte not in the bypass    ``copy_hazards``,
                                                                       window                           ``window_edge_offsets_57_to_63``
@@ -1031,9 +1031,11 @@ invariant was added the run stopped one step later, at the second data unit
 sent into the one buffer. ``egress_test_grants_held`` runs the same
 sequence with four buffers at the top level.
 
-The three mutations of the unit check give the cases below. Their top-level
-tests are written separately and were not run here. Each case states what
-the controller model of the testbench must see.
+The three mutations of the unit check give the cases below. Each is covered
+by a test of the short set, and each test fails when the mutation is put
+into the testbench's controller model or the RTL (``runs/integrity.md``).
+The tests reach the same faults by other sequences than the model's, as
+each paragraph says.
 
 **Trailer taken after a failure (mutation 6).** The long block is sent, and
 the engine writes its output and a GOOD trailer. The egress sends the
@@ -1042,14 +1044,11 @@ and then the trailer in a unit of its own. The data unit fails its check,
 and the controller with the mutation takes the trailer that follows as
 GOOD. In the image the same case is a block of 600 bytes, whose first data
 unit carries 64 words and whose second carries the rest with the trailer.
-Test ``recovery_trailer_after_failure``: with the controller model granting
-no buffer, let stream 0's 600-byte block reach its output FIFO, write the
-poison bit of EGRESS_INJECT, and grant two buffers. If the poisoned unit is
-the first data unit, expect the trailer that rides in the second data unit
-to be taken as failed although it reads GOOD, a CONTROL bit 2 reset, a
-resync, and an end-of-epoch record that leaves the block failed. The test
-must check which unit the poison hit, because a credit unit sent first takes
-it instead, and repeat until it hits the data unit.
+``egress_bit_error`` flips one bit in a unit of each type with four
+streams running, bit 39 of a data unit that carries its trailer among
+them, and a watcher fails the test if any trailer is taken GOOD between a
+failure and the resync that ends its recovery. With the mutation put into
+the controller model, the test reports seven such trailers.
 
 **One unit poisoned (mutation 7).** The block is sent and its GOOD trailer
 waits in the output FIFO. A reset of the ``tx_clk`` domain flushes the
@@ -1059,25 +1058,20 @@ abort discard, so no unit carries it. With the mutation no unit fails, no
 end-of-epoch record ever arrives, and the block is never resolved. As
 specified, every unit after the parity error is poisoned, so the next credit
 unit fails and the controller's reset brings a new drop and its marker.
-Test ``parity_marker_discarded``: with the controller model granting no
-buffer and stream 0 idle, send one block and let its trailer reach the
-output FIFO. Request a flip of output FIFO 0 in the bit that tells a marker
-from a data word, then reset the egress through CONTROL bit 2. The flip
-waits through the reset and hits the end-of-epoch marker. Expect a poisoned
-credit unit, a second reset by the controller, the block failed by the
-end-of-epoch record that follows it, and EGRESS_ERRORS with the parity bit
-set for FIFO 0 and at least one poisoned unit.
+``output_fifo_parity`` flips a bit through EGRESS_INJECT in a data
+word, a trailer and an end-of-epoch marker while four streams run, and
+fails if any unit passes its check between the first poisoned unit and
+the resync. With an egress that poisons one unit only, it reports four
+such units. The model's own sequence, a marker that reads as data and is
+dropped by the abort discard, is not built at the top level.
 
 **No second reset (mutation 8).** After the first resync the controller
 grants its buffer. A credit unit fails its check, the controller resets the
 egress, and the resync sent after the release vanishes. The controller with
 the mutation waits for it forever, never grants again, and the egress holds
-no grant. Test ``recovery_resync_lost``: with four buffers granted, poison a
-credit unit through EGRESS_INJECT. After the controller has cleared CONTROL
-bit 2, make the testbench's egress lanes lose the resync unit, once by a bit
-error in its check beat and once by turning its header beat into a 0x0
-frame-lane code. Expect a second reset within 10 us of the release in both
-cases (at once after the failure in the first), then a resync that passes,
-the four buffers granted again and traffic on every stream. The poison bit
-cannot be used for the resync, because a request that reaches the egress in
-reset is dropped.
+no grant. ``egress_lost_resync`` fails a data unit and then the resync after the
+controller's reset, once by a bit of its check beat and once by its
+header's frame-lane bit, and expects one more reset through the 10 us
+time-out and traffic on every stream. Without the second reset it times
+out waiting for the recovery. A poison request written while the egress is
+held in reset is dropped, which the test also checks.

@@ -1231,7 +1231,8 @@ floor allows for what the testbench adds to that time:
 
 The floor is therefore 2,097,152 bytes in 4,414.17 us, 475.0 MB/s. It is
 0.1 MB/s lower than in release 2.1 only because the tail of the new unit
-format is 17 beats longer in its worst case. A run
+format is 17 beats longer in its worst case. The test keeps release 2.1's
+floor of 475.1 MB/s, which is the stricter of the two. A run
 that keeps up also never leaves the controller short of credit, because a
 stream's 1,024 credits are far more than its share of the link (about 15
 words a microsecond) fills during a credit unit's round trip. The test
@@ -1281,35 +1282,34 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-placement of release 2.1 (seed 1 of its release run at commit 38b74bf) is:
+placement of release 3.0 (seed 1 of its release run at commit d635594,
+which the same run placed and routed twice with one result) is:
 
-.. table:: Block RAM placement per engine, release 2.1, seed 1
+.. table:: Block RAM placement per engine, release 3.0, seed 1
 
-   ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
-   Engine  History rows  History columns  Stream FIFO          Output FIFO           Dictionary shadow    Longest             Longest
-                                                                                                          history-copy net    shadow-copy net
-   ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
-   0       22, 46, 70    X4 to X71        row 22, X35 to X42   row 22, X91 to X93    rows 22, 46, X44     68 tiles            17 tiles
-   1       22, 46, 70    X28 to X120      rows 46, 70,         row 22, X118 to X120  row 46, X96 to X98   94 tiles            9 tiles
-                                          X35 to X69
-   2       70, 82        X53 to X120      row 70, X28 to X35   row 22, X109 to X116  row 70, X93 to X96   61 tiles            8 tiles
-   3       22, 46, 70    X15 to X89       row 70, X40 to X46   row 22, X100 to X102  row 46, X64 to X80   72 tiles            25 tiles
-   ======  ============  ===============  ===================  ====================  ===================  ==================  ==================
+   ======  ==============  ===============  ===================  ====================  ===================  ==================  ==================
+   Engine  History rows    History columns  Stream FIFO          Output FIFO           Dictionary shadow    Longest             Longest
+                                                                                                            history-copy net    shadow-copy net
+   ======  ==============  ===============  ===================  ====================  ===================  ==================  ==================
+   0       22, 46, 70      X4 to X87        rows 22, 46,         row 22, X93 to X98    row 22, X49 to X51   61 tiles            21 tiles
+                                            X28 to X35
+   1       70, 82          X44 to X96       row 70, X75 to X84   row 46, X60 to X62    row 70, X58 to X60   46 tiles            7 tiles
+   2       46, 70          X42 to X120      row 70, X35 to X42   row 46, X64 to X114   row 46, X58 to X75   78 tiles            35 tiles
+   3       22, 46, 70, 82  X4 to X78        row 46, X37 to X82   row 46, X84 to X87    row 46, X71 to X73   95 tiles            40 tiles
+   ======  ==============  ===============  ===================  ====================  ===================  ==================  ==================
 
-This placement did not come out again when seed 1 was rerun from the same
-netlist, and ``runs/release-2.1.md`` gives the floorplan of the reruns,
-which differs in detail but not in the points below. On this seed the
-history of engines 0, 1 and 3 spans three rows, and every shadow is in a
-row of its engine's history. Engine 1 has the longest
-history-copy net, 94 tiles, because its history RAMs spread along most of
-the device's width. The worst ``dec_clk`` path of each seed is in the
-record of the release run (``runs/release-2.1.md``); nextpnr reports one
-worst path per clock, so a history-to-copy or shadow-to-copy path could
-still be among the next few. The eye report and the test patterns use no
-block RAM, so the count stays at 162. ``runs/placement-release2.1-seed1.png``
+On this seed the history of engine 0 spans three rows and that of engine 3
+all four, and every shadow is in a row of its engine's history. Engine 3 has
+the longest history-copy net, 95 tiles, across most of the device's height
+and width. The worst ``dec_clk`` path of each seed is in the record of the
+release run (``runs/release-3.0.md``); nextpnr reports one worst path per
+clock, so a history-to-copy or shadow-to-copy path could still be among the
+next few. The unit check, the parity logic and the error record use no
+block RAM, so the count stays at 162. ``runs/placement-release3.0-seed1.png``
 shows the placement (engines 0 to 3 in red, green, blue and orange, the
 ingress purple, the egress cyan, the register port grey), and
-``runs/placement-release2-seed1.png`` that of release 2.0.
+``runs/placement-release2.1-seed1.png`` that of release 2.1 (from the
+reruns of its seed 1, ``runs/release-2.1.md``).
 
 The stream FIFOs and output FIFOs sit wherever the placer puts them between
 their two domains. Their read sides therefore register the block RAM output

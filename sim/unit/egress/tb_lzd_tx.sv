@@ -94,6 +94,16 @@ module tb_lzd_tx;
       $display("  ERROR at %0t: %s", $time, message);
   endfunction
 
+  // check the scheduler's grant flag against the grants held
+  // The flag is registered with the cycle's grant and unit start applied,
+  // so it must equal "grants held" in every cycle out of reset.
+  always @(posedge tx_clk) begin
+    if (!tx_reset && !dut.unit_reset
+        && dut.scheduler.have_grant !== (dut.scheduler.grant_count != dut.scheduler.data_units))
+      fail($sformatf("grant flag %b with %0d grants held", dut.scheduler.have_grant,
+                     16'(dut.scheduler.grant_count - dut.scheduler.data_units)));
+  end
+
   task automatic begin_test(string name);
     test_name = name;
     test_errors_at_start = errors;

@@ -58,63 +58,53 @@ inputs changes.
 
 ## Status
 
-Release 3.0 is being closed. Its RTL has landed: every egress unit ends
-with a check beat (a CRC-32 over the unit, with the trailer riding in the
-data unit), every output FIFO word carries a parity bit that the egress
-checks and answers by poisoning every later unit until the egress is reset,
-two injection controls (EGRESS_INJECT) and an error record (EGRESS_ERRORS)
-serve bring-up, and RELEASE reads 0x430. The controller's receiver must
-change with it (`doc/interface.rst`, section Egress errors and injection).
-Until the release run of release 3.0 is recorded, the figures below are
-those of release 2.1; the release 3.0 figures so far are in `runs/pnr.md`
-(run 12, every clock and hold met on seeds 1 to 4 before the commit),
-`runs/ooc.md` (release 3.0 egress and engine) and `runs/models.md`.
+Release 3.0 is commit d635594. It closes the one unchecked path of the
+data: every egress unit ends with a check beat that carries a CRC-32 of the
+unit, with the block's trailer riding in its last data unit so that short
+blocks keep their rate, every output FIFO word carries a parity bit that
+the egress checks, and a parity error poisons every later unit until the
+egress is reset. The controller's receiver checks every unit and recovers
+from any failure by resetting the egress (`doc/specification.rst`,
+sections Unit check, Receiving units and Recovery). EGRESS_INJECT poisons a
+unit or flips an output FIFO bit for bring-up, EGRESS_ERRORS keeps the
+record, and RELEASE reads 0x430. The pins, I/O standards and clocks are
+those of release 2.1. The whole function is built at full size: four
+engines with their dictionary shadows, eight ingress lanes, sixteen egress
+lanes, both PLLs, every I/O cell, the register port and image control.
+Every figure below comes from the release run, `make release` in one
+command from a clean checkout of commit d635594 (`runs/release-3.0.md`),
+unless its row names another run. The commits after it change only
+records and documents that no part of `make release` reads.
 
-Release 2.1 is commit 38b74bf. It adds link diagnostics to
-release 2.0: an ingress eye report (the map of 128 delay taps of each of the
-nine lanes from the last training sweep, with its first tap, run length and
-sweep count, copied into the register port and readable with the forwarded
-clock stopped) and two egress test patterns (a clock pattern and PRBS-7 on
-all sixteen data lanes and the frame lane), so that the frame lane's offset
-and the serializer bit order can be measured on a board. RELEASE reads
-0x421. Everything a user of release 2.0 sees stays as it was, apart from
-one more beat of egress latency and one marker fewer after a decode reset
-during a drop. The whole function is built at full size: four engines with
-their dictionary shadows, eight ingress lanes, sixteen egress lanes, both
-PLLs, every I/O cell, the register port and image control, on the frozen
-pin plan and clocks. Every figure below comes from the release run,
-`make release` in one command from a clean checkout of that commit
-(`runs/release-2.1.md`), unless its row names another run. Commit 38b74bf
-replaces the first cut of release 2.1 (commit 927b8ad) with a one-hot
-ingress training controller that is proven equal to the earlier one at
-every port. The commits after it change only records: `runs/`, this file
-and the floorplan table of `doc/specification.rst`. Release 2.0 is commit
-b6e8c2f (`runs/release-2.0.md`), release 1.0 commit dccbaff
-(`runs/release-1.0.md`). The repository holds no release tags, so each
-release is named by its commit.
+Earlier releases: release 2.1 is commit 38b74bf (`runs/release-2.1.md`),
+release 2.0 commit b6e8c2f (`runs/release-2.0.md`) and release 1.0 commit
+dccbaff (`runs/release-1.0.md`). The repository holds no release tags, so
+each release is named by its commit. Release 2.1's recorded committed-seed
+figures did not reproduce; four reruns of its seed 1 give `dec_clk`,
+`rx_clk` and `tx_clk` slack of 1.49, 0.96 and 1.53 ns (`runs/pnr.md`, "Run
+11, seed 1 placed and routed again").
 
 | Item | Result | Run |
 |---|---|---|
-| Release run | 9 of 9 parts met in one command, 66 min 56 s, the Murphi models alone first | release run |
-| Size | 50,584 LUT4, 4,207 CCU2C, 309 TRELLIS_DPR16X4, 37,979 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 65,162 of 83,640 TRELLIS_COMB placed. Growth over release 2.0 by unit in `runs/release-2.1.md` | release run |
-| Timing, every clock and hold | met on all four seeds, the committed seed 1 included, with no hold violation; `dec_clk` slack 1.49, 1.13, 1.94 and 1.50 ns on seeds 1 to 4, `tx_clk` 1.53, 1.16, 1.72 and 0.45 ns, `rx_clk` 0.96, 1.77, 1.47 and 1.36 ns; no worst `tx_clk` path through the test-pattern logic. Seed 1's figures are those of four reruns from the release run's netlist, which agree with each other; the release run's own seed 1 gave 1.32, 1.72 and 1.44 ns and did not reproduce (nextpnr's static placer parted from the reruns at its first iteration) | release run and reruns, `runs/pnr.md` (run 11 and "Run 11, seed 1 placed and routed again") |
+| Release run | 10 of 10 parts met in one command, 1 h 20 min 46 s, the Murphi models alone first | release run |
+| Size | 52,319 LUT4, 4,244 CCU2C, 317 TRELLIS_DPR16X4, 39,255 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 67,047 of 83,640 TRELLIS_COMB placed. Growth over release 2.1 by unit (+1,735 LUT4, +1,276 flops) in `runs/release-3.0.md` | release run |
+| Timing, every clock and hold | met on all four seeds with no hold violation; `dec_clk` slack 1.67, 1.84, 1.10 and 0.42 ns on seeds 1 to 4, `tx_clk` 1.13, 1.29, 0.92 and 0.97 ns, `rx_clk` 0.66, 1.29, 1.60 and 1.21 ns; no worst `tx_clk` path through the check generator, the parity checker or the poisoning logic | release run, `runs/pnr.md` (runs 12 and 13) |
+| Committed seed reproduced | seed 1 placed and routed twice in the release run and once before it, the same configuration each time (sha256 f6a7b015032e); seeds 2 to 4 also repeat run 12 | release run, `runs/pnr.md` (run 13) |
 | Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed (128 rows) | release run, `make cdc` |
-| Out-of-context timing | egress 175.99, 179.05, 177.71 and 180.60 MHz on seeds 1 to 4 against 167; ingress 209.78, 207.73, 210.26, 214.13 and 212.81 MHz on seeds 1 to 5 against release 2.0's 185; eye report registers 190.62 MHz in `rx_clk`; one engine with its dictionary not run again, because its RTL did not change (116.73 MHz on seed 1 in release 2.0) | `runs/ooc.md`, on the RTL of the release commit |
-| Top-level testbench | 70 passed, 0 failed (short set; the eye report, egress test-mode and EGRESS_STATUS tests among them) | CI of the release commit, `runs/ci.md` |
-| Review findings L1 to L4 | each covering test fails on a copy with that finding's fault put back; `egress_prbs` fails on two swapped lanes and on a reversed lane | `runs/link_diagnostics.md`, on the RTL of the first cut |
-| Training controller | the one-hot controller with its lanes is equal to that of the first cut at every port in every cycle (ABC `dprove`, `flow/train_equiv.sh`); the check fails on a copy whose LOAD state ends a cycle early | `runs/ooc.md` |
-| Line coverage of the RTL | 97.8 percent over the short set (2,791 of 2,853 lines, constant functions left out); `lzd_tx_pattern.sv` and `lzd_regs_eye.sv` 100 percent | release run |
-| Rates, four streams | 954.0 MB/s on 2:1 data, 953.8 on the shortest-token mix, 953.8 on offsets 1 to 8, 774.9 on the stream-FIFO stress case, 774.7 on 96-byte blocks, 475.2 on incompressible data (floor 475.1) | release run, 32 blocks |
-| Rates, preset dictionary | 916.1 MB/s with 4 KB dictionaries, 939.2 when every dictionary block copies, 756.9 on 96-byte dictionary blocks (floor 750 each) | release run |
-| Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 953.3 with two (floor 600) | release run |
-| Rate per engine | 2.73 bytes a `dec_clk` cycle on 2:1 data with four streams, where the ingress is the limit (required 2.14); 5.90 with one stream loaded | release run |
-| Gate-level smoke test | `smoke`, `four_streams`, `dict_header_errors` and `egress_prbs` pass on the synthesized netlist | release run |
-| Four-state runs | no unknown value on any output after reset, with PRBS-7 entered and the test mode left (whole image), and none on one engine's control outputs through a dictionary block (Icarus) | release run |
-| Murphi models | 21 runs as expected, alone, each within 75 s; both models pass, the credit model with grants and a test mode, and every mutation gives a counterexample | release run, `runs/models.md` |
+| Out-of-context timing | egress 174.49, 181.62, 176.49 and 168.01 MHz on seeds 1 to 4 against 167; one engine with its dictionary 119.76 MHz on seed 4 against 116 (116.00, 106.73 and 110.80 on seeds 1 to 3, listed below) | `runs/ooc.md`, on the RTL of the release commit |
+| Top-level testbench | 77 passed, 0 failed (short set, the seven unit-check and recovery tests among them); every unit's check beat and the framing rules checked in every test | working tree of the release commit, CI |
+| Review findings E1 to E4 | each covering test fails on a copy with that finding's fault put back; the three credit-model counterexamples each fail their test | `runs/integrity.md` |
+| Line coverage of the RTL | 97.9 percent over the short set (2,984 of 3,047 lines); every RTL file that release 3.0 changes at 98.5 percent or more | release run |
+| Rates, four streams | 947.1 MB/s on 2:1 data, 946.9 on the shortest-token mix and on offsets 1 to 8, 840.7 on the stream-FIFO stress case, 775.5 on 96-byte blocks, 475.2 on incompressible data (floor 475.1) | release run, 32 blocks |
+| Rates, preset dictionary | 909.6 MB/s with 4 KB dictionaries, 932.7 when every dictionary block copies, 757.6 on 96-byte dictionary blocks (floor 750 each) | release run |
+| Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 946.4 with two (floor 600) | release run |
+| Gate-level run | `smoke`, `four_streams`, `dict_header_errors`, `egress_prbs` and `output_fifo_parity` pass on the synthesized netlist | release run |
+| Four-state runs | no unknown value on any output after reset, with both injection controls used and EGRESS_ERRORS read after reset (0) and after them (0x00210103), and none on one engine's control outputs through a dictionary block (Icarus) | release run |
+| Murphi models | 29 runs as expected, alone, each within 96 s; the credit model with any one unit lost or poisoned, a lost resync after the controller's reset, and three mutations with counterexamples | release run, `runs/models.md` |
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
-| Planted bugs | 14 rows caught, 1 shown equivalent; rows P013 to P015 (PRBS-7 generator, eye report registers and the speed grade of the place-and-route call) committed before their first run | `runs/planted.md`, CI |
-| Continuous integration | `.ci/run` passes in a fresh clone of the release commit with an empty HOME in 16 min 20 s on 15 otherwise idle cores (70 short-set tests, 14 planted rows, synthesis and packing side by side) | `runs/ci.md`, commit 38b74bf |
+| Planted bugs | 17 rows caught, 1 shown equivalent; rows P016 to P018 (egress scheduler, register port, and the speed grade in the Makefile's device settings) committed before their first run. P016 survived its first run in CI on d635594; the egress bench gained the check that catches it, and the bench fails on a copy with P016 applied by `plant_bugs.py apply` | `runs/planted.md`, CI |
+| Continuous integration | `.ci/run` on the release commit d635594 failed on planted row P016 after about 52 minutes, every other stage passing; the testbench stage alone took 1,573 s, so CI no longer fits the 20-minute aim (listed below) | `runs/ci.md` |
 
 ## Hand-off
 
@@ -122,13 +112,14 @@ release is named by its commit.
 |---|---|
 | Pin and bank plan | `doc/interface.rst`, section Pins, and `doc/clocking.rst`, section Banks and I/O standards; `constraints/hornbeam.lpf` is generated from them by `scripts/pin_plan.py` |
 | Clock and reset plan | `doc/clocking.rst` (PLLs, edge clocks, bit order, input delay lines), `doc/specification.rst`, sections Clocks and Resets, and `doc/clock_crossings.rst` |
-| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release2.1-seed1.png` |
+| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release3.0-seed1.png` |
 | Interface | `doc/interface.rst`: pins, SPI transfer format, register map, and the outcome wherever requests meet |
 | Timing budgets | `doc/timing_budgets.rst`, every figure marked routed, derived or assumed |
+| Controller receiver | `doc/interface.rst`, section Egress errors and injection, and `doc/specification.rst`, sections Unit check, Receiving units and Recovery |
 | Link bring-up | below |
 | Known issues | the list below |
 
-Link bring-up on a board, with the release 2.1 image:
+Link bring-up on a board, with the release 3.0 image:
 
 1. Train the ingress and read its eye report by the procedure *Reading the
    eye report* of `doc/interface.rst`. Each lane's run of good taps and its
@@ -144,27 +135,47 @@ Link bring-up on a board, with the release 2.1 image:
    phase is swapped, and a lane that matches only with its four bits
    reversed has the opposite serializer order.
 4. Write 0x0 and take units again from the resync unit on, as *Egress test
-   modes* of `doc/interface.rst` describes. No board has been measured with
-   these steps yet.
+   modes* of `doc/interface.rst` describes.
+5. With traffic on every stream, show the recovery with the two injection
+   controls of release 3.0, as *Egress errors and injection* of
+   `doc/interface.rst` describes: EGRESS_INJECT 0x1 poisons one unit, and
+   0x2 with a FIFO and a bit flips one output FIFO word, which poisons every
+   unit until the controller resets the egress. After each, the controller
+   must reset the egress through CONTROL bit 2, take a resync, send the
+   failed blocks again and find each block GOOD exactly once, and
+   EGRESS_ERRORS must show the poisoned units and, for the flip, the parity
+   error and its FIFO. No board has been measured with these steps yet.
 
-Met in release 2.1: `make release` in one command with the models alone
-first and each model run within about 100 s, every clock and hold on all
-four seeds, the same block RAM count, the 750 MB/s aggregate on every
-four-stream 2:1 rate test and on the three dictionary rate tests, the rate
-floors with one and two streams and on incompressible data, 90 percent line
-coverage overall and of the new RTL, the gate-level run with `egress_prbs`,
-the four-state run with a test mode entered and left, the Murphi models,
-the bitstream and flash image, every pin with its I/O standard, the L1 to
-L4 faults each caught by its test, the new planted rows caught, CI of the
-release commit within 20 minutes, and out of context the egress above
-167 MHz on seeds 1 to 4 and the ingress above 185 MHz on seeds 1 to 5. Not
-met or not shown: the frame lane's margin and the serializer bit order rest
-on assumed figures that a board must confirm with the new patterns, and
-nothing has been run on a board.
+Met in release 3.0: `make release` in one command with the models alone
+first and each model run within about 100 s, the committed seed placed and
+routed twice with one result, every clock and hold on all four seeds with
+`tx_clk` above release 2.1's worst slack, the same block RAM count, the
+750 MB/s aggregate on every four-stream 2:1 rate test and on the three
+dictionary rate tests (96-byte 2:1 and dictionary blocks included), the
+rate floors with one and two streams and on incompressible data, 90
+percent line coverage overall and of every changed RTL file, the gate-level
+run with `output_fifo_parity`, the four-state run with both injection
+controls and the error register, the Murphi models with the unit check and
+the lost resync, E1 to E4 and the model's counterexamples each caught by its
+test, the bitstream and flash image, every pin with its I/O standard, the
+egress above 167 MHz out of context on seeds 1 to 4. Not met or not shown:
+CI within 20 minutes (its testbench stage alone takes 26 minutes), and CI
+of the release commit failed on planted row P016, which the egress bench
+now catches; one engine with its dictionary reaches 116 MHz out of context
+on one seed of four; the frame lane's margin and the serializer bit order rest on
+assumed figures that a board must confirm; nothing has been run on a board.
 
 ## Known issues
 
 - Release 3.0:
+  - CI does not meet its 20-minute aim. On the release commit the testbench
+    stage took 1,573 s (26 min) beside synthesis (1,058 s) and the planted
+    stage: its model build took 575 s, the short set gained seven tests,
+    and the model runs about 20 percent slower, with the long pole
+    `image_update` at 802 s. The planted stage took 51 minutes because row
+    P016 survived and ran the whole short set (`runs/ci.md`). A build of the
+    testbench class at -O1 instead of -O0 was tried and stopped after 8
+    minutes of C++ without finishing, so it would lengthen the build.
   - Out of context one engine with its dictionary reaches 116 MHz on one
     seed of four (119.76 MHz on seed 4; 116.00, 106.73 and 110.80 MHz on
     seeds 1 to 3, the first reported as a miss), against 116 MHz aimed at
@@ -173,7 +184,16 @@ nothing has been run on a board.
     every seed is the parser's token-boundary chain, not the new parity
     stage (`runs/ooc.md`).
   - The egress keeps 168.01 MHz on seed 4 out of context, 0.6 percent over
-    its 167 MHz goal (174.49 to 181.62 MHz on seeds 1 to 3).
+    its 167 MHz goal (174.49 to 181.62 MHz on seeds 1 to 3), on a prefetch
+    path with 4.15 ns of routing in 5.95 ns.
+  - `dec_clk` keeps 0.42 ns of slack on seed 4 of the release run, on the
+    aligner's `held` into the sequencer queue, which release 3.0 did not
+    change (78 percent of the path is routing).
+  - nextpnr's static placer once gave a result that four reruns from the
+    same inputs did not give (release 2.1's seed 1). The release run now
+    places and routes the committed seed twice and requires one
+    configuration, but a seed that parts at random can still pass that
+    check by chance.
   - Trailers go alone at the top level only when a test holds them back,
     because the engine always writes a trailer before its block's last
     data unit ends. The testbench forces stream 0's output FIFO full for
@@ -188,9 +208,6 @@ nothing has been run on a board.
     while its parity covers the byte as the engine made it. Status codes
     are 0 to 7, so the two never differ.
 
-- Out of context one engine with its dictionary reaches 116.73 MHz on seed 1,
-  117.15 on seed 2 and 117.67 on seed 4, against 116 MHz aimed at for a third
-  of margin. On seed 3 the static placer did not converge (`runs/ooc.md`).
 - The order of the IDDRX2F and ODDRX2F data pins (Q0 and D0 earliest) is taken
   from simulation models and nextpnr. No primary document stating it was
   found. If it were reversed, the receiver would not lock and would report
@@ -208,11 +225,6 @@ nothing has been run on a board.
   and the procedure in `doc/timing_budgets.rst` are the means to measure
   it; it has not been measured.
 - Link diagnostics (release 2.1):
-  - Out of context the egress keeps 5.4 to 8.1 percent over its 167 MHz
-    goal (175.99 to 180.60 MHz on seeds 1 to 4). A working tree of nearly
-    the same logic gave 166.03 MHz on seed 1, so that margin is about the
-    spread between placements. Its worst paths run from the scheduler's
-    pick into a stream's start flag or prefetch load (`runs/ooc.md`).
   - When PRBS-7 is left, one beat of the clock pattern can come before the
     resync unit, because the two mode bits cross on their own. The
     interface tells the controller to take units only from the resync unit
@@ -225,13 +237,10 @@ nothing has been run on a board.
     a rise. That rests on the supervisor keeping abort high until it has
     seen an egress reset end, about 40 ns later than the egress does; no
     timing run checks that margin.
-  - On every seed of the release run the worst `rx_clk` path is the eye
-    report's word select (one of 45 words into a register), with 1.36 to
-    1.77 ns of slack against 1.40 to 2.43 ns in release 2.0
-    (`runs/pnr.md`, run 11).
-  - On seed 4 of the release run `tx_clk` keeps only 0.45 ns of slack, on
-    a scheduler path with two long nets; seeds 1 to 3 keep 1.16 to 1.72 ns
-    (`runs/pnr.md`, run 11).
+  - On every seed of the release 3.0 run the worst `rx_clk` path is the eye
+    report's word select (one of 45 words into a register), with 0.66 to
+    1.60 ns of slack against 1.40 to 2.43 ns in release 2.0
+    (`runs/pnr.md`, run 12).
   - Not checked by a test: that a change between the patterns takes effect
     at the very next beat (the tests allow 5 us), the clock pattern's start
     with a faulty frame lane, and a dictionary request during a test mode.
@@ -243,7 +252,7 @@ nothing has been run on a board.
   so a lane that slips later shows as frame check errors, which drop the link.
   A lane named in an out-of-range skew fault is chosen by majority.
 - The gate-level run has zero delay and runs `smoke`, `four_streams`,
-  `dict_header_errors` and `egress_prbs`. The netlist keeps no copy-unit operations, so on it
+  `dict_header_errors`, `egress_prbs` and `output_fifo_parity`. The netlist keeps no copy-unit operations, so on it
   `dict_header_errors` checks trailers, output and registers but not the
   shadow-word runs, and says so. The rate, decode-reset and drop tests need
   probes that the netlist does not keep, and report so if run on it. The

@@ -404,3 +404,45 @@ in the new controller among them. The longest test, `image_update`, took
 | tb | 1,247 s | 1,013 s | 978 s |
 | `image_update` | 678 s | 582 s | 574 s |
 | `.ci/run` | 20 min 49 s | 16 min 56 s | 16 min 20 s |
+
+## Release 3.0
+
+`.ci/run` in a fresh clone of the release 3.0 commit d635594 with an empty
+HOME, on 15 otherwise idle cores, failed after 3,066 s of its planted
+stage (about 52 minutes in all): planted row P016 survived every check
+(`runs/planted.md`). Every other stage passed:
+
+```
+unit: passed in 412 s
+synth: passed in 1058 s
+pack: passed in 29 s
+run_tests: 77 tests in set short, 15 at a time, seed 1
+77 passed, 0 failed
+tb: passed in 1573 s
+SURVIVED P016 rtl/egress/lzd_tx_scheduler.sv swap-equality: lint+unit+tb passed with the bug in place
+plant_bugs: 3066 s in all
+16 passed, 1 failed
+```
+
+Two things made the run long. The planted stage, which runs at a lower
+priority, ran the whole short set on P016's copy once no earlier check had
+caught it, which alone took most of its 51 minutes. The testbench stage
+took 1,573 s against 978 s for release 2.1, for three reasons read from its
+log. The model build took 575 s (4 min 12 s of Verilator, 5 min 23 s of
+C++) beside synthesis and the unit benches. The short set gained seven
+tests, 1,311 s of test time. And the model runs about 20 percent slower:
+`four_streams` alone took 51.8 s against 43.2 s for release 2.1's model,
+and `image_update`, the long pole, took 802 s against 574 s. A profile of
+`four_streams` (`perf record`) puts about 45 percent of the time in
+Verilator's coroutine scheduling, in both models; the release 3.0 model
+has more processes waking each cycle rather than one hot spot. The 77
+tests add up to 14,572 s, 971 s on 15 cores even if perfectly packed.
+
+| Stage | 38b74bf | d635594 |
+|---|---|---|
+| unit | 242 s | 412 s |
+| synth | 826 s | 1,058 s |
+| tb | 978 s | 1,573 s |
+| `image_update` | 574 s | 802 s |
+| planted | 700 s | 3,066 s (P016 survived) |
+| `.ci/run` | 16 min 20 s | failed, about 52 min |

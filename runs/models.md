@@ -548,6 +548,15 @@ Two streams with the unit check, a block split over two data units, a unit
 fault during a test mode, the test-mode time-out, a time-out that expires
 while the resync is on its way, grants beside a parity error, and errors
 that no check finds. The document on the protocol models gives the reasons.
-The three top-level tests that the mutations call for are written
-separately and were not run here, and none of the three faults was planted
-in the RTL.
+The three mutations are covered by `egress_bit_error`,
+`output_fifo_parity` and `egress_lost_resync`, each of which fails with
+its mutation put into the testbench's controller model or the RTL
+(`runs/integrity.md`).
+
+### Release 3.0 run
+
+The release run at commit d635594 ran every model alone as its first
+stage: 29 runs as expected, the longest `credit_epoch_lost_resync` at
+95.7 s (4,616,948 states), then `credit_epoch_two_streams` at 81.8 s and
+`credit_epoch` at 71.7 s. The three new mutations gave their
+counterexamples in 0.8 s, 7.1 s and 45.7 s.

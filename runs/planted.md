@@ -149,3 +149,41 @@ plant_bugs: 1015 s in all
 
 P015 is a flow setting other than a pin location. The baseline copy passed
 both unit benches and the pin check without the faults.
+
+## Rows P016 to P018
+
+Three rows were drawn on the release 3.0 RTL and the flow before the
+release 3.0 commit (d635594), which holds them with status `open`:
+
+    python3 scripts/plant_bugs.py draw --seed 30 --pool rtl --unit egress --count 1
+    python3 scripts/plant_bugs.py draw --seed 31 --pool rtl --unit mgmt --count 1
+    python3 scripts/plant_bugs.py draw --seed 32 --classes flow
+
+Their first run was the planted stage of CI on commit d635594.
+
+| Row | File | Operator | Check | Result on d635594 |
+|---|---|---|---|---|
+| P016 | `rtl/egress/lzd_tx_scheduler.sv` | swapped equality (`held_several` reads "fewer than two grants held") | lint, unit, tb | survived lint, every unit bench and the whole short set |
+| P017 | `rtl/mgmt/lzd_regs.sv` | inverted condition (a toggle counted when none arrived) | lint, unit, tb | caught by the register bench (`unit:regs`) |
+| P018 | `Makefile` | speed grade 8 becomes 6 in `DEVICE` | pins | caught by the flow-settings check |
+
+```
+SURVIVED P016 rtl/egress/lzd_tx_scheduler.sv swap-equality: lint+unit+tb passed with the bug in place
+CAUGHT P017 rtl/mgmt/lzd_regs.sv invert-condition by unit:regs
+CAUGHT P018 Makefile change-speed by pins
+plant_bugs: 3066 s in all
+16 passed, 1 failed
+```
+
+P016 is not an equivalent fault. `have_grant` is registered with the
+cycle's grant and unit start already applied, and the fault gets it wrong
+for one cycle after every data unit start: it reads 0 while grants are
+still held, or 1 when the last one was used. No unit can start in that
+cycle, because the next boundary is at least two cycles away, but during a
+drop the wrong 0 lets the discard drop a data word of another stream while
+a grant is held. That block then ends LINK instead of GOOD, which the
+controller takes as a failed block and sends again, so no test at the pins
+could tell. The egress bench now checks the flag against the grants held
+in every cycle, as its comment states, and with P016 planted it fails at
+once (`grant flag 1 with 0 grants held`, then `grant flag 0 with 5 grants
+held`); without the fault it passes 27 of 27.

@@ -550,3 +550,19 @@ in release 2.1, and the worst `dec_clk` paths are in the parser, the
 sequencer and a stream FIFO's queue enable. Seed 4's `dec_clk` slack of
 0.42 ns is the lowest of the run, on the aligner's `held` into the
 sequencer queue (2.60 ns logic, 8.42 ns routing).
+
+## Run 13: release 3.0 at commit d635594
+
+Run 13 is the place and route of the release 3.0 run (`runs/release-3.0.md`).
+Its synthesized netlist is byte for byte that of run 12, and every seed gave
+run 12's configuration again (sha256 f6a7b015032e, 15e59acf2bf9,
+74bcdf14b9b5 and e77970e2a8b1 for seeds 1 to 4), so the table of run 12
+stands for the release. The release run placed and routed seed 1 a second
+time (`release-repeat`) with the same configuration, so seed 1 has given one
+result in three runs.
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+release: Committed seed repeated: met
+```
