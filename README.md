@@ -74,7 +74,8 @@ lanes, both PLLs, every I/O cell, the register port and image control.
 Every figure below comes from the release run, `make release` in one
 command from a clean checkout of commit d635594 (`runs/release-3.0.md`),
 unless its row names another run. The commits after it change only
-records and documents that no part of `make release` reads.
+records, documents, the planted table and one check of the egress unit
+bench, none of which `make release` reads.
 
 Earlier releases: release 2.1 is commit 38b74bf (`runs/release-2.1.md`),
 release 2.0 commit b6e8c2f (`runs/release-2.0.md`) and release 1.0 commit
@@ -104,7 +105,7 @@ figures did not reproduce; four reruns of its seed 1 give `dec_clk`,
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
 | Planted bugs | 17 rows caught, 1 shown equivalent; rows P016 to P018 (egress scheduler, register port, and the speed grade in the Makefile's device settings) committed before their first run. P016 survived its first run in CI on d635594; the egress bench gained the check that catches it, and the bench fails on a copy with P016 applied by `plant_bugs.py apply` | `runs/planted.md`, CI |
-| Continuous integration | `.ci/run` on the release commit d635594 failed on planted row P016 after about 52 minutes, every other stage passing; the testbench stage alone took 1,573 s, so CI no longer fits the 20-minute aim (listed below) | `runs/ci.md` |
+| Continuous integration | `.ci/run` passes in a fresh clone of commit 87ab3cb with an empty HOME in 18 min 37 s on 15 otherwise idle cores (77 short-set tests, 17 planted rows caught, synthesis and packing side by side). On the release commit d635594 itself it failed on planted row P016 after about 52 minutes, every other stage passing; 87ab3cb differs from it only in records, documents, the planted table and the egress bench's check that catches P016 | `runs/ci.md` |
 
 ## Hand-off
 
@@ -159,23 +160,22 @@ controls and the error register, the Murphi models with the unit check and
 the lost resync, E1 to E4 and the model's counterexamples each caught by its
 test, the bitstream and flash image, every pin with its I/O standard, the
 egress above 167 MHz out of context on seeds 1 to 4. Not met or not shown:
-CI within 20 minutes (its testbench stage alone takes 26 minutes), and CI
-of the release commit failed on planted row P016, which the egress bench
-now catches; one engine with its dictionary reaches 116 MHz out of context
+CI of the release commit itself failed on planted row P016, which the
+egress bench now catches (CI of the next commit, with the same RTL, passes
+in 18 min 37 s); one engine with its dictionary reaches 116 MHz out of context
 on one seed of four; the frame lane's margin and the serializer bit order rest on
 assumed figures that a board must confirm; nothing has been run on a board.
 
 ## Known issues
 
 - Release 3.0:
-  - CI does not meet its 20-minute aim. On the release commit the testbench
-    stage took 1,573 s (26 min) beside synthesis (1,058 s) and the planted
-    stage: its model build took 575 s, the short set gained seven tests,
-    and the model runs about 20 percent slower, with the long pole
-    `image_update` at 802 s. The planted stage took 51 minutes because row
-    P016 survived and ran the whole short set (`runs/ci.md`). A build of the
-    testbench class at -O1 instead of -O0 was tried and stopped after 8
-    minutes of C++ without finishing, so it would lengthen the build.
+  - CI of the release commit d635594 failed: planted row P016 survived
+    every check, and the planted stage then ran the whole short set (51
+    minutes). The egress bench now catches it, and CI of commit 87ab3cb,
+    with the same RTL, flow and testbench, passes in 18 min 37 s. CI was
+    not measured on d635594 with that check. The release 3.0 model runs
+    `four_streams` about 20 percent slower than release 2.1's, so CI keeps
+    less room under its 20-minute aim (`runs/ci.md`).
   - Out of context one engine with its dictionary reaches 116 MHz on one
     seed of four (119.76 MHz on seed 4; 116.00, 106.73 and 110.80 MHz on
     seeds 1 to 3, the first reported as a miss), against 116 MHz aimed at

@@ -424,25 +424,45 @@ plant_bugs: 3066 s in all
 16 passed, 1 failed
 ```
 
-Two things made the run long. The planted stage, which runs at a lower
-priority, ran the whole short set on P016's copy once no earlier check had
-caught it, which alone took most of its 51 minutes. The testbench stage
-took 1,573 s against 978 s for release 2.1, for three reasons read from its
-log. The model build took 575 s (4 min 12 s of Verilator, 5 min 23 s of
-C++) beside synthesis and the unit benches. The short set gained seven
-tests, 1,311 s of test time. And the model runs about 20 percent slower:
-`four_streams` alone took 51.8 s against 43.2 s for release 2.1's model,
-and `image_update`, the long pole, took 802 s against 574 s. A profile of
-`four_streams` (`perf record`) puts about 45 percent of the time in
-Verilator's coroutine scheduling, in both models; the release 3.0 model
-has more processes waking each cycle rather than one hot spot. The 77
-tests add up to 14,572 s, 971 s on 15 cores even if perfectly packed.
+The planted stage, which runs at a lower priority, ran the whole short set
+on P016's copy once no earlier check had caught it, which took most of its
+51 minutes and loaded the machine while the testbench stage ran. That stage
+took 1,573 s, with `image_update` at 802 s (3.3 us/s). The egress bench now
+catches P016 (`runs/planted.md`).
 
-| Stage | 38b74bf | d635594 |
-|---|---|---|
-| unit | 242 s | 412 s |
-| synth | 826 s | 1,058 s |
-| tb | 978 s | 1,573 s |
-| `image_update` | 574 s | 802 s |
-| planted | 700 s | 3,066 s (P016 survived) |
-| `.ci/run` | 16 min 20 s | failed, about 52 min |
+`.ci/run` in a fresh clone of commit 87ab3cb, which records the release and
+differs from d635594 only in records, documents, the planted table and the
+egress bench's new check, with an empty HOME on 15 otherwise idle cores:
+
+```
+unit: passed in 314 s
+plant_bugs: baseline: testbench built (250 s)
+CAUGHT P016 rtl/egress/lzd_tx_scheduler.sv swap-equality by unit:egress
+CAUGHT P017 rtl/mgmt/lzd_regs.sv invert-condition by unit:regs
+CAUGHT P018 Makefile change-speed by pins
+planted: passed in 794 s
+synth: passed in 805 s
+pack: passed in 16 s
+run_tests: 77 tests in set short, 15 at a time, seed 1
+77 passed, 0 failed
+tb: passed in 1117 s
+ci: passed in 1117 s
+```
+
+The run took 1,117 s (18 min 37 s), within the 20-minute aim, with 77 of
+77 short-set tests passed and 17 planted rows caught. The longest test,
+`image_update`, took 595 s at 4.4 us/s, close to release 2.1's 574 s. The
+testbench stage grew by 139 s over release 2.1, which the seven new tests
+account for (1,311 s of test time on 15 cores, some 90 s). Alone, the
+release 3.0 model runs `four_streams` in 51.8 s against 43.2 s for release
+2.1's; a profile (`perf record`) puts about 45 percent of either in
+Verilator's coroutine scheduling, with no single new hot spot.
+
+| Stage | 38b74bf | d635594 | 87ab3cb |
+|---|---|---|---|
+| unit | 242 s | 412 s | 314 s |
+| planted | 700 s | 3,066 s (P016 survived) | 794 s |
+| synth | 826 s | 1,058 s | 805 s |
+| tb | 978 s | 1,573 s | 1,117 s |
+| `image_update` | 574 s | 802 s | 595 s |
+| `.ci/run` | 16 min 20 s | failed, about 52 min | 18 min 37 s |

@@ -154,6 +154,10 @@ from the first frame with empty FIFOs.
 
 ## What was not run or not met
 
+* CI of the release commit failed: planted row P016 survived every check
+  (`runs/planted.md`). The egress bench gained the check that catches it in
+  commit 87ab3cb, which changes nothing that `make release` reads, and CI
+  of 87ab3cb passes in 18 min 37 s (`runs/ci.md`).
 * The rate, coverage and gate runs used seed 1 of the testbench only.
 * Out of context, one engine with its dictionary reaches 116 MHz on one
   seed of four (`runs/ooc.md`).
