@@ -1282,7 +1282,7 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-placement of release 3.0 (seed 1 of its release run at commit d635594,
+placement of release 3.0 (seed 1 of its release run at commit 87ab3cb,
 which the same run placed and routed twice with one result) is:
 
 .. table:: Block RAM placement per engine, release 3.0, seed 1

@@ -58,7 +58,7 @@ inputs changes.
 
 ## Status
 
-Release 3.0 is commit d635594. It closes the one unchecked path of the
+Release 3.0 is commit 87ab3cb. It closes the one unchecked path of the
 data: every egress unit ends with a check beat that carries a CRC-32 of the
 unit, with the block's trailer riding in its last data unit so that short
 blocks keep their rate, every output FIFO word carries a parity bit that
@@ -72,8 +72,11 @@ those of release 2.1. The whole function is built at full size: four
 engines with their dictionary shadows, eight ingress lanes, sixteen egress
 lanes, both PLLs, every I/O cell, the register port and image control.
 Every figure below comes from the release run, `make release` in one
-command from a clean checkout of commit d635594 (`runs/release-3.0.md`),
-unless its row names another run. The commits after it change only
+command from a clean checkout of commit 87ab3cb (`runs/release-3.0.md`),
+unless its row names another run. Commit 87ab3cb replaces a first cut,
+commit d635594, whose release run gave the same figures and whose CI
+failed on planted row P016; it adds only records, documents, the planted
+table and the egress bench check that catches P016. The commits after it change only
 records, documents, the planted table and one check of the egress unit
 bench, none of which `make release` reads.
 
@@ -87,7 +90,7 @@ figures did not reproduce; four reruns of its seed 1 give `dec_clk`,
 
 | Item | Result | Run |
 |---|---|---|
-| Release run | 10 of 10 parts met in one command, 1 h 20 min 46 s, the Murphi models alone first | release run |
+| Release run | 10 of 10 parts met in one command, 1 h 25 min 50 s, the Murphi models alone first (the first cut's run: 10 of 10, 1 h 20 min 46 s, the same figures) | release run |
 | Size | 52,319 LUT4, 4,244 CCU2C, 317 TRELLIS_DPR16X4, 39,255 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 67,047 of 83,640 TRELLIS_COMB placed. Growth over release 2.1 by unit (+1,735 LUT4, +1,276 flops) in `runs/release-3.0.md` | release run |
 | Timing, every clock and hold | met on all four seeds with no hold violation; `dec_clk` slack 1.67, 1.84, 1.10 and 0.42 ns on seeds 1 to 4, `tx_clk` 1.13, 1.29, 0.92 and 0.97 ns, `rx_clk` 0.66, 1.29, 1.60 and 1.21 ns; no worst `tx_clk` path through the check generator, the parity checker or the poisoning logic | release run, `runs/pnr.md` (runs 12 and 13) |
 | Committed seed reproduced | seed 1 placed and routed twice in the release run and once before it, the same configuration each time (sha256 f6a7b015032e); seeds 2 to 4 also repeat run 12 | release run, `runs/pnr.md` (run 13) |
@@ -101,11 +104,11 @@ figures did not reproduce; four reruns of its seed 1 give `dec_clk`,
 | Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 946.4 with two (floor 600) | release run |
 | Gate-level run | `smoke`, `four_streams`, `dict_header_errors`, `egress_prbs` and `output_fifo_parity` pass on the synthesized netlist | release run |
 | Four-state runs | no unknown value on any output after reset, with both injection controls used and EGRESS_ERRORS read after reset (0) and after them (0x00210103), and none on one engine's control outputs through a dictionary block (Icarus) | release run |
-| Murphi models | 29 runs as expected, alone, each within 96 s; the credit model with any one unit lost or poisoned, a lost resync after the controller's reset, and three mutations with counterexamples | release run, `runs/models.md` |
+| Murphi models | 29 runs as expected, alone, the longest 108 s (95.7 s in the first cut's run); the credit model with any one unit lost or poisoned, a lost resync after the controller's reset, and three mutations with counterexamples | release run, `runs/models.md` |
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
-| Planted bugs | 17 rows caught, 1 shown equivalent; rows P016 to P018 (egress scheduler, register port, and the speed grade in the Makefile's device settings) committed before their first run. P016 survived its first run in CI on d635594; the egress bench gained the check that catches it, and the bench fails on a copy with P016 applied by `plant_bugs.py apply` | `runs/planted.md`, CI |
-| Continuous integration | `.ci/run` passes in a fresh clone of commit 87ab3cb with an empty HOME in 18 min 37 s on 15 otherwise idle cores (77 short-set tests, 17 planted rows caught, synthesis and packing side by side). On the release commit d635594 itself it failed on planted row P016 after about 52 minutes, every other stage passing; 87ab3cb differs from it only in records, documents, the planted table and the egress bench's check that catches P016 | `runs/ci.md` |
+| Planted bugs | 17 rows caught, 1 shown equivalent; rows P016 to P018 (egress scheduler, register port, and the speed grade in the Makefile's device settings) committed before their first run. P016 survived its first run in CI on d635594; the egress bench gained the check that catches it, and CI of the release commit 87ab3cb catches it by `unit:egress` | `runs/planted.md`, CI |
+| Continuous integration | `.ci/run` passes in a fresh clone of the release commit 87ab3cb with an empty HOME in 18 min 37 s on 15 otherwise idle cores (77 short-set tests, 17 planted rows caught, synthesis and packing side by side). On the first cut d635594 it failed on planted row P016 after about 52 minutes | `runs/ci.md`, commit 87ab3cb |
 
 ## Hand-off
 
@@ -158,24 +161,25 @@ percent line coverage overall and of every changed RTL file, the gate-level
 run with `output_fifo_parity`, the four-state run with both injection
 controls and the error register, the Murphi models with the unit check and
 the lost resync, E1 to E4 and the model's counterexamples each caught by its
-test, the bitstream and flash image, every pin with its I/O standard, the
-egress above 167 MHz out of context on seeds 1 to 4. Not met or not shown:
-CI of the release commit itself failed on planted row P016, which the
-egress bench now catches (CI of the next commit, with the same RTL, passes
-in 18 min 37 s); one engine with its dictionary reaches 116 MHz out of context
-on one seed of four; the frame lane's margin and the serializer bit order rest on
-assumed figures that a board must confirm; nothing has been run on a board.
+test, the new planted rows caught, CI of the release commit in 18 min 37 s,
+the bitstream and flash image, every pin with its I/O standard, the egress
+above 167 MHz out of context on seeds 1 to 4. Not met or not shown: one
+engine with its dictionary reaches 116 MHz out of context on one seed of
+four; the longest model run took 108 s in the release run; the frame
+lane's margin and the serializer bit order rest on assumed figures that a
+board must confirm; nothing has been run on a board.
 
 ## Known issues
 
 - Release 3.0:
-  - CI of the release commit d635594 failed: planted row P016 survived
-    every check, and the planted stage then ran the whole short set (51
-    minutes). The egress bench now catches it, and CI of commit 87ab3cb,
-    with the same RTL, flow and testbench, passes in 18 min 37 s. CI was
-    not measured on d635594 with that check. The release 3.0 model runs
-    `four_streams` about 20 percent slower than release 2.1's, so CI keeps
-    less room under its 20-minute aim (`runs/ci.md`).
+  - Planted row P016 survived every check of the first cut d635594 and
+    showed a gap: nothing checked the egress grant flag except through its
+    effect at the pins, which a drop's discard hides. The egress bench now
+    checks it. The release 3.0 model runs `four_streams` about 20 percent
+    slower than release 2.1's, so CI keeps less room under its 20-minute
+    aim (18 min 37 s, `runs/ci.md`).
+  - The longest Murphi run, `credit_epoch_lost_resync`, took 108 s in the
+    release run, around the 100 s aimed at.
   - Out of context one engine with its dictionary reaches 116 MHz on one
     seed of four (119.76 MHz on seed 4; 116.00, 106.73 and 110.80 MHz on
     seeds 1 to 3, the first reported as a miss), against 116 MHz aimed at

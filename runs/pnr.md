@@ -566,3 +566,8 @@ timing: met on seeds 1 2 3 4 of 1 2 3 4
 timing: PASS
 release: Committed seed repeated: met
 ```
+
+The release was cut again at commit 87ab3cb, which changes nothing that the
+flow reads. Its release run synthesized the same netlist and gave the same
+four configurations and the same repeat of seed 1 (sha256 f6a7b015032e), so
+seed 1 of this netlist has now given one result in five runs.

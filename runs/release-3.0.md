@@ -1,8 +1,8 @@
 # Release 3.0
 
-Release 3.0 is commit d635594. `make release JOBS=8` ran in one command
+Release 3.0 is commit 87ab3cb. `make release JOBS=8` ran in one command
 from a fresh clone of that commit, with an empty `build/`, on 22 December
-2026, in 1 h 20 min 46 s, and met 10 of 10 parts. The Murphi models ran first and alone, as the
+2026, in 1 h 25 min 50 s, and met 10 of 10 parts. The Murphi models ran first and alone, as the
 first stage of `make release`, and the other parts then ran side by side.
 Nothing was run again by hand. RELEASE reads 0x430.
 
@@ -10,13 +10,22 @@ Release 3.0 adds the egress unit check, output FIFO parity with poisoning,
 the controller's recovery, two injection controls and an error record
 (`doc/specification.rst`, sections Unit check, Output FIFO parity,
 Receiving units and Recovery; `doc/interface.rst`, section Egress errors and
-injection). The commits that record this run change only `runs/`,
-`README.md` and documents that no part of `make release` reads.
+injection).
+
+Commit 87ab3cb replaces the first cut, commit d635594, whose CI failed on
+planted row P016 (`runs/planted.md`). It adds only records, documents, the
+planted table and the egress bench's check that catches P016, none of
+which `make release` reads, so that the release commit and its passing CI
+are one commit. The run of the first cut, in 1 h 20 min 46 s, also met 10
+of 10 parts, from the same synthesized netlist (sha256 9a8a17ab6a4f...),
+with the same configuration on every seed and the same figures in every
+part; its longest model run took 95.7 s against 108 s here. The figures
+below hold for both runs.
 
 ```
 Part                       Result  Figure
 -------------------------  ------  ----------------------------------------
-Checkout                   met     commit d6355943e497
+Checkout                   met     commit 87ab3cbd3f8a
 Synthesis                  met     52,319 LUT4, 39,255 flops, 162 DP16KD
 Timing, seeds 1 2 3 4      met     dec_clk slack seed 1 +1.67 ns, seed 2 +1.84 ns, seed 3 +1.10 ns, seed 4 +0.42 ns
 Bitstream and flash image  met     USERCODE 0x4C5A0001, flash layout 9 of 9 checks
@@ -25,7 +34,7 @@ Rates                      met     11 rate tests passed on 32-block vectors
 Line coverage              met     97.9 percent (2,984 of 3,047 lines); lzd_tx.sv 100.0, lzd_tx_check.sv 100.0, lzd_tx_framer.sv 100.0, lzd_tx_prefetch.sv 100.0, lzd_tx_scheduler.sv 99.6, lzd_retire.sv 100.0, lzd_core.sv 100.0, lzd_regs.sv 98.5
 Gate-level smoke test      met     smoke and four_streams and dict_header_errors and egress_prbs and output_fifo_parity pass on the netlist
 Four-state run             met     no unknown output after reset, image and engine with a dictionary, injected unknowns seen
-Murphi models              met     29 model runs as expected, longest 96 s (credit_epoch_lost_resync)
+Murphi models              met     29 model runs as expected, longest 108 s (credit_epoch_lost_resync)
 release: 10 of 10 parts met, PASS
 ```
 
@@ -149,15 +158,16 @@ from the first frame with empty FIFOs.
 | Line coverage | 97.9 percent (2,984 of 3,047 lines) over the short set; every RTL file that release 3.0 changes at 98.5 percent or more: `lzd_tx.sv`, `lzd_tx_check.sv`, `lzd_tx_framer.sv`, `lzd_tx_prefetch.sv`, `lzd_retire.sv` and `lzd_core.sv` 100.0, `lzd_tx_scheduler.sv` 99.6 (226 of 227), `lzd_regs.sv` 98.5 (134 of 136) |
 | Gate-level run | `smoke`, `four_streams`, `dict_header_errors`, `egress_prbs` and `output_fifo_parity` pass on the synthesized netlist (the last in 207 s, 598 us simulated) |
 | Four-state run | `xcheck`, `xcheck_inject`, `xcheck_engine` and `xcheck_engine_inject` pass. The image reads EGRESS_ERRORS 0x00000000 after reset and 0x00210103 after a flip into output FIFO 1 and a poison request, with no unknown bit on any output |
-| Murphi models | 29 runs as expected, alone, the longest 95.7 s (`credit_epoch_lost_resync`); the three new mutations give their counterexamples |
+| Murphi models | 29 runs as expected, alone, the longest 108 s (`credit_epoch_lost_resync`, 95.7 s in the first cut's run); the three new mutations give their counterexamples |
 | Bitstream and flash image | seed 1 packs with USERCODE 0x4C5A0001; the flash image passes 9 of 9 layout checks |
 
 ## What was not run or not met
 
-* CI of the release commit failed: planted row P016 survived every check
-  (`runs/planted.md`). The egress bench gained the check that catches it in
-  commit 87ab3cb, which changes nothing that `make release` reads, and CI
-  of 87ab3cb passes in 18 min 37 s (`runs/ci.md`).
+* CI of the first cut, d635594, failed: planted row P016 survived every
+  check (`runs/planted.md`). CI of the release commit 87ab3cb passes in
+  18 min 37 s (`runs/ci.md`).
+* The longest model run, `credit_epoch_lost_resync`, took 108 s in this
+  run and 95.7 s in the first cut's, around the 100 s aimed at.
 * The rate, coverage and gate runs used seed 1 of the testbench only.
 * Out of context, one engine with its dictionary reaches 116 MHz on one
   seed of four (`runs/ooc.md`).
