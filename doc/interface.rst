@@ -161,12 +161,13 @@ fetched by the first data bit. Otherwise its data bits are zero. Reads have
 no side effects.
 
 RESET_SEEN is set by every reset of the ``mgmt_clk`` domain, the one at
-power-up included. It is cleared once a transfer has clocked in all 16 bits
-of a status byte that showed it, so a transfer that ends earlier leaves it
-set. A reset that meets a transfer can drop a write that has passed READY,
-or leave the data bits of a read at zero or at the answer to an earlier read,
-and it also returns the registers to their reset values. You therefore
-confirm each transfer with the status byte of the next one:
+power-up included. It is cleared once a transfer has clocked in the last bit
+of a status byte that showed it (the transfer's 16th clock), so a transfer
+that ends earlier leaves it set. A reset that meets a transfer can drop a
+write that has passed READY, or leave the data bits of a read at zero or at
+the answer to an earlier read, and it also returns the registers to their
+reset values. You therefore confirm each transfer with the status byte of the
+next one:
 
 * A write has taken effect if WRITE_DROPPED and RESET_SEEN are both low in
   the next status byte.
@@ -244,8 +245,10 @@ counters and status come from their own domains and may be up to 2 us old.
                                                       bytes, 2 program the 256-byte page, 3, 4
                                                       and 5 erase the aligned 4, 32 or 64 KB
                                                       sector or block, 6 read the JEDEC
-                                                      identification
-   0x0042         FLASH_STATUS    RO      0x00000000  0 busy, 1 refused (protected range),
+                                                      identification, other values start
+                                                      nothing and set FLASH_STATUS bit 1
+   0x0042         FLASH_STATUS    RO      0x00000000  0 busy, 1 refused (protected range or an
+                                                      undefined command),
                                                       2 rejected (command while busy, sticky),
                                                       3 timed out (busy for about 3.3 s),
                                                       15:8 last flash status register
@@ -256,14 +259,16 @@ counters and status come from their own domains and may be up to 2 us old.
    0x00BF                                             ignored while busy, not cleared by reset
    =============  ==============  ======  ==========  =============================================
 
-The flash clock is ``mgmt_clk`` divided by 4 (12.5 MHz), with 3-byte
-addresses. Every command first polls the flash until it is idle, so an erase
-left running by a management reset does not break the next command. An erase
-or program is refused when its aligned range touches the golden image or the
-4 KB sector that holds the jump record in the last 256 bytes of the flash, or
-lies past the end of the flash. Reads are not restricted. Before an
-update, read the identification and check that the capacity code is 0x18
-(2^24 bytes), the size that the image layout assumes.
+On the flash, every bit takes four ``mgmt_clk`` cycles (80 ns, 12.5 MHz), and
+after the last bit of each byte the clock stays low for five more cycles, so a
+byte takes 37 cycles (740 ns). Addresses are 3 bytes long. Every command first
+polls the flash until it is idle, so an erase left running by a management
+reset does not break the next command. An erase or program is refused when its
+aligned range touches the golden image or the 4 KB sector that holds the jump
+record in the last 256 bytes of the flash, or lies past the end of the flash.
+Reads are not restricted. Before an update, read the identification and check
+that the capacity code is 0x18 (2^24 bytes), the size that the image layout
+assumes.
 
 A management reset raises ``flash_cs_n`` at once and ends the command.
 FLASH_ADDRESS, FLASH_COMMAND and FLASH_STATUS return to 0, and the page
@@ -341,7 +346,9 @@ patterns*. Bit 8 reads 1 while a pattern is on the lanes. It comes from the
    after any resync. The link trains and comes up in a new epoch. Take units
    again only from that resync unit on: the two mode bits cross on their
    own, so a beat of the clock pattern can follow PRBS-7 before it, and its
-   frame code reads as payload.
+   frame code reads as payload. If you write 0x0 before bit 8 has read 1, a
+   resync unit follows only if the pattern had begun. Without one your
+   grants stand.
 
 ``doc/timing_budgets.rst`` gives how to measure the frame lane's offset and
 the serializer bit order with these patterns.
@@ -405,6 +412,8 @@ To show the recovery on a board:
    +4       WORDS_READ      RO      --          15:0 stream FIFO words read in this epoch
    =======  ==============  ======  ==========  =============================================
 
+BLOCKS_GOOD and BLOCKS_FAILED count the status that the engine wrote, so a
+block whose trailer a drop turns into LINK at the egress still counts as good.
 The engine counters are cleared by a reset of the ``dec_clk`` domain, not by
 a reset of ``mgmt_clk``.
 

@@ -433,6 +433,11 @@ cycles. An engine turns every trailer that it has not yet written into LINK
 while abort is high, so no block that lost words in the flush is reported
 GOOD.
 
+A board reset sends no end-of-epoch record. Every block that has no trailer
+when the resync unit after an egress reset arrives ends failed, so the
+controller fails such blocks at that resync and takes no later trailer for
+them.
+
 After a framing error the receiver writes nothing more until the link has
 been flushed. With no block open, an engine discards every word without SOB.
 
@@ -1121,6 +1126,9 @@ domain in reset, until lock returns.
 
 Rates and margins
 -----------------
+
+A block compresses 2:1 when its bytes on the link, the 12-byte header
+included, are at most half its output.
 
 .. table:: Rates
 

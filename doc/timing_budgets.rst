@@ -406,12 +406,13 @@ Configuration flash
 
 ``lzd_regs_flash`` drives the flash from ``mgmt_clk`` (50 MHz) flops, and
 the flash clock leaves through USRMCLK on the dedicated configuration clock
-pin. Every bit takes four ``mgmt_clk`` cycles, so the flash clock runs at
-12.5 MHz (80 ns). ``flash_mosi`` and the falling flash clock leave on the
-same ``mgmt_clk`` edge, the clock rises two cycles (40 ns) later, and
-``flash_miso`` is registered on that edge. Reads use command 0x03, whose
-clock limit on a typical 16 MiB quad-SPI NOR part is 50 MHz, four times the
-rate used.
+pin. Every bit takes four ``mgmt_clk`` cycles (80 ns, 12.5 MHz), and after
+the last bit of each byte the clock stays low for five more cycles, so a
+byte takes 37 cycles (740 ns). ``flash_mosi`` and the falling flash clock
+leave on the same ``mgmt_clk`` edge, the clock rises two cycles (40 ns)
+later, and ``flash_miso`` is registered on that edge. Reads use command
+0x03, whose clock limit on a typical 16 MiB quad-SPI NOR part is 50 MHz,
+four times the rate used.
 
 The part's figures are assumed typical of the W25Q128 family data sheet
 (section AC Electrical Characteristics), whose JEDEC identification the
@@ -462,7 +463,10 @@ after the capture edge, so the read hold has about 40 ns of margin. Chip
 select falls six ``mgmt_clk`` cycles (120 ns) before the first rising clock
 and rises three cycles (60 ns) after the last one, against a typical 5 ns
 each. Between transfers it stays high for five cycles (100 ns), against a
-typical 50 ns after a write.
+typical 50 ns after a write. A status poll (0x05 and the status byte)
+therefore takes 2 x 37 + 5 = 79 cycles (1.58 us), and image control stops
+waiting for the flash and sets FLASH_STATUS bit 3 after 2^21 polls
+(2^21 x 1.58 us = 3.31 s).
 
 Reset and LEDs
 --------------
