@@ -191,7 +191,7 @@ counters and status come from their own domains and may be up to 2 us old.
    Address  Name            Access  Reset       Fields
    =======  ==============  ======  ==========  =============================================
    0x0000   IMAGE_ID        RO      image       image identifier, equal to the USERCODE
-   0x0001   RELEASE         RO      0x00000430  3:0 minor release (0), 7:4 major release (3),
+   0x0001   RELEASE         RO      0x00000431  3:0 minor release (1), 7:4 major release (3),
                                                 15:8 engines (4)
    0x0002   SCRATCH         RW      0x00000000  31:0 free for software
    0x0003   CONTROL         RW      0x00000000  0 hold ``rx_clk`` domain in reset,
@@ -545,6 +545,9 @@ When requests meet
                                                        finished parsing it before the abort was seen,
                                                        otherwise LINK
    stream soft reset against a link drop               LINK is reported
+   start of block while the stream's soft reset is     the block ends ABORT and its input is discarded up
+   set                                                 to the next SOB. A block that starts after the bit
+                                                       has cleared ends with its own status
    end-of-epoch record against a block of the next     the block is not failed, because the record covers
    epoch                                               only blocks sent in its epoch or earlier
    egress or decode reset during a drop                abort is withdrawn and asserted again, so every

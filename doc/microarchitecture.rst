@@ -260,11 +260,15 @@ Inside the engine the parser and sequencer pass the copy unit one
    ==================  =========================================================
 
 The front end (``lzd_engine_front``: parser, literal aligner, sequencer)
-handles abort and soft reset. On abort it ends an open block with
-``OP_END`` (LINK), issues ``OP_EOE``, raises ``abort_ack`` and discards input
-until a word with SOB arrives after abort falls. ``abort_ack`` falls when
-abort falls. The back end (copy unit, history, packer, CRC, retire) turns a
-trailer that it has not yet written into LINK while abort is high.
+handles abort and soft reset. On abort it ends an open block with ``OP_END``
+(LINK), issues ``OP_EOE``, raises ``abort_ack`` and discards input until a
+word with SOB arrives after abort falls. ``abort_ack`` falls when abort
+falls. While a soft reset is set the sequencer ends every block that is
+open, or that starts, with ``OP_END`` (ABORT), and then drops that block's
+records up to the next start record. The parser keeps reading, so the start
+of the next block is never lost. The back end (copy unit, history, packer,
+CRC, retire) turns a trailer that it has not yet written into LINK while
+abort is high.
 
 The back end accepts one operation a cycle and never stalls inside its
 pipeline. A 32-word queue sits ahead of the output FIFO, and ``op_ready``
@@ -450,16 +454,20 @@ reset. The entry logic beside them has three parts:
   unit before it is then in the framer's register, and the output register
   still takes it.
 
-``pattern_active`` and ``unit_reset`` load the same value. It is set when all
-three parts agree while the test bit is seen, and it stays set until the
+``pattern_active`` and ``unit_reset`` load the same value. It is set when
+all three parts agree while the test bit is seen, and it stays set until the
 test bit falls. ``unit_reset`` is the asynchronous reset of the prefetch,
-the credit counter, the scheduler and the framer, and a ``tx_clk`` reset
-sets it as well. Because it comes from a flop, no combinational OR of two
-resets reaches a reset pin, and the units leave a test mode in the state
-in which they leave a ``tx_clk`` reset. After a ``tx_clk`` reset they come
-out one cycle after the reset ends. The owed flags, the flush counter and the epoch hold stay on the
-``tx_clk`` reset alone. While the prefetch is held, its read strobe is low,
-so words that reach the output FIFOs during a test wait there.
+the credit counter and the scheduler, and a ``tx_clk`` reset sets it as
+well. Because it comes from a flop, no combinational OR of two resets
+reaches a reset pin, and the units leave a test mode in the state in which
+they leave a ``tx_clk`` reset. After a ``tx_clk`` reset they come out one
+cycle after the reset ends. The owed flags, the flush counter and the epoch
+hold stay on the ``tx_clk`` reset alone, and so does the framer, which sends
+idle beats while the scheduler is held and keeps its idle phase while
+``pattern_active`` is set. The framer, the check stage and the output
+register reset to a beat of zeros with frame code 0x0. While the prefetch is
+held, its read strobe is low, so words that reach the output FIFOs during a
+test wait there.
 
 ``lzd_tx_pattern`` keeps seven bits of the sequence for each of the 17
 lanes, the bits from the lane's next bit time on. Bits 0 to 3 are the next

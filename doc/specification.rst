@@ -754,9 +754,9 @@ over bit times 2 and 3, and the controller must decode it from bits 1 and 3
 only. The frame lane is an emulated LVDS25E output that reaches the pins
 later than the data lanes, and holding each bit for two bit times keeps
 bits 1 and 3 clear of its transitions (``doc/timing_budgets.rst``). The
-value 0x0 is not a code. The ODDRX2F cells hold every egress lane low while
-the egress is in reset, and the controller must not take such beats for
-units. A serializer with reversed bit order swaps T and H and
+value 0x0 is not a code. Every egress lane is low while the ``tx_clk``
+domain is in reset, whatever the source of the reset, and for two beats
+after it, and the controller must not take such beats for units. A serializer with reversed bit order swaps T and H and
 leaves P unchanged, and its idle beats then show 0xB and 0x2 on the data
 lanes at one bit phase.
 
@@ -1046,8 +1046,9 @@ bits, test and PRBS, each through two flops. A change from one pattern to
 the other therefore never reads as normal, and it takes effect at the next
 beat. PRBS-7 restarts at *m* = 0 each time it is entered.
 
-While the pattern is sent the scheduler, the credit counter and the framer
-are held in reset. When the test bit falls the egress leaves that reset as
+While the pattern is sent the scheduler and the credit counter are held in
+reset, and the idle pair keeps its place, so the idle beats on the lanes
+alternate across the pattern. When the test bit falls the egress leaves that reset as
 it leaves a ``tx_clk`` reset: grant count, data-unit count and credit edge
 history as at reset, a resync unit first, and the credit line ignored for
 the resync window. The controller then grants its free buffers once, as
@@ -1111,8 +1112,10 @@ its writer and empty to its reader.
    ``mgmt_clk``       board, core PLL unlocked                      registers and counters to reset values, SPI
                                                                     transfers ignored, link unaffected
    SPI port           ``spi_cs_n`` high                             shift register cleared
-   stream soft reset  control bit per stream                        open block ends with ABORT, input discarded up
-                                                                    to the next SOB, credits and FIFOs unaffected
+   stream soft reset  control bit per stream                        every block open while the bit is set, one
+                                                                    that starts then included, ends with ABORT,
+                                                                    its input discarded up to the next SOB,
+                                                                    credits and FIFOs unaffected
    =================  ============================================  ==============================================
 
 The board must hold ``board_reset_n`` low for at least 1 us. The

@@ -205,7 +205,14 @@ that have not ended. Each check below fails the test.
   exactly the reference's bytes in exactly ``ceil(length / 8)`` data beats.
 * Any other trailer carries the reference's status code. LINK and ABORT are
   accepted only for a block that was open across a drop, a domain reset or
-  its stream's soft reset, and PARITY only while parity inject was set.
+  its stream's soft reset, and PARITY only while parity inject was set. A
+  block whose first frame is sent between the start of a write to CONTROL
+  that sets its stream's soft reset and the end of the write that clears it
+  counts as open across the soft reset.
+* In the tests that set a stream soft reset, a probe of each engine's
+  sequencer lists the blocks that are open after a ``dec_clk`` edge at which
+  the sequencer sampled the soft reset. Exactly these blocks must end ABORT,
+  in the same order.
 * An end-of-epoch record ends every open block of its stream from that
   epoch or earlier. It may only end blocks that were open across a drop. A
   trailer of an ended epoch is an error.
@@ -215,10 +222,33 @@ that have not ended. Each check below fails the test.
   trailer.
 * At idle, every block has ended and every stream's words read equal its
   words sent.
+* At the end of every test, a block with neither a trailer nor an
+  end-of-epoch record is an error, because the controller would wait for it
+  for ever.
 * After the egress receiver has aligned on eight alternating idle beats, every
   idle beat carries 0xD or 0x4 on all sixteen data lanes. Eight alternating
   beats of 0xB and 0x2 at any bit phase before alignment are reported as a
   reversed serializer bit order.
+* Every idle beat continues the alternation of 0xD and 0x4 from the idle beat
+  before it, whatever units or test-pattern beats come between them. The
+  test-mode receiver takes the pattern beats first, so a pattern beat whose
+  frame code reads 0x3 is no idle beat. A reset beat (frame code 0x0)
+  carries no data, the first idle beat after a run of reset beats carries
+  0xD, and a reset beat after an idle beat is an error unless the ``tx_clk``
+  reset has been asserted since.
+* The testbench records the ``tx_clk`` reset from a probe of the design.
+  Every beat that the receiver completes while the reset has been asserted
+  for 24 ns or more must have the frame lane and all data lanes at 0. The
+  24 ns (3 ``tx_clk`` cycles) cover the output register, the serializer's
+  word register and the beat's four bit times. Each reset reports its first
+  bad beat only. A board reset also resets the serializers and can cut the
+  beat on the lanes short, so a reset beat completed within 24 ns of the
+  rise may carry data.
+* The receiver keeps the beats from the start of the forwarded clock to its
+  alignment and checks them by the two rules above once it knows the beat
+  phase, so the first idle beat after a board reset or an egress PLL relock
+  is checked too. The first two of these beats are left out, because they
+  can hold bits from before the clock stopped.
 * Within an epoch, the count that a credit unit with the link up carries
   for a stream never moves back, so a count from after a reset of the
   stream FIFO fails the test. It never passes the words sent either, except
@@ -358,6 +388,13 @@ the design review document.
    ``frame_lane_reversed``      every egress serializer reversed; the receiver       bit order
                                 reports the reversal from the idle beats and takes
                                 no unit
+   ``egress_reset_lanes``       CONTROL bit 2 held for 10 us with four streams       egress lanes in
+                                running. Every beat in the reset is a reset beat,    reset, idle order
+                                the run is as long as the reset plus at most 4
+                                beats, and the first idle beat after it carries
+                                0xD. Then a resync unit, an end-of-epoch record on
+                                every stream, the link up in a new epoch and every
+                                block GOOD
    ``malformed``                every malformed and precedence case, then a good     requirement:
                                 block on every stream                                malformed blocks
    ``review1_short_frames``     89 blocks, most with a short last frame, credits     review row 1
@@ -469,6 +506,23 @@ reset test checks.
                                  trailer write, then with a mixed sample of the marker
                                  counts. Every outcome, equal marker counts at idle, and
                                  the next short block GOOD
+   ``soft_reset_idle_block``     stream 1 idle, CONTROL bit 5 set, one block of 283 to     stream soft
+                                 1,369 bytes sent as soon as the write ends, the bit       reset
+                                 cleared 1 us after its last frame. The block's SOB is
+                                 read under the bit and the block ends ABORT,
+                                 STREAM_STATUS shows it discarding, every word is read
+                                 and credited, and its retry and the next block end GOOD
+   ``soft_reset_queued_block``   a two-frame block whose last frame leaves from 1.5 us     stream soft
+                                 before to 1.2 us after the end of the write that sets     reset
+                                 the bit, eight runs. Every block gets one trailer, ABORT
+                                 exactly when the probe saw it open under the bit, and at
+                                 least one SOB is read under the bit
+   ``soft_reset_back_to_back``   a block of 13,116 output bytes with a short block right   stream soft
+                                 behind it, the bit aimed at a third of the first block    reset
+                                 and over the time from the second SOB read to the end of
+                                 the first block. Both blocks end by the probe's rule,
+                                 and in at least one run the second SOB has been read
+                                 with the first block still open when the bit arrives
    ============================  ========================================================  ===============
 
 .. table:: Short set, eye report
@@ -548,6 +602,12 @@ edge is within one tap, and a map shifted by one tap fails.
                                 ``dec_clk`` reset). An EGRESS_MODE read in the first
                                 cycle after each reset, a grant after the ``tx_clk``
                                 reset and a frame after the ``rx_clk`` reset
+   ``egress_mode_alternation``  the clock pattern, then PRBS-7, each selected with four   idle order
+                                streams running and left after 3 us. The idle beat ahead  across a test
+                                of the pattern continues the alternation of the one       mode
+                                before it, the first idle beat after the pattern
+                                continues it too, and the blocks cut by the drop end
+                                GOOD in a new epoch
    ===========================  ========================================================  ===============
 
 .. table:: Short set, egress unit check, parity and recovery
@@ -919,6 +979,10 @@ egress beats.
    ``reversed_lane``             ``ingress_lane[2].capture.reverse_order``,
                                  which the netlist keeps only under an
                                  escaped instance name
+   ``soft_reset``,               ``engine.front.sequencer``, ``in_valid``,
+   ``soft_reset_idle_block``,    ``in_read`` and ``in_data`` of
+   ``soft_reset_queued_block``,  ``core.g_stream[*]``
+   ``soft_reset_back_to_back``
    ``dict_reload_in_flight``,    ``engine.dict`` and ``engine.front.sequencer``
    ``dict_soft_reset``,          of ``core.g_stream[*]``, and ``dict_parity``
    ``dict_parity``               writes the shadow memory of engine 3

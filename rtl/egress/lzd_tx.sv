@@ -214,7 +214,7 @@ module lzd_tx (
   logic        framer_check;
 
   lzd_tx_framer framer (
-    .clk(clk), .reset(unit_reset),
+    .clk(clk), .reset(reset), .idle_hold(pattern_active),
     .send_header(send_header), .send_payload(send_payload),
     .send_check(send_check), .check_ride(check_ride), .unit_type(unit_type),
     .stream(unit_stream), .first(unit_first),
@@ -331,16 +331,14 @@ module lzd_tx (
   // register the lanes
   // The select lags pattern_run by a cycle to match the generator's
   // register, and both inputs of the multiplexer come from registers.
-  localparam logic [63:0] IDLE_BEAT = 64'hFFFF_FFFF_0000_FFFF;
-
   logic pattern_shown;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       pattern_shown <= 1'b0;
       poison_shown  <= 1'b0;
-      beat          <= IDLE_BEAT;
-      frame         <= lzd_pkg::EGRESS_LANE_T;
+      beat          <= '0;
+      frame         <= '0;
     end else begin
       pattern_shown <= pattern_run;
       poison_shown  <= poisoned && !pattern_shown;

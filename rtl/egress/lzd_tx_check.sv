@@ -16,8 +16,6 @@ module lzd_tx_check (
   output logic        poisoned
 );
 
-  localparam logic [63:0] IDLE_FIRST = 64'hFFFF_FFFF_0000_FFFF;
-
   // CRC-32 step matrices
   // Thirty-two steps of the reflected register (one word of four bytes)
   // take state bit j to steps[31 - j], and w words take it to
@@ -116,8 +114,8 @@ module lzd_tx_check (
   // the field inverted.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      beat     <= IDLE_FIRST;
-      frame    <= lzd_pkg::EGRESS_LANE_T;
+      beat     <= '0;
+      frame    <= '0;
       poisoned <= 1'b0;
     end else begin
       beat[63:32] <= in_beat[63:32];

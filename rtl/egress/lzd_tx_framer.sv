@@ -3,6 +3,7 @@
 module lzd_tx_framer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        idle_hold,
 
   input  logic        send_header,
   input  logic        send_payload,
@@ -64,16 +65,19 @@ module lzd_tx_framer (
   // data lanes. Every code holds over bit times 0 and 1 and over 2 and 3, so
   // the controller samples it on bits 1 and 3 only. A check beat leaves
   // here with its end word and a zero CRC field, which the check stage fills.
+  // Only a domain reset restarts the idle pair. While a test pattern replaces
+  // the beats the pair keeps its place, so the idle beats on the lanes
+  // alternate across the pattern.
   logic       idle_second;
   logic [6:0] payload_beats;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      beat          <= IDLE_FIRST;
-      frame         <= lzd_pkg::EGRESS_LANE_T;
+      beat          <= '0;
+      frame         <= '0;
       check_beat    <= 1'b0;
       resync_sent   <= 1'b0;
-      idle_second   <= 1'b1;
+      idle_second   <= 1'b0;
       payload_beats <= '0;
     end else begin
       resync_sent <= send_header && (unit_type == lzd_pkg::UNIT_RESYNC);
@@ -92,7 +96,7 @@ module lzd_tx_framer (
       end else begin
         beat        <= idle_second ? IDLE_SECOND : IDLE_FIRST;
         frame       <= lzd_pkg::EGRESS_LANE_T;
-        idle_second <= !idle_second;
+        idle_second <= idle_second ^ !idle_hold;
       end
     end
   end

@@ -37,7 +37,7 @@ module lzd_engine_front
   record_t          record;
   logic [3:0][63:0] window;
   logic             parser_discarding;
-  logic             block_failed;
+  logic             sequencer_discarding;
   logic             entry_valid;
   entry_t           entry;
 
@@ -80,7 +80,7 @@ module lzd_engine_front
     .soft_reset           (soft_reset),
     .flush                (flush),
     .block_open           (block_open),
-    .block_failed         (block_failed),
+    .block_discarding     (sequencer_discarding),
     .dict_valid           (dict_valid),
     .dict_length          (dict_length),
     .dict_id              (dict_id),
@@ -90,6 +90,6 @@ module lzd_engine_front
     .history_flag         (history_flag)
   );
 
-  assign discarding = parser_discarding || block_failed || flush;
+  assign discarding = parser_discarding || sequencer_discarding || flush;
 
 endmodule

@@ -23,7 +23,7 @@ module lzd_sequencer
   output logic     flush,
 
   output logic     block_open,
-  output logic     block_failed,
+  output logic     block_discarding,
 
   input  logic        dict_valid,
   input  logic [12:0] dict_length,
@@ -47,6 +47,7 @@ module lzd_sequencer
   entry_t cur;
   logic   cur_valid;
   logic   cur_done;
+  logic   skip_now;
 
   assign push = entry_valid && !flush;
   assign pop  = !flush && level != '0 && (!cur_valid || cur_done);
@@ -79,7 +80,7 @@ module lzd_sequencer
       level <= level + (INDEX_BITS+1)'(push) - (INDEX_BITS+1)'(pop);
       space <= level + (INDEX_BITS+1)'(push) - (INDEX_BITS+1)'(pop) <= (INDEX_BITS+1)'(DEPTH - 3);
       if (pop)
-        cur_valid <= 1'b1;
+        cur_valid <= !skip_now || queue[read_index].kind == REC_START;
       else if (cur_done)
         cur_valid <= 1'b0;
     end
@@ -147,6 +148,7 @@ module lzd_sequencer
   logic end_pending;
   logic eoe_pending;
   logic soft_seen;
+  logic skipping;     // the rest of a block that a soft reset ended
 
   // check the block's dictionary at its start
   logic start_dict;
@@ -203,6 +205,7 @@ module lzd_sequencer
     do_link_skip = abort_seen && end_pending && !open;
     do_eoe       = abort_seen && !end_pending && eoe_pending && take;
     do_abort     = !abort_seen && soft_seen && open && take;
+    skip_now     = skipping || do_abort;
     normal       = !abort_seen && !soft_seen && !flush && !shadow_active && cur_valid && take;
     do_start     = normal && cur.kind == REC_START;
     do_end       = normal && cur.kind == REC_END;
@@ -226,7 +229,7 @@ module lzd_sequencer
 
   // Drop a failed entry of several operations a cycle later, which keeps
   // the checks off the queue's pop.
-  assign cur_done = do_start || do_end || do_drop || (do_more && match_last)
+  assign cur_done = do_start || do_end || do_drop || do_abort || (do_more && match_last)
                     || ((do_run_fail || do_late_fail || do_pass) && cur.single)
                     || (normal && !(cur.kind inside {REC_START, REC_WORD, REC_END}));
 
@@ -257,6 +260,7 @@ module lzd_sequencer
       eoe_pending <= 1'b0;
       abort_ack   <= 1'b0;
       soft_seen   <= 1'b0;
+      skipping    <= 1'b0;
       flush       <= 1'b0;
       shadow_active    <= 1'b0;
       shadow_row       <= '0;
@@ -283,7 +287,7 @@ module lzd_sequencer
         failed <= 1'b0;
       end
 
-      if (flush)
+      if (flush || do_abort)
         active <= 1'b0;
       else if (do_pass)
         active <= !cur.single;
@@ -323,9 +327,17 @@ module lzd_sequencer
       else if (do_shadow && shadow_row == 9'd511 && shadow_sets_flag)
         history_flag <= 1'b1;
 
-      // hold a soft reset until the open block has ended
-      soft_seen <= soft_reset || (soft_seen && open && !do_abort);
-      flush     <= abort || soft_reset || abort_seen || (soft_seen && open && !do_abort);
+      // End the open block, and a block that starts while the soft reset is
+      // held, with ABORT. The rest of such a block is dropped up to the next
+      // start record, so the start of a later block is never lost.
+      soft_seen <= ((soft_reset || soft_seen) && open && !do_abort) || (soft_reset && do_start);
+      if (flush)
+        skipping <= 1'b0;
+      else if (pop)
+        skipping <= skip_now && queue[read_index].kind != REC_START;
+      else if (do_abort)
+        skipping <= 1'b1;
+      flush <= abort || abort_seen;
     end
   end
 
@@ -386,6 +398,6 @@ module lzd_sequencer
   assign shadow_busy  = shadow_active || (op_valid && op.shadow);
 
   assign block_open   = open;
-  assign block_failed = open && failed;
+  assign block_discarding = (open && failed) || skipping;
 
 endmodule

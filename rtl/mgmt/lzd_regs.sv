@@ -84,7 +84,7 @@ module lzd_regs #(
   input  logic                          flash_miso
 );
 
-  localparam logic [31:0] RELEASE = 32'h0000_0430;
+  localparam logic [31:0] RELEASE = 32'h0000_0431;
 
   localparam logic [15:0] ADDRESS_IMAGE_ID      = 16'h0000;
   localparam logic [15:0] ADDRESS_RELEASE       = 16'h0001;

@@ -19,6 +19,7 @@ int           last_eoe_generation[STREAMS];
 int           disturb_count;
 bit           disturb_open;
 int           soft_count[STREAMS];
+bit           soft_window[STREAMS];
 int           parity_count[STREAMS];
 bit           parity_on[STREAMS];
 
@@ -55,6 +56,7 @@ bit           covered_by_eoe[int];
 int           eoe_resync_mark[STREAMS];
 int           eoe_repeated;
 realtime      last_eoe_time[STREAMS];
+int           abort_tags[STREAMS][$];
 
 function automatic string status_text(input int status);
   if (status >= 0 && status < 8)
@@ -150,6 +152,16 @@ function automatic void end_block(input Block block, input int status);
     resubmit_block(block);
 endfunction
 
+// A block with neither a trailer nor an end-of-epoch record would be
+// waited for by the controller for ever.
+function automatic void check_nothing_waiting();
+  for (int stream = 0; stream < STREAMS; stream++)
+    for (int index = 0; index < expect_queue[stream].size(); index++)
+      report_error($sformatf("stream %0d: block tag %0d (%s) has no trailer and no end-of-epoch record",
+                             stream, expect_queue[stream][index].tag,
+                             expect_queue[stream][index].source.name));
+endfunction
+
 // every block whose reference outcome is GOOD was taken GOOD exactly once
 function automatic void check_completion();
   int   missing;
@@ -157,7 +169,10 @@ function automatic void check_completion();
   int   expected;
   Block block;
   missing = 0;
-  if (!completion_expected || !retry_failed)
+  if (!completion_expected)
+    return;
+  check_nothing_waiting();
+  if (!retry_failed)
     return;
   foreach (first_submission[origin]) begin
     block = first_submission[origin];
@@ -222,6 +237,8 @@ function automatic void check_trailer(input int stream, input int tag, input int
   last_trailer_time[stream] = $realtime;
   if (status < 8)
     trailers_by_status[status]++;
+  if (status == ST_ABORT)
+    abort_tags[stream].push_back(tag);
 
   // A corrupt SOB opens a block whose tag came from data, and the abort ends it LINK.
   if (status == ST_LINK && unknown_link_allowed[stream] > 0 &&

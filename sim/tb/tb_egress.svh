@@ -39,6 +39,48 @@ localparam realtime CLOCK_STOP_PS = 20_000.0;
 real         worst_margin;
 int          margin_samples;
 
+// idle order and reset beats
+// The output register clears as the tx_clk reset rises, and the serializer
+// takes that beat at the next tx_clk edge and sends it over the cycle after,
+// so every beat that the receiver completes 3 tx_clk cycles (24 ns) or more
+// after the rise is a reset beat. A board reset also resets the serializers
+// at once, which can cut the beat on the lanes short, so a reset beat within
+// that time of the rise may still carry data.
+localparam realtime RESET_BEAT_LATENCY_PS = 24_000.0;
+localparam int RESTART_SAMPLES = 4096;
+localparam int RESTART_SKIP_EDGES = 8;
+int          idle_next = -1;
+bit          reset_run;
+int          reset_beats;
+int          reset_runs;
+int          reset_run_beats;
+int          idle_order_checks;
+int          idle_newest = -1;
+int          idle_previous = -1;
+int          idle_after_reset = -1;
+int          idles_since_reset;
+realtime     last_idle_time;
+int          beats_in_reset;
+realtime     reset_fault_rise = -1.0;
+realtime     tx_reset_times[$];
+bit          tx_reset_levels[$];
+
+// idle nibbles on each side of a pattern's start and of its end
+typedef struct {
+  int earlier;
+  int later;
+} IdlePair;
+
+IdlePair     pattern_entry_idles[$];
+IdlePair     pattern_exit_idles[$];
+bit          awaiting_idle_after_pattern;
+
+// samples since the forwarded clock started, kept until the receiver aligns
+logic [67:0] restart_samples[$];
+realtime     restart_times[$];
+int          restart_first_edge = 1;
+int          restart_buffer_edge = 1;
+
 // unit check and recovery
 localparam int UNIT_BEATS_MAX = 66;
 localparam realtime RESYNC_WAIT_PS = 10_000_000.0;
@@ -680,6 +722,7 @@ function automatic void end_pattern_run();
   pattern_kind = PATTERN_NONE;
   unit_after_pattern = 0;
   awaiting_unit_after_pattern = 1;
+  awaiting_idle_after_pattern = 1;
 
   // A beat of the clock pattern can follow PRBS-7 and reads as payload, so
   // units are taken again from the next header.
@@ -711,6 +754,7 @@ function automatic void start_pattern_run(input int kind, input int step);
   if (!switched) begin
     eoe_at_entry = eoe_count;
     resyncs_at_entry = resync_units;
+    pattern_entry_idles.push_back('{idle_previous, idle_newest});
   end
   pattern_kind = kind;
   pattern_runs[kind]++;
@@ -795,6 +839,223 @@ function automatic bit lanes_quiet();
   return egress_quiet_ok || recovery_quiet;
 endfunction
 
+// record the tx_clk reset, so that beats taken late are judged by the level of their time
+initial begin : tx_reset_history
+  forever begin
+    @(probe_tx_reset);
+    tx_reset_times.push_back($realtime);
+    tx_reset_levels.push_back(probe_tx_reset === 1'b1);
+    if (tx_reset_times.size() > 64) begin
+      void'(tx_reset_times.pop_front());
+      void'(tx_reset_levels.pop_front());
+    end
+  end
+end
+
+// Before the first recorded change the level is the opposite of that change,
+// which covers a rise at time 0 that the record missed.
+function automatic bit tx_reset_at(input realtime at);
+  bit level;
+  level = tx_reset_levels.size() > 0 && !tx_reset_levels[0];
+  foreach (tx_reset_times[index])
+    if (tx_reset_times[index] <= at)
+      level = tx_reset_levels[index];
+  return level;
+endfunction
+
+function automatic bit tx_reset_rose_within(input realtime first, input realtime last);
+  foreach (tx_reset_times[index])
+    if (tx_reset_times[index] > first && tx_reset_times[index] <= last && tx_reset_levels[index])
+      return 1;
+  return 0;
+endfunction
+
+function automatic bit tx_reset_within(input realtime first, input realtime last);
+  return tx_reset_at(first) || tx_reset_rose_within(first, last);
+endfunction
+
+function automatic bit tx_reset_throughout(input realtime first, input realtime last);
+  if (!tx_reset_at(first))
+    return 0;
+  foreach (tx_reset_times[index])
+    if (tx_reset_times[index] > first && tx_reset_times[index] <= last && !tx_reset_levels[index])
+      return 0;
+  return 1;
+endfunction
+
+// A beat completed while the tx_clk domain has been in reset for the output
+// latency must be a reset beat. Each reset reports only its first bad beat.
+function automatic void check_reset_lanes(input logic [67:0] sampled, input realtime at);
+  realtime rise;
+  if (!tx_reset_throughout(at - RESET_BEAT_LATENCY_PS, at))
+    return;
+  if (sampled == 68'h0) begin
+    beats_in_reset++;
+    return;
+  end
+  rise = -1.0;
+  foreach (tx_reset_times[index])
+    if (tx_reset_times[index] <= at && tx_reset_levels[index])
+      rise = tx_reset_times[index];
+  if (rise == reset_fault_rise)
+    return;
+  reset_fault_rise = rise;
+  report_error($sformatf("egress beat with frame lane %h and data %h while the tx_clk domain is in reset, not a reset beat of 0",
+                         sampled[67:64], sampled[63:0]));
+endfunction
+
+// Every idle beat continues the alternation of 0xD and 0x4, and the first
+// one after a run of reset beats (frame code 0x0) carries 0xD. A reset beat
+// carries no data and comes only in a reset or before the first idle beat
+// after it. A beat in reset that is no reset beat has failed the reset
+// check, and here it counts as one, so that a reset gives one error.
+function automatic void check_idle_order(input logic [3:0] code, input logic [63:0] beat,
+                                         input int nibble, input realtime at);
+  if (code == 4'h0) begin
+    if (beat != 64'h0 && !tx_reset_rose_within(at - RESET_BEAT_LATENCY_PS, at))
+      report_error($sformatf("egress reset beat (frame code 0x0) carries data %h", beat));
+    if (!reset_run && !tx_reset_within(last_idle_time - RESET_BEAT_LATENCY_PS, at))
+      report_error($sformatf("egress reset beat (frame code 0x0) after an idle beat, with no tx_clk reset since %0.0f ns",
+                             last_idle_time / 1000.0));
+  end else if (!tx_reset_throughout(at - RESET_BEAT_LATENCY_PS, at)) begin
+    if (code == EGRESS_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND))
+      check_idle_beat(nibble, at);
+    return;
+  end
+
+  // start or continue a run of reset beats
+  if (!reset_run) begin
+    reset_runs++;
+    reset_run_beats = 0;
+  end
+  if (code == 4'h0) begin
+    reset_run_beats++;
+    reset_beats++;
+  end
+  reset_run = 1;
+  idle_next = IDLE_FIRST;
+  idle_newest = -1;
+  idle_previous = -1;
+  awaiting_idle_after_pattern = 0;
+endfunction
+
+function automatic string idle_text(input int nibble);
+  string digits;
+  if (nibble < 0)
+    return "none";
+  digits = $sformatf("%0h", nibble);
+  return {"0x", digits.toupper()};
+endfunction
+
+function automatic void check_idle_beat(input int nibble, input realtime at);
+  if (idle_next >= 0) begin
+    idle_order_checks++;
+    if (nibble != idle_next && reset_run)
+      report_error($sformatf("the first egress idle beat after %0d reset beats carries %s, not 0xD",
+                             reset_run_beats, idle_text(nibble)));
+    else if (nibble != idle_next)
+      report_error($sformatf("egress idle beat of %s follows one of %s, not %s", idle_text(nibble),
+                             idle_text(idle_newest), idle_text(idle_next)));
+  end
+  if (reset_run) begin
+    idle_after_reset = nibble;
+    idles_since_reset = 0;
+  end
+  if (awaiting_idle_after_pattern) begin
+    pattern_exit_idles.push_back('{idle_newest, nibble});
+    awaiting_idle_after_pattern = 0;
+  end
+  idles_since_reset++;
+  reset_run = 0;
+  idle_previous = idle_newest;
+  idle_newest = nibble;
+  idle_next = (nibble == IDLE_FIRST) ? IDLE_SECOND : IDLE_FIRST;
+  last_idle_time = at;
+endfunction
+
+// feed the idle order and reset beat checks bad beats, for checker_selftest
+task automatic selftest_idle_order();
+  realtime saved_times[$];
+  bit      saved_levels[$];
+  int      errors_before;
+  saved_times = tx_reset_times;
+  saved_levels = tx_reset_levels;
+
+  // beats in a tx_clk reset from 0 to 1 us
+  tx_reset_times = {0.0, 1_000_000.0};
+  tx_reset_levels = {1'b1, 1'b0};
+  reset_fault_rise = -1.0;
+  reset_run = 1;
+  errors_before = errors;
+  check_reset_lanes(68'h0, 500_000.0);
+  check_idle_order(4'h0, 64'h0, 0, 500_000.0);
+  expect_clean("reset beat in a tx_clk reset", errors_before);
+  errors_before = errors;
+  check_reset_lanes({4'h3, 64'hFFFF_FFFF_0000_FFFF}, 600_000.0);
+  expect_caught("idle beat in a tx_clk reset", errors_before);
+  errors_before = errors;
+  check_idle_order(4'h0, 64'h0000_0000_0000_8000, 0, 700_000.0);
+  expect_caught("reset beat with data", errors_before);
+
+  // idle beats after the reset
+  errors_before = errors;
+  check_idle_order(EGRESS_T, 64'hFFFF_FFFF_0000_FFFF, IDLE_FIRST, 1_040_000.0);
+  check_idle_order(EGRESS_T, 64'h0000_FFFF_0000_0000, IDLE_SECOND, 1_048_000.0);
+  expect_clean("0xD first after the reset beats, then 0x4", errors_before);
+  errors_before = errors;
+  check_idle_order(EGRESS_T, 64'h0000_FFFF_0000_0000, IDLE_SECOND, 1_056_000.0);
+  expect_caught("idle beat of 0x4 after one of 0x4", errors_before);
+  errors_before = errors;
+  check_idle_order(4'h0, 64'h0, 0, 1_064_000.0);
+  expect_caught("reset beat after an idle beat, out of reset", errors_before);
+  errors_before = errors;
+  check_idle_order(EGRESS_T, 64'h0000_FFFF_0000_0000, IDLE_SECOND, 1_072_000.0);
+  expect_caught("idle beat of 0x4 first after reset beats", errors_before);
+
+  tx_reset_times = saved_times;
+  tx_reset_levels = saved_levels;
+  reset_fault_rise = -1.0;
+  reset_run = 0;
+  idle_next = -1;
+  idle_newest = -1;
+  idle_previous = -1;
+endtask
+
+// check the beats from the clock's start to the alignment at the aligned phase
+// The first beats after a stop can still hold bits from before it, so they
+// are left out.
+function automatic void replay_restart(input int phase);
+  logic [67:0] sampled;
+  int          edge_number;
+  int          checked;
+  int          reset_beats_before;
+  checked = 0;
+  reset_beats_before = reset_beats;
+  idle_next = -1;
+  reset_run = 0;
+  idle_newest = -1;
+  idle_previous = -1;
+  awaiting_idle_after_pattern = 0;
+  foreach (restart_samples[index]) begin
+    edge_number = restart_buffer_edge + index;
+    if (edge_number % 4 != phase || edge_number < restart_first_edge + RESTART_SKIP_EDGES)
+      continue;
+    sampled = restart_samples[index];
+    check_reset_lanes(sampled, restart_times[index]);
+    check_idle_order({sampled[67], sampled[67], sampled[65], sampled[65]}, sampled[63:0],
+                     beat_nibble(sampled[63:0]), restart_times[index]);
+    checked++;
+  end
+  restart_samples = {};
+  restart_times = {};
+  if (reset_beats > reset_beats_before)
+    $display("[%0t] receiver: %0d beats since the clock started checked, %0d reset beats, then idle beats from %s",
+             $time, checked, reset_beats - reset_beats_before, idle_text(idle_after_reset));
+  else
+    $display("[%0t] receiver: %0d beats since the clock started checked, no reset beat among them",
+             $time, checked);
+endfunction
+
 // one aligned beat, as the controller's unit decoder sees it
 function automatic void process_lane_beat(input logic [67:0] sampled, input realtime at, input bit flipped);
   logic [63:0] beat;
@@ -816,6 +1077,8 @@ function automatic void process_lane_beat(input logic [67:0] sampled, input real
   if (code == EGRESS_T && !idle && !lanes_quiet() && !flipped)
     report_error($sformatf("egress idle beat carries nibble %0d, not 0xD or 0x4 on every lane",
                            nibble));
+  if (!flipped)
+    check_idle_order(code, beat, nibble, at);
 
   // check the two-bit rule on a lane in time
   if (!frame_lane_late && !lanes_quiet() && !flipped && (frame[0] != frame[1] || frame[2] != frame[3]))
@@ -823,7 +1086,7 @@ function automatic void process_lane_beat(input logic [67:0] sampled, input real
                            frame));
 
   // A reset beat ends the open unit like an idle beat.
-  if (code != EGRESS_T && code != EGRESS_H && code != EGRESS_P) begin
+  if (code != 4'h0 && code != EGRESS_T && code != EGRESS_H && code != EGRESS_P) begin
     bad_beats++;
     if (!lanes_quiet() && !flipped)
       report_error($sformatf("egress frame-lane code %h", code));
@@ -918,6 +1181,7 @@ function automatic void hand_on_lane_beat();
 endfunction
 
 function automatic void queue_lane_beat(input logic [67:0] sampled);
+  check_reset_lanes(sampled, $realtime);
   delayed_beats.push_back({1'b0, sampled});
   delayed_times.push_back($realtime);
   track_raw_unit(sampled, delayed_base + delayed_beats.size() - 1);
@@ -958,6 +1222,12 @@ initial begin : egress_receiver
       idle_run = '{default: 0};
       mirror_run = '{default: 0};
     end
+    if (last_clock_edge != 0 && $realtime - last_clock_edge > CLOCK_STOP_PS) begin
+      restart_samples = {};
+      restart_times = {};
+      restart_first_edge = egress_edges + 1;
+      restart_buffer_edge = egress_edges + 1;
+    end
     last_clock_edge = $realtime;
     for (int index = 0; index < 3; index++)
       lane_bits[index] = lane_bits[index + 1];
@@ -976,6 +1246,13 @@ initial begin : egress_receiver
     // Train on eight idle beats that alternate at one bit phase, and report
     // the same run of bit-reversed nibbles as a reversed serializer.
     if (!egress_trained) begin
+      restart_samples.push_back({frame_bits, lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]});
+      restart_times.push_back($realtime);
+      if (restart_samples.size() > RESTART_SAMPLES) begin
+        void'(restart_samples.pop_front());
+        void'(restart_times.pop_front());
+        restart_buffer_edge++;
+      end
       nibble = common_nibble();
       code = frame_code(frame_bits);
       idle = code == EGRESS_T && (nibble == IDLE_FIRST || nibble == IDLE_SECOND);
@@ -999,6 +1276,7 @@ initial begin : egress_receiver
         egress_trained = 1;
         egress_phase = phase;
         $display("[%0t] receiver: trained on the egress idle pattern", $time);
+        replay_restart(phase);
       end
       continue;
     end

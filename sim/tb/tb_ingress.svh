@@ -185,7 +185,7 @@ function automatic bit start_frame();
       block.epoch = epoch;
       block.epoch_generation = epoch_generation;
       block.disturb_mark = disturb_open ? -1 : disturb_count;
-      block.soft_mark = soft_count[stream];
+      block.soft_mark = soft_window[stream] ? -1 : soft_count[stream];
       block.parity_mark = parity_on[stream] ? -1 : parity_count[stream];
       if (!block.stale) begin
         expect_queue[stream].push_back(block);

@@ -428,6 +428,104 @@ for (genvar stream = 0; stream < STREAMS; stream++) begin : dict_probe
 end
 `endif
 
+// blocks that a stream soft reset meets at each engine
+// A block that is open after a dec_clk edge at which the sequencer sampled
+// its soft reset must end ABORT. The probe keeps the tags of such blocks in
+// order, and the times at which each SOB word left the stream FIFO and each
+// block started and ended, keyed by stream * 65536 + tag.
+int      soft_met_tags[STREAMS][$];
+int      soft_rises[STREAMS];
+realtime soft_rise_time[STREAMS];
+realtime soft_fall_time[STREAMS];
+int      soft_rise_open_tag[STREAMS];
+int      soft_rise_last_sob[STREAMS];
+realtime sob_read_time[int];
+realtime block_start_time[int];
+realtime block_end_time_of[int];
+
+`ifndef NO_INCLUDES
+for (genvar stream = 0; stream < STREAMS; stream++) begin : soft_probe
+  wire        soft_reset = dut.core.g_stream[stream].engine.front.sequencer.soft_reset;
+  wire        block_open = dut.core.g_stream[stream].engine.front.sequencer.open;
+  wire        start = dut.core.g_stream[stream].engine.front.sequencer.do_start;
+  wire [15:0] start_tag = dut.core.g_stream[stream].engine.front.sequencer.cur.offset;
+  wire        sob_read = dut.core.g_stream[stream].in_valid && dut.core.g_stream[stream].in_read &&
+                         dut.core.g_stream[stream].in_data[lzd_pkg::IN_SOB];
+  wire [15:0] sob_tag = dut.core.g_stream[stream].in_data[15:0];
+  bit soft_before = 0;
+  bit open_before = 0;
+  bit open_met = 0;
+  int open_tag = -1;
+  int last_sob = -1;
+
+  always @(posedge dut.dec_clk) begin
+    if (probe_dec_reset) begin
+      soft_before = 0;
+      open_before = 0;
+      open_met = 0;
+      open_tag = -1;
+    end else begin
+      // note the block left open by an edge that sampled the soft reset
+      if (soft_before && block_open && !open_met) begin
+        soft_met_tags[stream].push_back(open_tag);
+        open_met = 1;
+      end
+
+      // note the edges of the soft reset
+      if (soft_reset && !soft_before) begin
+        soft_rises[stream]++;
+        soft_rise_time[stream] = $realtime;
+        soft_rise_open_tag[stream] = block_open ? open_tag : -1;
+        soft_rise_last_sob[stream] = last_sob;
+        $display("[%0t] probe: soft reset reaches engine %0d, open block %0d, last SOB read tag %0d",
+                 $time, stream, soft_rise_open_tag[stream], last_sob);
+      end else if (!soft_reset && soft_before) begin
+        soft_fall_time[stream] = $realtime;
+        $display("[%0t] probe: soft reset of engine %0d ends", $time, stream);
+      end
+
+      // time the SOB reads, starts and ends
+      if (open_before && !block_open && open_tag >= 0)
+        block_end_time_of[65536 * stream + open_tag] = $realtime;
+      if (start) begin
+        open_tag = int'(start_tag);
+        open_met = 0;
+        block_start_time[65536 * stream + open_tag] = $realtime;
+      end
+      if (sob_read) begin
+        last_sob = int'(sob_tag);
+        sob_read_time[65536 * stream + last_sob] = $realtime;
+      end
+      open_before = block_open;
+      soft_before = soft_reset;
+    end
+  end
+end
+`endif
+
+// every block that a soft reset met ended ABORT, and no other block did
+task automatic check_soft_aborts(input int stream);
+  int count;
+`ifdef NO_INCLUDES
+  report_error("the netlist keeps no sequencer state, so the soft reset outcomes cannot be checked");
+`else
+  count = soft_met_tags[stream].size() > abort_tags[stream].size() ? soft_met_tags[stream].size()
+                                                                   : abort_tags[stream].size();
+  $display("[%0t] checker: stream %0d: %0d blocks open while the soft reset was asserted, %0d ABORT trailers",
+           $time, stream, soft_met_tags[stream].size(), abort_tags[stream].size());
+  for (int index = 0; index < count; index++)
+    if (index >= soft_met_tags[stream].size())
+      report_error($sformatf("stream %0d: ABORT trailer for tag %0d, a block that no soft reset met",
+                             stream, abort_tags[stream][index]));
+    else if (index >= abort_tags[stream].size())
+      report_error($sformatf("stream %0d: block tag %0d was open while the soft reset was asserted and has no ABORT trailer",
+                             stream, soft_met_tags[stream][index]));
+    else if (soft_met_tags[stream][index] != abort_tags[stream][index])
+      report_error($sformatf("stream %0d: ABORT trailer %0d is for tag %0d, the soft reset met tag %0d",
+                             stream, index, abort_tags[stream][index], soft_met_tags[stream][index]));
+`endif
+endtask
+
 // engine marker counts with +trace_markers
 // A count steps for every trailer and end-of-epoch word that an engine
 // writes to its output FIFO.

@@ -579,8 +579,10 @@ task automatic test_soft_reset();
   set_control(32'h0);
   traffic_on_every_stream("basic/match_18");
   wait_idle(500);
-  if (trailers_by_status[ST_ABORT] != 1)
-    report_error($sformatf("%0d ABORT trailers for one soft reset", trailers_by_status[ST_ABORT]));
+  if (soft_met_tags[2].size() == 0)
+    report_error("the soft reset met no open block on stream 2");
+  for (int stream = 0; stream < STREAMS; stream++)
+    check_soft_aborts(stream);
   check_frame_errors(0, 0);
   check_link_status(0);
 endtask
@@ -875,6 +877,14 @@ task automatic test_checker_selftest();
   data_unit_arrived();
   expect_caught("data unit without a grant", errors_before);
 
+  // block still waiting at the end of a test
+  block = make_block(good_case, 2);
+  expect_queue[2].push_back(block);
+  errors_before = errors;
+  check_nothing_waiting();
+  expect_caught("block with no trailer at the end of the test", errors_before);
+  expect_queue[2] = {};
+
   // grant count ahead of the grants sent
   errors_before = errors;
   grant_check_armed = 1;
@@ -894,6 +904,7 @@ task automatic test_checker_selftest();
   sent_words[0] = 3;
   take_credit_unit(1, 1, 64'd4);
   expect_caught("credit count above the words sent", errors_before);
+  selftest_idle_order();
 
   expected_errors = 0;
   if (caught_misses != 0)

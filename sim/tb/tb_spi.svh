@@ -15,7 +15,7 @@ localparam int REG_EGRESS_ERRORS = 16'h000B;
 localparam int REG_LANE_0 = 16'h0010;
 localparam int REG_STREAM_0 = 16'h0020;
 
-localparam logic [31:0] RELEASE_VALUE = 32'h0000_0430;
+localparam logic [31:0] RELEASE_VALUE = 32'h0000_0431;
 
 localparam logic [7:0] STATUS_READY = 8'h80;
 localparam logic [7:0] STATUS_LINK_UP = 8'h40;
@@ -211,8 +211,17 @@ task automatic write_control();
   value = control_value | (control_recovery_hold ? 32'h4 : 32'h0);
   if (value[2])
     egress_reset_pending = 1;
+
+  // A block sent from the start of a write that sets a stream soft reset
+  // until a write that clears it has been taken may meet the soft reset.
+  for (int stream = 0; stream < STREAMS; stream++)
+    if (value[4 + stream])
+      soft_window[stream] = 1;
   write_register_at(REG_CONTROL, value, taken_at);
   note_control_taken(value, taken_at);
+  for (int stream = 0; stream < STREAMS; stream++)
+    if (!value[4 + stream])
+      soft_window[stream] = 0;
 endtask
 
 // The egress counts grants from zero after its reset, and the controller

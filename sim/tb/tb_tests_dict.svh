@@ -664,8 +664,10 @@ task automatic test_dict_soft_reset();
   block = queue_dict_block(need_case("dict_resets/r_1"), 2);
   wait_idle(400);
   check_cut_copy(2);
-  if (trailers_by_status[ST_ABORT] != 1)
-    report_error($sformatf("%0d ABORT trailers for one soft reset", trailers_by_status[ST_ABORT]));
+  if (soft_met_tags[2].size() == 0)
+    report_error("the soft reset met no open block on stream 2");
+  for (int stream = 0; stream < STREAMS; stream++)
+    check_soft_aborts(stream);
   check_dict_status(2, 1, 8'h51, 4096, 1, 0);
 endtask
 

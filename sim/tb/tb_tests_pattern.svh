@@ -541,6 +541,60 @@ task automatic test_egress_test_resets();
   traffic_after_test(epoch_before);
 endtask
 
+// each test mode entered and left in traffic, the idle beats alternating across it
+task automatic test_egress_mode_alternation();
+  logic [31:0] modes[2];
+  int          entries;
+  int          exits;
+  int          data_units;
+  IdlePair     ahead;
+  IdlePair     behind;
+  modes = '{MODE_CLOCK, MODE_PRBS};
+  start_link();
+  foreach (modes[index]) begin
+    data_units = units_received[UNIT_DATA];
+    traffic_on_every_stream("compress_2to1/compress_2to1_4096");
+    `WAIT_FOR(units_received[UNIT_DATA] > data_units + 4, 200, "data units on the egress")
+    entries = pattern_entry_idles.size();
+    exits = pattern_exit_idles.size();
+
+    // enter the mode with units on the wire, then leave it
+    select_egress_mode(modes[index]);
+    wait_pattern(kind_of_mode(modes[index]), PATTERN_START_US);
+    check_markers_before_pattern();
+    #3_000_000;
+    leave_test_mode();
+    `WAIT_FOR(pattern_exit_idles.size() > exits, 5, "an idle beat after the pattern")
+
+    // expect the two idle beats ahead of the pattern and the first after it to alternate
+    if (pattern_entry_idles.size() != entries + 1 || pattern_exit_idles.size() != exits + 1) begin
+      report_error($sformatf("%0d pattern starts and %0d ends seen for one %s",
+                             pattern_entry_idles.size() - entries, pattern_exit_idles.size() - exits,
+                             pattern_name[kind_of_mode(modes[index])]));
+      continue;
+    end
+    ahead = pattern_entry_idles[entries];
+    behind = pattern_exit_idles[exits];
+    $display("[%0t] scenario: %s: idle beats %s, %s, the pattern, then %s", $time,
+             pattern_name[kind_of_mode(modes[index])], idle_text(ahead.earlier),
+             idle_text(ahead.later), idle_text(behind.later));
+    if (ahead.earlier < 0 || ahead.later < 0 || ahead.earlier == ahead.later)
+      report_error($sformatf("the idle beat ahead of the %s carries %s after one of %s",
+                             pattern_name[kind_of_mode(modes[index])], idle_text(ahead.later),
+                             idle_text(ahead.earlier)));
+    if (behind.earlier != ahead.later || behind.later == behind.earlier)
+      report_error($sformatf("the first idle beat after the %s carries %s after one of %s",
+                             pattern_name[kind_of_mode(modes[index])], idle_text(behind.later),
+                             idle_text(behind.earlier)));
+
+    // wait for the link and for the blocks that the drop cut, sent again
+    wait_link_up(LINK_UP_US);
+    wait_idle(400);
+  end
+  check_stream_status();
+  report_pattern_totals();
+endtask
+
 task automatic run_pattern_tests(input string name, output bit found);
   found = 1;
   case (name)
@@ -550,6 +604,7 @@ task automatic run_pattern_tests(input string name, output bit found);
     "egress_test_no_clock": test_egress_test_no_clock();
     "egress_test_grants_held": test_egress_test_grants_held();
     "egress_test_resets": test_egress_test_resets();
+    "egress_mode_alternation": test_egress_mode_alternation();
     default: found = 0;
   endcase
 endtask

@@ -293,6 +293,307 @@ task automatic test_engine_reset_marker();
              ($realtime - sent) / 1.0e6);
   check_marker_counts("mixed sample, next block");
 endtask
+// stream soft reset against blocks in flight
+// Each test works on one stream. The controller's retries are held while
+// the bit is set, so that a retried block goes out after the soft reset.
+localparam int SOFT_STREAM = 1;
+localparam realtime SOFT_TRANSFER_PS = 2_260_000.0;
+
+realtime soft_release_time;
+realtime soft_frames_left;
+realtime soft_write_start;
+realtime soft_write_end;
+
+// send blocks, then hold the stream
+task automatic send_then_hold(input realtime delay, input Block blocks[$]);
+  Block last;
+  #(delay);
+  soft_release_time = $realtime;
+  foreach (blocks[index])
+    send_queue[blocks[index].stream].push_back(blocks[index]);
+  last = blocks[blocks.size() - 1];
+  while (last.offset < last.data.size() || frame_beats.size() != 0)
+    #2_000;
+  soft_frames_left = $realtime;
+  stream_hold[last.stream] = 1;
+endtask
+
+// timed write to CONTROL
+task automatic control_write_after(input realtime delay, input logic [31:0] value);
+  #(delay);
+  soft_write_start = $realtime;
+  fork
+    begin
+      @(posedge spi_cs_n);
+      soft_write_end = $realtime;
+    end
+  join_none
+  set_control(value);
+endtask
+
+// clear the bit 1 us after the last frame
+task automatic end_soft_reset();
+  if (soft_frames_left + 1_000_000.0 > $realtime)
+    #(soft_frames_left + 1_000_000.0 - $realtime);
+  set_control(32'h0);
+endtask
+
+function automatic int soft_key(input Block block);
+  return 65536 * block.stream + block.tag;
+endfunction
+
+function automatic bit soft_met(input Block block);
+  for (int index = 0; index < soft_met_tags[block.stream].size(); index++)
+    if (soft_met_tags[block.stream][index] == block.tag)
+      return 1;
+  return 0;
+endfunction
+
+// ABORT exactly when the soft reset met the block
+function automatic void check_soft_outcome(input Block block, input string what);
+  int expected;
+  expected = soft_met(block) ? ST_ABORT : block.source.status;
+  if (!result_of_serial.exists(block.serial))
+    report_error($sformatf("%s: tag %0d has no trailer", what, block.tag));
+  else if (result_of_serial[block.serial] != expected)
+    report_error($sformatf("%s: tag %0d ended %s, expected %s because the soft reset %s it", what,
+                           block.tag, status_text(result_of_serial[block.serial]),
+                           status_text(expected), soft_met(block) ? "met" : "never met"));
+endfunction
+
+// SOB read time after the soft reset's rise, in ns
+function automatic real sob_after_rise(input Block block);
+  if (!sob_read_time.exists(soft_key(block)))
+    return -1.0e9;
+  return (sob_read_time[soft_key(block)] - soft_rise_time[block.stream]) / 1000.0;
+endfunction
+
+// an idle stream soft reset, then one block sent as soon as the write has ended
+task automatic test_soft_reset_idle_block();
+  VectorCase   choices[$];
+  VectorCase   source;
+  Block        block;
+  Block        blocks[$];
+  logic [31:0] status;
+  logic [31:0] words;
+  real         after_rise;
+  start_link();
+  choices = {find_case("basic/literals_269"), find_case("compress_2to1/compress_2to1_1000"),
+             find_case("short_offsets/runs_offsets_1_to_7"),
+             find_case("overlap_offsets/sweep_offsets_8_to_63_twice_over")};
+  source = choices[$urandom_range(0, choices.size() - 1)];
+  block = make_block(source, SOFT_STREAM);
+  expected_status_of[block.serial] = ST_ABORT;
+  blocks = {block};
+
+  // set the bit and send the block once the transfer has ended
+  soft_count[SOFT_STREAM]++;
+  $display("[%0t] scenario: soft reset of idle stream %0d, then %s (%0d bytes)", $time, SOFT_STREAM,
+           source.name, block.data.size());
+  fork
+    set_control(32'h10 << SOFT_STREAM);
+    begin
+      @(posedge spi_cs_n);
+      send_then_hold(0, blocks);
+    end
+  join
+  end_soft_reset();
+  $display("[%0t] scenario: bit set, block out %0.2f us after the write ended, bit cleared", $time,
+           (soft_frames_left - soft_release_time) / 1.0e6);
+
+  // the block ends ABORT, every word is read and the credits return
+  `WAIT_FOR(result_of_serial.exists(block.serial), 20, "the trailer of the block sent under the soft reset")
+  `WAIT_FOR(credits_returned(), 20, "the credits of the block")
+  #3_000_000;
+  read_register(REG_STREAM_0 + 8 * SOFT_STREAM, status);
+  read_register(REG_STREAM_0 + 8 * SOFT_STREAM + 4, words);
+  $display("[%0t] registers: stream %0d status %h, %0d words read, %0d sent", $time, SOFT_STREAM, status,
+           words[15:0], sent_words[SOFT_STREAM]);
+  if (status[1:0] != 2'b10 || status[11:8] != ST_ABORT || status[31:16] != block.tag)
+    report_error($sformatf("STREAM_STATUS %h after the ABORT of tag %0d, expected discarding, no block open, ABORT and the tag",
+                           status, block.tag));
+  if (words[15:0] != sent_words[SOFT_STREAM] || read_words[SOFT_STREAM] != sent_words[SOFT_STREAM])
+    report_error($sformatf("stream %0d: WORDS_READ %0d and credit count %0d, %0d words sent", SOFT_STREAM,
+                           words[15:0], read_words[SOFT_STREAM], sent_words[SOFT_STREAM]));
+
+  // the retry and a new block decode GOOD
+  stream_hold[SOFT_STREAM] = 0;
+  queue_cases("basic/match_18", SOFT_STREAM, STREAMS);
+  wait_idle(100);
+  if (!good_taken.exists(block.serial))
+    report_error($sformatf("the retry of tag %0d was never taken GOOD", block.tag));
+
+  // the SOB was read while the bit was set
+  after_rise = sob_after_rise(block);
+  $display("[%0t] scenario: SOB of tag %0d read %0.0f ns after the soft reset reached the engine, %0.0f ns before it ended",
+           $time, block.tag, after_rise, (soft_fall_time[SOFT_STREAM] - soft_rise_time[SOFT_STREAM]) / 1000.0 - after_rise);
+  if (after_rise < 0.0 || sob_read_time[soft_key(block)] > soft_fall_time[SOFT_STREAM])
+    report_error("window missed: the SOB was not read while the soft reset was asserted");
+  check_soft_outcome(block, "block sent under the soft reset");
+  check_soft_aborts(SOFT_STREAM);
+  check_stream_status(SOFT_STREAM, SOFT_STREAM);
+endtask
+
+// a block whose last frame leaves a set time before the write that sets the bit ends
+task automatic test_soft_reset_queued_block();
+  real     ahead_ns[$];
+  Block    block;
+  Block    blocks[$];
+  realtime frames;
+  realtime offset;
+  real     after_rise;
+  int      read_under;
+  int      aborted;
+  start_link();
+
+  // time the block's frames with no soft reset
+  block = make_block(find_case("compress_2to1/compress_2to1_1000"), SOFT_STREAM);
+  blocks = {block};
+  send_then_hold(0, blocks);
+  frames = soft_frames_left - soft_release_time;
+  stream_hold[SOFT_STREAM] = 0;
+  wait_idle(50);
+  $display("[%0t] scenario: %0d bytes leave the controller in %0.0f ns", $time, block.data.size(),
+           frames / 1000.0);
+
+  // The last frame leaves a set time before the end of the write's
+  // transfer. When both end together, the SOB of this two-frame block is
+  // read about 0.8 us before the bit reaches the engine, so only times of
+  // -0.8 us and below have the SOB read under the bit.
+  ahead_ns = {1500.0, 600.0, 100.0, -300.0, -700.0, -800.0, -900.0, -1200.0};
+  read_under = 0;
+  aborted = 0;
+  foreach (ahead_ns[trial]) begin
+    block = make_block(find_case("compress_2to1/compress_2to1_1000"), SOFT_STREAM);
+    alternative_status_of[block.serial] = ST_ABORT;
+    blocks = {block};
+    soft_count[SOFT_STREAM]++;
+    offset = SOFT_TRANSFER_PS - ahead_ns[trial] * 1000.0 - frames;
+    fork
+      control_write_after(offset > 0 ? 0 : -offset, 32'h10 << SOFT_STREAM);
+      send_then_hold(offset > 0 ? offset : 0, blocks);
+    join
+    end_soft_reset();
+    `WAIT_FOR(result_of_serial.exists(block.serial), 20, "the trailer of the block")
+    stream_hold[SOFT_STREAM] = 0;
+    wait_idle(50);
+
+    after_rise = sob_after_rise(block);
+    $display("[%0t] scenario: %0.0f ns ahead: last frame out %0.0f ns before the transfer ended, SOB read %0.0f ns after the soft reset reached the engine, ended %s",
+             $time, ahead_ns[trial], (soft_write_end - soft_frames_left) / 1000.0, after_rise,
+             reset_outcome(block));
+    if (after_rise >= 0.0 && sob_read_time[soft_key(block)] < soft_fall_time[SOFT_STREAM])
+      read_under++;
+    if (result_of_serial.exists(block.serial) && result_of_serial[block.serial] == ST_ABORT) begin
+      aborted++;
+      if (!good_taken.exists(block.serial))
+        report_error($sformatf("%0.0f ns ahead: the retry of tag %0d was never taken GOOD", ahead_ns[trial],
+                               block.tag));
+    end
+    check_soft_outcome(block, $sformatf("%0.0f ns ahead", ahead_ns[trial]));
+  end
+
+  $display("[%0t] scenario: %0d of %0d blocks had their SOB read under the soft reset, %0d ended ABORT",
+           $time, read_under, ahead_ns.size(), aborted);
+  if (read_under == 0)
+    report_error("window missed: no SOB was read while the soft reset was asserted");
+  check_soft_aborts(SOFT_STREAM);
+  check_stream_status(SOFT_STREAM, SOFT_STREAM);
+endtask
+
+// a long block A and a block B right behind it, soft reset while A is read
+task automatic test_soft_reset_back_to_back();
+  VectorCase long_case;
+  VectorCase short_case;
+  Block      first;
+  Block      second;
+  Block      blocks[$];
+  realtime   sob_first;
+  realtime   sob_second;
+  realtime   end_first;
+  realtime   targets[$];
+  realtime   latency;
+  realtime   offset;
+  int        window_trials;
+  start_link();
+
+  // Leave out retries, since a retried A takes 19 us to decode. Each trial
+  // checks its own blocks instead.
+  retry_failed = 0;
+  long_case = find_case("overlap_offsets/sweep_offsets_8_to_63_twice_over");
+  short_case = find_case("basic/literals_269");
+
+  // time A and B with no soft reset
+  first = make_block(long_case, SOFT_STREAM);
+  second = make_block(short_case, SOFT_STREAM);
+  blocks = {first, second};
+  send_then_hold(0, blocks);
+  stream_hold[SOFT_STREAM] = 0;
+  wait_idle(100);
+  if (!sob_read_time.exists(soft_key(first)) || !sob_read_time.exists(soft_key(second)) ||
+      !block_end_time_of.exists(soft_key(first))) begin
+    report_error("the probe missed a SOB read or the end of A");
+    return;
+  end
+  sob_first = sob_read_time[soft_key(first)] - soft_release_time;
+  sob_second = sob_read_time[soft_key(second)] - soft_release_time;
+  end_first = block_end_time_of[soft_key(first)] - soft_release_time;
+  $display("[%0t] scenario: from release, SOB of A read at %0.2f us, SOB of B at %0.2f us, A ends at %0.2f us",
+           $time, sob_first / 1.0e6, sob_second / 1.0e6, end_first / 1.0e6);
+  if (sob_second >= end_first)
+    report_error("the SOB of B is never read while A is open");
+
+  // soft reset in the middle of A, just before B's SOB is read, and in the
+  // window from that read to the end of A
+  targets = {sob_first + (end_first - sob_first) / 3, sob_second - 100_000.0};
+  for (int step = 1; step <= 3; step++)
+    targets.push_back(sob_second + step * (end_first - sob_second) / 4);
+  latency = SOFT_TRANSFER_PS + 100_000.0;
+  window_trials = 0;
+  foreach (targets[trial]) begin
+    first = make_block(long_case, SOFT_STREAM);
+    second = make_block(short_case, SOFT_STREAM);
+    alternative_status_of[first.serial] = ST_ABORT;
+    alternative_status_of[second.serial] = ST_ABORT;
+    blocks = {first, second};
+    soft_count[SOFT_STREAM]++;
+    offset = targets[trial] - latency;
+    fork
+      control_write_after(offset > 0 ? offset : 0, 32'h10 << SOFT_STREAM);
+      send_then_hold(offset > 0 ? 0 : -offset, blocks);
+    join
+    end_soft_reset();
+    `WAIT_FOR(result_of_serial.exists(first.serial) && result_of_serial.exists(second.serial), 40,
+              "the trailers of A and B")
+    stream_hold[SOFT_STREAM] = 0;
+    wait_idle(50);
+
+    // report where the soft reset met the blocks
+    latency = soft_rise_time[SOFT_STREAM] - soft_write_start;
+    $display("[%0t] scenario: trial %0d: soft reset at %0.2f us from release (aimed at %0.2f) for %0.2f us, open block %0d, last SOB read %0d, SOB of B read %0.0f ns after the rise, A %s, B %s",
+             $time, trial, (soft_rise_time[SOFT_STREAM] - soft_release_time) / 1.0e6,
+             targets[trial] / 1.0e6, (soft_fall_time[SOFT_STREAM] - soft_rise_time[SOFT_STREAM]) / 1.0e6,
+             soft_rise_open_tag[SOFT_STREAM], soft_rise_last_sob[SOFT_STREAM], sob_after_rise(second),
+             reset_outcome(first), reset_outcome(second));
+    if (soft_rise_open_tag[SOFT_STREAM] == first.tag && soft_rise_last_sob[SOFT_STREAM] == second.tag)
+      window_trials++;
+    check_soft_outcome(first, $sformatf("trial %0d, A", trial));
+    check_soft_outcome(second, $sformatf("trial %0d, B", trial));
+  end
+
+  // the stream decodes again
+  $display("[%0t] scenario: %0d of %0d trials had B's SOB in the engine with A open when the soft reset arrived",
+           $time, window_trials, targets.size());
+  if (window_trials == 0)
+    report_error("window missed: B's SOB was never in the engine with A open when the soft reset arrived");
+  first = make_block(short_case, SOFT_STREAM);
+  send_queue[SOFT_STREAM].push_back(first);
+  wait_idle(50);
+  if (!result_of_serial.exists(first.serial) || result_of_serial[first.serial] != ST_GOOD)
+    report_error($sformatf("the block after the trials ended %s", reset_outcome(first)));
+  check_soft_aborts(SOFT_STREAM);
+  check_stream_status(SOFT_STREAM, SOFT_STREAM);
+endtask
 `else
 task automatic test_decode_reset_credit_unit();
   report_error("the netlist has no decode reset control, so decode_reset_credit_unit cannot run");
@@ -305,6 +606,18 @@ endtask
 task automatic test_engine_reset_marker();
   report_error("the netlist has no decode reset control, so engine_reset_marker cannot run");
 endtask
+
+task automatic test_soft_reset_idle_block();
+  report_error("the netlist keeps no sequencer state, so soft_reset_idle_block cannot run");
+endtask
+
+task automatic test_soft_reset_queued_block();
+  report_error("the netlist keeps no sequencer state, so soft_reset_queued_block cannot run");
+endtask
+
+task automatic test_soft_reset_back_to_back();
+  report_error("the netlist keeps no sequencer state, so soft_reset_back_to_back cannot run");
+endtask
 `endif
 
 task automatic run_reset_tests(input string name, output bit found);
@@ -313,6 +626,9 @@ task automatic run_reset_tests(input string name, output bit found);
     "decode_reset_credit_unit": test_decode_reset_credit_unit();
     "drop_without_grants": test_drop_without_grants();
     "engine_reset_marker": test_engine_reset_marker();
+    "soft_reset_idle_block": test_soft_reset_idle_block();
+    "soft_reset_queued_block": test_soft_reset_queued_block();
+    "soft_reset_back_to_back": test_soft_reset_back_to_back();
     default: found = 0;
   endcase
 endtask

@@ -85,6 +85,10 @@ plant check_held      lzd_tx.sv           '/lzd_tx_check check (/{n;s/\.reset(re
 plant inject_in_reset lzd_tx.sv           's/inject_request <= !reset \&\& /inject_request <= /'
 plant counts_reset    lzd_tx.sv           's/if (board_reset) begin/if (board_reset || reset) begin/'
 plant counts_binary   lzd_tx.sv           's/poisoned_units_gray <= lzd_pkg::binary_to_gray(poisoned_units);/poisoned_units_gray <= poisoned_units;/'
+plant idle_in_reset   lzd_tx.sv           's/beat          <= '"'"'0;/beat          <= 64'"'"'hFFFF_FFFF_0000_FFFF;/; s/frame         <= '"'"'0;/frame         <= lzd_pkg::EGRESS_LANE_T;/'
+plant idle_pair_reset lzd_tx_framer.sv    's/idle_second   <= 1'"'"'b0;/idle_second   <= 1'"'"'b1;/'
+plant idle_no_hold    lzd_tx_framer.sv    's/idle_second <= idle_second ^ !idle_hold;/idle_second <= !idle_second;/'
+plant framer_held     lzd_tx.sv           's/\.clk(clk), \.reset(reset), \.idle_hold/.clk(clk), .reset(unit_reset), .idle_hold/'
 
 echo "mutants: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]

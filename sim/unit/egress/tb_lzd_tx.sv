@@ -757,8 +757,64 @@ module tb_lzd_tx;
     last_kind = kind;
   endtask
 
+  // idle order and reset beats
+  // The lanes are 0 in every cycle of a tx_clk reset. After it the output
+  // pipeline refills with beats of frame code 0x0, which carry no data and
+  // end at the first idle beat. That beat carries 0xD, and from then on the
+  // idle beats alternate 0xD and 0x4 whatever comes between them, a test
+  // pattern included. The monitor can see the reset at the edge that
+  // asserts it, ahead of the output register, so the lanes are checked from
+  // the second cycle of a reset.
+  logic        reset_before = 1'b1;
+  logic [63:0] idle_next = IDLE_FIRST;
+  logic        reset_beats_allowed = 1'b1;
+  logic        first_idle_pending = 1'b1;
+  logic        idle_after_pattern = 1'b0;
+  int          idle_checks = 0;
+  int          idle_checks_after_reset = 0;
+  int          idle_checks_after_pattern = 0;
+  int          reset_beats_seen = 0;
+
+  task automatic idle_beat(input logic [63:0] value);
+    if (value != IDLE_FIRST && value != IDLE_SECOND) begin
+      fail($sformatf("idle beat carries %h", value));
+      return;
+    end
+    if (value != idle_next && first_idle_pending)
+      fail($sformatf("idle beat %h first after a reset, where the alternation calls for %h", value,
+                     idle_next));
+    else if (value != idle_next && idle_after_pattern)
+      fail($sformatf("idle beat %h first after a pattern, where the alternation calls for %h", value,
+                     idle_next));
+    else if (value != idle_next)
+      fail($sformatf("idle beat %h where the alternation calls for %h", value, idle_next));
+    idle_checks++;
+    if (first_idle_pending)
+      idle_checks_after_reset++;
+    if (idle_after_pattern)
+      idle_checks_after_pattern++;
+    idle_next = (value == IDLE_FIRST) ? IDLE_SECOND : IDLE_FIRST;
+    reset_beats_allowed = 1'b0;
+    first_idle_pending = 1'b0;
+    idle_after_pattern = 1'b0;
+  endtask
+
+  task automatic reset_beat(input logic [63:0] value);
+    reset_beats_seen++;
+    if (!reset_beats_allowed)
+      fail("frame lane carries 0 after the first idle beat since the reset");
+    else if (value != 64'd0)
+      fail($sformatf("beat of frame code 0 carries %h", value));
+  endtask
+
   always @(posedge tx_clk) begin
     if (tx_reset) begin
+      if (reset_before && (beat !== 64'd0 || frame !== 4'd0))
+        fail($sformatf("lanes carry frame %h and beat %h in reset", frame, beat));
+      reset_beats_allowed = 1'b1;
+      first_idle_pending = 1'b1;
+      idle_after_pattern = 1'b0;
+      idle_next = IDLE_FIRST;
       in_unit = 1'b0;
       held_valid = 1'b0;
       parity_poisoning = 1'b0;
@@ -781,6 +837,7 @@ module tb_lzd_tx;
         pattern_ends++;
         prbs_index = -1;
         last_kind = -1;
+        idle_after_pattern = 1'b1;
       end
       active_history = {active_history[1:0], pattern_active};
       last_frame = frame;
@@ -788,8 +845,11 @@ module tb_lzd_tx;
         fail($sformatf("frame lane %h changes inside a bit pair", frame));
       case (frame)
         lzd_pkg::EGRESS_LANE_T: begin
-          if (beat != IDLE_FIRST && beat != IDLE_SECOND)
-            fail($sformatf("idle beat carries %h", beat));
+          idle_beat(beat);
+          finish_unit();
+        end
+        4'h0: begin
+          reset_beat(beat);
           finish_unit();
         end
         lzd_pkg::EGRESS_LANE_H: begin
@@ -810,6 +870,7 @@ module tb_lzd_tx;
           fail($sformatf("frame lane carries %h", frame));
       endcase
     end
+    reset_before = tx_reset;
   end
 
   // error counters
@@ -1494,6 +1555,45 @@ module tb_lzd_tx;
     link_restore();
     end_test();
 
+    begin_test("idle beats alternate across test patterns and start at 0xD after a tx_clk reset");
+    begin
+      int after_reset_before;
+      int after_pattern_before;
+      int reset_beats_before;
+      after_reset_before = idle_checks_after_reset;
+      after_pattern_before = idle_checks_after_pattern;
+      reset_beats_before = reset_beats_seen;
+      link_flush = 1'b1;
+      link_up = 1'b0;
+
+      // vary the pattern, its length and the gaps around the reset
+      for (int round = 0; round < 6; round++) begin
+        select_mode(1'b1, 1'(round % 2));
+        wait_pattern(400);
+        wait_cycles(20 + round);
+        select_mode(1'b0, 1'b0);
+        wait_resync();
+        wait_cycles(30 + 7 * round);
+        reset_egress(round);
+        wait_resync();
+        wait_cycles(17 + round);
+      end
+      $display("[tx] %0d first idle beats after a pattern and %0d after a reset checked, %0d reset beats",
+               idle_checks_after_pattern - after_pattern_before,
+               idle_checks_after_reset - after_reset_before, reset_beats_seen - reset_beats_before);
+      if (idle_checks_after_pattern - after_pattern_before != 6)
+        fail($sformatf("%0d first idle beats after 6 patterns",
+                       idle_checks_after_pattern - after_pattern_before));
+      if (idle_checks_after_reset - after_reset_before != 6)
+        fail($sformatf("%0d first idle beats after 6 resets",
+                       idle_checks_after_reset - after_reset_before));
+      if (reset_beats_seen - reset_beats_before < 6)
+        fail($sformatf("%0d beats of frame code 0 after 6 resets",
+                       reset_beats_seen - reset_beats_before));
+      link_restore();
+    end
+    end_test();
+
     begin_test("trailer rides as LINK after the drop discarded part of its block");
     controller_auto = 1'b0;
     reset_egress(10);
@@ -1716,6 +1816,8 @@ module tb_lzd_tx;
     $display("[tx] %0d checks passed, %0d units poisoned, %0d trailers rode, %0d alone, %0d after a dry prefetch",
              checks_passed, poisoned_seen, trailers_rode, trailers_alone, trailers_after_dry);
     $display("[tx] credit units at most %0d beats apart", credit_gap_max);
+    $display("[tx] %0d idle beats in order, %0d of them first after a reset and %0d first after a pattern, %0d reset beats",
+             idle_checks, idle_checks_after_reset, idle_checks_after_pattern, reset_beats_seen);
     $display("[tx] units seen: %0d data, %0d trailer, %0d credit, %0d end-of-epoch, %0d resync",
              unit_counts[UNIT_DATA], unit_counts[UNIT_TRAILER], unit_counts[UNIT_CREDIT],
              unit_counts[UNIT_EOE], unit_counts[UNIT_RESYNC]);

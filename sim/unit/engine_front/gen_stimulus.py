@@ -23,6 +23,7 @@ CMD_SOFT = 0x05
 CMD_TEST = 0x06
 CMD_TEST_END = 0x07
 CMD_RATE = 0x08
+CMD_SOFT_LEVEL = 0x09
 CMD_FINISH = 0xFF
 
 # test modes
@@ -96,10 +97,12 @@ class Stimulus:
         self.tag = (self.tag + 1) & 0xFFFF or 1
         return self.tag
 
-    def expect(self, tag, status, written, check_written=True, affected=False, short_tag=False):
+    def expect(self, tag, status, written, check_written=True, affected=False, short_tag=False,
+               lost=False):
         """One block as the front end must end it, CRC left to the back end."""
         payload = (tag | int(status) << 16 | len(written) << 20
-                   | int(check_written) << 37 | int(affected) << 38 | int(short_tag) << 39)
+                   | int(check_written) << 37 | int(affected) << 38 | int(short_tag) << 39
+                   | int(lost) << 40)
         self.entry(CMD_BLOCK, payload)
         for start in range(0, len(written), 8):
             chunk = written[start:start + 8]
@@ -318,10 +321,10 @@ def add_events(stim, rng, command, name, good, bad):
         block = retag(block, tag)
         words = [block[i:i + 8] for i in range(0, len(block), 8)]
         cut = rng.randint(0, len(words) - 1) if round_index % 5 else 0
-        mark_affected(stim)
+        mark_affected(stim, lost=command == CMD_ABORT)
         result = decode_block(block)
         status = Status.GOOD if result.status is Status.CRC else result.status
-        stim.expect(tag, status, result.output, affected=True)
+        stim.expect(tag, status, result.output, affected=True, lost=command == CMD_ABORT)
         for index, chunk in enumerate(words[:cut]):
             stim.entry(CMD_WORD, int.from_bytes(chunk, "little") | len(chunk) << 64
                        | int(index == 0) << 68 | int(index == len(words) - 1) << 69)
@@ -334,20 +337,55 @@ def add_events(stim, rng, command, name, good, bad):
     stim.test_end()
 
 
-def mark_affected(stim, depth=3):
-    """Let the last few blocks end with LINK or ABORT, or not start at all."""
+def mark_affected(stim, depth=3, lost=False):
+    """Let the last few blocks end with LINK or ABORT, and after an abort
+    also not start at all."""
     marked = 0
     for index in range(len(stim.lines) - 1, -1, -1):
         line = stim.lines[index]
         command = int(line[:2], 16)
-        if command in (CMD_TEST, CMD_ABORT, CMD_SOFT):
+        if command in (CMD_TEST, CMD_ABORT, CMD_SOFT, CMD_SOFT_LEVEL):
             break
         if command == CMD_BLOCK:
-            payload = int(line[2:], 16) | 1 << 38
+            payload = int(line[2:], 16) | 1 << 38 | int(lost) << 40
             stim.lines[index] = f"{CMD_BLOCK:02x}{payload:018x}"
             marked += 1
             if marked == depth:
                 break
+
+
+def add_held(stim, rng, good, bad):
+    """Blocks fed while the soft reset is held, some of them cut by its end."""
+    stim.test("held", MODE_GAPS | MODE_STALLS)
+    long_good = [block for block in good if len(block) >= 40]
+    for _ in range(30):
+        for _ in range(rng.randint(0, 3)):
+            stim.block(rng.choice(good + bad[:20]))
+
+        # blocks still queued in the front end may start under the soft reset
+        mark_affected(stim, depth=8)
+        stim.entry(CMD_SOFT_LEVEL, 1)
+        for _ in range(rng.randint(0, 3)):
+            stim.block(rng.choice(good + bad[:20]), affected=True)
+
+        # release the bit inside a block, or between blocks
+        if rng.random() < 0.5:
+            tag = stim.next_tag()
+            block = retag(rng.choice(long_good), tag)
+            words = [block[i:i + 8] for i in range(0, len(block), 8)]
+            cut = rng.randint(1, len(words) - 1)
+            result = decode_block(block)
+            status = Status.GOOD if result.status is Status.CRC else result.status
+            stim.expect(tag, status, result.output, affected=True)
+            for index, chunk in enumerate(words):
+                if index == cut:
+                    stim.entry(CMD_SOFT_LEVEL, 0)
+                stim.entry(CMD_WORD, int.from_bytes(chunk, "little") | len(chunk) << 64
+                           | int(index == 0) << 68 | int(index == len(words) - 1) << 69)
+        else:
+            stim.entry(CMD_SOFT_LEVEL, 0)
+    stim.block(rng.choice(good))
+    stim.test_end()
 
 
 def add_rates(stim, rng, quick):
@@ -391,6 +429,7 @@ def main():
     print("gen_stimulus: abort and soft reset")
     add_events(stim, rng, CMD_ABORT, "abort", good, bad)
     add_events(stim, rng, CMD_SOFT, "soft", good, bad)
+    add_held(stim, rng, good, bad)
     print("gen_stimulus: rate tests")
     add_rates(stim, rng, args.quick)
     stim.entry(CMD_FINISH, 0)

@@ -16,6 +16,7 @@ module tb_engine_front;
   localparam logic [7:0] CMD_TEST     = 8'h06;
   localparam logic [7:0] CMD_TEST_END = 8'h07;
   localparam logic [7:0] CMD_RATE     = 8'h08;
+  localparam logic [7:0] CMD_SOFT_LEVEL = 8'h09;
   localparam logic [7:0] CMD_FINISH   = 8'hFF;
 
   localparam int MODE_GAPS   = 1;
@@ -71,11 +72,12 @@ module tb_engine_front;
   bit          expect_check[$];
   bit          expect_affected[$];
   bit          expect_short[$];
+  bit          expect_lost[$];
   bit          expect_seen[$];
   byte         expect_data[$];
 
   // input items of the running test
-  int          feed_kind[$];   // 0 word, 1 abort, 2 soft reset
+  int          feed_kind[$];   // 0 word, 1 abort, 2 soft reset pulse, 3 soft reset level
   logic [71:0] feed_value[$];
 
   // running checker state
@@ -88,7 +90,7 @@ module tb_engine_front;
   int          checks_passed;
   int          checks_failed;
   int          in_abort;
-  int          in_soft;
+  bit          soft_level;
   bit          eoe_seen;
   longint      bytes_out;
   longint      first_cycle;
@@ -100,6 +102,17 @@ module tb_engine_front;
   int          ended_abort;
   int          ended_error;
   int          epochs;
+
+  // blocks against the soft reset, counted at the sequencer and at the op port
+  bit          must_abort[$];
+  int          sequencer_starts;
+  int          starts_met;
+  int          op_starts;
+  int          op_ends;
+  bit          soft_before;
+  bit          open_before;
+  bit          skip_expected;
+  int          skip_gap;
 
   function automatic void fail(input string message);
     if (test_errors < 10)
@@ -133,7 +146,7 @@ module tb_engine_front;
             found = i;
             break;
           end
-          if (!expect_affected[i] && found < 0) begin
+          if (!expect_lost[i] && found < 0) begin
             fail($sformatf("block %0d (tag %04x) skipped", i, expect_tag[i]));
             expect_seen[i] = 1'b1;
           end
@@ -145,6 +158,7 @@ module tb_engine_front;
           next_expect = found + 1;
         end
         written = 0;
+        op_starts++;
       end
 
       OP_WORD: begin
@@ -175,9 +189,16 @@ module tb_engine_front;
         end else begin
           int index;
           bit outside;
-          index   = open_block;
-          outside = (value.status == ST_LINK && in_abort != 0)
-                    || (value.status == ST_ABORT && in_soft != 0);
+          bit abort_due;
+          index     = open_block;
+          abort_due = op_starts > 0 && op_starts <= must_abort.size() && must_abort[op_starts - 1];
+          outside   = (value.status == ST_LINK && in_abort != 0)
+                      || (value.status == ST_ABORT && abort_due);
+          if (abort_due && !outside)
+            fail($sformatf("block %04x was open while the soft reset was asserted and ended %0d",
+                           expect_tag[index], value.status));
+          if (value.status == ST_ABORT && !abort_due)
+            fail($sformatf("block %04x ended ABORT, but no soft reset met it", expect_tag[index]));
           if (outside) begin
             if (!expect_affected[index])
               fail($sformatf("block %04x ended by %0d while not affected", expect_tag[index], value.status));
@@ -208,6 +229,7 @@ module tb_engine_front;
             ended_error++;
         end
         open_block = -1;
+        op_ends++;
       end
 
       OP_EOE: begin
@@ -252,6 +274,12 @@ module tb_engine_front;
     ended_abort    = 0;
     ended_error    = 0;
     epochs         = 0;
+    must_abort.delete();
+    sequencer_starts = 0;
+    starts_met       = 0;
+    op_starts        = 0;
+    op_ends          = 0;
+    skip_gap         = 0;
 
     $display("test %s: %0d blocks, %0d input items", name, expect_tag.size(), feed_kind.size());
 
@@ -270,9 +298,11 @@ module tb_engine_front;
                in_data  = feed_value[feed_index];
              end
           1: abort = phase < 2;
-          default: soft_reset = phase == 0;
+          2: soft_reset = phase == 0;
+          default: ;
         endcase
       end
+      soft_reset = soft_reset || soft_level;
       op_ready = (mode & MODE_STALLS) != 0 ? $urandom_range(0, 3) != 0 : 1'b1;
       if (in_valid && !started) begin
         started     = 1'b1;
@@ -313,10 +343,38 @@ module tb_engine_front;
         end
       end
 
-      // check that input is discarded while abort or soft reset is held
-      if ((abort || soft_reset) && flag_delay >= 2 && !discarding)
-        fail("not discarding during abort or soft reset");
-      flag_delay = abort || soft_reset ? flag_delay + 1 : 0;
+      // check that input is discarded while abort is held
+      if (abort && flag_delay >= 2 && !discarding)
+        fail("not discarding during abort");
+      flag_delay = abort ? flag_delay + 1 : 0;
+
+      // A block that is open after an edge that sampled the soft reset
+      // must end ABORT, whether it was open before or started at that edge.
+      if (block_open && !open_before) begin
+        must_abort.push_back(1'b0);
+        sequencer_starts++;
+      end
+      if (soft_before && block_open && !must_abort[sequencer_starts - 1]) begin
+        must_abort[sequencer_starts - 1] = 1'b1;
+        starts_met++;
+      end
+
+      // After an ABORT the rest of the block is discarded up to the next
+      // start. The start record at the head of the queue takes one cycle
+      // to open the block, more while the op port stalls.
+      if (open_before && !block_open && op_valid && op.kind == OP_END && op.status == ST_ABORT) begin
+        skip_expected = 1'b1;
+        skip_gap      = 0;
+      end
+      if (block_open) begin
+        skip_expected = 1'b0;
+      end else if (skip_expected && !discarding && (!op_valid || op_ready)) begin
+        skip_gap++;
+        if (skip_gap == 2)
+          fail("not discarding the rest of a block ended by the soft reset");
+      end
+      open_before = block_open;
+      soft_before = soft_reset;
 
       // check that the one-hot pointer follows the binary one
       if (dut.parser.at !== 32'd1 << dut.parser.ptr[4:0])
@@ -398,18 +456,20 @@ module tb_engine_front;
               end
             endcase
           end
-          default: begin
-            in_soft = 1;
+          2: begin
             wait_count++;
             if (phase == 0 && wait_count >= int'(feed_value[feed_index][7:0])) begin
               phase      = 1;
               wait_count = 0;
             end else if (phase == 1 && wait_count >= 40) begin
-              in_soft    = 0;
               phase      = 0;
               wait_count = 0;
               feed_index++;
             end
+          end
+          default: begin
+            soft_level = feed_value[feed_index][0];
+            feed_index++;
           end
         endcase
       end else if (idle > 300 && !block_open) begin
@@ -426,10 +486,13 @@ module tb_engine_front;
       fail($sformatf("timed out with %0d of %0d input items taken", feed_index, feed_kind.size()));
     if (open_block >= 0)
       fail("a block is still open");
+    if (op_starts != op_ends || op_starts != sequencer_starts)
+      fail($sformatf("%0d blocks started in the sequencer, %0d starts and %0d ends at the op port",
+                     sequencer_starts, op_starts, op_ends));
 
     blocks_ok = 0;
     for (int i = 0; i < expect_tag.size(); i++) begin
-      if (!expect_seen[i] && !expect_affected[i])
+      if (!expect_seen[i] && !expect_lost[i])
         fail($sformatf("block %0d (tag %04x) never ended", i, expect_tag[i]));
       else
         blocks_ok++;
@@ -443,8 +506,8 @@ module tb_engine_front;
         fail("rate below its floor");
     end
 
-    $display("  ends: %0d with an error, %0d LINK, %0d ABORT; %0d end-of-epoch operations",
-             ended_error, ended_link, ended_abort, epochs);
+    $display("  ends: %0d with an error, %0d LINK, %0d ABORT; %0d end-of-epoch operations; %0d blocks met by the soft reset",
+             ended_error, ended_link, ended_abort, epochs, starts_met);
     if (test_errors == 0) begin
       checks_passed++;
       $display("  pass: %0d blocks", blocks_ok);
@@ -478,7 +541,10 @@ module tb_engine_front;
     errors        = 0;
     cycle         = 0;
     in_abort      = 0;
-    in_soft       = 0;
+    soft_level    = 1'b0;
+    soft_before   = 1'b0;
+    open_before   = 1'b0;
+    skip_expected = 1'b0;
     eoe_seen      = 1'b0;
 
     repeat (4) @(negedge clk);
@@ -506,6 +572,7 @@ module tb_engine_front;
       expect_check.delete();
       expect_affected.delete();
       expect_short.delete();
+      expect_lost.delete();
       expect_seen.delete();
       expect_data.delete();
       feed_kind.delete();
@@ -529,6 +596,10 @@ module tb_engine_front;
             feed_kind.push_back(2);
             feed_value.push_back(payload);
           end
+          CMD_SOFT_LEVEL: begin
+            feed_kind.push_back(3);
+            feed_value.push_back(payload);
+          end
           CMD_RATE:
             minimum_rate = int'(payload[31:0]);
           CMD_BLOCK: begin
@@ -538,6 +609,7 @@ module tb_engine_front;
             expect_check.push_back(payload[37]);
             expect_affected.push_back(payload[38]);
             expect_short.push_back(payload[39]);
+            expect_lost.push_back(payload[40]);
             expect_seen.push_back(1'b0);
             expect_start.push_back(expect_data.size());
           end

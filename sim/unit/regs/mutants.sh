@@ -82,7 +82,7 @@ plant eye_freeze_reset lzd_regs_eye.sv 's/      freeze <= 1'"'"'b0;/      freeze
 plant eye_running_reset lzd_regs_eye.sv 's/      silence <= '"'"'1;/      silence <= '"'"'0;/'
 plant egress_prbs_bit  lzd_regs.sv     's/assign egress_prbs = egress_mode\[1\];/assign egress_prbs = egress_mode[0];/'
 plant pattern_bit      lzd_regs.sv     's/{23'"'"'d0, pattern_seen, 6'"'"'d0, egress_mode}/{24'"'"'d0, pattern_seen, 5'"'"'d0, egress_mode}/'
-plant release_old      lzd_regs.sv     's/RELEASE = 32'"'"'h0000_0430/RELEASE = 32'"'"'h0000_0421/'
+plant release_old      lzd_regs.sv     's/RELEASE = 32'"'"'h0000_0431/RELEASE = 32'"'"'h0000_0430/'
 plant poison_bit       lzd_regs.sv     's/      if (request_data\[0\])$/      if (request_data[1])/'
 plant inject_read      lzd_regs.sv     's/ADDRESS_EGRESS_INJECT: read_value = '"'"'0;/ADDRESS_EGRESS_INJECT: read_value = {17'"'"'d0, inject_flip_bit, 8'"'"'d0};/'
 plant inject_reset     lzd_regs.sv     's/    if (write \&\& request_address == ADDRESS_EGRESS_INJECT) begin/    if (reset) begin\n      inject_poison_toggle <= 1'"'"'b0;\n      inject_flip_toggle <= 1'"'"'b0;\n    end else if (write \&\& request_address == ADDRESS_EGRESS_INJECT) begin/'

@@ -704,7 +704,7 @@ module tb_lzd_regs;
     expect_register(16'h0000, IMAGE_ID, "IMAGE_ID again");
     if (last_status[4] != 1'b0)
       fail("RESET_SEEN still set after it was reported");
-    expect_register(16'h0001, 32'h0000_0430, "RELEASE");
+    expect_register(16'h0001, 32'h0000_0431, "RELEASE");
     expect_register(16'h0002, 32'h0, "SCRATCH after reset");
     expect_register(16'h0005, 32'h0, "FRAME_ERRORS after reset");
     expect_register(16'h00FF, 32'h0, "unmapped address");
@@ -751,7 +751,7 @@ module tb_lzd_regs;
     expect_register(16'h0002, 32'h1234_5678, "SCRATCH after an aborted write");
     random_phase();
     spi_transfer(READ, 16'h0002, 32'h0, 12);
-    expect_register(16'h0001, 32'h0000_0430, "read after an aborted read");
+    expect_register(16'h0001, 32'h0000_0431, "read after an aborted read");
     end_test();
 
     begin_test("status from every domain");
@@ -927,7 +927,7 @@ module tb_lzd_regs;
     spi_transfer(WRITE, 16'h0002, 32'hBAD0_0003);
     mgmt_clock_running = 1'b1;
     #500;
-    expect_register(16'h0001, 32'h0000_0430, "RELEASE once the clock runs");
+    expect_register(16'h0001, 32'h0000_0431, "RELEASE once the clock runs");
     expect_status(1'b1, 1'b1, "after the clock runs again");
     expect_register(16'h0002, 32'h5EED_0001, "SCRATCH after a write behind an unanswered request");
     write_register(16'h0002, 32'h5EED_0002);
