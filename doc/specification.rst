@@ -749,16 +749,16 @@ centre-aligned to the data using the egress PLL's 90-degree output.
    0xF     P      payload of a unit
    ======  =====  ===========================================
 
-Every egress frame-lane code holds its value over bit times 0 and 1 and
-over bit times 2 and 3, and the controller must decode it from bits 1 and 3
-only. The frame lane is an emulated LVDS25E output that reaches the pins
-later than the data lanes, and holding each bit for two bit times keeps
-bits 1 and 3 clear of its transitions (``doc/timing_budgets.rst``). The
-value 0x0 is not a code. Every egress lane is low while the ``tx_clk``
-domain is in reset, whatever the source of the reset, and for two beats
-after it, and the controller must not take such beats for units. A serializer with reversed bit order swaps T and H and
-leaves P unchanged, and its idle beats then show 0xB and 0x2 on the data
-lanes at one bit phase.
+Every egress frame-lane code holds its value over bit times 0 and 1 and over
+bit times 2 and 3, and the controller must decode it from bits 1 and 3 only.
+The frame lane is an emulated LVDS25E output that reaches the pins later
+than the data lanes, and holding each bit for two bit times keeps bits 1 and
+3 clear of its transitions (``doc/timing_budgets.rst``). The value 0x0 is
+not a code. Every egress lane is low while the ``tx_clk`` domain is in
+reset, whatever the source of the reset, and for two beats after it, and the
+controller must not take such beats for units. A serializer with reversed
+bit order swaps T and H and leaves P unchanged, and its idle beats then show
+0xB and 0x2 on the data lanes at one bit phase.
 
 Everything on the egress is sent as a *unit*: one header beat, its payload
 beats and a check beat. The check beat is the unit's last P beat, so a unit
@@ -1293,34 +1293,32 @@ each engine's block RAMs in one row with the logic free
 
 The floorplan of the release is the one that the committed seed's placement
 gives. ``flow/floorplan_report.py`` reads it from the routed design. The
-placement of release 3.0 (seed 1 of its release run at commit 87ab3cb,
+placement of release 3.1 (seed 1 of its release run at commit 5849326,
 which the same run placed and routed twice with one result) is:
 
-.. table:: Block RAM placement per engine, release 3.0, seed 1
+.. table:: Block RAM placement per engine, release 3.1, seed 1
 
    ======  ==============  ===============  ===================  ====================  ===================  ==================  ==================
    Engine  History rows    History columns  Stream FIFO          Output FIFO           Dictionary shadow    Longest             Longest
                                                                                                             history-copy net    shadow-copy net
    ======  ==============  ===============  ===================  ====================  ===================  ==================  ==================
-   0       22, 46, 70      X4 to X87        rows 22, 46,         row 22, X93 to X98    row 22, X49 to X51   61 tiles            21 tiles
-                                            X28 to X35
-   1       70, 82          X44 to X96       row 70, X75 to X84   row 46, X60 to X62    row 70, X58 to X60   46 tiles            7 tiles
-   2       46, 70          X42 to X120      row 70, X35 to X42   row 46, X64 to X114   row 46, X58 to X75   78 tiles            35 tiles
-   3       22, 46, 70, 82  X4 to X78        row 46, X37 to X82   row 46, X84 to X87    row 46, X71 to X73   95 tiles            40 tiles
+   0       46, 70          X4 to X69        row 46, X31 to X42   row 22, X51 to X53    row 46, X35 to X37   62 tiles            11 tiles
+   1       46, 70, 82      X80 to X120      row 46, X62 to X82   row 22, X87 to X89    row 70, X91 to X93   43 tiles            12 tiles
+   2       22              X22 to X120      row 46, X51 to X75   row 22, X62 to X64    row 22, X49 to X84   97 tiles            49 tiles
+   3       70, 82          X24 to X87       row 46, X78 to X89   row 22, X55 to X60    row 70, X73 to X75   54 tiles            10 tiles
    ======  ==============  ===============  ===================  ====================  ===================  ==================  ==================
 
-On this seed the history of engine 0 spans three rows and that of engine 3
-all four, and every shadow is in a row of its engine's history. Engine 3 has
-the longest history-copy net, 95 tiles, across most of the device's height
-and width. The worst ``dec_clk`` path of each seed is in the record of the
-release run (``runs/release-3.0.md``); nextpnr reports one worst path per
-clock, so a history-to-copy or shadow-to-copy path could still be among the
-next few. The unit check, the parity logic and the error record use no
-block RAM, so the count stays at 162. ``runs/placement-release3.0-seed1.png``
-shows the placement (engines 0 to 3 in red, green, blue and orange, the
-ingress purple, the egress cyan, the register port grey), and
-``runs/placement-release2.1-seed1.png`` that of release 2.1 (from the
-reruns of its seed 1, ``runs/release-2.1.md``).
+On this seed the history of engine 1 spans three rows, and every shadow is
+in a row of its engine's history. Engine 2 keeps its whole history in row
+22 but spreads it over almost the full width, so it has the longest
+history-copy net, 97 tiles, and the longest shadow-copy net, 49 tiles. The
+worst ``dec_clk`` path of each seed is in the record of the release run
+(``runs/release-3.1.md``); nextpnr reports one worst path per clock, so a
+history-to-copy or shadow-to-copy path could still be among the next few.
+The block RAM count is 162. ``runs/placement-release3.1-seed1.png`` shows
+the placement (engines 0 to 3 in red, green, blue and orange, the ingress
+purple, the egress cyan, the register port grey), and
+``runs/placement-release3.0-seed1.png`` that of release 3.0.
 
 The stream FIFOs and output FIFOs sit wherever the placer puts them between
 their two domains. Their read sides therefore register the block RAM output

@@ -58,57 +58,57 @@ inputs changes.
 
 ## Status
 
-Release 3.0 is commit 87ab3cb. It closes the one unchecked path of the
-data: every egress unit ends with a check beat that carries a CRC-32 of the
-unit, with the block's trailer riding in its last data unit so that short
-blocks keep their rate, every output FIFO word carries a parity bit that
-the egress checks, and a parity error poisons every later unit until the
-egress is reset. The controller's receiver checks every unit and recovers
-from any failure by resetting the egress (`doc/specification.rst`,
-sections Unit check, Receiving units and Recovery). EGRESS_INJECT poisons a
-unit or flips an output FIFO bit for bring-up, EGRESS_ERRORS keeps the
-record, and RELEASE reads 0x430. The pins, I/O standards and clocks are
-those of release 2.1. The whole function is built at full size: four
-engines with their dictionary shadows, eight ingress lanes, sixteen egress
-lanes, both PLLs, every I/O cell, the register port and image control.
-Every figure below comes from the release run, `make release` in one
-command from a clean checkout of commit 87ab3cb (`runs/release-3.0.md`),
-unless its row names another run. Commit 87ab3cb replaces a first cut,
-commit d635594, whose release run gave the same figures and whose CI
-failed on planted row P016; it adds only records, documents, the planted
-table and the egress bench check that catches P016. The commits after it change only
-records, documents, the planted table and one check of the egress unit
-bench, none of which `make release` reads.
+Release 3.1 is commit 5849326. It mends two faults of release 3.0 and adds
+nothing else. A block whose SOB reached an engine while its stream's soft
+reset was set never got a trailer, because the engine dropped every word
+for as long as the bit was set; now every block open while the bit is set,
+one that starts then included, ends ABORT, and the discard stops at the
+next SOB, whose block gets its own trailer. The egress lanes carried 0xD
+idle beats through a `tx_clk` reset and two 0xD beats after it, and a
+test-mode entry broke the idle alternation; now every lane is low while the
+`tx_clk` domain is in reset, the first idle beat after it carries 0xD, and
+the idle beats alternate across a test pattern. RELEASE reads 0x431. The
+pins, I/O standards and clocks are those of release 2.1, and the unit
+check, parity and recovery those of release 3.0. The whole function is
+built at full size: four engines with their dictionary shadows, eight
+ingress lanes, sixteen egress lanes, both PLLs, every I/O cell, the
+register port and image control. Every figure below comes from the release
+run, `make release` in one command from a clean checkout of commit 5849326
+(`runs/release-3.1.md`), unless its row names another run. The commits
+after it change only records and documents, which `make release` does not
+read. The project has no ECO scripts or bitstream patches; release 3.1 is
+synthesized, placed and routed anew.
 
-Earlier releases: release 2.1 is commit 38b74bf (`runs/release-2.1.md`),
-release 2.0 commit b6e8c2f (`runs/release-2.0.md`) and release 1.0 commit
-dccbaff (`runs/release-1.0.md`). The repository holds no release tags, so
-each release is named by its commit. Release 2.1's recorded committed-seed
+Earlier releases: release 3.0 is commit 87ab3cb (`runs/release-3.0.md`),
+release 2.1 commit 38b74bf (`runs/release-2.1.md`), release 2.0 commit
+b6e8c2f (`runs/release-2.0.md`) and release 1.0 commit dccbaff
+(`runs/release-1.0.md`). The repository holds no release tags, so each
+release is named by its commit. Release 2.1's recorded committed-seed
 figures did not reproduce; four reruns of its seed 1 give `dec_clk`,
 `rx_clk` and `tx_clk` slack of 1.49, 0.96 and 1.53 ns (`runs/pnr.md`, "Run
 11, seed 1 placed and routed again").
 
 | Item | Result | Run |
 |---|---|---|
-| Release run | 10 of 10 parts met in one command, 1 h 25 min 50 s, the Murphi models alone first (the first cut's run: 10 of 10, 1 h 20 min 46 s, the same figures) | release run |
-| Size | 52,319 LUT4, 4,244 CCU2C, 317 TRELLIS_DPR16X4, 39,255 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 67,047 of 83,640 TRELLIS_COMB placed. Growth over release 2.1 by unit (+1,735 LUT4, +1,276 flops) in `runs/release-3.0.md` | release run |
-| Timing, every clock and hold | met on all four seeds with no hold violation; `dec_clk` slack 1.67, 1.84, 1.10 and 0.42 ns on seeds 1 to 4, `tx_clk` 1.13, 1.29, 0.92 and 0.97 ns, `rx_clk` 0.66, 1.29, 1.60 and 1.21 ns; no worst `tx_clk` path through the check generator, the parity checker or the poisoning logic | release run, `runs/pnr.md` (runs 12 and 13) |
-| Committed seed reproduced | seed 1 placed and routed twice in the release run and once before it, the same configuration each time (sha256 f6a7b015032e); seeds 2 to 4 also repeat run 12 | release run, `runs/pnr.md` (run 13) |
+| Release run | 10 of 10 parts met in one command, 47 min 14 s, the Murphi models alone first | release run |
+| Size | 52,373 LUT4, 4,222 CCU2C, 317 TRELLIS_DPR16X4, 39,259 flops, 162 of 208 DP16KD (unchanged), 48 I/O, 2 PLLs; 67,041 of 83,640 TRELLIS_COMB placed. Against release 3.0 +54 LUT4 and +4 flops, by unit in `runs/release-3.1.md` | release run |
+| Timing, every clock and hold | met on all four seeds with no hold violation; `dec_clk` slack 1.64, 1.32, 1.18 and 1.23 ns on seeds 1 to 4, `tx_clk` 0.68, 0.76, 0.84 and 1.24 ns, `rx_clk` 1.86, 1.63, 1.68 and 0.83 ns; no worst path through the changed logic | release run, `runs/pnr.md` (runs 14 and 15) |
+| Committed seed reproduced | seed 1 placed and routed twice in the release run and once before it, the same configuration each time (sha256 bb9c54016270); seeds 2 to 4 also repeat run 14 | release run, `runs/pnr.md` (run 15) |
 | Clock crossings | every crossing synchronized or listed; every routed crossing within its bound on every seed (128 rows) | release run, `make cdc` |
-| Out-of-context timing | egress 174.49, 181.62, 176.49 and 168.01 MHz on seeds 1 to 4 against 167; one engine with its dictionary 119.76 MHz on seed 4 against 116 (116.00, 106.73 and 110.80 on seeds 1 to 3, listed below) | `runs/ooc.md`, on the RTL of the release commit |
-| Top-level testbench | 77 passed, 0 failed (short set, the seven unit-check and recovery tests among them); every unit's check beat and the framing rules checked in every test | working tree of the release commit, CI |
-| Review findings E1 to E4 | each covering test fails on a copy with that finding's fault put back; the three credit-model counterexamples each fail their test | `runs/integrity.md` |
-| Line coverage of the RTL | 97.9 percent over the short set (2,984 of 3,047 lines); every RTL file that release 3.0 changes at 98.5 percent or more | release run |
-| Rates, four streams | 947.1 MB/s on 2:1 data, 946.9 on the shortest-token mix and on offsets 1 to 8, 840.7 on the stream-FIFO stress case, 775.5 on 96-byte blocks, 475.2 on incompressible data (floor 475.1) | release run, 32 blocks |
+| Out-of-context timing | egress 184.23, 181.98, 173.88 and 181.88 MHz on seeds 1 to 4 against 167; one engine with its dictionary 118.81 MHz on seed 1 against 116 (108.20, 104.16 and 107.01 on seeds 2 to 4, listed below) | `runs/ooc.md`, on the RTL of the release commit |
+| Top-level testbench | 82 passed, 0 failed (short set, the three soft-reset tests and the two egress reset and alternation tests of release 3.1 among them, each failing on release 3.0's RTL); every unit's check beat, the framing rules, the idle order and the reset beats checked in every test, and every block must end with a trailer or an end-of-epoch record | CI of the release commit |
+| Review findings E1 to E4 | each covering test fails on a copy with that finding's fault put back; the three credit-model counterexamples each fail their test (release 3.0, unchanged since) | `runs/integrity.md` |
+| Line coverage of the RTL | 97.9 percent over the short set (2,992 of 3,055 lines); `lzd_sequencer.sv`, `lzd_tx.sv`, `lzd_tx_check.sv` and `lzd_tx_framer.sv` at 100 percent | release run |
+| Rates, four streams | 947.1 MB/s on 2:1 data, 946.9 on the shortest-token mix and on offsets 1 to 8, 840.7 on the stream-FIFO stress case, 775.5 on 96-byte blocks, 475.2 on incompressible data (floor 475.1), each as in release 3.0 | release run, 32 blocks |
 | Rates, preset dictionary | 909.6 MB/s with 4 KB dictionaries, 932.7 when every dictionary block copies, 757.6 on 96-byte dictionary blocks (floor 750 each) | release run |
 | Rates, fewer streams | 515.0 MB/s with one stream loaded (floor 300), 946.4 with two (floor 600) | release run |
 | Gate-level run | `smoke`, `four_streams`, `dict_header_errors`, `egress_prbs` and `output_fifo_parity` pass on the synthesized netlist | release run |
 | Four-state runs | no unknown value on any output after reset, with both injection controls used and EGRESS_ERRORS read after reset (0) and after them (0x00210103), and none on one engine's control outputs through a dictionary block (Icarus) | release run |
-| Murphi models | 29 runs as expected, alone, the longest 108 s (95.7 s in the first cut's run); the credit model with any one unit lost or poisoned, a lost resync after the controller's reset, and three mutations with counterexamples | release run, `runs/models.md` |
+| Murphi models | 29 runs as expected, alone, the longest 62 s; the models leave out the stream soft reset and the idle beats, so release 3.1 changes none of them | release run, `runs/models.md` |
 | Bitstream and flash image | the committed seed's configuration packs with USERCODE 0x4C5A0001; the dual-boot layout passes its 9 layout checks | release run |
 | Pin plan | 48 ports, frozen and checked against the interface document | `make pins` |
-| Planted bugs | 17 rows caught, 1 shown equivalent; rows P016 to P018 (egress scheduler, register port, and the speed grade in the Makefile's device settings) committed before their first run. P016 survived its first run in CI on d635594; the egress bench gained the check that catches it, and CI of the release commit 87ab3cb catches it by `unit:egress` | `runs/planted.md`, CI |
-| Continuous integration | `.ci/run` passes in a fresh clone of the release commit 87ab3cb with an empty HOME in 18 min 37 s on 15 otherwise idle cores (77 short-set tests, 17 planted rows caught, synthesis and packing side by side). On the first cut d635594 it failed on planted row P016 after about 52 minutes | `runs/ci.md`, commit 87ab3cb |
+| Planted bugs | 17 rows caught, 1 shown equivalent, in CI of the release commit; no row was drawn for release 3.1. Of the files that it changes only `lzd_regs.sv` holds a row (P017), away from the changed RELEASE constant | `runs/planted.md`, CI |
+| Continuous integration | `.ci/run` passes in a fresh clone of the release commit 5849326 with an empty HOME in 11 min 14 s on 15 otherwise idle cores (82 short-set tests, 17 planted rows caught, synthesis and packing side by side); every stage ran faster on this host than release 3.0's CI did, so the time is not comparable with its 18 min 37 s | `runs/ci.md`, commit 5849326 |
 
 ## Hand-off
 
@@ -116,14 +116,14 @@ figures did not reproduce; four reruns of its seed 1 give `dec_clk`,
 |---|---|
 | Pin and bank plan | `doc/interface.rst`, section Pins, and `doc/clocking.rst`, section Banks and I/O standards; `constraints/hornbeam.lpf` is generated from them by `scripts/pin_plan.py` |
 | Clock and reset plan | `doc/clocking.rst` (PLLs, edge clocks, bit order, input delay lines), `doc/specification.rst`, sections Clocks and Resets, and `doc/clock_crossings.rst` |
-| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release3.0-seed1.png` |
+| Floorplan | `doc/specification.rst`, section Floorplan, with `runs/placement-release3.1-seed1.png` |
 | Interface | `doc/interface.rst`: pins, SPI transfer format, register map, and the outcome wherever requests meet |
 | Timing budgets | `doc/timing_budgets.rst`, every figure marked routed, derived or assumed |
 | Controller receiver | `doc/interface.rst`, section Egress errors and injection, and `doc/specification.rst`, sections Unit check, Receiving units and Recovery |
 | Link bring-up | below |
 | Known issues | the list below |
 
-Link bring-up on a board, with the release 3.0 image:
+Link bring-up on a board, with the release 3.1 image:
 
 1. Train the ingress and read its eye report by the procedure *Reading the
    eye report* of `doc/interface.rst`. Each lane's run of good taps and its
@@ -141,7 +141,7 @@ Link bring-up on a board, with the release 3.0 image:
 4. Write 0x0 and take units again from the resync unit on, as *Egress test
    modes* of `doc/interface.rst` describes.
 5. With traffic on every stream, show the recovery with the two injection
-   controls of release 3.0, as *Egress errors and injection* of
+   controls, as *Egress errors and injection* of
    `doc/interface.rst` describes: EGRESS_INJECT 0x1 poisons one unit, and
    0x2 with a FIFO and a bit flips one output FIFO word, which poisons every
    unit until the controller resets the egress. After each, the controller
@@ -150,49 +150,71 @@ Link bring-up on a board, with the release 3.0 image:
    EGRESS_ERRORS must show the poisoned units and, for the flip, the parity
    error and its FIFO. No board has been measured with these steps yet.
 
-Met in release 3.0: `make release` in one command with the models alone
-first and each model run within about 100 s, the committed seed placed and
-routed twice with one result, every clock and hold on all four seeds with
-`tx_clk` above release 2.1's worst slack, the same block RAM count, the
-750 MB/s aggregate on every four-stream 2:1 rate test and on the three
-dictionary rate tests (96-byte 2:1 and dictionary blocks included), the
-rate floors with one and two streams and on incompressible data, 90
-percent line coverage overall and of every changed RTL file, the gate-level
-run with `output_fifo_parity`, the four-state run with both injection
-controls and the error register, the Murphi models with the unit check and
-the lost resync, E1 to E4 and the model's counterexamples each caught by its
-test, the new planted rows caught, CI of the release commit in 18 min 37 s,
-the bitstream and flash image, every pin with its I/O standard, the egress
-above 167 MHz out of context on seeds 1 to 4. Not met or not shown: one
-engine with its dictionary reaches 116 MHz out of context on one seed of
-four; the longest model run took 108 s in the release run; the frame
+Met in release 3.1: both faults mended at their cause, each with a
+top-level test that fails on release 3.0's RTL and passes on release 3.1,
+and the idle order, the reset beats and the trailer-or-record rule checked
+in every test; `make release` in one command with the models alone first,
+the committed seed placed and routed twice with one result, every clock and
+hold on all four seeds, the same block RAM count and the same rates as
+release 3.0 on every rate test, 90 percent line coverage overall and 100
+percent of every changed RTL file that Verilator annotates, the gate-level
+and four-state runs, the Murphi models, the bitstream and flash image, every
+pin with its I/O standard, the egress above 167 MHz out of context on seeds
+1 to 4, and CI of the release commit in 11 min 14 s. Not met or not shown: one engine with its
+dictionary reaches 116 MHz out of context on one seed of four; the frame
 lane's margin and the serializer bit order rest on assumed figures that a
 board must confirm; nothing has been run on a board.
 
 ## Known issues
 
+- Release 3.1:
+  - Out of context one engine with its dictionary reaches 116 MHz on one
+    seed of four (118.81 MHz on seed 1; 108.20, 104.16 and 107.01 MHz on
+    seeds 2 to 4), against 116 MHz aimed at for a third of margin. Release
+    3.0 gave 116.00, 106.73, 110.80 and 119.76 MHz and release 2.1's engine
+    115.17, 115.81 and 113.52 MHz on seeds 1 to 3. The worst path on every
+    seed is in the parser's token-boundary logic, not in the sequencer that
+    release 3.1 changes (`runs/ooc.md`). The full device meets `dec_clk`
+    with 1.18 ns or more on every seed.
+  - Seed 1's `tx_clk` slack is 0.68 ns, below release 3.0's worst of 0.92
+    ns, on the Gray-to-binary conversion of a synchronized count that
+    release 3.1 did not change (70 percent of the path is routing).
+  - ABORT follows the sequencer's view of the block: a block whose SOB
+    word the engine reads while the soft-reset bit is set but which opens
+    only after the bit has cleared ends with its own status. That is the
+    specification's rule (open while the bit is set), and
+    `soft_reset_queued_block` checks it against a probe of when the block
+    opened, not of when its SOB word was read.
+  - After an ABORT the engine drops the rest of the block at the parser's
+    token rate, not a word a cycle, so the stream's next block starts only
+    once the parser has worked through the rest of the aborted one (in
+    `soft_reset_back_to_back` the next SOB was read 3.7 us after the bit
+    rose a third of the way into a block of 13,116 output bytes).
+    STREAM_STATUS bit 1 stays set from the ABORT until the next SOB, also
+    on a stream that goes idle, as in release 3.0.
+  - The second form of the soft-reset fault ("last frame 100 ns before the
+    write") could not be made to lose a block here: at 100 ns the block's
+    SOB is read about 0.87 us before the bit reaches the engine, so it
+    ends ABORT on both RTLs. Release 3.0 loses the block when the last
+    frame leaves 0.7 us or more after the write's transfer, so
+    `soft_reset_queued_block` sweeps from 1.5 us before to 1.2 us after.
+  - The soft-reset tests need probes of the sequencer, so they do not run
+    on the netlist; the gate-level set is unchanged.
+  - `make docs` fails only on docutils errors. A warning in the Clocks
+    table of `doc/specification.rst` (one cell out of line) passes it.
+  - A refused flash command leaves FLASH_STATUS bits 2 and 3 as they were,
+    so an earlier time-out still shows after it; the interface does not
+    say so.
+  - The release 3.0 testbench model runs `four_streams` about 20 percent
+    slower than release 2.1's, and release 3.1 adds five tests and the
+    receiver's standing checks, so CI keeps less room under its 20-minute
+    aim. CI of the release commit took 11 min 14 s on a host on which every stage ran faster than in release 3.0's 18 min 37 s (`runs/ci.md`).
+
 - Release 3.0:
   - Planted row P016 survived every check of the first cut d635594 and
     showed a gap: nothing checked the egress grant flag except through its
     effect at the pins, which a drop's discard hides. The egress bench now
-    checks it. The release 3.0 model runs `four_streams` about 20 percent
-    slower than release 2.1's, so CI keeps less room under its 20-minute
-    aim (18 min 37 s, `runs/ci.md`).
-  - The longest Murphi run, `credit_epoch_lost_resync`, took 108 s in the
-    release run, around the 100 s aimed at.
-  - Out of context one engine with its dictionary reaches 116 MHz on one
-    seed of four (119.76 MHz on seed 4; 116.00, 106.73 and 110.80 MHz on
-    seeds 1 to 3, the first reported as a miss), against 116 MHz aimed at
-    for a third of margin. Release 2.1's engine RTL gives 115.17, 115.81 and
-    113.52 MHz on seeds 1 to 3 in the same flow today. The worst path on
-    every seed is the parser's token-boundary chain, not the new parity
-    stage (`runs/ooc.md`).
-  - The egress keeps 168.01 MHz on seed 4 out of context, 0.6 percent over
-    its 167 MHz goal (174.49 to 181.62 MHz on seeds 1 to 3), on a prefetch
-    path with 4.15 ns of routing in 5.95 ns.
-  - `dec_clk` keeps 0.42 ns of slack on seed 4 of the release run, on the
-    aligner's `held` into the sequencer queue, which release 3.0 did not
-    change (78 percent of the path is routing).
+    checks it.
   - nextpnr's static placer once gave a result that four reruns from the
     same inputs did not give (release 2.1's seed 1). The release run now
     places and routes the committed seed twice and requires one
@@ -206,8 +228,8 @@ board must confirm; nothing has been run on a board.
     in time (the pattern showed 19.00 us after the selection in
     `egress_test_entry_markers`), so that test accepts either path.
   - The credit model leaves out two streams, a block split over two data
-    units, a unit fault during a test mode and the test-mode time-out
-    (`doc/protocol_models.rst`).
+    units, a unit fault during a test mode, the test-mode time-out, the
+    stream soft reset and the idle beats (`doc/protocol_models.rst`).
   - The retire stage writes a trailer's status byte from its low four bits,
     while its parity covers the byte as the engine made it. Status codes
     are 0 to 7, so the two never differ.
@@ -241,10 +263,10 @@ board must confirm; nothing has been run on a board.
     a rise. That rests on the supervisor keeping abort high until it has
     seen an egress reset end, about 40 ns later than the egress does; no
     timing run checks that margin.
-  - On every seed of the release 3.0 run the worst `rx_clk` path is the eye
-    report's word select (one of 45 words into a register), with 0.66 to
-    1.60 ns of slack against 1.40 to 2.43 ns in release 2.0
-    (`runs/pnr.md`, run 12).
+  - On every seed of the release 3.0 and 3.1 runs the worst `rx_clk` path
+    is the eye report's word select (one of 45 words into a register),
+    with 0.83 to 1.86 ns of slack in release 3.1 against 1.40 to 2.43 ns in
+    release 2.0 (`runs/pnr.md`, run 14).
   - Not checked by a test: that a change between the patterns takes effect
     at the very next beat (the tests allow 5 us), the clock pattern's start
     with a faulty frame lane, and a dictionary request during a test mode.

@@ -466,3 +466,41 @@ Verilator's coroutine scheduling, with no single new hot spot.
 | tb | 978 s | 1,573 s | 1,117 s |
 | `image_update` | 574 s | 802 s | 595 s |
 | `.ci/run` | 16 min 20 s | failed, about 52 min | 18 min 37 s |
+
+## Release 3.1
+
+`.ci/run` in a fresh clone of the release commit 5849326 with an empty HOME
+on 15 otherwise idle cores:
+
+```
+unit: passed in 135 s
+plant_bugs: baseline: testbench built (148 s)
+CAUGHT P016 rtl/egress/lzd_tx_scheduler.sv swap-equality by unit:egress
+CAUGHT P017 rtl/mgmt/lzd_regs.sv invert-condition by unit:regs
+CAUGHT P018 Makefile change-speed by pins
+17 passed, 0 failed
+planted: passed in 423 s
+synth: passed in 445 s
+pack: passed in 9 s
+run_tests: 82 tests in set short, 15 at a time, seed 1
+82 passed, 0 failed
+tb: passed in 673 s
+ci: passed in 673 s
+```
+
+The run took 674 s (11 min 14 s) with 82 of 82 short-set tests passed and
+17 planted rows caught (P002 still shown equivalent). The five new tests
+took 17 to 38 s each. Every stage ran faster than in the run of release
+3.0 on the same kind of machine: `image_update` took 378 s against 595 s
+and synthesis 445 s against 805 s, with the same RTL apart from release
+3.1's changes, so most of the difference is the host, not the design, and
+the 11 min 14 s should not be read as room gained under the 20-minute aim.
+
+| Stage | 87ab3cb | 5849326 |
+|---|---|---|
+| unit | 314 s | 135 s |
+| planted | 794 s | 423 s |
+| synth | 805 s | 445 s |
+| tb | 1,117 s | 673 s |
+| `image_update` | 595 s | 378 s |
+| `.ci/run` | 18 min 37 s | 11 min 14 s |

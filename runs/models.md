@@ -560,3 +560,13 @@ stage: 29 runs as expected, the longest `credit_epoch_lost_resync` at
 95.7 s (4,616,948 states), then `credit_epoch_two_streams` at 81.8 s and
 `credit_epoch` at 71.7 s. The three new mutations gave their
 counterexamples in 0.8 s, 7.1 s and 45.7 s.
+
+### Release 3.1 run
+
+Release 3.1 changes no model. The release run at commit 5849326 ran every
+model alone as its first stage: 29 runs as expected, the longest
+`credit_epoch_lost_resync` at 61.6 s (4,616,948 states, the same count as
+in release 3.0), then `credit_epoch_two_streams` at 50.2 s and
+`credit_epoch` at 38.2 s. The same runs took 95.7 to 108 s in release
+3.0's runs with the same state counts, so the difference is the machine's
+load, not the model. One testbench build ran beside the models in this run.

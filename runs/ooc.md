@@ -664,3 +664,31 @@ grows the engine from 10,410 to 10,454 LUT4 and from 6,340 to 6,413 flops.
 The engine reaches 116 MHz on one seed of four, and the margin a third
 above `dec_clk` is not held on seeds 2 and 3; the full device meets
 `dec_clk` on all four seeds (`runs/pnr.md`, run 12).
+
+## Release 3.1 egress and engine
+
+Release 3.1 changes the sequencer's soft-reset handling and the reset
+values and reset of the egress framer, check stage and output register.
+`flow/ooc.sh` on the release 3.1 RTL (the files of commit 5849326), seeds
+1 to 4 side by side:
+
+| Seed | Egress, 3.0 (MHz) | Egress, 3.1 (MHz) | Engine, 3.0 (MHz) | Engine, 3.1 (MHz) |
+|---|---|---|---|---|
+| 1 | 174.49 | 184.23 | 116.00 (reported as a miss) | 118.81 |
+| 2 | 181.62 | 181.98 | 106.73 | 108.20 |
+| 3 | 176.49 | 173.88 | 110.80 | 104.16 |
+| 4 | 168.01 | 181.88 | 119.76 | 107.01 |
+
+The egress keeps 167 MHz on every seed, 173.88 MHz at worst. Synthesis
+gives 2,633 LUT4 and 2,124 flops against 2,641 and 2,124 for the release
+3.0 egress (Yosys `stat` after `synth_ecp5 -nowidelut`). The worst path
+ends in the check stage's CRC shares on seeds 1, 3 and 4 and in the
+scheduler's pick on seed 2, never in the framer.
+
+The engine grows by nothing (10,409 LUT4 and 6,414 flops against 10,454 and
+6,413) and reaches 116 MHz on seed 1 only. On every seed the worst path is
+again in the parser (`ptr`/`head_slot` into `valid_now` on seeds 1 and 3,
+`state` into `closing` on seed 2, `at` into `tail_full` on seed 4), not in
+the sequencer, whose `soft_seen` and skip flag are the only changed logic.
+The spread between seeds, 104 to 119 MHz, is as wide as release 3.0's, so
+the engine's third of margin stays open on three seeds of four.

@@ -187,3 +187,10 @@ could tell. The egress bench now checks the flag against the grants held
 in every cycle, as its comment states, and with P016 planted it fails at
 once (`grant flag 1 with 0 grants held`, then `grant flag 0 with 5 grants
 held`); without the fault it passes 27 of 27.
+
+## Release 3.1
+
+CI of the release 3.1 commit 5849326 caught all 17 rows again (P002 still
+skipped as equivalent), in 423 s. Of the files that release 3.1 changes
+only `rtl/mgmt/lzd_regs.sv` holds a row (P017), whose line the change (the
+RELEASE constant) does not touch. No row was drawn for release 3.1.

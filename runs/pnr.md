@@ -571,3 +571,54 @@ The release was cut again at commit 87ab3cb, which changes nothing that the
 flow reads. Its release run synthesized the same netlist and gave the same
 four configurations and the same repeat of seed 1 (sha256 f6a7b015032e), so
 seed 1 of this netlist has now given one result in five runs.
+
+## Run 14: release 3.1 RTL, every clock met on all four seeds
+
+Run 14 is `make pnr` on the release 3.1 RTL before its commit (the working
+tree's `rtl/`, identical to that of commit 5849326), to see whether the
+soft-reset and egress reset changes close on the full device. Synthesis
+gave 52,373 LUT4, 4,222 CCU2C, 39,259 flops and 162 DP16KD, and seed 1
+placed 67,041 of 83,640 TRELLIS_COMB.
+
+| Seed | dec_clk | rx_clk | tx_clk | Hold |
+|---|---|---|---|---|
+| 1 | 102.21 MHz, 1.64 ns | 162.81 MHz, 1.86 ns | 136.61 MHz, 0.68 ns | 0 violations |
+| 2 | 98.96 MHz, 1.32 ns | 156.99 MHz, 1.63 ns | 138.16 MHz, 0.76 ns | 0 violations |
+| 3 | 97.54 MHz, 1.18 ns | 158.15 MHz, 1.68 ns | 139.68 MHz, 0.84 ns | 0 violations |
+| 4 | 98.08 MHz, 1.23 ns | 139.49 MHz, 0.83 ns | 148.02 MHz, 1.24 ns | 0 violations |
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+```
+
+Every routed crossing is within its bound (128 rows). No worst path of any
+clock passes through the changed logic (the sequencer's soft-reset flags,
+the framer, the check stage's reset or the output register):
+
+```
+seed 1 tx_clk: read_sync.sync_out -> transmitter.words_read, 2.20 ns logic, 5.13 ns routing
+seed 2 tx_clk: marker_sync.sync_out -> transmitter.markers_written, 2.20 ns logic, 5.05 ns routing
+seed 3 tx_clk: read_sync.sync_out -> transmitter.words_read, 2.20 ns logic, 4.94 ns routing
+seed 4 tx_clk: prefetch 2 load -> scheduler.choose_stream, 1.66 ns logic, 5.10 ns routing
+```
+
+Seed 1's `tx_clk` slack of 0.68 ns is below release 3.0's 0.92 ns on
+unchanged logic, the Gray-to-binary conversion of a synchronized count,
+with 70 percent of the path in routing.
+
+## Run 15: release 3.1 at commit 5849326
+
+Run 15 is the place and route of the release 3.1 run
+(`runs/release-3.1.md`). Its synthesized netlist is byte for byte that of
+run 14, and every seed gave run 14's configuration again (sha256
+bb9c54016270, f04e599bc514, dde7e8e9e7b5 and fea3bc798204 for seeds 1 to
+4), so the table of run 14 stands for the release. The release run placed
+and routed seed 1 a second time (`release-repeat`) with the same
+configuration.
+
+```
+timing: met on seeds 1 2 3 4 of 1 2 3 4
+timing: PASS
+release: Committed seed repeated: met
+```
